@@ -1,0 +1,123 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Plan review findings and their coverage
+.. ----------------------------------------------------------------------------
+
+=============================
+Meerkat-WRF Plan Review Table
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed once before design work. Each finding below gives the
+failing case, its severity, the fix taken into the plan, and the test or run
+that covers it. Testbench runs are named by their ``+test=`` argument in
+``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 64-phase table with a moving tap window differs from AV1's warp
+       filter. With beta 0.035 and an x fraction of 0.10, row -7 needs entry
+       55 of the [-1, 0) section on columns ix to ix + 7, which the moving
+       window shifts by one column. In the vertical pass s = 1.35 needs
+       intermediate row 15 of 15.
+     - serious
+     - ``wrf_coeff`` holds the normative 193 x 8 table. Both passes index it
+       with Round2(s, 10) + 64 over AV1's fixed windows (interface
+       specification, section 5.4).
+     - Case ``shear`` with phase indices below 64 and above 127 in both
+       passes, asserted by the case generator; run ``shear``; the model's own
+       literal check against the specification's loop.
+   * - R2
+     - A reset of one domain alone corrupts the asynchronous FIFOs. With both
+       pointers at 5, a core reset alone makes the fabric half see 11 stale
+       entries. A lite reset alone turns a toggle request into a false write.
+     - serious
+     - Each domain's reset is synchronized into the other side and both
+       halves of each crossing clear together. The surviving half stays
+       closed until the other is released. The fabric side drains its
+       outstanding bursts through a core reset. A fabric reset returns queued
+       and in-flight lines to miss. An interrupted register access is
+       answered with SLVERR (interface specification, section 9).
+     - Murphi models with one-sided resets (``make model``); runs
+       ``reset_core``, ``reset_fabric`` and ``reset_lite`` in mid-traffic
+       after the pointers have wrapped, each with an access in the first
+       cycle after the reset ends.
+   * - R3
+     - The top's estimate of 16,000 cells is below its own register count.
+       With a reset gate on every flop it reaches about 31,000 cells, and the
+       SRAM input hold time adds about 5,500 hold buffers.
+     - serious
+     - Reset on control state only. The top is re-estimated at about 21,500
+       cells. The bank clocks are advanced against their interface registers
+       by about the SRAM hold time.
+     - First synthesis cell count per unit in the run records; hold buffer
+       count on bank inputs after the clock tree (pending, clock tree not yet
+       built).
+   * - R4
+     - About 197 AXI4 pins need 61 nm each and do not fit the 12 um north gap
+       on M5 with the ``clk_fabric`` trunk.
+     - serious
+     - AXI4 pins and ``clk_fabric`` on M7 along about 40 um of the north edge,
+       centered on the gap, routed on M7 over ``u_filter0`` and ``u_filter1``.
+     - Pin-side check in CI on the placed top; top global route without
+       overflow at the north edge (pending, top not yet routed).
+   * - R5
+     - With a two-row output queue the in-order merge starves the vertical
+       filter and the unit falls to 1.47 Gsamples/s.
+     - minor
+     - ``wrf_outq`` holds eight rows.
+     - Run ``workload`` printing ``FIGURE samples_per_kcycle``.
+   * - R6
+     - The stated 2.2 Gsamples/s rounded the need down. Three 4K60 4:2:0
+       streams need 2.24 Gsamples/s.
+     - minor
+     - The goal is 2036 samples per 1000 cycles.
+     - Run ``workload`` against the goal ``bench_samples_per_kcycle``.
+   * - R7
+     - The descriptor could not select compound rounding.
+     - minor
+     - The descriptor and the header carry a compound flag. Compound blocks
+       round by 7 without a clip, single blocks by 11 with a clip to 10
+       bits.
+     - Cases ``shear`` and ``mixed`` with both kinds; runs ``shear`` and
+       ``stalls``.
+   * - R8
+     - With ``scan_en`` held at 1 in the flow's constraints, gated registers
+       get no hold repair in shift mode.
+     - minor
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only
+       the sign-off modes hold them by case analysis.
+     - ``signoff run`` in mode ``shift`` at the fast corner and the scan
+       shift simulation (pending, scan not yet stitched).
+   * - R9
+     - A line filled with an error beat stayed valid, so a later block read
+       bad data without an error count.
+     - minor
+     - Any error beat leaves the line invalid, and blocks that waited for it
+       are flagged.
+     - Case and run ``errors``: an AXI4 error beat, then after a barrier a
+       block that needs the same line and must come out correct.
+   * - R10
+     - The banks' M4 supply pins had no path from the grid.
+     - minor
+     - M5 straps over each bank's supply pins, stacked to M9, with a cut
+       pitch on the M6 to M7 vias.
+     - CI check for unconnected supplies at placement; ``signoff run`` grid
+       and ir at the top (pending, top not yet routed).
+   * - R11
+     - The drop along a partition's M6 straps between the top's contacts was
+       in neither share of the budget, about 0.7%.
+     - minor
+     - M8 and M9 straps at most 20 um apart over the partitions, and the
+       partition's drop analysed with sources at the top's contact points.
+     - ``signoff run`` ir at both levels with those sources (pending, not yet
+       routed).

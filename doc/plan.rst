@@ -1,0 +1,373 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst  Design plan, floorplan and clocking of Meerkat-WRF
+.. ----------------------------------------------------------------------------
+
+==========================
+Meerkat-WRF Design Plan
+==========================
+
+1. Design
+=========
+
+Meerkat-WRF is the warped-motion reference fetch unit of an AV1 decoder. It is
+built on ASAP7 at 1.1 GHz under an automotive grade with a 15-year
+powered-on mission profile. Its ports, registers and arithmetic are specified
+in the interface specification. This plan gives the units, their internal
+interfaces, the memories, the pipeline, the floorplan and the clocking.
+
+The data flow is west to east. The footprint unit projects each block and
+bounds its source region. The tag stage looks the region up in the tile
+cache and requests misses over the AXI4 port. The gather reads the cached
+rows and sends one 24-sample footprint row per cycle to one of four
+identical filter partitions (``wrf_filter``). The output merge returns the
+filtered rows in descriptor order.
+
+2. Levels and Units
+===================
+
+2.1 Levels
+----------
+
+The design has two levels, as listed below.
+
+============ ============== ============================ ==================
+Level        Module         Instances                    Planned cells
+============ ============== ============================ ==================
+Partition    wrf_filter     u_filter0 to u_filter3       29,000 each
+Top          meerkat_wrf    1                            about 21,500 own
+============ ============== ============================ ==================
+
+2.2 Top units
+-------------
+
+The top contains the following units. Every module has its own file in
+``rtl/``.
+
+=============== ===================================================================
+Unit            Function
+=============== ===================================================================
+wrf_footprint   Checks the descriptor, derives the shear terms iteratively, projects
+                the block and forms the block record (section 3.1)
+wrf_tags        Tags in flops, lookup, allocation, reference counts, block queue
+                of eight entries, fill requests
+wrf_fill        AXI4 read master in ``clk_fabric``, asynchronous request and data
+                FIFOs, bank writes
+wrf_gather      Bank reads, bank output registers, rotation and edge replication,
+                row bus and partition credits
+wrf_merge       Returns rows to ``pred_`` from the partitions in turn
+wrf_regs        AXI4-Lite protocol in ``clk_lite``, register file in ``clk_core``
+=============== ===================================================================
+
+The wrappers are ``wrf_sram_256x128`` (one ``fakeram_256x128`` bank),
+``wrf_sram_64x256`` (one ``fakeram7_64x256`` window buffer),
+``wrf_clock_gate`` (an ``ICGx1_ASAP7_75t_R`` with its test enable on
+``scan_en``), ``wrf_sync`` (two-stage synchronizer) and ``wrf_reset_sync``
+(asynchronous assertion, two-stage release, bypassed by ``test_mode``).
+
+2.3 Partition units
+-------------------
+
+Each partition contains the following units.
+
+=============== ===================================================================
+Unit            Function
+=============== ===================================================================
+wrf_window      Two 64-word window buffers of four footprint slots each, slot
+                bookkeeping, row reads for the horizontal pass
+wrf_hfilter     ``H_LANES`` horizontal outputs per cycle, phase stepped by alpha
+                per column and beta per row
+wrf_coeff       AV1's warp filter table as constant logic, one lookup
+wrf_rowbuf      Intermediate rows in flops, a ring of 24 rows of eight 16-bit
+                values
+wrf_vfilter     One vertical output per cycle, phase stepped by gamma per column
+                and delta per row
+wrf_outq        Output queue of eight rows (one block)
+=============== ===================================================================
+
+3. Top Internal Interfaces
+==========================
+
+The internal interfaces of the top are fixed here, so that units can be
+built and tested apart. All are in ``clk_core`` unless stated.
+
+3.1 Block record, footprint to tags
+-----------------------------------
+
+The footprint unit hands one record per accepted descriptor to the tag stage
+on a valid/ready interface (``fp_valid``, ``fp_ready``). The record holds
+the following fields.
+
+================ ======= =============================================================
+Signal           Width   Meaning
+================ ======= =============================================================
+fp_x0            18      ``ix4 - 7``, signed, saturated to ``[-24, lastX + 1]``
+fp_y0            18      ``iy4 - 7``, signed, saturated to ``[-15, lastY + 1]``
+fp_last_x        16      Plane's last column
+fp_last_y        16      Plane's last row
+fp_slot          3       Reference slot
+fp_plane         2       Plane
+fp_base          34      Plane base address, bits 39:6
+fp_pitch         10      Plane pitch, bits 15:6
+fp_error         2       0 none, 1 slot error, 2 shear error
+fp_header        106     Header word fields (section 5.2), error bit set for a slot or
+                         shear error
+================ ======= =============================================================
+
+The saturation of ``fp_x0`` and ``fp_y0`` does not change any footprint
+sample, because every column left of ``-24`` and right of ``lastX + 1``
+clips to the same edge sample.
+
+3.2 Tags and block queue
+------------------------
+
+A line index is ``{set[4:0], way[1:0]}``. For a block without error the tag
+stage computes the segment range ``gx_lo = Clip3(0, lastX, x0) / 12`` to
+``gx_hi = Clip3(0, lastX, x0 + 23) / 12`` and the line rows
+``ly_lo = Clip3(0, lastY, y0) >> 2`` to ``ly_hi = Clip3(0, lastY, y0 + 14) >> 2``.
+The block uses the line columns ``gx_lo >> 2`` to ``gx_hi >> 2`` (one or
+two) and the line rows ``ly_lo`` to ``ly_hi`` (up to five), so at most ten
+lines, each in a different set. The line at line row ``ly_lo + j`` and line
+column ``(gx_lo >> 2) + i`` is entry ``2j + i`` of the block's line map.
+
+The queue head is offered to the gather with the following fields, and the
+gather pops it with ``q_take``.
+
+================ ======= =============================================================
+Signal           Width   Meaning
+================ ======= =============================================================
+q_valid          1       Head entry valid
+q_take           1       From the gather, pops the head
+q_x0, q_y0       18      As in the block record
+q_last_x/y       16      As in the block record
+q_gx_lo          13      First segment index
+q_gx_hi          13      Last segment index
+q_ly_lo          14      First line row
+q_header         106     Header fields
+q_error          1       Slot or shear error, no lines
+q_line           70      Line map, ten 7-bit line indices, entry e in bits 7e+6 to 7e
+q_line_used      10      Map entries in use
+================ ======= =============================================================
+
+The tag stage exports the state of every line as two 128-bit vectors:
+``line_ready`` (filled without error) and ``line_error`` (the last fetch had an
+error beat). The gather starts a block when each used line is ready or in
+error. A line in error stays so until its reference count is zero, and is
+then invalid. When the gather has issued the last bank read of a block, it
+returns the block's line map with ``rel_valid``, ``rel_line`` and
+``rel_used`` (with ``rel_ready``), and the tag stage decrements each line's
+reference count.
+
+3.3 Fill requests and bank writes
+---------------------------------
+
+The tag stage requests a line fetch with ``fr_valid``, ``fr_ready``,
+``fr_line`` (7), ``fr_addr`` (34, address bits 39:6 of row 0 of the line)
+and ``fr_pitch`` (10). The fill unit reads the line as four bursts, its rows
+in order, and writes beat ``b`` of row ``k`` into bank ``{set[0], b[1:0]}``
+at word ``{set[4:1], way[1:0], k[1:0]}``. It reports the end of each line
+with ``fd_valid``, ``fd_line`` (7) and ``fd_error``.
+
+Bank writes go to the gather, which owns the bank ports, on ``fw_valid``,
+``fw_ready``, ``fw_bank`` (3), ``fw_addr`` (8) and ``fw_data`` (128). The
+gather's reads go first, so ``fw_ready`` is low for a bank that the gather
+reads in that cycle.
+
+3.4 Registers
+-------------
+
+``wrf_regs`` gives the footprint unit the slot registers and SLOT_VALID as
+flat vectors, and takes one-cycle event pulses: ``ev_slot_error`` and
+``ev_shear_error`` from the footprint unit, ``ev_axi_error`` from the fill
+unit (in ``clk_core``), ``ev_accept`` from the footprint unit and
+``ev_block_done`` from the merge. It drives ``flush_req`` to the tag stage
+and takes ``flush_busy`` and ``fill_busy`` back.
+
+4. Partition Interface
+======================
+
+4.1 Ports
+---------
+
+The four partitions share the row bus. Each has its own ``row_valid``,
+``slot_free`` and output port. The partition ports are listed below.
+
+============== ===== ======== ================================================
+Port           Dir   Width    Description
+============== ===== ======== ================================================
+clk_core       in    1        Core clock
+rst_core_n     in    1        Synchronous reset from the top, active low
+scan_en        in    1        Scan shift enable
+test_mode      in    1        Test mode
+scan_in        in    6        Scan chain inputs
+scan_out       out   6        Scan chain outputs
+row_valid      in    1        Row bus word for this partition
+row_header     in    1        The word is a block header
+row_addr       in    7        ``{slot[2:0], word[3:0]}``
+row_data       in    240      Header fields or 24 samples of 10 bits
+slot_free      out   1        One pulse for each slot released
+out_valid      out   1        Filtered row valid
+out_ready      in    1        Filtered row accepted
+out_data       out   128      Eight 16-bit samples, as ``pred_data``
+out_last       out   1        Last row of the block
+out_tag        out   8        Block tag
+out_error      out   1        Block error flag
+============== ===== ======== ================================================
+
+4.2 Row bus protocol
+--------------------
+
+Block ``n`` after reset goes to partition ``n mod 4``. Each partition has
+eight footprint slots, used in turn from slot 0, and starts with eight
+credits. The gather spends one credit for each block it sends to a partition,
+and ``slot_free`` returns one. A block is sent as 16 words in order: the
+header to word 0 and footprint row ``r`` to word ``r + 1``. The words of a
+block may have gaps between them.
+
+Slot ``s`` lies in window buffer ``s[0]`` at words ``{s[2:1], word[3:0]}``,
+so consecutive blocks of a partition alternate between the two buffers. The
+partition starts the horizontal pass on a slot once its word 15 is written,
+and pulses ``slot_free`` once the horizontal pass has read the slot's last
+row.
+
+4.3 Header word
+---------------
+
+The header word carries the block's filter setup in the low bits of
+``row_data``. Bits 239 to 106 are zero.
+
+========== ============ ================================================
+Bits       Field        Description
+========== ============ ================================================
+15:0       alpha        Signed
+31:16      beta         Signed
+47:32      gamma        Signed
+63:48      delta        Signed
+79:64      sx4          Unsigned
+95:80      sy4          Unsigned
+96         compound     Vertical rounding, interface section 5.4
+97         error        The block leaves as zero rows with its error flag
+105:98     tag          Block tag
+========== ============ ================================================
+
+A row word carries footprint sample ``k`` in bits ``10k + 9`` to ``10k``.
+For a block with its error flag set, the gather sends 15 rows of zeros and
+reads no bank.
+
+5. Partition Pipeline
+=====================
+
+5.1 Units and their contracts
+-----------------------------
+
+``wrf_coeff`` takes a phase index (8 bits, 0 to 192) and gives its eight
+taps, each a signed 8-bit value, tap ``t`` in bits ``8t + 7`` to ``8t``, one
+cycle later.
+
+``wrf_hfilter`` is a free-running pipeline of fixed latency without stall.
+Each issue gives it the 15 window samples of a footprint row (150 bits), the
+row index ``r``, the first column ``c`` of the issue, and the block's
+``sx4``, ``alpha`` and ``beta``. After its latency it gives ``H_LANES``
+intermediate values ``h(r, c + lane)`` with ``r`` and ``c`` passed through.
+
+``wrf_vfilter`` is a free-running pipeline of fixed latency without stall.
+Each issue gives it eight intermediate values ``h(r + t, c)`` for ``t`` = 0
+to 7 (128 bits), the output position ``r`` and ``c``, the block's ``sy4``,
+``gamma``, ``delta`` and the compound flag. After its latency it gives
+``pred(r, c)`` with ``r`` and ``c`` passed through.
+
+The window, row buffer and output queue issue work only when its result has
+a place to go, so the filter pipelines never stall.
+
+5.2 Sizing
+----------
+
+A block has 15 footprint rows and 8 x 15 horizontal outputs. At ``H_LANES``
+= 2 a partition needs 60 cycles for the horizontal pass and 64 for the
+vertical, so four partitions deliver a block every 16 cycles. At 1 the
+horizontal pass takes 120 cycles and the unit delivers a block every 30
+cycles.
+
+6. Bank-to-Window Pipeline
+==========================
+
+A row is written into the window buffer five cycles after its bank read,
+against the limit of six. Each step in the following table is one clock edge.
+
+===== =====================================================================
+Edge  Step
+===== =====================================================================
+0     Bank address and enable captured by the SRAM, whose clock is advanced
+      against its interface registers by about its 50 ps hold time
+1     Bank output captured in a register beside the bank
+2     Rotated 24-sample row captured at the gather
+3     Row captured in a repeater register in the band, near the partitions
+4     Row captured in the partition's input register at its pins
+5     Row written into the window buffer
+===== =====================================================================
+
+7. Cache Organization
+=====================
+
+The 128 lines are 32 sets of four ways. A line is four segments wide (48
+samples, one 64-byte burst) and four rows tall. Its set is its line column
+modulo 4 with its line row modulo 8, so the up to ten lines of one footprint
+fall in different sets. Segment column ``gx`` lies in bank ``gx mod 8``, so
+any three adjacent segments of one row lie in three different banks, and the
+word of a segment is the line's index within its half of the banks (6 bits)
+with its row in the line (2 bits). A line's tag holds its slot, plane and the
+bits of its line column and row above those of the set.
+
+8. Clocks and Resets
+====================
+
+The three clocks and their resets are given in the interface specification.
+``clk_lite`` is timed as synchronous to ``clk_core``, and the two trees are
+balanced to each other. ``clk_fabric`` crosses only through the asynchronous
+FIFOs of the fill unit and the reset synchronizers. Control state uses a
+synchronous reset from the domain's synchronizer, and datapath registers
+have no reset.
+
+9. Verification
+===============
+
+9.1 Reference model and test cases
+----------------------------------
+
+The reference model in ``model/`` computes the unit's output bit-exactly from
+the interface specification and writes the test cases into ``tests/cases/``.
+Each case is a folder with the files below, read by the testbench with
+``$readmemh``.
+
+=============== ===================================================================
+File            Content
+=============== ===================================================================
+count.hex       Four 32-bit words: register writes, descriptors, expected rows,
+                AXI4 error addresses
+config.hex      One register write a line: ``{addr[11:0], data[31:0]}``
+memory.hex      Memory image, 128-bit words at word address ``byte address >> 4``,
+                with ``@`` address lines; the image covers byte addresses below
+                2^20
+desc.hex        One descriptor a line: ``{3'b0, barrier, desc[255:0]}``
+expect.hex      One row a line: ``{2'b0, error, last, tag[7:0], data[127:0]}``
+axi_error.hex   Word addresses whose first read returns SLVERR
+errors.hex      Expected final ERR_SLOT, ERR_SHEAR and ERR_AXI
+=============== ===================================================================
+
+A descriptor with ``barrier`` set is sent only after every row before it has
+left on ``pred_``. A case that injects an AXI4 error lets only one block in
+a barrier group use the line with the error, so the flagged blocks do not
+depend on timing.
+
+9.2 Sustained workload
+----------------------
+
+The sustained workload is two adjacent 64 x 64 luma superblocks and their
+4:2:0 chroma, inside a 320 x 160 frame, under one global warp with a
+rotation of 0.5 degrees and a zoom of 1.02. Within each superblock the 16 x
+16 luma areas are taken in raster order, each giving its four luma blocks in
+raster order, then one Cb and one Cr block, for 192 blocks in all. The
+memory answers each burst after 40 ``clk_fabric`` cycles with one beat per
+cycle, and ``pred_ready`` is held high. The figure ``samples_per_kcycle`` is
+64 samples per block times the number of blocks, times 1000, over the
+``clk_core`` cycles from the first descriptor accepted to the last row
+returned. The requirement is at least 2036.
