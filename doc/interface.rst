@@ -188,8 +188,10 @@ warped motion model, with 16 fractional bits.
 ========== ============ ================================================
 Bits       Field        Description
 ========== ============ ================================================
-15:0       pos_x        Column of the block's top-left sample in the plane
-31:16      pos_y        Row of the block's top-left sample in the plane
+15:0       pos_x        Column of the block's top-left sample in the plane,
+                        unsigned
+31:16      pos_y        Row of the block's top-left sample in the plane,
+                        unsigned
 33:32      plane        0 Y, 1 Cb, 2 Cr, 3 invalid (slot error)
 36:34      slot         Reference slot, 0 to 7
 37         compound     1 for a compound block (section 5.4)
@@ -229,8 +231,9 @@ Within this range the shear is valid when the setup of section 5.1 gives
 ---------------
 
 The shear terms are those of the setup shear process (AV1 specification,
-section 7.11.3.6), with its ``Div_Lut`` table of 257 entries
-(``DIV_LUT_BITS`` = 8, ``DIV_LUT_PREC_BITS`` = 14). ``Round2(x, n)`` is
+section 7.11.3.6), with the ``Div_Lut`` table of 257 entries of the resolve
+divisor process (section 7.11.3.7, ``DIV_LUT_BITS`` = 8,
+``DIV_LUT_PREC_BITS`` = 14). ``Round2(x, n)`` is
 ``(x + 2^(n-1)) >> n`` with an arithmetic shift, and ``Round2Signed(x, n)``
 is ``Round2(x, n)`` for ``x >= 0`` and ``-Round2(-x, n)`` otherwise.
 
@@ -298,12 +301,14 @@ rows of the block, for ``r`` = 0 to 7 and ``c`` = 0 to 7:
     sy = sy4 + gamma * (c - 4) + delta * (r - 4)
     o  = Round2(sy, 10) + 64
     v  = sum over t = 0..7 of F(o, t) * h(r + t, c)
-    pred(r, c) = Round2(v, 7)                          compound block
+    pred(r, c) = Round2(v, 7) + 24576                  compound block
     pred(r, c) = Clip3(0, 1023, Round2(v, 11))         single-reference block
 
-A compound block's samples are signed 16-bit values for the blend, without a
-clip. A single-reference block's samples are 10-bit values in the low bits,
-with bits 15 to 10 zero.
+A compound block's samples are left unclipped for the blend. Round2(v, 7)
+lies between -16434 and 32802 for 10-bit input, so it carries an offset of
+24576 (2^14 + 2^13), which keeps every value in 16 bits unsigned (8142 to
+57378). The blend removes the offset. A single-reference block's samples are
+10-bit values in the low bits, with bits 15 to 10 zero.
 
 6. Tile Cache and Ordering
 ==========================
@@ -317,6 +322,8 @@ the following rules.
 
 * A descriptor is checked and looked up in the order of arrival, and blocks
   leave in that order.
+* A block fetches every line under its 15 footprint rows and 24 footprint
+  columns (``ix4 - 7`` to ``ix4 + 16``), each clipped to the plane.
 * A line that a queued block refers to is not replaced. A line is fetched at
   most once while it is valid or being fetched, so blocks that share a line
   share its fetch.
@@ -370,6 +377,7 @@ Offset    Name             Access Reset       Description
 0x020     SLOT_VALID       RW     0           Bit s set when slot s is configured
 0x024     BLOCK_COUNT      RO     0           Blocks returned on ``pred_``, wraps
 0x100+32s BASE_Y_LO        RW     0           Slot s, plane 0 address, bits 31:6
+                                              in 31:6, bits 5:0 ignored
 0x104+32s BASE_Y_HI        RW     0           Slot s, plane 0 address, bits 39:32 in 7:0
 0x108+32s BASE_CB_LO       RW     0           Slot s, plane 1 address, bits 31:6
 0x10C+32s BASE_CB_HI       RW     0           Slot s, plane 1 address, bits 39:32 in 7:0

@@ -353,17 +353,23 @@ axi_error.hex   Word addresses whose first read returns SLVERR
 errors.hex      Expected final ERR_SLOT, ERR_SHEAR and ERR_AXI
 =============== ===================================================================
 
-A descriptor with ``barrier`` set is sent only after every row before it has
-left on ``pred_``. A case that injects an AXI4 error lets only one block in
+Every file begins with one ``//`` comment line. The hex digit widths are 8,
+11, 32, 65, 35, 8 and 8 for the files in the order of the table, and
+``config.hex`` writes the slot registers, then SLOT_VALID. A descriptor with
+``barrier`` set is sent only after every row before it has left on
+``pred_``. Each word listed in ``axi_error.hex`` answers SLVERR on its first
+read only, so the final ERR_AXI equals the number of listed words. A case that injects an AXI4 error lets only one block in
 a barrier group use the line with the error, so the flagged blocks do not
 depend on timing.
 
 9.2 Sustained workload
 ----------------------
 
-The sustained workload is two adjacent 64 x 64 luma superblocks and their
-4:2:0 chroma, inside a 320 x 160 frame, under one global warp with a
-rotation of 0.5 degrees and a zoom of 1.02. Within each superblock the 16 x
+The sustained workload is two adjacent 64 x 64 luma superblocks, at luma
+(64, 64) and (128, 64), and their 4:2:0 chroma, inside a 320 x 160 frame in
+slot 0, under one global warp with a zoom of 1.02 and a rotation of 0.5
+degrees about (160, 80), that is ``mat`` = (-162640, -197920, 66844, -583,
+583, 66844). Every block is single-reference, and its tag is its index. Within each superblock the 16 x
 16 luma areas are taken in raster order, each giving its four luma blocks in
 raster order, then one Cb and one Cr block, for 192 blocks in all. The
 memory answers each burst after 40 ``clk_fabric`` cycles with one beat per

@@ -120,7 +120,9 @@ module wrf_vfilter (
         end
     endfunction
 
-    localparam [SUM_WIDTH-1:0] BIAS_COMPOUND = bias(64);
+    // A compound sample carries an offset of 24576 (2^14 + 2^13), added here
+    // ahead of the rounding, so that every value fits 16 bits unsigned.
+    localparam [SUM_WIDTH-1:0] BIAS_COMPOUND = bias(64 + (24576 << 7));
     localparam [SUM_WIDTH-1:0] BIAS_SINGLE   = bias(1024);
 
     // ------------------------------------------------------------------------
@@ -329,8 +331,8 @@ module wrf_vfilter (
     wire [SUM_WIDTH-1:0] total        = level7_sum + level7_carry;
     // verilator lint_on UNUSEDSIGNAL
 
-    // A compound sample keeps the low 16 bits of Round2(v, 7). A single
-    // reference sample is Round2(v, 11) clipped to 0 to 1023.
+    // A compound sample is Round2(v, 7) + 24576, between 8142 and 57378. A
+    // single reference sample is Round2(v, 11) clipped to 0 to 1023.
     wire       below_zero = total[23];
     wire       above_max  = |total[22:21];
     wire [9:0] clipped    = below_zero ? 10'd0 : (above_max ? 10'd1023 : total[20:11]);

@@ -165,7 +165,7 @@ def vertical_vectors(blocks):
     lines = []
     for h, sy4, gamma, delta, compound in blocks:
         h = np.asarray(h, dtype=np.int64)
-        pred, phase = vertical_pass(h, sy4, gamma, delta, compound)
+        pred, phase = vertical_pass(h, sy4, gamma, delta, compound)[:2]
         assert phase.min() >= 0 and phase.max() <= 192
         for r in range(8):
             for c in range(8):
