@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// wrf_reset_sync.v  Reset synchronizer with scan bypass
+// ----------------------------------------------------------------------------
+
+module wrf_reset_sync (
+  input  wire clk,
+  input  wire rst_in_n,
+  input  wire test_mode,
+  output wire rst_out_n
+);
+
+  reg stage1;
+  reg stage2;
+
+  // Asserted at once, released on the second edge after rst_in_n rises
+  always @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+endmodule

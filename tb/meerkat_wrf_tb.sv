@@ -1,0 +1,1725 @@
+// ----------------------------------------------------------------------------
+// meerkat_wrf_tb.sv  Self-checking top-level testbench of Meerkat-WRF
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module meerkat_wrf_tb;
+
+  // --------------------------------------------------------------------------
+  // Sizes and bounds
+  // --------------------------------------------------------------------------
+
+  localparam integer CONFIG_MAX      = 1024;
+  localparam integer DESC_MAX        = 4096;
+  localparam integer EXPECT_MAX      = 8 * DESC_MAX;
+  localparam integer SEND_MAX        = 2 * DESC_MAX + 64;
+  localparam integer LITE_MAX        = 8192;
+  localparam integer ACCEPT_SPACING  = 16;
+  localparam integer RESET_BOUND     = 4;
+  localparam integer REQUEST_BOUND   = 256;
+  localparam integer MID_BURSTS      = 40;
+  localparam integer MID_ROWS        = 64;
+  localparam integer WATCHDOG_CYCLES = 40000;
+  localparam integer RUN_CYCLES      = 3000000;
+
+  localparam [11:0] REG_ID          = 12'h000;
+  localparam [11:0] REG_CTRL        = 12'h004;
+  localparam [11:0] REG_STATUS      = 12'h008;
+  localparam [11:0] REG_IRQ_STATUS  = 12'h00C;
+  localparam [11:0] REG_IRQ_ENABLE  = 12'h010;
+  localparam [11:0] REG_ERR_SLOT    = 12'h014;
+  localparam [11:0] REG_ERR_SHEAR   = 12'h018;
+  localparam [11:0] REG_ERR_AXI     = 12'h01C;
+  localparam [11:0] REG_SLOT_VALID  = 12'h020;
+  localparam [11:0] REG_BLOCK_COUNT = 12'h024;
+  localparam [11:0] REG_SLOT_BASE   = 12'h100;
+
+  localparam [31:0] ID_VALUE        = 32'h5752_4631;
+
+  localparam [1:0]  RESP_OKAY       = 2'b00;
+  localparam [1:0]  RESP_SLVERR     = 2'b10;
+
+  localparam [1:0]  LITE_READ       = 2'd0;
+  localparam [1:0]  LITE_WRITE      = 2'd1;
+  localparam [1:0]  LITE_BOTH       = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // Run options and case files
+  // --------------------------------------------------------------------------
+
+  string  test_name;
+  string  case_name;
+  string  case_dir;
+  string  phase;
+  integer seed;
+  real    period_ns;
+  reg     bench_failed;
+
+  reg [31:0]  case_count  [0:3];
+  reg [43:0]  case_config [0:CONFIG_MAX-1];
+  reg [259:0] case_desc   [0:DESC_MAX-1];
+  reg [139:0] case_expect [0:EXPECT_MAX-1];
+  reg [31:0]  case_errors [0:2];
+  integer     config_count;
+  integer     desc_count;
+  integer     expect_count;
+  integer     axi_error_count;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+
+  reg     clk_core;
+  reg     clk_lite;
+  reg     clk_fabric;
+  reg     rst_core_n;
+  reg     rst_lite_n;
+  reg     rst_fabric_n;
+  integer core_cycle;
+  integer lite_cycle;
+  integer fabric_cycle;
+
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge clk_lite)
+    lite_cycle <= lite_cycle + 1;
+
+  always @(posedge clk_fabric)
+    fabric_cycle <= fabric_cycle + 1;
+
+  // clk_lite changes in the same step as clk_core so that no flop of either
+  // clock sees the other's new values on a shared edge.
+  task automatic run_core_clock(input integer period_ps);
+    real high_ns;
+    real low_ns;
+    high_ns = (period_ps / 2) / 1000.0;
+    low_ns  = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns);
+      clk_core = 1'b1;
+      clk_lite = !clk_lite;
+      #(high_ns);
+      clk_core = 1'b0;
+    end
+  endtask
+
+  task automatic run_fabric_clock;
+    #0.3;
+    forever begin
+      clk_fabric = 1'b1;
+      #0.625;
+      clk_fabric = 1'b0;
+      #0.625;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  reg          desc_valid;
+  wire         desc_ready;
+  reg  [255:0] desc_data;
+
+  wire         pred_valid;
+  reg          pred_ready;
+  wire [127:0] pred_data;
+  wire         pred_last;
+  wire [7:0]   pred_tag;
+  wire         pred_error;
+
+  wire [3:0]   axi_arid;
+  wire [39:0]  axi_araddr;
+  wire [7:0]   axi_arlen;
+  wire [2:0]   axi_arsize;
+  wire [1:0]   axi_arburst;
+  wire         axi_arvalid;
+  wire         axi_arready;
+  wire [3:0]   axi_rid;
+  wire [127:0] axi_rdata;
+  wire [1:0]   axi_rresp;
+  wire         axi_rlast;
+  wire         axi_rvalid;
+  wire         axi_rready;
+
+  reg  [11:0]  lite_awaddr;
+  reg          lite_awvalid;
+  wire         lite_awready;
+  reg  [31:0]  lite_wdata;
+  reg  [3:0]   lite_wstrb;
+  reg          lite_wvalid;
+  wire         lite_wready;
+  wire [1:0]   lite_bresp;
+  wire         lite_bvalid;
+  reg          lite_bready;
+  reg  [11:0]  lite_araddr;
+  reg          lite_arvalid;
+  wire         lite_arready;
+  wire [31:0]  lite_rdata;
+  wire [1:0]   lite_rresp;
+  wire         lite_rvalid;
+  reg          lite_rready;
+  wire         lite_irq;
+
+  wire [31:0]  scan_out;
+
+  meerkat_wrf dut (
+    .clk_core     (clk_core),
+    .clk_lite     (clk_lite),
+    .clk_fabric   (clk_fabric),
+    .rst_core_n   (rst_core_n),
+    .rst_lite_n   (rst_lite_n),
+    .rst_fabric_n (rst_fabric_n),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (32'd0),
+    .scan_out     (scan_out),
+    .desc_valid   (desc_valid),
+    .desc_ready   (desc_ready),
+    .desc_data    (desc_data),
+    .pred_valid   (pred_valid),
+    .pred_ready   (pred_ready),
+    .pred_data    (pred_data),
+    .pred_last    (pred_last),
+    .pred_tag     (pred_tag),
+    .pred_error   (pred_error),
+    .axi_arid     (axi_arid),
+    .axi_araddr   (axi_araddr),
+    .axi_arlen    (axi_arlen),
+    .axi_arsize   (axi_arsize),
+    .axi_arburst  (axi_arburst),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_rid      (axi_rid),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .axi_rlast    (axi_rlast),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .lite_awaddr  (lite_awaddr),
+    .lite_awvalid (lite_awvalid),
+    .lite_awready (lite_awready),
+    .lite_wdata   (lite_wdata),
+    .lite_wstrb   (lite_wstrb),
+    .lite_wvalid  (lite_wvalid),
+    .lite_wready  (lite_wready),
+    .lite_bresp   (lite_bresp),
+    .lite_bvalid  (lite_bvalid),
+    .lite_bready  (lite_bready),
+    .lite_araddr  (lite_araddr),
+    .lite_arvalid (lite_arvalid),
+    .lite_arready (lite_arready),
+    .lite_rdata   (lite_rdata),
+    .lite_rresp   (lite_rresp),
+    .lite_rvalid  (lite_rvalid),
+    .lite_rready  (lite_rready),
+    .lite_irq     (lite_irq)
+  );
+
+  // --------------------------------------------------------------------------
+  // Memory model
+  // --------------------------------------------------------------------------
+
+  reg  [15:0] memory_latency;
+  reg  [6:0]  memory_arready_gap;
+  reg  [6:0]  memory_rvalid_gap;
+  reg  [1:0]  memory_fault;
+  reg  [31:0] memory_seed;
+  integer     bursts_issued;
+  integer     bursts_outstanding;
+  integer     error_beats;
+  wire        memory_failed;
+
+  wrf_tb_axi_memory u_memory (
+    .clk                (clk_fabric),
+    .rst_n              (rst_fabric_n),
+    .latency            (memory_latency),
+    .arready_gap        (memory_arready_gap),
+    .rvalid_gap         (memory_rvalid_gap),
+    .fault              (memory_fault),
+    .seed               (memory_seed),
+    .axi_arid           (axi_arid),
+    .axi_araddr         (axi_araddr),
+    .axi_arlen          (axi_arlen),
+    .axi_arsize         (axi_arsize),
+    .axi_arburst        (axi_arburst),
+    .axi_arvalid        (axi_arvalid),
+    .axi_arready        (axi_arready),
+    .axi_rid            (axi_rid),
+    .axi_rdata          (axi_rdata),
+    .axi_rresp          (axi_rresp),
+    .axi_rlast          (axi_rlast),
+    .axi_rvalid         (axi_rvalid),
+    .axi_rready         (axi_rready),
+    .bursts_issued      (bursts_issued),
+    .bursts_outstanding (bursts_outstanding),
+    .error_beats        (error_beats),
+    .failed             (memory_failed)
+  );
+
+  // --------------------------------------------------------------------------
+  // Handshake checks
+  // --------------------------------------------------------------------------
+
+  wire [9:0] port_failed;
+
+  wrf_tb_handshake_check #(.WIDTH(256), .NAME("desc")) u_check_desc (
+    .clk     (clk_core),
+    .enable  (rst_core_n),
+    .valid   (desc_valid),
+    .ready   (desc_ready),
+    .payload (desc_data),
+    .failed  (port_failed[0])
+  );
+
+  wrf_tb_handshake_check #(.WIDTH(138), .NAME("pred")) u_check_pred (
+    .clk     (clk_core),
+    .enable  (rst_core_n),
+    .valid   (pred_valid),
+    .ready   (pred_ready),
+    .payload ({pred_error, pred_last, pred_tag, pred_data}),
+    .failed  (port_failed[1])
+  );
+
+  wrf_tb_handshake_check #(.WIDTH(57), .NAME("axi_ar")) u_check_axi_ar (
+    .clk     (clk_fabric),
+    .enable  (rst_fabric_n),
+    .valid   (axi_arvalid),
+    .ready   (axi_arready),
+    .payload ({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst}),
+    .failed  (port_failed[2])
+  );
+
+  wrf_tb_handshake_check #(.WIDTH(135), .NAME("axi_r")) u_check_axi_r (
+    .clk     (clk_fabric),
+    .enable  (rst_fabric_n),
+    .valid   (axi_rvalid),
+    .ready   (axi_rready),
+    .payload ({axi_rid, axi_rdata, axi_rresp, axi_rlast}),
+    .failed  (port_failed[3])
+  );
+
+  wrf_tb_handshake_check #(.WIDTH(12), .NAME("lite_aw")) u_check_lite_aw (
+    .clk     (clk_lite),
+    .enable  (rst_lite_n),
+    .valid   (lite_awvalid),
+    .ready   (lite_awready),
+    .payload (lite_awaddr),
+    .failed  (port_failed[4])
+  );
+
+  wrf_tb_handshake_check #(.WIDTH(36), .NAME("lite_w")) u_check_lite_w (
+    .clk     (clk_lite),
+    .enable  (rst_lite_n),
+    .valid   (lite_wvalid),
+    .ready   (lite_wready),
+    .payload ({lite_wdata, lite_wstrb}),
+    .failed  (port_failed[5])
+  );
+
+  wrf_tb_handshake_check #(.WIDTH(2), .NAME("lite_b")) u_check_lite_b (
+    .clk     (clk_lite),
+    .enable  (rst_lite_n),
+    .valid   (lite_bvalid),
+    .ready   (lite_bready),
+    .payload (lite_bresp),
+    .failed  (port_failed[6])
+  );
+
+  wrf_tb_handshake_check #(.WIDTH(12), .NAME("lite_ar")) u_check_lite_ar (
+    .clk     (clk_lite),
+    .enable  (rst_lite_n),
+    .valid   (lite_arvalid),
+    .ready   (lite_arready),
+    .payload (lite_araddr),
+    .failed  (port_failed[7])
+  );
+
+  wrf_tb_handshake_check #(.WIDTH(34), .NAME("lite_r")) u_check_lite_r (
+    .clk     (clk_lite),
+    .enable  (rst_lite_n),
+    .valid   (lite_rvalid),
+    .ready   (lite_rready),
+    .payload ({lite_rdata, lite_rresp}),
+    .failed  (port_failed[8])
+  );
+
+  assign port_failed[9] = memory_failed;
+
+  // --------------------------------------------------------------------------
+  // Failure report and random source
+  // --------------------------------------------------------------------------
+
+  string fail_text;
+  event  failure;
+
+  // Every check reports through here, the first message is printed
+  task automatic fail(input string message);
+    if (!bench_failed)
+      fail_text = message;
+    bench_failed = 1'b1;
+    -> failure;
+  endtask
+
+  always @(failure) begin
+    $display("BENCH FAIL %s (test %s, case %s, phase %s, %0t ps)",
+             fail_text, test_name, case_name, phase, $realtime);
+    $finish;
+  end
+
+  reg [31:0] random_state;
+
+  function automatic integer random_percent;
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    random_percent = random_state % 100;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Descriptor stream and expected rows
+  // --------------------------------------------------------------------------
+
+  reg [256:0] send_entry  [0:SEND_MAX-1];
+  integer     send_source [0:SEND_MAX-1];
+  integer     send_count;
+  integer     send_next;
+  integer     expect_next;
+  integer     blocks_returned;
+  integer     accepts;
+  integer     first_accept_cycle;
+  integer     last_accept_cycle;
+  integer     last_row_cycle;
+  integer     progress_cycle;
+  integer     desc_gap;
+  integer     pred_gap;
+  reg         stream_restart;
+
+  // A block's rows come from expect.hex (source is its case index) or are
+  // the eight zero rows of a block with an error (source -1).
+  task automatic queue_block(input [256:0] entry, input integer source);
+    if (send_count >= SEND_MAX)
+      fail("too many descriptors for the bench");
+    else begin
+      send_entry[send_count]  = entry;
+      send_source[send_count] = source;
+      send_count = send_count + 1;
+    end
+  endtask
+
+  task automatic queue_case_block(input integer index);
+    queue_block(case_desc[index][256:0], index);
+  endtask
+
+  task automatic queue_error_block(input [255:0] descriptor);
+    queue_block({1'b0, descriptor}, -1);
+  endtask
+
+  task automatic queue_flagged_block(input integer index);
+    queue_block(case_desc[index][256:0], -1);
+  endtask
+
+  function automatic [139:0] expected_row(input integer row);
+    integer entry;
+    entry = row / 8;
+    if (send_source[entry] >= 0)
+      expected_row = case_expect[8 * send_source[entry] + row % 8];
+    else
+      expected_row = {2'b00, 1'b1, row % 8 == 7, send_entry[entry][47:40], 128'd0};
+  endfunction
+
+  function automatic integer case_row(input integer row);
+    case_row = send_source[row / 8] >= 0 ? 8 * send_source[row / 8] + row % 8 : -1;
+  endfunction
+
+  // Called between clock edges, so no process sees a half-updated stream
+  task automatic restart_stream;
+    send_count      = 0;
+    send_next       = 0;
+    expect_next     = 0;
+    blocks_returned = 0;
+    accepts         = 0;
+    stream_restart  = 1'b1;
+  endtask
+
+  task automatic wait_stream_done;
+    while (expect_next < 8 * send_count || send_next < send_count)
+      @(posedge clk_core);
+  endtask
+
+  // Descriptor driver, barriers wait for every earlier row
+  always @(posedge clk_core) begin : descriptor_driver
+    reg taken;
+    taken = desc_valid && desc_ready;
+    if (taken) begin
+      if (accepts > 0 && core_cycle - last_accept_cycle < ACCEPT_SPACING)
+        fail($sformatf("descriptors accepted %0d cycles apart, at most one every %0d allowed",
+                       core_cycle - last_accept_cycle, ACCEPT_SPACING));
+      if (accepts == 0)
+        first_accept_cycle = core_cycle;
+      last_accept_cycle = core_cycle;
+      accepts           = accepts + 1;
+      send_next         = send_next + 1;
+      progress_cycle    = core_cycle;
+    end
+    if (stream_restart) begin
+      stream_restart = 1'b0;
+      desc_valid <= 1'b0;
+    end
+    else if (!desc_valid || taken) begin
+      if (send_next < send_count
+          && (!send_entry[send_next][256] || expect_next == 8 * send_next)
+          && random_percent() >= desc_gap) begin
+        desc_valid <= 1'b1;
+        desc_data  <= send_entry[send_next][255:0];
+      end
+      else begin
+        desc_valid <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Prediction checker
+  // --------------------------------------------------------------------------
+
+  function automatic string row_text(input [139:0] row);
+    row_text = $sformatf("error %0d last %0d tag %02h data %032h", row[137], row[136], row[135:128], row[127:0]);
+  endfunction
+
+  always @(posedge clk_core) begin : prediction_checker
+    reg [139:0] got;
+    reg [139:0] expected;
+    if (pred_valid && pred_ready) begin
+      got = {2'b00, pred_error, pred_last, pred_tag, pred_data};
+      if (expect_next >= 8 * send_count)
+        fail($sformatf("row %0d of the stream not expected, got %s", expect_next, row_text(got)));
+      else begin
+        expected = expected_row(expect_next);
+        if (got != expected)
+          fail($sformatf("case %s row %0d (stream row %0d) expected %s got %s",
+                         case_name, case_row(expect_next), expect_next, row_text(expected), row_text(got)));
+      end
+      if (pred_last)
+        blocks_returned = blocks_returned + 1;
+      expect_next    = expect_next + 1;
+      last_row_cycle = core_cycle;
+      progress_cycle = core_cycle;
+    end
+    pred_ready <= random_percent() >= pred_gap;
+  end
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite master
+  // --------------------------------------------------------------------------
+
+  // Access: kind, write address, data, strobes and read address; check:
+  // response check, data check and expected value
+  reg [61:0]  lite_access     [0:LITE_MAX-1];
+  reg [33:0]  lite_check      [0:LITE_MAX-1];
+  string      lite_name       [0:LITE_MAX-1];
+  reg [31:0]  lite_result     [0:LITE_MAX-1];
+  reg [1:0]   lite_rresp_seen [0:LITE_MAX-1];
+  reg [1:0]   lite_bresp_seen [0:LITE_MAX-1];
+  integer     lite_aw_cycle   [0:LITE_MAX-1];
+  integer     lite_ar_cycle   [0:LITE_MAX-1];
+  real        lite_ar_time    [0:LITE_MAX-1];
+  integer     lite_ar_last;
+  integer     lite_count;
+  integer     lite_next;
+  integer     lite_ready_gap;
+  reg         lite_busy;
+  reg         lite_abort;
+  reg         aw_pending;
+  reg         w_pending;
+  reg         ar_pending;
+  reg         b_pending;
+  reg         r_pending;
+
+  function automatic [61:0] lite_word(input [1:0] kind, input [11:0] addr, input [31:0] data, input [3:0] strb,
+                                      input [11:0] read_addr);
+    lite_word = {kind, addr, data, strb, read_addr};
+  endfunction
+
+  // Results are checked as each access completes, so that the tests can
+  // queue accesses without waiting for each.
+  task automatic lite_complete(input integer handle);
+    reg [61:0] access;
+    reg [33:0] check;
+    access = lite_access[handle];
+    check  = lite_check[handle];
+    if (check[33]) begin
+      if (access[61:60] != LITE_READ && lite_bresp_seen[handle] != RESP_OKAY)
+        fail($sformatf("write to %s (%03h) answered %0d, expected OKAY",
+                       lite_name[handle], access[59:48], lite_bresp_seen[handle]));
+      if (access[61:60] != LITE_WRITE && lite_rresp_seen[handle] != RESP_OKAY)
+        fail($sformatf("read of %s (%03h) answered %0d, expected OKAY",
+                       lite_name[handle], access[11:0], lite_rresp_seen[handle]));
+      if (access[61:60] != LITE_WRITE && check[32] && lite_result[handle] != check[31:0])
+        fail($sformatf("register %s (%03h) expected %h got %h",
+                       lite_name[handle], access[11:0], check[31:0], lite_result[handle]));
+    end
+  endtask
+
+  // One access at a time, in the order issued
+  always @(posedge clk_lite) begin : lite_engine
+    reg [61:0] command;
+    if (lite_bvalid && lite_bready && !(lite_busy && b_pending && !w_pending))
+      fail("lite write response with no write waiting for it");
+    if (lite_rvalid && lite_rready && !(lite_busy && r_pending && !ar_pending))
+      fail("lite read response with no read waiting for it");
+
+    if (lite_abort) begin
+      lite_abort = 1'b0;
+      if (lite_busy)
+        lite_next = lite_next + 1;
+      lite_busy  = 1'b0;
+      aw_pending = 1'b0;
+      w_pending  = 1'b0;
+      ar_pending = 1'b0;
+      b_pending  = 1'b0;
+      r_pending  = 1'b0;
+      lite_awvalid <= 1'b0;
+      lite_wvalid  <= 1'b0;
+      lite_arvalid <= 1'b0;
+    end
+    else begin
+      if (lite_busy) begin
+        if ((lite_awvalid && lite_awready) != (lite_wvalid && lite_wready))
+          fail("lite_awready and lite_wready did not rise together");
+        if (lite_awvalid && lite_awready) begin
+          aw_pending = 1'b0;
+          lite_aw_cycle[lite_next] = lite_cycle;
+          lite_awvalid <= 1'b0;
+        end
+        if (lite_wvalid && lite_wready) begin
+          w_pending = 1'b0;
+          lite_wvalid <= 1'b0;
+        end
+        if (lite_arvalid && lite_arready) begin
+          ar_pending = 1'b0;
+          lite_ar_cycle[lite_next] = lite_cycle;
+          lite_ar_time[lite_next]  = $realtime;
+          lite_ar_last = lite_next;
+          lite_arvalid <= 1'b0;
+        end
+        if (b_pending && lite_bvalid && lite_bready) begin
+          b_pending = 1'b0;
+          lite_bresp_seen[lite_next] = lite_bresp;
+        end
+        if (r_pending && lite_rvalid && lite_rready) begin
+          r_pending = 1'b0;
+          lite_result[lite_next]     = lite_rdata;
+          lite_rresp_seen[lite_next] = lite_rresp;
+        end
+        if (!aw_pending && !w_pending && !ar_pending && !b_pending && !r_pending) begin
+          lite_complete(lite_next);
+          lite_next      = lite_next + 1;
+          lite_busy      = 1'b0;
+          progress_cycle = core_cycle;
+        end
+      end
+      if (!lite_busy && lite_next < lite_count) begin
+        command    = lite_access[lite_next];
+        lite_busy  = 1'b1;
+        aw_pending = command[61:60] != LITE_READ;
+        w_pending  = command[61:60] != LITE_READ;
+        b_pending  = command[61:60] != LITE_READ;
+        ar_pending = command[61:60] != LITE_WRITE;
+        r_pending  = command[61:60] != LITE_WRITE;
+        lite_awvalid <= aw_pending;
+        lite_wvalid  <= w_pending;
+        lite_awaddr  <= command[59:48];
+        lite_wdata   <= command[47:16];
+        lite_wstrb   <= command[15:12];
+        lite_arvalid <= ar_pending;
+        lite_araddr  <= command[11:0];
+      end
+    end
+    lite_bready <= random_percent() >= lite_ready_gap;
+    lite_rready <= random_percent() >= lite_ready_gap;
+  end
+
+  task automatic lite_issue(input [61:0] access, input [33:0] check, input string name, output integer handle);
+    handle = lite_count;
+    if (handle >= LITE_MAX)
+      fail("too many register accesses for the bench");
+    else begin
+      lite_access[handle]  = access;
+      lite_check[handle]   = check;
+      lite_name[handle]    = name;
+      lite_count = lite_count + 1;
+    end
+  endtask
+
+  task automatic lite_wait(input integer handle);
+    while (lite_next <= handle)
+      @(posedge clk_lite);
+  endtask
+
+  task automatic lite_sync;
+    while (lite_next < lite_count)
+      @(posedge clk_lite);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register shadow
+  // --------------------------------------------------------------------------
+
+  reg [31:0] shadow [0:1023];
+
+  function automatic [31:0] writable_mask(input [11:0] addr);
+    writable_mask = 32'd0;
+    if (addr[11:2] == REG_IRQ_ENABLE[11:2])
+      writable_mask = 32'h0000_0007;
+    if (addr[11:2] == REG_SLOT_VALID[11:2])
+      writable_mask = 32'h0000_00FF;
+    if (addr[11:8] == 4'h1) begin
+      case (addr[4:2])
+        3'd0, 3'd2, 3'd4: writable_mask = 32'hFFFF_FFC0;
+        3'd1, 3'd3, 3'd5: writable_mask = 32'h0000_00FF;
+        3'd6:             writable_mask = 32'hFFC0_FFC0;
+        default:          writable_mask = 32'hFFFF_FFFF;
+      endcase
+    end
+  endfunction
+
+  function automatic [31:0] strobe_mask(input [3:0] strb);
+    strobe_mask = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+  endfunction
+
+  task automatic shadow_clear;
+    integer index;
+    for (index = 0; index < 1024; index = index + 1)
+      shadow[index] = 32'd0;
+  endtask
+
+  task automatic shadow_write(input [11:0] addr, input [31:0] data, input [3:0] strb);
+    reg [31:0] mask;
+    mask = writable_mask(addr) & strobe_mask(strb);
+    shadow[addr[11:2]] = (shadow[addr[11:2]] & ~mask) | (data & mask);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register access
+  // --------------------------------------------------------------------------
+
+  // Writes and checked reads are queued, a plain read waits for its value
+  task automatic reg_write_strobed(input [11:0] addr, input [31:0] data, input [3:0] strb);
+    integer handle;
+    lite_issue(lite_word(LITE_WRITE, addr, data, strb, 12'd0), {1'b1, 1'b0, 32'd0}, "write", handle);
+    shadow_write(addr, data, strb);
+  endtask
+
+  task automatic reg_write(input [11:0] addr, input [31:0] data);
+    reg_write_strobed(addr, data, 4'hF);
+  endtask
+
+  task automatic reg_expect(input [11:0] addr, input [31:0] expected, input string name);
+    integer handle;
+    lite_issue(lite_word(LITE_READ, 12'd0, 32'd0, 4'd0, addr), {1'b1, 1'b1, expected}, name, handle);
+  endtask
+
+  task automatic reg_read(input [11:0] addr, output [31:0] data);
+    integer handle;
+    lite_issue(lite_word(LITE_READ, 12'd0, 32'd0, 4'd0, addr), {1'b1, 1'b0, 32'd0}, "read", handle);
+    lite_wait(handle);
+    data = lite_result[handle];
+  endtask
+
+  task automatic wait_lite_cycles(input integer count);
+    repeat (count) @(posedge clk_lite);
+  endtask
+
+  // lite_irq is sampled a few cycles after the write that changes it
+  task automatic irq_expect(input expected, input string when);
+    lite_sync();
+    repeat (4) @(posedge clk_lite);
+    if (lite_irq != expected)
+      fail($sformatf("lite_irq %0d, expected %0d, %s", lite_irq, expected, when));
+  endtask
+
+  task automatic program_case_config;
+    integer index;
+    for (index = 0; index < config_count; index = index + 1)
+      reg_write(case_config[index][43:32], case_config[index][31:0]);
+    lite_sync();
+  endtask
+
+  task automatic check_shadow;
+    integer slot;
+    integer word;
+    reg [11:0] addr;
+    reg_expect(REG_IRQ_ENABLE, shadow[REG_IRQ_ENABLE[11:2]], "IRQ_ENABLE");
+    reg_expect(REG_SLOT_VALID, shadow[REG_SLOT_VALID[11:2]], "SLOT_VALID");
+    for (slot = 0; slot < 8; slot = slot + 1)
+      for (word = 0; word < 8; word = word + 1) begin
+        addr = REG_SLOT_BASE + 12'(32 * slot + 4 * word);
+        reg_expect(addr, shadow[addr[11:2]], $sformatf("slot %0d word %0d", slot, word));
+      end
+  endtask
+
+  task automatic wait_idle;
+    reg [31:0] status;
+    integer    polls;
+    polls = 0;
+    do begin
+      if (polls > 200)
+        fail("STATUS.IDLE stayed 0 after the last row");
+      if (polls > 0)
+        wait_lite_cycles(8);
+      reg_read(REG_STATUS, status);
+      polls = polls + 1;
+    end while (!status[0]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset windows
+  // --------------------------------------------------------------------------
+
+  reg     core_reset_window;
+  reg     lite_reset_window;
+  reg     fabric_reset_window;
+  reg     drain_watch;
+  reg     ar_was_waiting;
+  integer requests_seen;
+  integer beats_seen;
+
+  always @(posedge clk_core) begin
+    if (core_reset_window && desc_ready)
+      fail("desc_ready high during the core reset");
+    if (core_reset_window && pred_valid)
+      fail("pred_valid high during the core reset");
+  end
+
+  always @(posedge clk_lite) begin
+    if (core_reset_window && (lite_awready || lite_arready))
+      fail("lite_awready or lite_arready high during the core reset");
+    if (lite_reset_window && (lite_awready || lite_wready || lite_bvalid || lite_bresp != 2'd0
+                              || lite_arready || lite_rvalid || lite_rdata != 32'd0
+                              || lite_rresp != 2'd0 || lite_irq))
+      fail("a lite_ output high during the AXI4-Lite reset");
+  end
+
+  // After a core reset the fabric side drains what it had issued before it
+  // asks for anything new.
+  always @(posedge clk_fabric) begin
+    if (fabric_reset_window && (axi_arvalid || axi_rready))
+      fail("axi_arvalid or axi_rready high during the fabric reset");
+    if (drain_watch && rst_core_n && bursts_outstanding == 0) begin
+      drain_watch = 1'b0;
+      u_memory.clear_error_marks();
+    end
+    if (drain_watch && axi_arvalid && !ar_was_waiting)
+      fail($sformatf("new AXI4 request during the core reset drain, %0d bursts outstanding", bursts_outstanding));
+    if (axi_arvalid && axi_arready) begin
+      requests_seen  = requests_seen + 1;
+      progress_cycle = core_cycle;
+    end
+    if (axi_rvalid && axi_rready) begin
+      beats_seen     = beats_seen + 1;
+      progress_cycle = core_cycle;
+    end
+    ar_was_waiting = axi_arvalid && !axi_arready;
+  end
+
+  // --------------------------------------------------------------------------
+  // Watchdog
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk_core) begin
+    if (core_cycle - progress_cycle > WATCHDOG_CYCLES)
+      fail($sformatf("watchdog, no progress for %0d core cycles, %0d of %0d rows returned, %0d of %0d descriptors accepted",
+                     WATCHDOG_CYCLES, expect_next, 8 * send_count, send_next, send_count));
+    if (core_cycle > RUN_CYCLES)
+      fail($sformatf("watchdog, run longer than %0d core cycles", RUN_CYCLES));
+  end
+
+  // --------------------------------------------------------------------------
+  // Case loading
+  // --------------------------------------------------------------------------
+
+  task automatic require_file(input string path);
+    integer handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail($sformatf("cannot open %s", path));
+    else
+      $fclose(handle);
+  endtask
+
+  task automatic load_case;
+    integer index;
+    phase    = "case loading";
+    case_dir = {"tests/cases/", case_name};
+    require_file({case_dir, "/count.hex"});
+    require_file({case_dir, "/config.hex"});
+    require_file({case_dir, "/memory.hex"});
+    require_file({case_dir, "/desc.hex"});
+    require_file({case_dir, "/expect.hex"});
+    require_file({case_dir, "/axi_error.hex"});
+    require_file({case_dir, "/errors.hex"});
+
+    for (index = 0; index < 4; index = index + 1)
+      case_count[index] = 32'hFFFF_FFFF;
+    for (index = 0; index < 3; index = index + 1)
+      case_errors[index] = 32'hFFFF_FFFF;
+    $readmemh({case_dir, "/count.hex"}, case_count);
+    $readmemh({case_dir, "/errors.hex"}, case_errors);
+    if (case_count[3] == 32'hFFFF_FFFF)
+      fail("count.hex holds fewer than four words");
+    if (case_errors[2] == 32'hFFFF_FFFF)
+      fail("errors.hex holds fewer than three words");
+
+    config_count    = case_count[0];
+    desc_count      = case_count[1];
+    expect_count    = case_count[2];
+    axi_error_count = case_count[3];
+    if (config_count > CONFIG_MAX || desc_count > DESC_MAX || desc_count == 0)
+      fail($sformatf("count.hex gives %0d writes and %0d descriptors, the bench holds %0d and %0d",
+                     config_count, desc_count, CONFIG_MAX, DESC_MAX));
+    if (expect_count != 8 * desc_count)
+      fail($sformatf("count.hex gives %0d rows for %0d descriptors", expect_count, desc_count));
+
+    for (index = 0; index < DESC_MAX; index = index + 1)
+      case_desc[index] = {260{1'b1}};
+    for (index = 0; index < EXPECT_MAX; index = index + 1)
+      case_expect[index] = {140{1'b1}};
+    if (config_count > 0)
+      $readmemh({case_dir, "/config.hex"}, case_config);
+    $readmemh({case_dir, "/desc.hex"}, case_desc);
+    $readmemh({case_dir, "/expect.hex"}, case_expect);
+    for (index = 0; index < desc_count; index = index + 1)
+      if (case_desc[index][259:257] != 3'd0)
+        fail($sformatf("desc.hex entry %0d missing or malformed", index));
+    for (index = 0; index < expect_count; index = index + 1)
+      if (case_expect[index][139:138] != 2'd0)
+        fail($sformatf("expect.hex entry %0d missing or malformed", index));
+    if (desc_count < DESC_MAX && case_desc[desc_count] != {260{1'b1}})
+      fail("desc.hex holds more descriptors than count.hex gives");
+
+    u_memory.load_memory({case_dir, "/memory.hex"});
+    u_memory.load_errors({case_dir, "/axi_error.hex"}, axi_error_count);
+    $display("case %s: %0d register writes, %0d descriptors, %0d rows, %0d error addresses",
+             case_name, config_count, desc_count, expect_count, axi_error_count);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Common steps
+  // --------------------------------------------------------------------------
+
+  task automatic configure_traffic(input integer latency, input integer arready_gap, input integer rvalid_gap,
+                                   input integer descriptor_gap, input integer prediction_gap, input integer lite_gap);
+    memory_latency     = 16'(latency);
+    memory_arready_gap = 7'(arready_gap);
+    memory_rvalid_gap  = 7'(rvalid_gap);
+    desc_gap           = descriptor_gap;
+    pred_gap           = prediction_gap;
+    lite_ready_gap     = lite_gap;
+  endtask
+
+  task automatic power_on_reset;
+    phase = "power-on reset";
+    fork
+      begin
+        repeat (10) @(posedge clk_core);
+        #0.2;
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (6) @(posedge clk_lite);
+        #0.3;
+        rst_lite_n = 1'b1;
+      end
+      begin
+        repeat (10) @(posedge clk_fabric);
+        #0.2;
+        rst_fabric_n = 1'b1;
+      end
+    join
+    wait_lite_cycles(8);
+  endtask
+
+  task automatic queue_whole_case;
+    integer index;
+    for (index = 0; index < desc_count; index = index + 1)
+      queue_case_block(index);
+  endtask
+
+  // Enough bursts have completed that every core/fabric FIFO has wrapped,
+  // and blocks are leaving while others wait for their lines
+  task automatic wait_mid_traffic;
+    while (!(bursts_issued - bursts_outstanding >= MID_BURSTS && bursts_outstanding > 0 && expect_next >= MID_ROWS)) begin
+      if (expect_next >= 8 * send_count)
+        fail($sformatf("case ended after %0d bursts, before mid-traffic", bursts_issued));
+      @(posedge clk_fabric);
+    end
+  endtask
+
+  function automatic integer saturated(input integer value);
+    saturated = value > 32'hFFFF ? 32'hFFFF : value;
+  endfunction
+
+  // Counters against errors.hex, IRQ_STATUS, lite_irq, BLOCK_COUNT and registers
+  task automatic final_checks(input integer extra_slot, input integer extra_shear, input [2:0] irq_enable);
+    integer slot_errors;
+    integer shear_errors;
+    integer axi_errors;
+    reg [2:0] irq_bits;
+    phase = "final checks";
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+    reg_expect(REG_CTRL, 32'h0, "CTRL");
+    slot_errors  = saturated(case_errors[0] + extra_slot);
+    shear_errors = saturated(case_errors[1] + extra_shear);
+    axi_errors   = saturated(case_errors[2]);
+    reg_expect(REG_ERR_SLOT, slot_errors, "ERR_SLOT");
+    reg_expect(REG_ERR_SHEAR, shear_errors, "ERR_SHEAR");
+    reg_expect(REG_ERR_AXI, axi_errors, "ERR_AXI");
+    irq_bits = {axi_errors != 0, shear_errors != 0, slot_errors != 0};
+    reg_expect(REG_IRQ_STATUS, {29'd0, irq_bits}, "IRQ_STATUS");
+    irq_expect((irq_bits & irq_enable) != 3'd0, "at the end of the run");
+    reg_expect(REG_BLOCK_COUNT, blocks_returned, "BLOCK_COUNT");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    check_shadow();
+    if (bursts_outstanding != 0)
+      fail($sformatf("%0d bursts outstanding at the end", bursts_outstanding));
+  endtask
+
+  task automatic report_release(input string port, input integer edges);
+    $display("%s transfer on edge %0d after the reset ended (bound %0d)", port, edges, RESET_BOUND);
+    if (edges > RESET_BOUND)
+      fail($sformatf("%s transfer %0d cycles after the reset ended, bound %0d", port, edges, RESET_BOUND));
+  endtask
+
+  // A write and a read held through a reset: the write first, both OKAY
+  task automatic check_held_access(input integer handle, input [31:0] expected);
+    if (lite_bresp_seen[handle] != RESP_OKAY || lite_rresp_seen[handle] != RESP_OKAY)
+      fail("access held through the reset not answered OKAY");
+    if (lite_ar_cycle[handle] <= lite_aw_cycle[handle])
+      fail("read held through the reset taken before the write held with it");
+    if (lite_result[handle] != expected)
+      fail($sformatf("SLOT_VALID read %h after the reset, expected %h", lite_result[handle], expected));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+
+  task automatic run_case_test(input [2:0] irq_enable);
+    phase = "configuration";
+    program_case_config();
+    if (irq_enable != 3'd0)
+      reg_write(REG_IRQ_ENABLE, {29'd0, irq_enable});
+    lite_sync();
+    phase = "stream";
+    queue_whole_case();
+    wait_stream_done();
+    final_checks(0, 0, irq_enable);
+  endtask
+
+  task automatic run_workload;
+    integer cycles;
+    configure_traffic(40, 0, 0, 0, 0, 0);
+    phase = "configuration";
+    program_case_config();
+    phase = "stream";
+    queue_whole_case();
+    wait_stream_done();
+    cycles = last_row_cycle - first_accept_cycle + 1;
+    $display("workload: %0d blocks in %0d core cycles from the first descriptor accepted to the last row",
+             desc_count, cycles);
+    $display("FIGURE samples_per_kcycle %0d", (64 * 1000 * desc_count) / cycles);
+    final_checks(0, 0, 3'd0);
+  endtask
+
+  // Counters and the interrupt, then clearing by write-1 and by write
+  task automatic run_errors;
+    reg [31:0] status;
+    integer    bit_index;
+    configure_traffic(40, 10, 10, 10, 10, 20);
+    run_case_test(3'h7);
+    phase = "interrupt clearing";
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[2:0] == 3'd0)
+      fail("errors case raised no interrupt bit");
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_IRQ_STATUS, status, "IRQ_STATUS after writing 0");
+    reg_write_strobed(REG_IRQ_STATUS, 32'h7, 4'h0);
+    reg_expect(REG_IRQ_STATUS, status, "IRQ_STATUS after a write without strobes");
+    for (bit_index = 0; bit_index < 3; bit_index = bit_index + 1) begin
+      if (status[bit_index]) begin
+        irq_expect(1'b1, $sformatf("before clearing bit %0d", bit_index));
+        reg_write(REG_IRQ_STATUS, 32'h1 << bit_index);
+        status[bit_index] = 1'b0;
+        reg_expect(REG_IRQ_STATUS, status, $sformatf("IRQ_STATUS after clearing bit %0d", bit_index));
+      end
+    end
+    irq_expect(1'b0, "after clearing every bit");
+    reg_write(REG_ERR_SLOT, 32'h0);
+    reg_write(REG_ERR_SHEAR, 32'hFFFF_FFFF);
+    reg_write(REG_ERR_AXI, 32'h1234_5678);
+    reg_expect(REG_ERR_SLOT, 32'h0, "ERR_SLOT after a write");
+    reg_expect(REG_ERR_SHEAR, 32'h0, "ERR_SHEAR after a write");
+    reg_expect(REG_ERR_AXI, 32'h0, "ERR_AXI after a write");
+  endtask
+
+  // Core reset with a register read accepted and not answered, then a
+  // descriptor and a register write held through the release.
+  task automatic run_reset_core;
+    integer    read_handle;
+    integer    write_handle;
+    integer    release_core;
+    integer    release_lite;
+    reg [31:0] slot_valid_before;
+    reg [255:0] probe;
+
+    configure_traffic(40, 10, 10, 0, 0, 0);
+    phase = "configuration";
+    program_case_config();
+    phase = "stream before the reset";
+    queue_whole_case();
+    wait_mid_traffic();
+
+    slot_valid_before = shadow[REG_SLOT_VALID[11:2]];
+    lite_issue(lite_word(LITE_READ, 12'd0, 32'd0, 4'd0, REG_SLOT_VALID), {1'b0, 1'b0, 32'd0}, "SLOT_VALID", read_handle);
+    do begin
+      @(posedge clk_lite);
+      #0.05;
+    end while (lite_ar_last != read_handle);
+    $display("core reset after %0d bursts, %0d outstanding, %0d rows returned",
+             bursts_issued, bursts_outstanding, expect_next);
+    rst_core_n = 1'b0;
+    phase = "core reset";
+
+    // Hold the outstanding bursts until well after the release, so that the
+    // new stream asks for lines while the fabric side still drains.
+    memory_latency = 16'd600;
+
+    fork
+      begin
+        repeat (3) @(posedge clk_fabric);
+        drain_watch = 1'b1;
+      end
+    join_none
+    wait_lite_cycles(2);
+    core_reset_window = 1'b1;
+    @(negedge clk_core);
+    restart_stream();
+    shadow_clear();
+    probe = 256'd0;
+    probe[33:32] = 2'd3;
+    probe[47:40] = 8'hC3;
+    probe[159:128] = 32'h0001_0000;
+    probe[255:224] = 32'h0001_0000;
+    queue_error_block(probe);
+
+    wait_lite_cycles(12);
+    if (lite_next <= read_handle)
+      fail("register read accepted before the core reset was not answered during it");
+    if (lite_rresp_seen[read_handle] == RESP_OKAY) begin
+      if (lite_result[read_handle] != slot_valid_before)
+        fail($sformatf("read across the core reset answered OKAY with %h, expected %h or SLVERR",
+                       lite_result[read_handle], slot_valid_before));
+      $display("read across the core reset answered OKAY before the reset took effect");
+    end
+    else if (lite_rresp_seen[read_handle] != RESP_SLVERR) begin
+      fail($sformatf("read across the core reset answered %0d", lite_rresp_seen[read_handle]));
+    end
+    else begin
+      $display("read across the core reset answered SLVERR");
+    end
+    lite_issue(lite_word(LITE_BOTH, REG_IRQ_ENABLE, 32'h4, 4'hF, REG_SLOT_VALID), {1'b0, 1'b0, 32'd0},
+               "IRQ_ENABLE", write_handle);
+
+    repeat (20) @(posedge clk_core);
+    @(negedge clk_core);
+    #0.1;
+    rst_core_n        = 1'b1;
+    core_reset_window = 1'b0;
+    release_core      = core_cycle;
+    release_lite      = lite_cycle;
+    phase = "core reset release";
+
+    while (accepts == 0)
+      @(posedge clk_core);
+    report_release("desc", first_accept_cycle - release_core + 1);
+    lite_wait(write_handle);
+    report_release("lite_aw", lite_aw_cycle[write_handle] - release_lite + 1);
+    check_held_access(write_handle, 32'h0);
+    shadow_write(REG_IRQ_ENABLE, 32'h4, 4'hF);
+    wait_stream_done();
+    fork
+      begin
+        while (drain_watch)
+          @(posedge clk_fabric);
+        memory_latency = 16'd40;
+      end
+    join_none
+
+    phase = "configuration after the reset";
+    program_case_config();
+    phase = "stream after the reset";
+    queue_whole_case();
+    wait_stream_done();
+    final_checks(1, 0, 3'h4);
+  endtask
+
+  task automatic run_reset_fabric;
+    integer issued_at_release;
+    integer release_fabric;
+    configure_traffic(40, 0, 10, 0, 0, 0);
+    phase = "configuration";
+    program_case_config();
+    phase = "stream before the reset";
+    queue_whole_case();
+    wait_mid_traffic();
+    @(posedge clk_fabric);
+    #0.2;
+    $display("fabric reset after %0d bursts, %0d outstanding, %0d rows returned",
+             bursts_issued, bursts_outstanding, expect_next);
+    rst_fabric_n = 1'b0;
+    phase = "fabric reset";
+    repeat (2) @(posedge clk_fabric);
+    fabric_reset_window = 1'b1;
+    repeat (12) @(posedge clk_fabric);
+    #0.3;
+    rst_fabric_n        = 1'b1;
+    fabric_reset_window = 1'b0;
+    issued_at_release   = requests_seen;
+    release_fabric      = fabric_cycle;
+    phase = "fabric reset release";
+    while (requests_seen == issued_at_release) begin
+      if (fabric_cycle - release_fabric > REQUEST_BOUND)
+        fail($sformatf("no AXI4 request within %0d fabric cycles after the fabric reset", REQUEST_BOUND));
+      @(posedge clk_fabric);
+    end
+    $display("first AXI4 request %0d fabric cycles after the fabric reset ended", fabric_cycle - release_fabric);
+    phase = "stream after the reset";
+    wait_stream_done();
+    final_checks(0, 0, 3'd0);
+  endtask
+
+  task automatic run_reset_lite;
+    integer read_handle;
+    integer write_handle;
+    integer release_lite;
+    configure_traffic(40, 10, 10, 0, 0, 0);
+    phase = "configuration";
+    program_case_config();
+    phase = "stream before the reset";
+    queue_whole_case();
+    wait_mid_traffic();
+    lite_issue(lite_word(LITE_READ, 12'd0, 32'd0, 4'd0, REG_SLOT_VALID), {1'b0, 1'b0, 32'd0}, "SLOT_VALID", read_handle);
+    do begin
+      @(posedge clk_lite);
+      #0.05;
+    end while (lite_ar_last != read_handle);
+    $display("lite reset after %0d bursts, %0d outstanding, %0d rows returned",
+             bursts_issued, bursts_outstanding, expect_next);
+    rst_lite_n = 1'b0;
+    phase = "lite reset";
+    wait_lite_cycles(2);
+    lite_reset_window = 1'b1;
+    @(negedge clk_lite);
+    lite_abort = 1'b1;
+    lite_issue(lite_word(LITE_BOTH, REG_IRQ_ENABLE, 32'h5, 4'hF, REG_SLOT_VALID), {1'b0, 1'b0, 32'd0},
+               "IRQ_ENABLE", write_handle);
+    wait_lite_cycles(8);
+    @(negedge clk_core);
+    #0.1;
+    rst_lite_n        = 1'b1;
+    lite_reset_window = 1'b0;
+    release_lite      = lite_cycle;
+    phase = "lite reset release";
+    lite_wait(write_handle);
+    report_release("lite_aw", lite_aw_cycle[write_handle] - release_lite + 1);
+    check_held_access(write_handle, shadow[REG_SLOT_VALID[11:2]]);
+    shadow_write(REG_IRQ_ENABLE, 32'h5, 4'hF);
+    reg_expect(REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE written after the lite reset");
+    check_shadow();
+    phase = "stream after the reset";
+    wait_stream_done();
+    final_checks(0, 0, 3'h5);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register test
+  // --------------------------------------------------------------------------
+
+  task automatic register_walk;
+    integer    index;
+    reg [11:0] addr;
+    reg [31:0] pattern;
+    for (index = 0; index < 66; index = index + 1) begin
+      if (index == 0)
+        addr = REG_IRQ_ENABLE;
+      else if (index == 1)
+        addr = REG_SLOT_VALID;
+      else
+        addr = REG_SLOT_BASE + 12'(4 * (index - 2));
+      pattern = 32'h9E37_79B9 * (index + 1);
+      reg_write(addr, 32'hFFFF_FFFF);
+      reg_expect(addr, writable_mask(addr), "all ones");
+      reg_write_strobed(addr | 12'h2, pattern, 4'b0101);
+      reg_write_strobed(addr | 12'h1, ~pattern, 4'b1000);
+      reg_expect(addr | 12'h3, shadow[addr[11:2]], "byte strobes");
+      reg_write(addr, 32'h0);
+      reg_expect(addr, 32'h0, "cleared");
+    end
+  endtask
+
+  // First case block that returns real samples
+  function automatic integer clean_block;
+    integer index;
+    clean_block = -1;
+    for (index = desc_count - 1; index >= 0; index = index - 1)
+      if (!case_expect[8 * index][137])
+        clean_block = index;
+  endfunction
+
+  task automatic flush_and_wait;
+    reg [31:0] value;
+    integer    polls;
+    reg_write(REG_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      if (polls > 500)
+        fail("CTRL.FLUSH did not clear");
+      reg_read(REG_CTRL, value);
+      polls = polls + 1;
+    end while (value[0]);
+  endtask
+
+  reg  flush_watch;
+  real desc_ready_seen_time;
+
+  always @(posedge clk_core)
+    if (flush_watch && desc_ready && desc_ready_seen_time < 0.0)
+      desc_ready_seen_time = $realtime;
+
+  // Reset values, decoding, strobes and same-cycle access
+  task automatic run_register_map;
+    integer    index;
+    integer    handle;
+    reg [11:0] addr;
+    reg [11:0] status_addr [0:9];
+    reg [31:0] status_reset [0:9];
+    reg [11:0] unmapped [0:4];
+
+    configure_traffic(40, 0, 0, 0, 0, 30);
+
+    phase = "reset values";
+    status_addr[0] = REG_ID;           status_reset[0] = ID_VALUE;
+    status_addr[1] = REG_CTRL;         status_reset[1] = 32'h0;
+    status_addr[2] = REG_STATUS;       status_reset[2] = 32'h1;
+    status_addr[3] = REG_IRQ_STATUS;   status_reset[3] = 32'h0;
+    status_addr[4] = REG_IRQ_ENABLE;   status_reset[4] = 32'h0;
+    status_addr[5] = REG_ERR_SLOT;     status_reset[5] = 32'h0;
+    status_addr[6] = REG_ERR_SHEAR;    status_reset[6] = 32'h0;
+    status_addr[7] = REG_ERR_AXI;      status_reset[7] = 32'h0;
+    status_addr[8] = REG_SLOT_VALID;   status_reset[8] = 32'h0;
+    status_addr[9] = REG_BLOCK_COUNT;  status_reset[9] = 32'h0;
+    for (index = 0; index < 10; index = index + 1)
+      reg_expect(status_addr[index], status_reset[index], "reset value");
+    check_shadow();
+    irq_expect(1'b0, "after reset");
+
+    // Unmapped addresses read 0, read-only registers ignore writes
+    phase = "address decoding";
+    reg_expect(REG_ID | 12'h3, ID_VALUE, "ID at offset 3");
+    unmapped[0] = 12'h028;
+    unmapped[1] = 12'h0FC;
+    unmapped[2] = 12'h200;
+    unmapped[3] = 12'h800;
+    unmapped[4] = 12'hFFC;
+    for (index = 0; index < 5; index = index + 1) begin
+      reg_write(unmapped[index], 32'hFFFF_FFFF);
+      reg_expect(unmapped[index], 32'h0, "unmapped");
+    end
+    for (index = 0; index < 10; index = index + 1)
+      if (writable_mask(status_addr[index]) == 32'd0 && status_addr[index] != REG_CTRL) begin
+        reg_write(status_addr[index], ~status_reset[index]);
+        reg_expect(status_addr[index], status_reset[index], "after a write");
+      end
+    check_shadow();
+
+    phase = "read/write and strobes";
+    register_walk();
+
+    // The write goes first and the read sees its value
+    phase = "write and read in one cycle";
+    addr = REG_SLOT_BASE + 12'h0BC;
+    lite_issue(lite_word(LITE_BOTH, addr, 32'h0123_4567, 4'hF, addr), {1'b1, 1'b1, 32'h0123_4567}, "read with its write", handle);
+    shadow_write(addr, 32'h0123_4567, 4'hF);
+    lite_wait(handle);
+    if (lite_ar_cycle[handle] <= lite_aw_cycle[handle])
+      fail("read taken before the write that waited with it");
+    lite_issue(lite_word(LITE_BOTH, REG_IRQ_ENABLE, 32'h6, 4'hF, REG_IRQ_ENABLE), {1'b1, 1'b1, 32'h6}, "IRQ_ENABLE with its write", handle);
+    shadow_write(REG_IRQ_ENABLE, 32'h6, 4'hF);
+    lite_issue(lite_word(LITE_BOTH, REG_SLOT_VALID, 32'h5A, 4'hF, addr), {1'b1, 1'b1, 32'h0123_4567}, "other register with a write", handle);
+    shadow_write(REG_SLOT_VALID, 32'h5A, 4'hF);
+    lite_wait(handle);
+    if (lite_ar_cycle[handle] <= lite_aw_cycle[handle])
+      fail("read taken before the write that waited with it");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_SLOT_VALID, 32'h0);
+    reg_write(addr, 32'h0);
+
+    phase = "configuration";
+    program_case_config();
+    check_shadow();
+  endtask
+
+  // Errors, interrupt, flush and error beats, after run_register_map
+  task automatic run_register_events;
+    integer    index;
+    integer    handle;
+    integer    block;
+    integer    issued;
+    integer    busy_reads;
+    integer    free_slot;
+    integer    beats_before;
+    reg [31:0] value;
+    reg [255:0] descriptor;
+
+    // Slot and shear errors fetch nothing
+    phase = "slot and shear errors";
+    block = clean_block();
+    if (block < 0)
+      fail("case has no block without error");
+    lite_sync();
+    issued = bursts_issued;
+    descriptor = case_desc[block][255:0];
+    descriptor[33:32] = 2'd3;
+    descriptor[47:40] = 8'hE0;
+    queue_error_block(descriptor);
+    free_slot = -1;
+    for (index = 7; index >= 0; index = index - 1)
+      if (!shadow[REG_SLOT_VALID[11:2]][index])
+        free_slot = index;
+    if (free_slot >= 0) begin
+      descriptor = case_desc[block][255:0];
+      descriptor[36:34] = 3'(free_slot);
+      descriptor[47:40] = 8'hE1;
+      queue_error_block(descriptor);
+    end
+    descriptor = case_desc[block][255:0];
+    descriptor[159:128] = 32'h0;
+    descriptor[47:40]   = 8'hE2;
+    queue_error_block(descriptor);
+    descriptor = case_desc[block][255:0];
+    descriptor[159:128] = 32'd57345;
+    descriptor[191:160] = 32'd8191;
+    descriptor[223:192] = 32'd0;
+    descriptor[255:224] = 32'd65536;
+    descriptor[47:40]   = 8'hE3;
+    queue_error_block(descriptor);
+    wait_stream_done();
+    if (bursts_issued != issued)
+      fail("a block with a slot or shear error fetched from memory");
+    reg_expect(REG_ERR_SLOT, free_slot >= 0 ? 2 : 1, "ERR_SLOT");
+    reg_expect(REG_ERR_SLOT, free_slot >= 0 ? 2 : 1, "ERR_SLOT read twice");
+    reg_expect(REG_ERR_SHEAR, 2, "ERR_SHEAR");
+    reg_expect(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS");
+    irq_expect(1'b0, "with IRQ_ENABLE 0");
+
+    // Enable, write-1-to-clear and counter clearing
+    phase = "interrupt and clearing";
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    irq_expect(1'b0, "with only AXI_ERR enabled");
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    irq_expect(1'b1, "with SLOT_ERR enabled");
+    reg_write_strobed(REG_IRQ_STATUS, 32'h3, 4'h0);
+    reg_expect(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS after a write without strobes");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after clearing SHEAR_ERR");
+    irq_expect(1'b1, "with SLOT_ERR still set");
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    irq_expect(1'b0, "with only SHEAR_ERR enabled");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing SLOT_ERR");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_ERR_SLOT, 32'h0);
+    reg_expect(REG_ERR_SLOT, 32'h0, "ERR_SLOT after a write");
+    reg_expect(REG_ERR_SHEAR, 2, "ERR_SHEAR after clearing ERR_SLOT");
+    reg_write_strobed(REG_ERR_SHEAR, 32'h0, 4'h1);
+    reg_expect(REG_ERR_SHEAR, 32'h0, "ERR_SHEAR after a write");
+    reg_expect(REG_BLOCK_COUNT, blocks_returned, "BLOCK_COUNT");
+    lite_sync();
+
+    // Flush while a fill is outstanding, with descriptors waiting
+    phase = "flush";
+    configure_traffic(400, 0, 0, 0, 0, 0);
+    issued = bursts_issued;
+    queue_case_block(block);
+    while (bursts_issued == issued)
+      @(posedge clk_fabric);
+    beats_before = beats_seen;
+    reg_expect(REG_STATUS, 32'h0, "STATUS while a block waits for its fill");
+    desc_ready_seen_time = -1.0;
+    lite_issue(lite_word(LITE_WRITE, REG_CTRL, 32'h1, 4'hF, 12'd0), {1'b1, 1'b0, 32'd0}, "CTRL", handle);
+    lite_wait(handle);
+    flush_watch = 1'b1;
+    for (index = 0; index < desc_count && index < 4; index = index + 1)
+      queue_case_block(index);
+    reg_expect(REG_CTRL, 32'h1, "CTRL with a flush waiting for a fill");
+    reg_expect(REG_STATUS, 32'h2, "STATUS with a flush waiting for a fill");
+    lite_sync();
+    if (beats_seen != beats_before)
+      fail("the fill returned before the flush was checked, the memory latency is too short for this test");
+    if (desc_ready_seen_time >= 0.0)
+      fail("desc_ready high during a flush waiting for a fill");
+    busy_reads = 0;
+    value = 32'h1;
+    while (value[0]) begin
+      lite_issue(lite_word(LITE_READ, 12'd0, 32'd0, 4'd0, REG_CTRL), {1'b1, 1'b0, 32'd0}, "CTRL", handle);
+      lite_wait(handle);
+      value = lite_result[handle];
+      if (value[0]) begin
+        busy_reads = busy_reads + 1;
+        if (desc_ready_seen_time >= 0.0 && desc_ready_seen_time <= lite_ar_time[handle])
+          fail("desc_ready high while CTRL.FLUSH still read 1");
+      end
+      if (busy_reads > 2000)
+        fail("CTRL.FLUSH did not clear");
+    end
+    flush_watch = 1'b0;
+    wait_stream_done();
+    configure_traffic(40, 0, 0, 0, 0, 0);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the flush");
+
+    // Every line is fetched again after a flush
+    phase = "refetch after a flush";
+    flush_and_wait();
+    issued = bursts_issued;
+    queue_case_block(block);
+    wait_stream_done();
+    if (bursts_issued < issued + 4)
+      fail($sformatf("block after a flush issued %0d bursts, expected at least 4", bursts_issued - issued));
+
+    // Error beats of each kind (SLVERR, nonzero rid, missing rlast) flag the
+    // block and leave its lines to be fetched again
+    phase = "AXI4 error beats";
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    beats_before = error_beats;
+    for (index = 1; index < 4; index = index + 1) begin
+      flush_and_wait();
+      memory_fault = 2'(index);
+      issued = error_beats;
+      queue_flagged_block(block);
+      wait_stream_done();
+      wait_idle();
+      memory_fault = 2'd0;
+      if (error_beats == issued)
+        fail($sformatf("no error beat of kind %0d was delivered", index));
+      reg_expect(REG_ERR_AXI, saturated(error_beats - beats_before), $sformatf("ERR_AXI after error beats of kind %0d", index));
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after error beats");
+    irq_expect(1'b1, "with AXI_ERR set and enabled");
+    issued = bursts_issued;
+    queue_case_block(block);
+    wait_stream_done();
+    if (bursts_issued == issued)
+      fail("line with an error beat was not fetched again");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    irq_expect(1'b0, "after clearing AXI_ERR");
+
+    phase = "final checks";
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+    reg_expect(REG_BLOCK_COUNT, blocks_returned, "BLOCK_COUNT");
+    check_shadow();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  reg tests_started;
+  reg register_map_done;
+
+  initial begin : main
+    integer period_ps;
+
+    bench_failed         = 1'b0;
+    clk_core             = 1'b0;
+    clk_lite             = 1'b0;
+    clk_fabric           = 1'b0;
+    rst_core_n           = 1'b0;
+    rst_lite_n           = 1'b0;
+    rst_fabric_n         = 1'b0;
+    core_cycle           = 0;
+    lite_cycle           = 0;
+    fabric_cycle         = 0;
+    desc_valid           = 1'b0;
+    desc_data            = 256'd0;
+    pred_ready           = 1'b0;
+    lite_awaddr          = 12'd0;
+    lite_awvalid         = 1'b0;
+    lite_wdata           = 32'd0;
+    lite_wstrb           = 4'd0;
+    lite_wvalid          = 1'b0;
+    lite_bready          = 1'b0;
+    lite_araddr          = 12'd0;
+    lite_arvalid         = 1'b0;
+    lite_rready          = 1'b0;
+    send_count           = 0;
+    send_next            = 0;
+    expect_next          = 0;
+    blocks_returned      = 0;
+    accepts              = 0;
+    first_accept_cycle   = 0;
+    last_accept_cycle    = 0;
+    last_row_cycle       = 0;
+    progress_cycle       = 0;
+    stream_restart       = 1'b0;
+    lite_count           = 0;
+    lite_next            = 0;
+    lite_ar_last         = -1;
+    tests_started        = 1'b0;
+    register_map_done    = 1'b0;
+    lite_busy            = 1'b0;
+    lite_abort           = 1'b0;
+    aw_pending           = 1'b0;
+    w_pending            = 1'b0;
+    ar_pending           = 1'b0;
+    b_pending            = 1'b0;
+    r_pending            = 1'b0;
+    core_reset_window    = 1'b0;
+    lite_reset_window    = 1'b0;
+    fabric_reset_window  = 1'b0;
+    drain_watch          = 1'b0;
+    ar_was_waiting       = 1'b0;
+    requests_seen        = 0;
+    beats_seen           = 0;
+    flush_watch          = 1'b0;
+    desc_ready_seen_time = -1.0;
+    memory_fault         = 2'd0;
+    phase                = "start";
+    shadow_clear();
+    configure_traffic(40, 0, 0, 0, 0, 0);
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    if (!$value$plusargs("case=%s", case_name)) begin
+      if (test_name == "workload" || test_name == "edges" || test_name == "shear" || test_name == "errors")
+        case_name = test_name;
+      else
+        case_name = "mixed";
+    end
+    random_state = 32'(seed) ^ 32'h9E37_79B9;
+    if (random_state == 32'd0)
+      random_state = 32'h1;
+    memory_seed = 32'(seed) * 32'd7919;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    $display("test %s, case %s, seed %0d, clk_core period %0d ps", test_name, case_name, seed, period_ps);
+
+    if (test_name != "workload" && test_name != "stalls" && test_name != "edges" && test_name != "shear"
+        && test_name != "errors" && test_name != "reset_core" && test_name != "reset_fabric"
+        && test_name != "reset_lite" && test_name != "registers")
+      fail($sformatf("unknown test %s", test_name));
+    else begin
+      load_case();
+      fork
+        run_core_clock(period_ps);
+        run_fabric_clock();
+      join_none
+      power_on_reset();
+      tests_started = 1'b1;
+    end
+  end
+
+  task automatic finish_run;
+    lite_sync();
+    if (bench_failed || port_failed != 10'd0)
+      fail("a check failed earlier");
+    else begin
+      $display("%0d bursts, %0d beats, %0d rows checked", bursts_issued, beats_seen, expect_next);
+      $display("FIGURE cycles %0d", core_cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // Each test runs in its own process
+  initial begin : test_workload
+    wait (tests_started);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : test_stalls
+    wait (tests_started);
+    if (test_name == "stalls") begin
+      configure_traffic(150, 40, 40, 50, 50, 30);
+      run_case_test(3'd0);
+      finish_run();
+    end
+  end
+
+  initial begin : test_edges_shear
+    wait (tests_started);
+    if (test_name == "edges" || test_name == "shear") begin
+      configure_traffic(40, 10, 10, 10, 10, 10);
+      run_case_test(3'd0);
+      finish_run();
+    end
+  end
+
+  initial begin : test_errors
+    wait (tests_started);
+    if (test_name == "errors") begin
+      run_errors();
+      finish_run();
+    end
+  end
+
+  initial begin : test_reset_core
+    wait (tests_started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin : test_reset_fabric
+    wait (tests_started);
+    if (test_name == "reset_fabric") begin
+      run_reset_fabric();
+      finish_run();
+    end
+  end
+
+  initial begin : test_reset_lite
+    wait (tests_started);
+    if (test_name == "reset_lite") begin
+      run_reset_lite();
+      finish_run();
+    end
+  end
+
+  initial begin : test_register_map
+    wait (tests_started);
+    if (test_name == "registers") begin
+      run_register_map();
+      register_map_done = 1'b1;
+    end
+  end
+
+  initial begin : test_register_events
+    wait (register_map_done);
+    run_register_events();
+    finish_run();
+  end
+
+endmodule
