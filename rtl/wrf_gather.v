@@ -346,10 +346,13 @@ module wrf_gather (
     reg  [3:0]    has_credit;
     reg  [15:0]   credit;
     reg  [1:0]    part_ptr;
-    reg  [11:0]   slot_ptr;
+    reg  [2:0]    slot_ptr [0:3];
     integer       credit_part;
 
-    wire [2:0]    part_slot   = slot_ptr[3*part_ptr +: 3];
+    // A variable part-select write here came back from Yosys's netlist
+    // writer as a 3-bit shift that Verilator kept at 3 bits, so each
+    // partition keeps its slot pointer in a word of its own.
+    wire [2:0]    part_slot   = slot_ptr[part_ptr];
 
     always @(posedge clk_core) begin
         if (!rst_core_n)
@@ -366,7 +369,10 @@ module wrf_gather (
             credit     <= {4{4'd8}};
             spend      <= 4'd0;
             has_credit <= 4'd0;
-            slot_ptr   <= 12'd0;
+            slot_ptr[0] <= 3'd0;
+            slot_ptr[1] <= 3'd0;
+            slot_ptr[2] <= 3'd0;
+            slot_ptr[3] <= 3'd0;
             part_ptr   <= 2'd0;
         end else begin
             for (credit_part = 0; credit_part < 4; credit_part = credit_part + 1) begin
@@ -378,7 +384,7 @@ module wrf_gather (
                     credit[4*credit_part +: 4] <= credit[4*credit_part +: 4] - 4'd1;
             end
             if (issue_header) begin
-                slot_ptr[3*part_ptr +: 3] <= part_slot + 3'd1;
+                slot_ptr[part_ptr] <= part_slot + 3'd1;
                 part_ptr <= part_ptr + 2'd1;
             end
         end
