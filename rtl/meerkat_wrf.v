@@ -247,6 +247,7 @@ module meerkat_wrf (
     wrf_tags u_tags (
         .clk_core    (clk_core),
         .rst_core_n  (core_reset_n),
+        .scan_en     (scan_en),
         .fp_valid    (fp_valid),
         .fp_ready    (fp_ready),
         .fp_x0       (fp_x0),
@@ -305,6 +306,7 @@ module meerkat_wrf (
         .rst_core_n   (core_reset_n),
         .clk_fabric   (clk_fabric),
         .rst_fabric_n (fabric_reset_n),
+        .scan_en      (scan_en),
         .test_mode    (test_mode),
         .fr_valid     (fr_valid),
         .fr_ready     (fr_ready),

@@ -6,6 +6,8 @@ module wrf_async_fifo #(
   parameter WIDTH     = 8,
   parameter ADDR_BITS = 2
 ) (
+  input  wire                 scan_en,
+
   input  wire                 wr_clk,
   input  wire                 wr_rst_n,
   input  wire                 wr_push,
@@ -21,7 +23,7 @@ module wrf_async_fifo #(
 
   localparam DEPTH = 1 << ADDR_BITS;
 
-  reg  [WIDTH-1:0]   mem [0:DEPTH-1];
+  wire [WIDTH*DEPTH-1:0] mem;
   reg  [ADDR_BITS:0] wr_bin;
   reg  [ADDR_BITS:0] wr_gray;
   reg  [ADDR_BITS:0] rd_bin;
@@ -48,11 +50,28 @@ module wrf_async_fifo #(
     end
   end
 
-  always @(posedge wr_clk) begin
-    if (wr_push) begin
-      mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  // One clock gate for each entry
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+      wire             entry_clk;
+      reg  [WIDTH-1:0] word;
+
+      wrf_clock_gate u_entry_gate (
+        .clk       (wr_clk),
+        .enable    (wr_push & (wr_bin[ADDR_BITS-1:0] == entry)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        word <= wr_data;
+      end
+
+      assign mem[WIDTH*entry +: WIDTH] = word;
     end
-  end
+  endgenerate
 
   wrf_sync #(.WIDTH(ADDR_BITS + 1)) u_rd_gray_sync (
     .clk   (wr_clk),
@@ -96,6 +115,6 @@ module wrf_async_fifo #(
   );
 
   assign rd_valid = rd_gray != wr_gray_seen;
-  assign rd_data = mem[rd_bin[ADDR_BITS-1:0]];
+  assign rd_data = mem[WIDTH*rd_bin[ADDR_BITS-1:0] +: WIDTH];
 
 endmodule

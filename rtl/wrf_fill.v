@@ -11,6 +11,7 @@ module wrf_fill (
   input  wire         clk_fabric,
   input  wire         rst_fabric_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  wire         scan_en,
   input  wire         test_mode,
 
   input  wire         fr_valid,
@@ -86,9 +87,8 @@ module wrf_fill (
   // Core side: request ring
   // --------------------------------------------------------------------------
 
-  reg  [6:0]           ring_line  [0:(1<<RING_BITS)-1];
-  reg  [33:0]          ring_addr  [0:(1<<RING_BITS)-1];
-  reg  [9:0]           ring_pitch [0:(1<<RING_BITS)-1];
+  // Each entry holds line[50:44], address[43:10] and pitch[9:0]
+  wire [51*(1<<RING_BITS)-1:0] ring;
   reg  [RING_BITS:0]   ring_tail;
   reg  [RING_BITS:0]   ring_sent;
   reg  [RING_BITS:0]   ring_recv;
@@ -101,13 +101,27 @@ module wrf_fill (
   assign ring_push = fr_valid & fr_ready;
   assign fill_busy = ring_tail != ring_done;
 
-  always @(posedge clk_core) begin
-    if (ring_push) begin
-      ring_line[ring_tail[RING_BITS-1:0]] <= fr_line;
-      ring_addr[ring_tail[RING_BITS-1:0]] <= fr_addr;
-      ring_pitch[ring_tail[RING_BITS-1:0]] <= fr_pitch;
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < (1 << RING_BITS); entry = entry + 1) begin : g_ring
+      wire        entry_clk;
+      reg  [50:0] ring_entry;
+
+      wrf_clock_gate u_entry_gate (
+        .clk       (clk_core),
+        .enable    (ring_push & (ring_tail[RING_BITS-1:0] == entry)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        ring_entry <= {fr_line, fr_addr, fr_pitch};
+      end
+
+      assign ring[51*entry +: 51] = ring_entry;
     end
-  end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // Core side: requests into the crossing
@@ -134,7 +148,7 @@ module wrf_fill (
   wire                 complete;
 
   assign pop = core_half_rst_n & beat_ready & (~fw_valid | fw_ready);
-  assign recv_line = ring_line[ring_recv[RING_BITS-1:0]];
+  assign recv_line = ring[51*ring_recv[RING_BITS-1:0] + 44 +: 7];
 
   // No line completes during a fabric reset. Its last beat may still be
   // written, and the whole line is fetched again.
@@ -197,14 +211,21 @@ module wrf_fill (
     end
   end
 
-  always @(posedge clk_core) begin
-    if (pop) begin
-      fw_bank <= {recv_line[2], recv_beat[1:0]};
-      fw_addr <= {recv_line[6:3], recv_line[1:0], recv_beat[3:2]};
-      fw_data <= beat_out[127:0];
-      fw_line <= recv_line;
-      fw_error <= recv_error | beat_out[128];
-    end
+  wire                 write_clk;
+
+  wrf_clock_gate u_write_gate (
+    .clk       (clk_core),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    fw_bank <= {recv_line[2], recv_beat[1:0]};
+    fw_addr <= {recv_line[6:3], recv_line[1:0], recv_beat[3:2]};
+    fw_data <= beat_out[127:0];
+    fw_line <= recv_line;
+    fw_error <= recv_error | beat_out[128];
   end
 
   // Completion and error events
@@ -242,10 +263,11 @@ module wrf_fill (
     .WIDTH     (44),
     .ADDR_BITS (REQUEST_BITS)
   ) u_request_fifo (
+    .scan_en   (scan_en),
     .wr_clk    (clk_core),
     .wr_rst_n  (core_half_rst_n),
     .wr_push   (send),
-    .wr_data   ({ring_addr[ring_sent[RING_BITS-1:0]], ring_pitch[ring_sent[RING_BITS-1:0]]}),
+    .wr_data   (ring[51*ring_sent[RING_BITS-1:0] +: 44]),
     .wr_used   (request_used),
     .rd_clk    (clk_fabric),
     .rd_rst_n  (fabric_half_rst_n),
@@ -258,6 +280,7 @@ module wrf_fill (
     .WIDTH     (129),
     .ADDR_BITS (DATA_BITS)
   ) u_data_fifo (
+    .scan_en   (scan_en),
     .wr_clk    (clk_fabric),
     .wr_rst_n  (fabric_half_rst_n),
     .wr_push   (push),
@@ -330,10 +353,17 @@ module wrf_fill (
     end
   end
 
-  always @(posedge clk_fabric) begin
-    if (issue) begin
-      axi_araddr <= {burst_addr, 6'd0};
-    end
+  wire                 address_clk;
+
+  wrf_clock_gate u_address_gate (
+    .clk       (clk_fabric),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always @(posedge address_clk) begin
+    axi_araddr <= {burst_addr, 6'd0};
   end
 
   always @(posedge clk_fabric) begin
@@ -384,13 +414,20 @@ module wrf_fill (
     end
   end
 
+  wire                 beat_clk;
+
+  wrf_clock_gate u_beat_gate (
+    .clk       (clk_fabric),
+    .enable    (beat_take),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
   // Error beat: an error response, a nonzero ID or a misplaced rlast
-  always @(posedge clk_fabric) begin
-    if (beat_take) begin
-      beat_data <= axi_rdata;
-      beat_error <= axi_rresp[1] | (|axi_rid) | (axi_rlast ^ (beat_index == 2'd3));
-      beat_last <= beat_index == 2'd3;
-    end
+  always @(posedge beat_clk) begin
+    beat_data <= axi_rdata;
+    beat_error <= axi_rresp[1] | (|axi_rid) | (axi_rlast ^ (beat_index == 2'd3));
+    beat_last <= beat_index == 2'd3;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module wrf_tags (
   input  wire         clk_core,
   input  wire         rst_core_n,
+  input  wire         scan_en,
 
   input  wire         fp_valid,
   output wire         fp_ready,
@@ -80,18 +81,13 @@ module wrf_tags (
   // --------------------------------------------------------------------------
 
   // A slot is reserved when the block is accepted, and the lookup results
-  // are added when its last line is committed.
-  reg  [17:0]  queue_x0      [0:7];
-  reg  [17:0]  queue_y0      [0:7];
-  reg  [15:0]  queue_last_x  [0:7];
-  reg  [15:0]  queue_last_y  [0:7];
-  reg  [105:0] queue_header  [0:7];
-  reg          queue_error   [0:7];
-  reg  [12:0]  queue_gx_lo   [0:7];
-  reg  [12:0]  queue_gx_hi   [0:7];
-  reg  [13:0]  queue_ly_lo   [0:7];
-  reg  [69:0]  queue_line    [0:7];
-  reg  [9:0]   queue_used    [0:7];
+  // are added when its last line is committed. A block entry holds
+  // {x0, y0, last_x, last_y, header, error} and a lookup entry
+  // {gx_lo, gx_hi, ly_lo, line, used}.
+  wire [8*175-1:0] queue_block;
+  wire [8*120-1:0] queue_lookup;
+  wire [174:0] head_block;
+  wire [119:0] head_lookup;
   reg  [3:0]   reserve_ptr;
   reg  [3:0]   commit_ptr;
   reg  [3:0]   read_ptr;
@@ -105,31 +101,35 @@ module wrf_tags (
   assign take = q_valid & q_take;
   assign take_counts = take & ~q_error;
 
-  assign q_x0 = queue_x0[read_ptr[2:0]];
-  assign q_y0 = queue_y0[read_ptr[2:0]];
-  assign q_last_x = queue_last_x[read_ptr[2:0]];
-  assign q_last_y = queue_last_y[read_ptr[2:0]];
-  assign q_header = queue_header[read_ptr[2:0]];
-  assign q_error = queue_error[read_ptr[2:0]];
-  assign q_gx_lo = queue_gx_lo[read_ptr[2:0]];
-  assign q_gx_hi = queue_gx_hi[read_ptr[2:0]];
-  assign q_ly_lo = queue_ly_lo[read_ptr[2:0]];
-  assign q_line = queue_line[read_ptr[2:0]];
-  assign q_line_used = queue_used[read_ptr[2:0]];
+  assign head_block = queue_block[175*read_ptr[2:0] +: 175];
+  assign head_lookup = queue_lookup[120*read_ptr[2:0] +: 120];
+  assign {q_x0, q_y0, q_last_x, q_last_y, q_header, q_error} = head_block;
+  assign {q_gx_lo, q_gx_hi, q_ly_lo, q_line, q_line_used} = head_lookup;
 
   assign fp_ready = rst_core_n & ~prep_busy & (credits != QUEUE_BLOCKS) & ~flush_pending;
   assign accept = fp_valid & fp_ready;
 
-  always @(posedge clk_core) begin
-    if (accept) begin
-      queue_x0[reserve_ptr[2:0]] <= fp_x0;
-      queue_y0[reserve_ptr[2:0]] <= fp_y0;
-      queue_last_x[reserve_ptr[2:0]] <= fp_last_x;
-      queue_last_y[reserve_ptr[2:0]] <= fp_last_y;
-      queue_header[reserve_ptr[2:0]] <= fp_header;
-      queue_error[reserve_ptr[2:0]] <= |fp_error;
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : g_block_slot
+      wire         slot_clk;
+      reg  [174:0] slot_word;
+
+      wrf_clock_gate u_gate (
+        .clk       (clk_core),
+        .enable    (accept & (reserve_ptr[2:0] == slot)),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        slot_word <= {fp_x0, fp_y0, fp_last_x, fp_last_y, fp_header, |fp_error};
+      end
+
+      assign queue_block[175*slot +: 175] = slot_word;
     end
-  end
+  endgenerate
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -163,11 +163,10 @@ module wrf_tags (
   // Preparation: footprint bounds, segment and line ranges, row address
   // --------------------------------------------------------------------------
 
-  reg          prep1_valid;
-  reg          prep2_valid;
-  reg          prep3_valid;
-  reg          prep4_valid;
-  reg          prep5_valid;
+  // One block at a time passes nine stages of one short add each, while
+  // the block before it is looked up.
+  reg  [9:1]   prep_valid;
+  reg          prep_hold;
   reg  [17:0]  block_x0;
   reg  [17:0]  block_y0;
   reg  [15:0]  block_last_x;
@@ -185,55 +184,73 @@ module wrf_tags (
   /* verilator lint_off UNUSEDSIGNAL */
   reg  [13:0]  quad_y_hi;
   /* verilator lint_on UNUSEDSIGNAL */
-  reg  [20:0]  third_lo_low;
-  reg  [20:0]  third_lo_high;
-  reg  [20:0]  third_hi_low;
-  reg  [20:0]  third_hi_high;
-  reg  [18:0]  row_low;
-  reg  [18:0]  row_high;
+  reg  [15:0]  times3_lo;
+  reg  [16:0]  times5_lo;
+  reg  [15:0]  times3_hi;
+  reg  [16:0]  times5_hi;
+  reg  [21:0]  third_low_lo;
+  reg  [20:0]  third_high_lo;
+  reg  [21:0]  third_low_hi;
+  reg  [20:0]  third_high_hi;
+  reg  [15:0]  row_part0;
+  reg  [15:0]  row_part1;
+  reg  [15:0]  row_part2;
+  reg  [15:0]  row_part3;
+  reg  [15:0]  row_part4;
+  reg  [17:0]  row_pair0;
+  reg  [17:0]  row_pair1;
+  reg  [21:0]  row_quad;
+  reg  [23:0]  row_offset;
+  reg  [25:0]  row_column;
+  reg  [17:0]  row_addr_low;
+  reg  [33:0]  span_row_addr;
+  reg  [11:0]  span_pitch3;
   reg  [13:0]  span_ly_lo;
   reg  [12:0]  span_gx_lo;
   reg  [12:0]  span_gx_hi;
-  reg  [23:0]  span_row_offset;
   reg  [2:0]   span_rows;
   wire         job_load;
   reg          job_valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [28:0]  third_lo_sum;
-  wire [28:0]  third_hi_sum;
+  wire [29:0]  third_sum_lo;
+  wire [29:0]  third_sum_hi;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign prep_busy = prep1_valid | prep2_valid | prep3_valid | prep4_valid | prep5_valid;
+  assign prep_busy = (|prep_valid) | prep_hold;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      prep1_valid <= 1'b0;
-      prep2_valid <= 1'b0;
-      prep3_valid <= 1'b0;
-      prep4_valid <= 1'b0;
-      prep5_valid <= 1'b0;
+      prep_valid <= 9'd0;
+      prep_hold <= 1'b0;
     end else begin
-      prep1_valid <= accept;
-      prep2_valid <= prep1_valid;
-      prep3_valid <= prep2_valid;
-      prep4_valid <= prep3_valid;
-      prep5_valid <= prep4_valid | (prep5_valid & ~job_load);
+      prep_valid <= {prep_valid[8:1], accept};
+      prep_hold <= prep_valid[9] | (prep_hold & ~job_load);
     end
   end
 
-  always @(posedge clk_core) begin
-    if (accept) begin
-      block_x0 <= fp_x0;
-      block_y0 <= fp_y0;
-      block_last_x <= fp_last_x;
-      block_last_y <= fp_last_y;
-      block_slot <= fp_slot;
-      block_plane <= fp_plane;
-      block_base <= fp_base;
-      block_pitch <= fp_pitch;
-      block_error <= |fp_error;
-    end
+  wire         block_clk;
+
+  wrf_clock_gate u_block_gate (
+    .clk       (clk_core),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (block_clk)
+  );
+
+  always @(posedge block_clk) begin
+    block_x0 <= fp_x0;
+    block_y0 <= fp_y0;
+    block_last_x <= fp_last_x;
+    block_last_y <= fp_last_y;
+    block_slot <= fp_slot;
+    block_plane <= fp_plane;
+    block_base <= fp_base;
+    block_pitch <= fp_pitch;
+    block_error <= |fp_error;
   end
+
+  // The stage registers run freely, because only one block is in the
+  // preparation at a time and its inputs hold still.
 
   // Stage 1: last column and row of the footprint
   always @(posedge clk_core) begin
@@ -249,31 +266,59 @@ module wrf_tags (
     quad_y_hi <= clip(y_end, block_last_y);
   end
 
-  // Stage 3: a column over 12 is (column >> 2) * 21846 >> 16, exact below
-  // 2^16, split as * 86 plus (* 85) << 8. The row offset is split the same
-  // way over the two halves of the pitch.
+  // Stages 3 to 5: a segment index is column / 12 = (q * 21846) >> 16 for
+  // q = column / 4, exact below 2^16, built from q * 3 and q * 5 as
+  // (q * 3) << 1 + (q * 5) << 4 + (q * 5 * 17) << 8.
   always @(posedge clk_core) begin
-    third_lo_low <= {7'd0, quad_x_lo} * 21'd86;
-    third_lo_high <= {7'd0, quad_x_lo} * 21'd85;
-    third_hi_low <= {7'd0, quad_x_hi} * 21'd86;
-    third_hi_high <= {7'd0, quad_x_hi} * 21'd85;
-    row_low <= {5'd0, quad_y_lo} * {14'd0, block_pitch[4:0]};
-    row_high <= {5'd0, quad_y_lo} * {14'd0, block_pitch[9:5]};
+    times3_lo <= {2'd0, quad_x_lo} + {1'b0, quad_x_lo, 1'b0};
+    times5_lo <= {3'd0, quad_x_lo} + {1'b0, quad_x_lo, 2'd0};
+    times3_hi <= {2'd0, quad_x_hi} + {1'b0, quad_x_hi, 1'b0};
+    times5_hi <= {3'd0, quad_x_hi} + {1'b0, quad_x_hi, 2'd0};
+    third_low_lo <= {5'd0, times3_lo, 1'b0} + {1'b0, times5_lo, 4'd0};
+    third_high_lo <= {4'd0, times5_lo} + {times5_lo, 4'd0};
+    third_low_hi <= {5'd0, times3_hi, 1'b0} + {1'b0, times5_hi, 4'd0};
+    third_high_hi <= {4'd0, times5_hi} + {times5_hi, 4'd0};
+  end
+
+  assign third_sum_lo = {8'd0, third_low_lo} + {1'b0, third_high_lo, 8'd0};
+  assign third_sum_hi = {8'd0, third_low_hi} + {1'b0, third_high_hi, 8'd0};
+
+  always @(posedge clk_core) begin
+    span_gx_lo <= third_sum_lo[28:16];
+    span_gx_hi <= third_sum_hi[28:16];
+  end
+
+  // Stages 3 to 6: row offset ly_lo * pitch, two pitch bits at a time
+  always @(posedge clk_core) begin
+    row_part0 <= line_rows(quad_y_lo, block_pitch[1:0]);
+    row_part1 <= line_rows(quad_y_lo, block_pitch[3:2]);
+    row_part2 <= line_rows(quad_y_lo, block_pitch[5:4]);
+    row_part3 <= line_rows(quad_y_lo, block_pitch[7:6]);
+    row_part4 <= line_rows(quad_y_lo, block_pitch[9:8]);
     span_ly_lo <= quad_y_lo;
     span_rows <= quad_y_hi[2:0] - quad_y_lo[2:0];
+    row_pair0 <= {2'd0, row_part0} + {row_part1, 2'd0};
+    row_pair1 <= {2'd0, row_part2} + {row_part3, 2'd0};
+    row_quad <= {4'd0, row_pair0} + {row_pair1, 4'd0};
+    row_offset <= {2'd0, row_quad} + {row_part4, 8'd0};
   end
 
-  // Stage 4: segment range, line rows and row offset
-  assign third_lo_sum = {8'd0, third_lo_low} + {third_lo_high, 8'd0};
-  assign third_hi_sum = {8'd0, third_hi_low} + {third_hi_high, 8'd0};
-
+  // Stages 7 to 9: address of the first line, base + 4 * offset + lx_lo,
+  // with the upper half added after the lower
   always @(posedge clk_core) begin
-    if (prep4_valid) begin
-      span_gx_lo <= third_lo_sum[28:16];
-      span_gx_hi <= third_hi_sum[28:16];
-      span_row_offset <= {5'd0, row_low} + {row_high, 5'd0};
-    end
+    row_column <= {row_offset, 2'd0} + {15'd0, span_gx_lo[12:2]};
+    row_addr_low <= {1'b0, block_base[16:0]} + {1'b0, row_column[16:0]};
+    span_row_addr <= {block_base[33:17] + {8'd0, row_column[25:17]} + {16'd0, row_addr_low[17]}, row_addr_low[16:0]};
+    span_pitch3 <= {2'd0, block_pitch} + {1'b0, block_pitch, 1'b0};
   end
+
+  function [15:0] line_rows;
+    input [13:0] rows;
+    input [1:0]  factor;
+    begin
+      line_rows = (factor[0] ? {2'd0, rows} : 16'd0) + (factor[1] ? {1'b0, rows, 1'b0} : 16'd0);
+    end
+  endfunction
 
   function [13:0] clip;
     input [17:0] value;
@@ -299,6 +344,8 @@ module wrf_tags (
   reg  [2:0]   job_slot;
   reg  [1:0]   job_plane;
   reg  [9:0]   job_pitch;
+  reg  [11:0]  job_pitch3;
+  reg  [33:0]  job_row_addr;
   reg  [12:0]  job_gx_lo;
   reg  [12:0]  job_gx_hi;
   reg  [13:0]  job_ly_lo;
@@ -312,17 +359,17 @@ module wrf_tags (
   reg  [2:0]   walk_row;
   reg          walk_column;
   reg  [13:0]  walk_ly;
-  reg  [33:0]  walk_addr;
   wire         walk_last;
   wire         walk_step;
   wire [10:0]  walk_lx;
   wire         error_push;
-  wire         commit;
+  wire         resolve;
   wire         stage1_move;
-  reg          stage1_valid;
+  wire         stage1_valid;
+  reg  [1:0]   stage1_count;
 
-  assign job_load = prep5_valid & ~job_valid;
-  assign walk_step = job_valid & ~job_error & ~walk_done & (~stage1_valid | stage1_move);
+  assign job_load = prep_hold & ~job_valid;
+  assign walk_step = job_valid & ~job_error & ~walk_done & (stage1_count != 2'd2);
   assign walk_last = (walk_row == job_rows) & (walk_column == job_two_columns);
   assign walk_lx = walk_column ? job_lx_hi : job_lx_lo;
   assign error_push = job_valid & job_error;
@@ -337,20 +384,29 @@ module wrf_tags (
     end
   end
 
-  always @(posedge clk_core) begin
-    if (job_load) begin
-      job_error <= block_error;
-      job_slot <= block_slot;
-      job_plane <= block_plane;
-      job_pitch <= block_pitch;
-      job_gx_lo <= span_gx_lo;
-      job_gx_hi <= span_gx_hi;
-      job_ly_lo <= span_ly_lo;
-      job_lx_lo <= span_gx_lo[12:2];
-      job_lx_hi <= span_gx_hi[12:2];
-      job_two_columns <= span_gx_lo[12:2] != span_gx_hi[12:2];
-      job_rows <= span_rows;
-    end
+  wire         job_clk;
+
+  wrf_clock_gate u_job_gate (
+    .clk       (clk_core),
+    .enable    (job_load),
+    .scan_en   (scan_en),
+    .gated_clk (job_clk)
+  );
+
+  always @(posedge job_clk) begin
+    job_error <= block_error;
+    job_slot <= block_slot;
+    job_plane <= block_plane;
+    job_pitch <= block_pitch;
+    job_pitch3 <= span_pitch3;
+    job_row_addr <= span_row_addr;
+    job_gx_lo <= span_gx_lo;
+    job_gx_hi <= span_gx_hi;
+    job_ly_lo <= span_ly_lo;
+    job_lx_lo <= span_gx_lo[12:2];
+    job_lx_hi <= span_gx_hi[12:2];
+    job_two_columns <= span_gx_lo[12:2] != span_gx_hi[12:2];
+    job_rows <= span_rows;
   end
 
   always @(posedge clk_core) begin
@@ -359,7 +415,6 @@ module wrf_tags (
       walk_row <= 3'd0;
       walk_column <= 1'b0;
       walk_ly <= span_ly_lo;
-      walk_addr <= block_base + {8'd0, span_row_offset, 2'd0} + {23'd0, span_gx_lo[12:2]};
     end else if (walk_step) begin
       walk_done <= walk_last;
       if (walk_column != job_two_columns) begin
@@ -368,7 +423,6 @@ module wrf_tags (
         walk_column <= 1'b0;
         walk_row <= walk_row + 1'b1;
         walk_ly <= walk_ly + 1'b1;
-        walk_addr <= walk_addr + {22'd0, job_pitch, 2'd0};
       end
     end
   end
@@ -379,7 +433,7 @@ module wrf_tags (
 
   // A line is invalid (done 0, aux 0), pending (0, 1), ready (1, 0) or
   // failed (1, 1). Its tag holds slot, plane, lx[10:2] and ly[13:3].
-  reg  [24:0]  tag [0:127];
+  wire [3199:0] tag;
   reg  [127:0] line_done;
   reg  [127:0] line_aux;
   reg  [511:0] line_refs;
@@ -391,95 +445,158 @@ module wrf_tags (
   // Lookup stage 1: tag read
   // --------------------------------------------------------------------------
 
-  reg  [24:0]  stage1_key;
-  reg  [4:0]   stage1_set;
-  reg  [3:0]   stage1_entry;
-  reg  [33:0]  stage1_addr;
-  reg          stage1_column;
-  reg          stage1_last;
+  // Two entries, so that the walk does not wait on the stage 2 result of
+  // the same cycle. An entry holds {key, set, set one-hot, entry, last}.
+  reg          stage1_write;
+  reg          stage1_read;
+  wire [133:0] stage1_store;
+  wire [31:0]  stage1_set_hot;
+  wire [24:0]  stage1_key;
+  wire [4:0]   stage1_set;
+  wire [3:0]   stage1_entry;
+  wire         stage1_last;
   reg          stage2_valid;
 
-  assign stage1_move = stage1_valid & (~stage2_valid | commit);
+  assign stage1_valid = stage1_count != 2'd0;
+  assign stage1_move = stage1_valid & (~stage2_valid | resolve);
+  assign {stage1_key, stage1_set, stage1_set_hot, stage1_entry, stage1_last} =
+         stage1_store[67*stage1_read +: 67];
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      stage1_valid <= 1'b0;
-    end else if (walk_step) begin
-      stage1_valid <= 1'b1;
-    end else if (stage1_move) begin
-      stage1_valid <= 1'b0;
+      stage1_count <= 2'd0;
+      stage1_write <= 1'b0;
+      stage1_read <= 1'b0;
+    end else begin
+      stage1_count <= stage1_count + {1'b0, walk_step} - {1'b0, stage1_move};
+      stage1_write <= stage1_write ^ walk_step;
+      stage1_read <= stage1_read ^ stage1_move;
     end
   end
 
-  always @(posedge clk_core) begin
-    if (walk_step) begin
-      stage1_key <= {job_slot, job_plane, walk_lx[10:2], walk_ly[13:3]};
-      stage1_set <= {walk_ly[2:0], walk_lx[1:0]};
-      stage1_entry <= {walk_row, walk_column};
-      stage1_addr <= walk_addr;
-      stage1_column <= walk_column;
-      stage1_last <= walk_last;
+  genvar position;
+
+  generate
+    for (position = 0; position < 2; position = position + 1) begin : g_stage1
+      wire        position_clk;
+      reg  [66:0] position_word;
+
+      wrf_clock_gate u_gate (
+        .clk       (clk_core),
+        .enable    (walk_step & (stage1_write == position)),
+        .scan_en   (scan_en),
+        .gated_clk (position_clk)
+      );
+
+      always @(posedge position_clk) begin
+        position_word <= {job_slot, job_plane, walk_lx[10:2], walk_ly[13:3], walk_ly[2:0], walk_lx[1:0],
+                          32'd1 << {walk_ly[2:0], walk_lx[1:0]}, walk_row, walk_column, walk_last};
+      end
+
+      assign stage1_store[67*position +: 67] = position_word;
     end
-  end
+  endgenerate
 
   // --------------------------------------------------------------------------
-  // Lookup stage 2: compare, victim, commit
+  // Lookup stage 2: compare and victim
   // --------------------------------------------------------------------------
 
   reg  [24:0]  stage2_key;
   reg  [4:0]   stage2_set;
+  reg  [31:0]  stage2_set_hot;
   reg  [3:0]   stage2_entry;
-  reg  [33:0]  stage2_addr;
   reg          stage2_last;
   reg  [24:0]  stage2_tag [0:3];
   reg  [1:0]   rotate;
   reg  [3:0]   way_hit;
   reg  [3:0]   way_free;
-  reg  [3:0]   way_unused;
   reg  [3:0]   way_stale;
+  reg  [31:0]  line_match [0:3];
+  reg  [31:0]  line_free [0:3];
+  reg  [31:0]  line_stale [0:3];
+  integer      group;
   reg  [3:0]   way_pick;
   reg  [1:0]   hit_way;
   reg  [1:0]   victim_way;
   wire         any_hit;
   wire         any_free;
   wire         allocate;
-  wire [1:0]   commit_way;
-  wire [6:0]   commit_line;
+  wire [1:0]   resolve_way;
+  reg          commit_valid;
+  reg          commit_alloc;
+  reg  [6:0]   commit_line;
+  reg  [24:0]  commit_key;
+  reg  [3:0]   commit_entry;
+  reg          commit_last;
+  reg          address_valid;
   integer      way;
+  integer      pick;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       stage2_valid <= 1'b0;
     end else if (stage1_move) begin
       stage2_valid <= 1'b1;
-    end else if (commit) begin
+    end else if (resolve) begin
       stage2_valid <= 1'b0;
     end
   end
 
-  always @(posedge clk_core) begin
-    if (stage1_move) begin
-      stage2_key <= stage1_key;
-      stage2_set <= stage1_set;
-      stage2_entry <= stage1_entry;
-      stage2_addr <= stage1_addr + {33'd0, stage1_column};
-      stage2_last <= stage1_last;
-      stage2_tag[0] <= tag[{stage1_set, 2'd0}];
-      stage2_tag[1] <= tag[{stage1_set, 2'd1}];
-      stage2_tag[2] <= tag[{stage1_set, 2'd2}];
-      stage2_tag[3] <= tag[{stage1_set, 2'd3}];
+  // Tag read, an AND-OR over the sets with the one-hot set of the entry
+  reg  [99:0]  tag_read;
+  integer      read_set;
+
+  always @(*) begin
+    tag_read = 100'd0;
+    for (read_set = 0; read_set < 32; read_set = read_set + 1) begin
+      tag_read = tag_read | ({100{stage1_set_hot[read_set]}} & tag[100*read_set +: 100]);
     end
   end
 
+  wire         stage2_clk;
+
+  wrf_clock_gate u_stage2_gate (
+    .clk       (clk_core),
+    .enable    (stage1_move),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_clk)
+  );
+
+  always @(posedge stage2_clk) begin
+    stage2_key <= stage1_key;
+    stage2_set <= stage1_set;
+    stage2_set_hot <= stage1_set_hot;
+    stage2_entry <= stage1_entry;
+    stage2_last <= stage1_last;
+    stage2_tag[0] <= tag_read[0 +: 25];
+    stage2_tag[1] <= tag_read[25 +: 25];
+    stage2_tag[2] <= tag_read[50 +: 25];
+    stage2_tag[3] <= tag_read[75 +: 25];
+  end
+
   // Line state and reference counts are read live, because fills complete
-  // and blocks are released while the lookup waits in this stage.
+  // and blocks are released while the lookup waits in this stage. They may
+  // still change before the result is applied in stage 3, but only from
+  // pending to filled or failed, or to fewer references, and a line that
+  // was pending keeps its references for at least three more cycles.
   always @(*) begin
     for (way = 0; way < 4; way = way + 1) begin
-      way_hit[way] = (line_done[{stage2_set, way[1:0]}] ^ line_aux[{stage2_set, way[1:0]}])
-                     & (stage2_tag[way] == stage2_key);
-      way_unused[way] = line_refs[{stage2_set, way[1:0], 2'd0} +: 4] == 4'd0;
-      way_free[way] = way_unused[way] & (line_done[{stage2_set, way[1:0]}] | ~line_aux[{stage2_set, way[1:0]}]);
-      way_stale[way] = way_free[way] & (line_done[{stage2_set, way[1:0]}] == line_aux[{stage2_set, way[1:0]}]);
+      way_hit[way] = |(stage2_set_hot & line_match[way]) & (stage2_tag[way] == stage2_key);
+      way_free[way] = |(stage2_set_hot & line_free[way]);
+      way_stale[way] = |(stage2_set_hot & line_stale[way]);
+    end
+  end
+
+  // Lines that can hit, that can be replaced, and that can be replaced and
+  // hold nothing of use (invalid or failed), arranged by way
+  always @(*) begin
+    for (way = 0; way < 4; way = way + 1) begin
+      for (group = 0; group < 32; group = group + 1) begin
+        line_match[way][group] = line_done[4*group+way] ^ line_aux[4*group+way];
+        line_free[way][group] = (line_refs[16*group+4*way +: 4] == 4'd0)
+                                & (line_done[4*group+way] | ~line_aux[4*group+way]);
+        line_stale[way][group] = line_free[way][group] & (line_done[4*group+way] == line_aux[4*group+way]);
+      end
     end
   end
 
@@ -487,9 +604,9 @@ module wrf_tags (
   // ready way after the last one chosen
   always @(*) begin
     hit_way = 2'd0;
-    for (way = 3; way >= 0; way = way - 1) begin
-      if (way_hit[way]) begin
-        hit_way = way[1:0];
+    for (pick = 3; pick >= 0; pick = pick - 1) begin
+      if (way_hit[pick]) begin
+        hit_way = pick[1:0];
       end
     end
     way_pick = way_stale;
@@ -497,9 +614,9 @@ module wrf_tags (
       way_pick = rotate_right(way_free, rotate);
     end
     victim_way = 2'd0;
-    for (way = 3; way >= 0; way = way - 1) begin
-      if (way_pick[way]) begin
-        victim_way = way[1:0];
+    for (pick = 3; pick >= 0; pick = pick - 1) begin
+      if (way_pick[pick]) begin
+        victim_way = pick[1:0];
       end
     end
     if (way_stale == 4'd0) begin
@@ -515,12 +632,14 @@ module wrf_tags (
     end
   endfunction
 
+  // An allocation waits until the request register is sure to be free two
+  // cycles later, when the address is complete.
   assign any_hit = |way_hit;
   assign any_free = |way_free;
-  assign allocate = stage2_valid & ~any_hit & any_free & (~fr_valid | fr_ready);
-  assign commit = stage2_valid & (any_hit | allocate);
-  assign commit_way = any_hit ? hit_way : victim_way;
-  assign commit_line = {stage2_set, commit_way};
+  assign allocate = stage2_valid & ~any_hit & any_free & ~(commit_valid & commit_alloc) & ~address_valid
+                    & (~fr_valid | fr_ready);
+  assign resolve = stage2_valid & (any_hit | allocate);
+  assign resolve_way = any_hit ? hit_way : victim_way;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -530,29 +649,99 @@ module wrf_tags (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Lookup stage 3: tables, fill request and line map updated
+  // --------------------------------------------------------------------------
+
+  wire         commit_clk;
+
   always @(posedge clk_core) begin
-    if (allocate) begin
-      tag[commit_line] <= stage2_key;
+    if (!rst_core_n) begin
+      commit_valid <= 1'b0;
+      commit_alloc <= 1'b0;
+    end else begin
+      commit_valid <= resolve;
+      commit_alloc <= allocate;
     end
   end
 
-  // Fill request register
+  wrf_clock_gate u_commit_gate (
+    .clk       (clk_core),
+    .enable    (resolve),
+    .scan_en   (scan_en),
+    .gated_clk (commit_clk)
+  );
+
+  always @(posedge commit_clk) begin
+    commit_line <= {stage2_set, resolve_way};
+    commit_key <= stage2_key;
+    commit_entry <= stage2_entry;
+    commit_last <= stage2_last;
+  end
+
+  // Fill request: the line address is row 0 of the block plus 4 * pitch per
+  // line row and 1 for the second column, added in two halves over two
+  // cycles, so fr_valid rises two cycles after the allocation.
+  reg  [6:0]   address_line;
+  reg  [16:0]  address_low;
+  reg  [11:0]  row_step;
+  wire         request_load;
+  wire         address_clk;
+  wire         request_clk;
+
+  always @(*) begin
+    case (commit_entry[3:1])
+      3'd1: row_step = {2'd0, job_pitch};
+      3'd2: row_step = {1'b0, job_pitch, 1'b0};
+      3'd3: row_step = job_pitch3;
+      3'd4: row_step = {job_pitch, 2'd0};
+      default: row_step = 12'd0;
+    endcase
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      address_valid <= 1'b0;
+    end else begin
+      address_valid <= commit_valid & commit_alloc;
+    end
+  end
+
+  wrf_clock_gate u_address_gate (
+    .clk       (clk_core),
+    .enable    (commit_valid & commit_alloc),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always @(posedge address_clk) begin
+    address_line <= commit_line;
+    address_low <= {1'b0, job_row_addr[15:0]} + {3'd0, row_step, 2'd0} + {16'd0, commit_entry[0]};
+  end
+
+  assign request_load = address_valid;
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       fr_valid <= 1'b0;
-    end else if (allocate) begin
+    end else if (request_load) begin
       fr_valid <= 1'b1;
     end else if (fr_ready) begin
       fr_valid <= 1'b0;
     end
   end
 
-  always @(posedge clk_core) begin
-    if (allocate) begin
-      fr_line <= commit_line;
-      fr_addr <= stage2_addr;
-      fr_pitch <= job_pitch;
-    end
+  wrf_clock_gate u_request_gate (
+    .clk       (clk_core),
+    .enable    (request_load),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    fr_line <= address_line;
+    fr_addr <= {job_row_addr[33:16] + {17'd0, address_low[16]}, address_low[15:0]};
+    fr_pitch <= job_pitch;
   end
 
   // --------------------------------------------------------------------------
@@ -567,7 +756,7 @@ module wrf_tags (
     map_line = job_line;
     map_used = job_used;
     for (entry = 0; entry < 10; entry = entry + 1) begin
-      if (commit && stage2_entry == entry[3:0]) begin
+      if (commit_valid && commit_entry == entry[3:0]) begin
         map_line[7*entry +: 7] = commit_line;
         map_used[entry] = 1'b1;
       end
@@ -578,25 +767,36 @@ module wrf_tags (
     if (job_load) begin
       job_line <= 70'd0;
       job_used <= 10'd0;
-    end else if (commit) begin
+    end else if (commit_valid) begin
       job_line <= map_line;
       job_used <= map_used;
     end
   end
 
-  assign push = error_push | (commit & stage2_last);
+  assign push = error_push | (commit_valid & commit_last);
   assign push_line = error_push ? 70'd0 : map_line;
   assign push_used = error_push ? 10'd0 : map_used;
 
-  always @(posedge clk_core) begin
-    if (push) begin
-      queue_gx_lo[commit_ptr[2:0]] <= job_gx_lo;
-      queue_gx_hi[commit_ptr[2:0]] <= job_gx_hi;
-      queue_ly_lo[commit_ptr[2:0]] <= job_ly_lo;
-      queue_line[commit_ptr[2:0]] <= push_line;
-      queue_used[commit_ptr[2:0]] <= push_used;
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : g_lookup_slot
+      wire         slot_clk;
+      reg  [119:0] slot_word;
+
+      wrf_clock_gate u_gate (
+        .clk       (clk_core),
+        .enable    (push & (commit_ptr[2:0] == slot)),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        slot_word <= {job_gx_lo, job_gx_hi, job_ly_lo, push_line, push_used};
+      end
+
+      assign queue_lookup[120*slot +: 120] = slot_word;
     end
-  end
+  endgenerate
+
 
   // --------------------------------------------------------------------------
   // Release: one line a cycle, then the reference count update
@@ -617,11 +817,13 @@ module wrf_tags (
   assign release_pick = release_left & (~release_left + 10'd1);
   assign release_done = drop_valid & drop_last;
 
+  integer      release_entry;
+
   always @(*) begin
     release_next = 7'd0;
-    for (entry = 0; entry < 10; entry = entry + 1) begin
-      if (release_pick[entry]) begin
-        release_next = release_map[7*entry +: 7];
+    for (release_entry = 0; release_entry < 10; release_entry = release_entry + 1) begin
+      if (release_pick[release_entry]) begin
+        release_next = release_map[7*release_entry +: 7];
       end
     end
   end
@@ -645,10 +847,20 @@ module wrf_tags (
     end
   end
 
+  wire         release_clk;
+
+  wrf_clock_gate u_release_gate (
+    .clk       (clk_core),
+    .enable    (release_accept),
+    .scan_en   (scan_en),
+    .gated_clk (release_clk)
+  );
+
+  always @(posedge release_clk) begin
+    release_map <= rel_line;
+  end
+
   always @(posedge clk_core) begin
-    if (release_accept) begin
-      release_map <= rel_line;
-    end
     if (release_busy) begin
       drop_line <= release_next;
     end
@@ -677,6 +889,21 @@ module wrf_tags (
   // Line state and reference counts
   // --------------------------------------------------------------------------
 
+  // Line decoders, split into the high and low bits of the index
+  wire [7:0]   commit_high;
+  wire [15:0]  commit_low;
+  wire [7:0]   drop_high;
+  wire [15:0]  drop_low;
+  wire [7:0]   fill_high;
+  wire [15:0]  fill_low;
+
+  assign commit_high = {7'd0, commit_valid} << commit_line[6:4];
+  assign commit_low = 16'd1 << commit_line[3:0];
+  assign drop_high = {7'd0, drop_valid} << drop_line[6:4];
+  assign drop_low = 16'd1 << drop_line[3:0];
+  assign fill_high = {7'd0, fd_valid} << fd_line[6:4];
+  assign fill_low = 16'd1 << fd_line[3:0];
+
   genvar line;
 
   generate
@@ -686,10 +913,25 @@ module wrf_tags (
       wire       filled;
       wire [3:0] count;
       wire       unused;
+      wire       tag_clk;
+      reg [24:0] tag_entry;
 
-      assign up = commit & (commit_line == line);
-      assign down = drop_valid & (drop_line == line);
-      assign filled = fd_valid & (fd_line == line);
+      wrf_clock_gate u_tag_gate (
+        .clk       (clk_core),
+        .enable    (commit_alloc & up),
+        .scan_en   (scan_en),
+        .gated_clk (tag_clk)
+      );
+
+      always @(posedge tag_clk) begin
+        tag_entry <= commit_key;
+      end
+
+      assign tag[25*line +: 25] = tag_entry;
+
+      assign up = commit_high[line / 16] & commit_low[line % 16];
+      assign down = drop_high[line / 16] & drop_low[line % 16];
+      assign filled = fill_high[line / 16] & fill_low[line % 16];
       assign count = line_refs[4*line +: 4];
       assign unused = count == 4'd0;
 
@@ -709,7 +951,7 @@ module wrf_tags (
         if (!rst_core_n || flush_do) begin
           line_done[line] <= 1'b0;
           line_aux[line] <= 1'b0;
-        end else if (allocate && up) begin
+        end else if (commit_alloc && up) begin
           line_done[line] <= 1'b0;
           line_aux[line] <= 1'b1;
         end else if (filled) begin

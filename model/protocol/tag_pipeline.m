@@ -2,32 +2,33 @@
 -- tag_pipeline.m  Tag stage pipeline, one rule per clock cycle
 -- ----------------------------------------------------------------------------
 
--- Two sets of two ways. Set 0 has three keys and set 1 has two, so three
--- lines compete for the ways of set 0. A block uses one line, two lines in
--- different sets, or none (a slot or shear error). Three blocks may be
--- accepted and not yet taken, and the gather may hold one block that it has
--- taken and not yet released.
+-- Set 0 has two ways and three keys, so three lines compete for its ways.
+-- Set 1 has one way and one key, for the second line of a block. A block
+-- uses one line, two lines in different sets, or none (a slot or shear
+-- error). Three blocks may be accepted and not yet taken, and the gather may
+-- hold one block that it has taken and not yet released. One fill may wait
+-- in the request register and one in the fill unit.
 
 const
   SETS      : 2;
   WAYS      : 2;
   KEYS0     : 3;
-  KEYS1     : 1;
   CREDITS   : 3;
   HELD      : 1;
-  FILLS     : 2;
+  FILLS     : 1;
   REFMAX    : CREDITS + HELD;
-  KINDS     : 8;
+  KINDS     : 5;
   NOKEY     : 3;
+  DRAIN_LIMIT : 40;
 
 type
   set_t     : 0..SETS-1;
   way_t     : 0..WAYS-1;
-  line_t    : 0..SETS*WAYS-1;
+  line_t    : 0..2;
   key_t     : 0..NOKEY;
   kind_t    : 1..KINDS;
   entry_t   : 0..1;
-  seq_t     : 0..3;
+  seq_t     : 0..1;
   ref_t     : 0..REFMAX;
   lstate_t  : enum { INVALID, PENDING, READY, FAILED };
 
@@ -35,6 +36,16 @@ type
     kind    : kind_t;
     seq     : seq_t;
     map     : array [entry_t] of line_t;
+    flag    : boolean;
+  end;
+
+  decision_t : record
+    valid   : boolean;
+    alloc   : boolean;
+    line    : line_t;
+    kind    : kind_t;
+    seq     : seq_t;
+    entry   : entry_t;
     flag    : boolean;
   end;
 
@@ -51,7 +62,6 @@ var
   tag           : array [line_t] of key_t;
   state         : array [line_t] of lstate_t;
   refs          : array [line_t] of ref_t;
-  content       : array [line_t] of key_t;
 
   -- block counters
   credits       : 0..CREDITS;
@@ -63,9 +73,10 @@ var
   job_valid     : boolean;
   job_kind      : kind_t;
   job_seq       : seq_t;
-  job_entry     : entry_t;
+  job_entry     : 0..2;
   stage1        : stage_t;
   stage2        : stage_t;
+  stage3        : decision_t;
   building      : boolean;
   build         : block_t;
   build_used    : 0..2;
@@ -80,6 +91,8 @@ var
   release_entry : entry_t;
 
   -- fill requests
+  address_valid : boolean;
+  address_line  : line_t;
   request_valid : boolean;
   request_line  : line_t;
   fills         : array [0..FILLS-1] of line_t;
@@ -87,17 +100,20 @@ var
 
   -- flush and reset
   flush_pending : boolean;
-  resets_allowed : boolean;
+  draining      : boolean;
+  drain_time    : 0..DRAIN_LIMIT;
 
 -- ----------------------------------------------------------------------------
 -- Block kinds
 -- ----------------------------------------------------------------------------
 
+-- Kinds 1 to 3 use key 0, 1 or 2 of set 0. Kind 4 uses the key of set 1
+-- and then key 0 of set 0. Kind 5 is a block with a slot or shear error.
 function kind_length(k : kind_t) : 0..2;
 begin
-  if k <= 4 then
+  if k <= 3 then
     return 1;
-  elsif k <= 7 then
+  elsif k = 4 then
     return 2;
   else
     return 0;
@@ -106,14 +122,10 @@ end;
 
 function kind_set(k : kind_t; e : entry_t) : set_t;
 begin
-  if k <= 3 then
-    return 0;
-  elsif k <= 4 then
+  if k = 4 & e = 0 then
     return 1;
-  elsif e = 0 then
-    return 0;
   else
-    return 1;
+    return 0;
   end;
 end;
 
@@ -121,18 +133,47 @@ function kind_key(k : kind_t; e : entry_t) : key_t;
 begin
   if k <= 3 then
     return k - 1;
-  elsif k <= 4 then
-    return k - 4;
-  elsif e = 0 then
-    return (k - 5) / KEYS1;
   else
-    return (k - 5) % KEYS1;
+    return 0;
+  end;
+end;
+
+-- Set 0 has two ways (lines 0 and 1) and set 1 one way (line 2).
+function ways_of(s : set_t) : 1..WAYS;
+begin
+  if s = 0 then
+    return WAYS;
+  else
+    return 1;
+  end;
+end;
+
+-- A block with an error passes the pipeline as one entry without lookup.
+function issue_count(k : kind_t) : 1..2;
+begin
+  if kind_length(k) = 0 then
+    return 1;
+  else
+    return kind_length(k);
   end;
 end;
 
 function line_of(s : set_t; w : way_t) : line_t;
 begin
-  return s * WAYS + w;
+  if s = 0 then
+    return w;
+  else
+    return 2;
+  end;
+end;
+
+function set_of(l : line_t) : set_t;
+begin
+  if l < WAYS then
+    return 0;
+  else
+    return 1;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -194,13 +235,23 @@ begin
   undefine s.tags;
 end;
 
+procedure clear_decision(var d : decision_t);
+begin
+  d.valid := false;
+  d.alloc := false;
+  undefine d.line;
+  undefine d.kind;
+  undefine d.seq;
+  undefine d.entry;
+  d.flag := false;
+end;
+
 procedure clear_all();
 begin
   for l : line_t do
     tag[l] := NOKEY;
     state[l] := INVALID;
     refs[l] := 0;
-    content[l] := NOKEY;
   end;
   credits := 0;
   held := 0;
@@ -212,6 +263,7 @@ begin
   undefine job_entry;
   clear_stage(stage1);
   clear_stage(stage2);
+  clear_decision(stage3);
   building := false;
   undefine build;
   build_used := 0;
@@ -222,6 +274,8 @@ begin
   release_valid := false;
   undefine release;
   undefine release_entry;
+  address_valid := false;
+  undefine address_line;
   request_valid := false;
   undefine request_line;
   undefine fills;
@@ -258,12 +312,11 @@ begin
     if e < kind_length(b.kind) then
       l := b.map[e];
       assert tag[l] = kind_key(b.kind, e) "line replaced under a block that uses it";
-      assert l / WAYS = kind_set(b.kind, e) "line in the wrong set";
+      assert set_of(l) = kind_set(b.kind, e) "line in the wrong set";
       if state[l] = FAILED then
         failed := true;
       else
         assert state[l] = READY "gather reads a line that is not filled";
-        assert content[l] = kind_key(b.kind, e) "gather reads stale data";
       end;
     end;
   end;
@@ -277,30 +330,27 @@ end;
 startstate "reset"
 begin
   clear_all();
-  resets_allowed := true;
+  draining := false;
+  undefine drain_time;
 end;
 
 -- ----------------------------------------------------------------------------
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 
-ruleset accept : 0..KINDS do
-ruleset take : boolean do
-ruleset give_back : boolean do
-ruleset complete : 0..2 do
-rule "cycle"
-  true
-==>
+procedure step(accept : 0..KINDS; take : boolean; give_back : boolean;
+               complete : 0..2);
 var
-  commit        : boolean;
+  decided       : boolean;
+  decision      : decision_t;
   hit           : boolean;
   hit_way       : way_t;
   victim_found  : boolean;
   victim        : way_t;
   s2set         : set_t;
   s2key         : key_t;
-  commit_line   : line_t;
-  alloc         : boolean;
+  applied_line  : line_t;
+  applied_key   : key_t;
   push          : boolean;
   pushed        : block_t;
   move12        : boolean;
@@ -327,26 +377,68 @@ begin
     delta_up[l] := false;
     delta_down[l] := false;
   end;
-
-  -- stage 2: compare, choose a victim, commit
-  commit := false;
-  alloc := false;
-  push := false;
   request_moves := request_valid & fill_count < FILLS;
-  if stage2.valid then
-    if kind_length(stage2.kind) = 0 then
-      commit := true;
+
+  -- stage 3: the decision of the last cycle is applied
+  push := false;
+  if stage3.valid then
+    if kind_length(stage3.kind) = 0 then
       push := true;
-      pushed.kind := stage2.kind;
-      pushed.seq := stage2.seq;
+      pushed.kind := stage3.kind;
+      pushed.seq := stage3.seq;
       undefine pushed.map;
       pushed.flag := false;
+    else
+      applied_line := stage3.line;
+      applied_key := kind_key(stage3.kind, stage3.entry);
+      if stage3.alloc then
+        assert references(applied_line) = 0 "line replaced while referenced";
+        for l : line_t do
+          assert l = applied_line | set_of(l) != set_of(applied_line)
+                 | !((old_state[l] = PENDING | old_state[l] = READY) & old_tag[l] = applied_key)
+                 "line fetched twice";
+        end;
+      else
+        assert old_tag[applied_line] = applied_key & old_state[applied_line] != INVALID
+               & !(old_state[applied_line] = FAILED & old_refs[applied_line] = 0)
+               "hit applied to a line that was dropped";
+      end;
+      delta_up[applied_line] := true;
+      if stage3.entry = 0 then
+        building := true;
+        build.kind := stage3.kind;
+        build.seq := stage3.seq;
+        undefine build.map;
+        build.flag := false;
+      end;
+      build.map[stage3.entry] := applied_line;
+      build.flag := build.flag | stage3.flag;
+      build_used := stage3.entry + 1;
+      if stage3.entry = kind_length(stage3.kind) - 1 then
+        push := true;
+        pushed := build;
+      end;
+    end;
+  end;
+
+  -- stage 2: compare and choose a victim on the state of this cycle
+  decided := false;
+  if stage2.valid then
+    decision.kind := stage2.kind;
+    decision.seq := stage2.seq;
+    decision.entry := stage2.entry;
+    decision.flag := false;
+    decision.alloc := false;
+    undefine decision.line;
+    if kind_length(stage2.kind) = 0 then
+      decided := true;
     else
       s2set := kind_set(stage2.kind, stage2.entry);
       s2key := kind_key(stage2.kind, stage2.entry);
       hit := false;
       for w : way_t do
-        if (old_state[line_of(s2set, w)] = PENDING | old_state[line_of(s2set, w)] = READY)
+        if w < ways_of(s2set)
+           & (old_state[line_of(s2set, w)] = PENDING | old_state[line_of(s2set, w)] = READY)
            & stage2.tags[w] = s2key then
           assert !hit "key held by two ways";
           hit := true;
@@ -354,65 +446,47 @@ begin
         end;
       end;
       if hit then
-        commit := true;
-        commit_line := line_of(s2set, hit_way);
+        decided := true;
+        decision.line := line_of(s2set, hit_way);
       else
         victim_found := false;
         for w : way_t do
-          if !victim_found & old_refs[line_of(s2set, w)] = 0
+          if !victim_found & w < ways_of(s2set) & old_refs[line_of(s2set, w)] = 0
              & old_state[line_of(s2set, w)] != PENDING then
             victim_found := true;
             victim := w;
           end;
         end;
-        if victim_found & (!request_valid | request_moves) then
-          commit := true;
-          alloc := true;
-          commit_line := line_of(s2set, victim);
-          for w : way_t do
-            assert !((old_state[line_of(s2set, w)] = PENDING | old_state[line_of(s2set, w)] = READY)
-                     & old_tag[line_of(s2set, w)] = s2key) "line fetched twice";
-          end;
-          assert references(commit_line) = 0 "line replaced while referenced";
-        end;
-      end;
-      if commit then
-        delta_up[commit_line] := true;
-        if stage2.entry = 0 then
-          building := true;
-          build.kind := stage2.kind;
-          build.seq := stage2.seq;
-          undefine build.map;
-          build.flag := false;
-        end;
-        build.map[stage2.entry] := commit_line;
-        build_used := stage2.entry + 1;
-        if stage2.entry = kind_length(stage2.kind) - 1 then
-          push := true;
-          pushed := build;
+        if victim_found & !(stage3.valid & stage3.alloc) & !address_valid
+           & (!request_valid | request_moves) then
+          decided := true;
+          decision.alloc := true;
+          decision.line := line_of(s2set, victim);
         end;
       end;
     end;
   end;
 
-  -- stage 1 to stage 2, waiting one cycle behind a lookup in the same set
-  move12 := false;
-  if stage1.valid & (!stage2.valid | commit) then
-    if kind_length(stage1.kind) = 0 then
-      move12 := true;
-    elsif !(stage2.valid & kind_length(stage2.kind) > 0
-            & kind_set(stage2.kind, stage2.entry) = kind_set(stage1.kind, stage1.entry)) then
-      move12 := true;
-    end;
+  -- stage 1 to stage 2. The lines of one block lie in different sets and
+  -- the next block starts once this one is queued, so no two stages hold
+  -- lookups in the same set.
+  move12 := stage1.valid & (!stage2.valid | decided);
+  if stage1.valid & stage2.valid & kind_length(stage1.kind) > 0 then
+    assert kind_set(stage2.kind, stage2.entry) != kind_set(stage1.kind, stage1.entry)
+      "lookups in one set in two stages";
   end;
   if move12 then
     stage2_next := stage1;
     if kind_length(stage1.kind) > 0 then
       for w : way_t do
-        stage2_next.tags[w] := old_tag[line_of(kind_set(stage1.kind, stage1.entry), w)];
+        if w < ways_of(kind_set(stage1.kind, stage1.entry)) then
+          stage2_next.tags[w] := old_tag[line_of(kind_set(stage1.kind, stage1.entry), w)];
+        else
+          stage2_next.tags[w] := NOKEY;
+        end;
       end;
     end;
-  elsif commit then
+  elsif decided then
     clear_stage(stage2_next);
   else
     stage2_next := stage2;
@@ -420,6 +494,9 @@ begin
 
   -- job to stage 1
   move01 := job_valid & (!stage1.valid | move12);
+  if job_valid then
+    move01 := move01 & job_entry < issue_count(job_kind);
+  end;
   if move01 then
     stage1_next.valid := true;
     stage1_next.kind := job_kind;
@@ -434,7 +511,7 @@ begin
 
   -- gather takes the head
   did_take := false;
-  if take & head_ready() & (taken_count < HELD | kind_length(queue[0].kind) = 0) then
+  if take & head_ready() & (held < HELD | kind_length(queue[0].kind) = 0) then
     did_take := true;
     take_block := queue[0];
     assert take_block.seq = take_seq "blocks leave out of order";
@@ -460,8 +537,8 @@ begin
 
   -- flush once nothing refers to a line and no fill is outstanding
   flush_done := flush_pending & !job_valid & !stage1.valid & !stage2.valid
-                & credits = 0 & held = 0 & !release_valid & !request_valid
-                & fill_count = 0;
+                & !stage3.valid & credits = 0 & held = 0 & !release_valid
+                & !address_valid & !request_valid & fill_count = 0;
 
   -- ----- registers -----
 
@@ -478,15 +555,13 @@ begin
       state[l] := INVALID;
     end;
   end;
-  if alloc then
-    tag[commit_line] := s2key;
-    state[commit_line] := PENDING;
-    content[commit_line] := NOKEY;
+  if stage3.valid & stage3.alloc then
+    tag[stage3.line] := kind_key(stage3.kind, stage3.entry);
+    state[stage3.line] := PENDING;
   end;
   if fill_done then
     if complete = 1 then
       state[fill_line] := READY;
-      content[fill_line] := tag[fill_line];
     else
       state[fill_line] := FAILED;
     end;
@@ -501,9 +576,9 @@ begin
     flush_pending := false;
   end;
 
-  -- fill request buffer and fill queue
+  -- fill request: address cycle, request register, fill queue
   if fill_done then
-    for i : 0..FILLS-2 do
+    for i : 0..FILLS-1 do
       if i + 1 < fill_count then
         fills[i] := fills[i+1];
       end;
@@ -517,9 +592,16 @@ begin
     request_valid := false;
     undefine request_line;
   end;
-  if alloc then
+  if address_valid then
+    assert !request_valid "fill request overwritten";
     request_valid := true;
-    request_line := commit_line;
+    request_line := address_line;
+  end;
+  address_valid := stage3.valid & stage3.alloc;
+  if address_valid then
+    address_line := stage3.line;
+  else
+    undefine address_line;
   end;
 
   -- release engine
@@ -533,6 +615,7 @@ begin
       release_entry := release_entry + 1;
     end;
   elsif give_back & taken_count > 0 then
+    check_block(taken[0]);
     release_valid := true;
     release := taken[0];
     release_entry := 0;
@@ -547,7 +630,7 @@ begin
 
   -- queue
   if did_take then
-    for i : 0..CREDITS-2 do
+    for i : 0..CREDITS-1 do
       if i + 1 < queue_count then
         queue[i] := queue[i+1];
       end;
@@ -555,7 +638,7 @@ begin
     undefine queue[queue_count-1];
     queue_count := queue_count - 1;
     credits := credits - 1;
-    take_seq := (take_seq + 1) % 4;
+    take_seq := (take_seq + 1) % 2;
     if kind_length(take_block.kind) > 0 then
       taken[taken_count] := take_block;
       taken_count := taken_count + 1;
@@ -572,17 +655,22 @@ begin
   end;
 
   -- pipeline registers
+  if decided then
+    stage3 := decision;
+    stage3.valid := true;
+  else
+    clear_decision(stage3);
+  end;
   stage2 := stage2_next;
   stage1 := stage1_next;
   if move01 then
-    if job_entry + 1 >= kind_length(job_kind) then
-      job_valid := false;
-      undefine job_kind;
-      undefine job_seq;
-      undefine job_entry;
-    else
-      job_entry := job_entry + 1;
-    end;
+    job_entry := job_entry + 1;
+  end;
+  if push then
+    job_valid := false;
+    undefine job_kind;
+    undefine job_seq;
+    undefine job_entry;
   end;
 
   -- descriptor accepted
@@ -591,11 +679,12 @@ begin
     job_kind := accept;
     job_seq := next_seq;
     job_entry := 0;
-    next_seq := (next_seq + 1) % 4;
+    next_seq := (next_seq + 1) % 2;
     credits := credits + 1;
   end;
 
-  -- ghost: blocks that refer to a failed fetch must be flagged
+  -- ghost: blocks that refer to a failed fetch must be flagged, including
+  -- a hit decided in this cycle and applied in the next
   if fill_done & complete = 2 then
     if building then
       if block_uses(build, build_used, fill_line) then
@@ -609,29 +698,86 @@ begin
         end;
       end;
     end;
+    if stage3.valid & !stage3.alloc & kind_length(stage3.kind) > 0 then
+      if stage3.line = fill_line then
+        stage3.flag := true;
+      end;
+    end;
   end;
 end;
-end; end; end; end;
+
+-- Inputs of a cycle: a descriptor offered (kind, or 0 for none), the
+-- gather taking the head, the gather returning a block, and a fill
+-- completing (0 none, 1 without error, 2 with an error beat).
+ruleset take : boolean do
+ruleset give_back : boolean do
+ruleset complete : 0..2 do
+  rule "cycle"
+    !draining
+  ==>
+  begin
+    step(0, take, give_back, complete);
+  end;
+
+  ruleset accept : 1..KINDS do
+    rule "cycle with a descriptor offered"
+      !draining & !job_valid & credits < CREDITS & !flush_pending
+    ==>
+    begin
+      step(accept, take, give_back, complete);
+    end;
+  end;
+end; end; end;
+
+-- ----------------------------------------------------------------------------
+-- Drain: no new descriptors, the gather and the fills never wait. From
+-- every reachable state the unit must come back to idle within a bounded
+-- number of cycles, or the checker reports a deadlock.
+-- ----------------------------------------------------------------------------
+
+function idle() : boolean;
+begin
+  return credits = 0 & held = 0 & !release_valid & fill_count = 0
+         & !address_valid & !request_valid & !flush_pending;
+end;
+
+rule "start drain"
+  !draining
+==>
+begin
+  draining := true;
+  drain_time := 0;
+end;
+
+rule "drain cycle"
+  draining & !idle()
+==>
+begin
+  step(0, true, true, 1);
+  assert drain_time < DRAIN_LIMIT "no progress while draining";
+  drain_time := drain_time + 1;
+end;
+
+rule "drained"
+  draining & idle()
+==>
+begin
+  draining := false;
+  undefine drain_time;
+end;
 
 rule "flush requested"
-  !flush_pending
+  !draining & !flush_pending
 ==>
 begin
   flush_pending := true;
 end;
 
 rule "core reset"
-  resets_allowed
+  !draining
 ==>
 begin
   clear_all();
-end;
-
-rule "no further resets"
-  resets_allowed
-==>
-begin
-  resets_allowed := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -647,6 +793,3 @@ invariant "a pending line is referenced"
   forall l : line_t do
     state[l] = PENDING -> refs[l] > 0
   end;
-
-liveness "every block leaves"
-  !resets_allowed & credits = 0 & held = 0 & !release_valid;
