@@ -389,10 +389,14 @@ Offset    Name             Access Reset       Description
                                               height, in samples
 ========= ================ ====== =========== =========================================
 
-The error counters saturate at 0xFFFF, and a write of any value clears one
-(RC above). IRQ_STATUS bits are set by each error of their kind and cleared
-by writing 1. ``lite_irq`` is high while any bit of IRQ_STATUS is set with
-its IRQ_ENABLE bit. STATUS.IDLE is 1 when every accepted descriptor has left
+The error counters saturate at 0xFFFF. A read does not clear a counter. A
+write clears the bytes that it strobes (RC above), and an error in the same
+cycle counts after the clear. IRQ_STATUS bits are set by each error of their
+kind and cleared by writing 1, and an error in the same cycle as the write
+leaves its bit set. CTRL.FLUSH is requested only by a write with
+``lite_wstrb[0]`` and bit 0 set. ``lite_irq`` is high while any bit of IRQ_STATUS is set with
+its IRQ_ENABLE bit, and follows them within four cycles of ``clk_lite``.
+STATUS.IDLE is 1 when every accepted descriptor has left
 on ``pred_`` and no fill is outstanding.
 
 7.2 Cache flush
@@ -458,7 +462,9 @@ After any reset ends, every port accepts a transfer from the first cycle in
 which the logic behind it is out of reset. Because the resets are released
 through synchronizers, that is at most four cycles of the port's clock after
 the reset input rises. A source may hold its valid high through the reset
-and its release.
+and its release. The first fill request after ``rst_fabric_n`` is released
+follows within 256 cycles of ``clk_fabric``. The AXI4 slave is taken to be
+reset with ``rst_fabric_n`` and to drop its outstanding bursts.
 
 10. Throughput
 ==============

@@ -58,6 +58,11 @@ wrf_merge       Returns rows to ``pred_`` from the partitions in turn
 wrf_regs        AXI4-Lite protocol in ``clk_lite``, register file in ``clk_core``
 =============== ===================================================================
 
+The gather holds the eight banks, so their paths are ``u_gather/u_bank0``
+to ``u_gather/u_bank7``, each with its macro at ``u_ram``. The fill unit
+holds the two reset synchronizers of the core/fabric crossing, and the top
+the five others.
+
 The wrappers are ``wrf_sram_256x128`` (one ``fakeram_256x128`` bank),
 ``wrf_sram_64x256`` (one ``fakeram7_64x256`` window buffer),
 ``wrf_clock_gate`` (an ``ICGx1_ASAP7_75t_R`` with its test enable on
@@ -84,6 +89,19 @@ wrf_vfilter     One vertical output per cycle, phase stepped by gamma per column
 wrf_outq        Output queue of eight rows (one block)
 =============== ===================================================================
 
+The header stays in word 0 of its slot and is read into a header register
+ahead of the block, so that the horizontal pass moves from one block to the
+next without a gap. The row buffer's ring is three entries of eight banks.
+Each block takes 16 rows, its 15 and a spare, so that row ``r`` of every
+block lies in bank ``r mod 8`` and the eight rows of one vertical output come
+from eight different banks. A row is reserved when the horizontal pass
+issues its first column and released once the vertical pass has issued the
+last output row that uses it. In the output queue seven rows wait in a ring
+and the eighth in the output register, so that ``out_*`` leave from flops.
+Rows of a block with the error bit are written as zeros. The window buffers
+are ``u_filterN/u_window/u_window0/u_ram`` and
+``u_filterN/u_window/u_window1/u_ram``.
+
 3. Top Internal Interfaces
 ==========================
 
@@ -94,7 +112,10 @@ built and tested apart. All are in ``clk_core`` unless stated.
 -----------------------------------
 
 The footprint unit hands one record per accepted descriptor to the tag stage
-on a valid/ready interface (``fp_valid``, ``fp_ready``). The record holds
+on a valid/ready interface (``fp_valid``, ``fp_ready``). It computes the
+seven products of a block on one shared multiplier, so the record is valid
+13 cycles after acceptance and ``desc_ready`` returns 16 cycles after
+acceptance at the earliest. The record holds
 the following fields.
 
 ================ ======= =============================================================
@@ -152,7 +173,10 @@ The tag stage exports the state of every line as two 128-bit vectors:
 ``line_ready`` (filled without error) and ``line_error`` (the last fetch had an
 error beat). The gather starts a block when each used line is ready or in
 error. A line in error stays so until its reference count is zero, and is
-then invalid. When the gather has issued the last bank read of a block, it
+then invalid. The gather copies the queue head into a pending register and
+pops it about 16 cycles before it starts the block, checking one line-map
+entry a cycle. A block without used lines (a slot or shear error) sends no
+release. When the gather has issued the last bank read of a block, it
 returns the block's line map with ``rel_valid``, ``rel_line`` and
 ``rel_used`` (with ``rel_ready``), and the tag stage decrements each line's
 reference count.
@@ -176,11 +200,22 @@ reads in that cycle.
 -------------
 
 ``wrf_regs`` gives the footprint unit the slot registers and SLOT_VALID as
-flat vectors, and takes one-cycle event pulses: ``ev_slot_error`` and
+flat vectors (``slot_valid[7:0]``, ``slot_base`` with 34 bits for entry
+``3 * slot + plane``, ``slot_pitch`` with 20 bits a slot, luma pitch bits
+15:6 in the low half, and ``slot_size`` with ``{height, width}`` in 32 bits
+a slot), and takes one-cycle event pulses: ``ev_slot_error`` and
 ``ev_shear_error`` from the footprint unit, ``ev_axi_error`` from the fill
 unit (in ``clk_core``), ``ev_accept`` from the footprint unit and
 ``ev_block_done`` from the merge. It drives ``flush_req`` to the tag stage
-and takes ``flush_busy`` and ``fill_busy`` back.
+and takes ``flush_busy`` and ``fill_busy`` back. ``flush_req`` is a one-cycle
+pulse on a write of 1 to CTRL.FLUSH, and ``flush_busy`` is high from the next
+cycle until every line is invalid. STATUS.IDLE is 1 when the count of
+``ev_accept`` minus ``ev_block_done`` is zero and ``fill_busy`` is low.
+
+The register file and the AXI4-Lite protocol logic exchange requests by
+toggles. Because ``clk_lite`` is ``clk_core`` divided by two with its rising
+edges aligned, the toggles are timed as synchronous and need no
+synchronizer. Either reset clears both halves of the exchange.
 
 4. Partition Interface
 ======================
@@ -263,6 +298,10 @@ reads no bank.
 taps, each a signed 8-bit value, tap ``t`` in bits ``8t + 7`` to ``8t``, one
 cycle later.
 
+``wrf_hfilter`` returns its results five cycles after the issue and
+``wrf_vfilter`` four. The shear terms are multiples of 64, so the filters
+use only bits 15 to 6 of them and of ``sx4`` and ``sy4``.
+
 ``wrf_hfilter`` is a free-running pipeline of fixed latency without stall.
 Each issue gives it the 15 window samples of a footprint row (150 bits), the
 row index ``r``, the first column ``c`` of the issue, and the block's
@@ -287,6 +326,12 @@ vertical, so four partitions deliver a block every 16 cycles. At 1 the
 horizontal pass takes 120 cycles and the unit delivers a block every 30
 cycles.
 
+The first synthesis of the partition (run 01) gave 29,595 cells at
+``H_LANES`` = 2 and 25,725 at 1. ``H_LANES`` is set to 2, which comes
+nearest the planned 29,000 cells and keeps twice the required throughput.
+At 1 the unit would deliver 2133 samples per 1000 cycles with every line in
+the cache, only 5% above the requirement, and misses would take it below.
+
 6. Bank-to-Window Pipeline
 ==========================
 
@@ -307,6 +352,9 @@ Edge  Step
 
 7. Cache Organization
 =====================
+
+The protocol between the tag stage, the fill unit and the gather, and the
+models that check it, are given in the tile cache protocol document.
 
 The 128 lines are 32 sets of four ways. A line is four segments wide (48
 samples, one 64-byte burst) and four rows tall. Its set is its line column
