@@ -47,7 +47,9 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
        outstanding bursts through a core reset. A fabric reset returns queued
        and in-flight lines to miss. An interrupted register access is
        answered with SLVERR (interface specification, section 9).
-     - Murphi models with one-sided resets (``make model``); runs
+     - The fill crossing and tag pipeline models with one-sided resets
+       (``make model``, tile cache protocol document, section 8); the fill
+       unit's bench with bursts drained across core resets; runs
        ``reset_core``, ``reset_fabric`` and ``reset_lite`` in mid-traffic
        after the pointers have wrapped, each with an access in the first
        cycle after the reset ends.
@@ -105,7 +107,8 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
      - Any error beat leaves the line invalid, and blocks that waited for it
        are flagged.
      - Case and run ``errors``: an AXI4 error beat, then after a barrier a
-       block that needs the same line and must come out correct.
+       block that needs the same line and must come out correct; the tag
+       pipeline model with error beats; the tag stage's bench.
    * - R10
      - The banks' M4 supply pins had no path from the grid.
      - minor
