@@ -21,9 +21,9 @@ set wrf_corner [string map {WC SS TC TT BC FF} [string toupper $wrf_corner]]
 # ----------------------------------------------------------------------------
 #              cell late   clock cell late   cell early   macro late   macro early
 set wrf_derates {
-    SS         1.09        1.09              0.95         1.14         0.90
-    FF         1.05        1.08              0.95         1.10         0.90
-    TT         1.05        1.05              0.95         1.10         0.90
+    SS        {1.09        1.09              0.95         1.14         0.90}
+    FF        {1.05        1.08              0.95         1.10         0.90}
+    TT        {1.05        1.05              0.95         1.10         0.90}
 }
 if {![dict exists $wrf_derates $wrf_corner]} {
     error "wrf_derate.tcl: no derates for corner $wrf_corner"

@@ -23,9 +23,9 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 #                     period   setup unc.   hold unc.
 set clock_table {
-    flow              909      27.3         8
-    func              909      27.3         8
-    shift             5000     150          8
+    flow             {909      27.3         8}
+    func             {909      27.3         8}
+    shift            {5000     150          8}
 }
 lassign [dict get $clock_table $mode] period setup_uncertainty hold_uncertainty
 
@@ -51,6 +51,13 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk_core]]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+
+# The clock port gets its driver in the sign-off modes only. The flow writes
+# the partition's timing views from this file, and write_timing_model would
+# count the driver's delay into every arc.
+if {$mode ne "flow"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk_core]
+}
 set_load 10 [all_outputs]
 set_max_transition 90 [current_design]
 set_max_transition 60 -clock_path [all_clocks]
@@ -74,6 +81,6 @@ set_input_delay  {*}$outside -max $reset_budget [get_ports rst_core_n]
 set_input_delay  {*}$outside -max $scan_budget  [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay  {*}$outside -min 0             $data_inputs
 
-set_output_delay {*}$outside -max $out_budget   [get_ports {out_* slot_free*}]
+set_output_delay {*}$outside -max $out_budget   [get_ports -filter "direction == output" {out_* slot_free*}]
 set_output_delay {*}$outside -max $scan_budget  [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0             [all_outputs]

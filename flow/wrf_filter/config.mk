@@ -2,21 +2,22 @@
 # config.mk  Filter partition settings for OpenROAD-flow-scripts
 # ----------------------------------------------------------------------------
 
-FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+WRF_FLOW     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_ROOT := $(abspath $(WRF_FLOW)/..)
+export WRF_FLOW
 
 export DESIGN_NAME     = wrf_filter
 export DESIGN_NICKNAME = wrf_filter
 export PLATFORM        = asap7
 
-# RTL sources are set by flow.mk, so that scratch trees can stand in.
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v $(PROJECT_ROOT)/rtl/*.sv))
-export H_LANES       ?= 2
-export VERILOG_TOP_PARAMS = H_LANES $(H_LANES)
+# flow.mk gives the partition's own RTL files.
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export H_LANES            ?= 2
+export VERILOG_TOP_PARAMS  = H_LANES $(H_LANES)
 
-export SDC_FILE        = $(PROJECT_ROOT)/constraints/wrf_filter.sdc
-export WRF_CONSTRAINTS = $(PROJECT_ROOT)/constraints
-export WRF_DERATE_CORNER = SS
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/wrf_filter.sdc
+export WRF_CONSTRAINTS        = $(PROJECT_ROOT)/constraints
+export WRF_DERATE_CORNER      = SS
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # ----------------------------------------------------------------------------
@@ -43,35 +44,44 @@ export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Constants are carried across the kept module boundaries where coarse
+# synthesis sees them. The floorplan hook folds those it misses.
+export SYNTH_OPT_HIER          = 1
+
+# wrf_coeff's table reads as a 256 x 64 ROM, which becomes constant logic.
+export SYNTH_MEMORY_MAX_BITS   = 16384
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline from the measured cell area at 53% final utilization, see the plan.
-export DIE_AREA  = 0 0 191.16 76.14
-export CORE_AREA = 0.54 1.08 190.62 75.06
+include $(WRF_FLOW)/outline.mk
+export DIE_AREA  = 0 0 $(FILTER_WIDTH) $(FILTER_HEIGHT)
+export CORE_AREA = $(FILTER_MARGIN_X) $(FILTER_MARGIN_Y) \
+    $(call calc,$(FILTER_WIDTH) - $(FILTER_MARGIN_X)) $(call calc,$(FILTER_HEIGHT) - $(FILTER_MARGIN_Y))
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/wrf_filter/floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/wrf_filter/macros.tcl
-export MACRO_ROWS_HALO_X  = 2
-export MACRO_ROWS_HALO_Y  = 2
-export PDN_TCL            = $(FLOW_DIR)/wrf_filter/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(WRF_FLOW)/wrf_filter/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(WRF_FLOW)/wrf_filter/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(WRF_FLOW)/wrf_filter/pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY                  = 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/wrf_filter/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(WRF_FLOW)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL           = $(WRF_FLOW)/wrf_filter/pins.tcl
 export IO_PLACER_H                    = M4
 export IO_PLACER_V                    = M5
-export SCAN_CHAINS                    = 6
+export WRF_SCAN_CHAINS                = clk_core {0 1 2 3 4 5}
+export WRF_SCAN_EDGE                  = south
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0

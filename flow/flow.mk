@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Physical flow targets for both levels
+# ----------------------------------------------------------------------------
+
+FLOW_CORES   ?= 8
+FLOW_RTL     ?= $(sort $(wildcard rtl/*.v))
+H_LANES      ?= 2
+FLOW_BUILD   := build/flow
+
+# The top reads the partition as a hardened block, so its modules are left
+# out of the top's sources.
+FILTER_MODULES := wrf_filter wrf_window wrf_hfilter wrf_coeff wrf_rowbuf wrf_vfilter \
+	wrf_outq wrf_sram_64x256
+FILTER_RTL ?= $(filter $(addprefix %/,$(addsuffix .v,$(FILTER_MODULES) wrf_clock_gate)),$(FLOW_RTL))
+TOP_RTL    ?= $(filter-out $(addprefix %/,$(addsuffix .v,$(FILTER_MODULES))),$(FLOW_RTL))
+
+# The platform overwrites DONT_USE_CELLS from a design's config, so it is
+# given here. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/$(1) \
+	$(foreach kind,results logs reports objects,$(call upper,$(kind))_DIR=$(FLOW_BUILD)/$(1)/$(kind)) \
+	NUM_CORES=$(FLOW_CORES) \
+	VERILOG_FILES="$(abspath $(if $(filter meerkat_wrf,$(1)),$(TOP_RTL),$(FILTER_RTL)))" \
+	H_LANES=$(H_LANES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+upper   = $(subst results,RESULTS,$(subst logs,LOG,$(subst reports,REPORTS,$(subst objects,OBJECTS,$(1)))))
+results = $(FLOW_BUILD)/$(1)/results
+
+FILTER_RESULTS := $(call results,wrf_filter)
+TOP_RESULTS    := $(call results,meerkat_wrf)
+
+.PHONY: wrf_filter-synth wrf_filter-floorplan wrf_filter-place wrf_filter-abstract
+.PHONY: meerkat_wrf-synth meerkat_wrf-floorplan meerkat_wrf-place
+.PHONY: ci-flow ci-check-bad check-floorplan check-floorplan-bad
+.PHONY: wrf_filter-timing meerkat_wrf-timing wrf_filter-image meerkat_wrf-image
+
+# ----------------------------------------------------------------------------
+# Filter partition
+# ----------------------------------------------------------------------------
+# Each stage restarts from the previous stage's saved database.
+$(FILTER_RESULTS)/1_synth.odb:
+	$(call orfs,wrf_filter) synth
+
+$(FILTER_RESULTS)/2_floorplan.odb:
+	$(MAKE) -f flow/flow.mk wrf_filter-floorplan
+
+$(FILTER_RESULTS)/3_place.odb:
+	$(MAKE) -f flow/flow.mk wrf_filter-place
+
+wrf_filter-synth:
+	$(call orfs,wrf_filter) clean_synth
+	$(call orfs,wrf_filter) synth
+
+wrf_filter-floorplan: | $(FILTER_RESULTS)/1_synth.odb
+	$(call orfs,wrf_filter) do-floorplan
+
+wrf_filter-place: | $(FILTER_RESULTS)/2_floorplan.odb
+	$(call orfs,wrf_filter) do-place
+
+# Abstract of the placed partition for the top: its LEF and one Liberty view
+# for each corner, with that corner's libraries and derates alone.
+FILTER_ABSTRACT_SOURCE ?= 3_place
+view_libs = slow:WC:SS fast:BC:FF typical:TC:TT
+
+wrf_filter-abstract: | $(FILTER_RESULTS)/$(FILTER_ABSTRACT_SOURCE).odb
+	$(foreach view,$(view_libs),$(call orfs,wrf_filter) run RUN_SCRIPT=$(abspath flow/write_views.tcl) \
+		RUN_LOG_NAME_STEM=views_$(word 1,$(subst :, ,$(view))) CORNERS= CORNER=$(word 2,$(subst :, ,$(view))) \
+		WRF_VIEW_STAGE=$(FILTER_ABSTRACT_SOURCE) WRF_VIEW_CORNER=$(word 1,$(subst :, ,$(view))) \
+		WRF_DERATE_CORNER=$(word 3,$(subst :, ,$(view))) &&) true
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+# The top reads the partition's abstract from its results folder.
+$(FILTER_RESULTS)/wrf_filter_slow.lib:
+	$(MAKE) -f flow/flow.mk wrf_filter-abstract
+
+$(TOP_RESULTS)/1_synth.odb: | $(FILTER_RESULTS)/wrf_filter_slow.lib
+	$(call orfs,meerkat_wrf) synth
+
+$(TOP_RESULTS)/2_floorplan.odb:
+	$(MAKE) -f flow/flow.mk meerkat_wrf-floorplan
+
+meerkat_wrf-synth: | $(FILTER_RESULTS)/wrf_filter_slow.lib
+	$(call orfs,meerkat_wrf) clean_synth
+	$(call orfs,meerkat_wrf) synth
+
+meerkat_wrf-floorplan: | $(TOP_RESULTS)/1_synth.odb
+	$(call orfs,meerkat_wrf) do-floorplan
+
+meerkat_wrf-place: | $(TOP_RESULTS)/2_floorplan.odb
+	$(call orfs,meerkat_wrf) do-place
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Slow-corner timing of the placed database, and a picture of it.
+TIMING_STAGE ?= 3_place
+
+FLOW_LEVELS := wrf_filter meerkat_wrf
+
+$(addsuffix -timing,$(FLOW_LEVELS)): %-timing:
+	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) \
+		RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) WRF_TIMING_STAGE=$(TIMING_STAGE) CORNERS=
+
+image_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(if $(filter meerkat_wrf,$(1)),$(FILTER_VIEWS_DIR)/wrf_filter.lef)
+FILTER_VIEWS_DIR ?= $(abspath $(FILTER_RESULTS))
+
+$(addsuffix -image,$(FLOW_LEVELS)): %-image:
+	echo 'read_db $(call results,$*)/$(TIMING_STAGE).odb; write_def $(FLOW_BUILD)/$*_$(TIMING_STAGE).def' \
+		> $(FLOW_BUILD)/$*_def.tcl
+	openroad -no_init -exit $(FLOW_BUILD)/$*_def.tcl
+	klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_BUILD)/$*_$(TIMING_STAGE).def \
+		-rd lef_files="$(call image_lefs,$*)" -rd png_file=$(FLOW_BUILD)/$*_$(TIMING_STAGE).png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# ci-flow synthesizes the partition afresh and places it globally, then fails
+# on an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply.
+ci-flow:
+	$(call orfs,wrf_filter) clean_synth clean_floorplan clean_place
+	$(call orfs,wrf_filter) synth
+	$(call orfs,wrf_filter) do-floorplan
+	$(call orfs,wrf_filter) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,wrf_filter) run RUN_SCRIPT=$(abspath flow/ci_check.tcl) \
+		RUN_LOG_NAME_STEM=ci_check WRF_CI_STAGE=3_3_place_gp
+	test -f $(FILTER_RESULTS)/ci_check.ok
+	$(MAKE) -f flow/flow.mk check-floorplan CHECK_STAGE=3_3_place_gp CHECK_LEVELS=wrf_filter
+
+# The same flow check with a constraint on a port that does not exist must
+# fail.
+ci-check-bad:
+	$(call orfs,wrf_filter) run RUN_SCRIPT=$(abspath flow/ci_check.tcl) \
+		RUN_LOG_NAME_STEM=ci_check_bad WRF_CI_STAGE=3_3_place_gp \
+		SDC_FILE=$(abspath tests/cases/ci_unmatched.sdc)
+	test ! -f $(FILTER_RESULTS)/ci_check.ok
+	grep "ci_check: constraint:.*row_parity" $(FLOW_BUILD)/wrf_filter/logs/ci_check_bad.log
+
+# The floorplan and scan targets of each placed level.
+CHECK_STAGE  ?= 3_place
+CHECK_LEVELS ?= wrf_filter meerkat_wrf
+check_floorplan = CHECK_LEVEL=$(1) CHECK_CONFIG=flow/$(1)/config.mk \
+	CHECK_ODB=$(call results,$(1))/$(CHECK_STAGE).odb \
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan:
+	$(foreach level,$(CHECK_LEVELS),$(call check_floorplan,$(level)) &&) true
+
+# The same check on a partition configuration that routes on M7 must fail.
+# It reads the database that ci-flow leaves.
+check-floorplan-bad:
+	test -f $(FILTER_RESULTS)/3_3_place_gp.odb
+	! CHECK_LEVEL=wrf_filter CHECK_CONFIG=tests/cases/floorplan_wrong_layer.mk \
+		CHECK_ODB=$(FILTER_RESULTS)/3_3_place_gp.odb \
+		openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_bad.log 2>&1
+	grep "FAIL  layers.*MAX_ROUTING_LAYER is M7" $(FLOW_BUILD)/check_bad.log

@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# macros.tcl  Partition and bank placement at the top
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+proc instances_of {master_name} {
+    global block
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# Two rows along the north and south core edges. Every copy faces the band
+# with its pin edge, and the mirrored copies bring all four pin groups to the
+# vertical center line.
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+set filters [instances_of wrf_filter]
+if {[llength $filters] != 4} {
+    error "macros.tcl: expected four wrf_filter partitions, found [llength $filters]"
+}
+set filter_width  [um [[[lindex $filters 0] getMaster] getWidth]]
+set filter_height [um [[[lindex $filters 0] getMaster] getHeight]]
+
+#        instance    x                                    y                                    orientation
+set partition_sites [list \
+    u_filter0    $core_x0                              [expr {$core_y1 - $filter_height}]   R0   \
+    u_filter1    [expr {$core_x1 - $filter_width}]     [expr {$core_y1 - $filter_height}]   MY   \
+    u_filter2    $core_x0                              $core_y0                             MX   \
+    u_filter3    [expr {$core_x1 - $filter_width}]     $core_y0                             R180 \
+]
+foreach {name x y orient} $partition_sites {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "macros.tcl: no partition $name"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+# The eight banks stand east of the keep-out in two groups of four, with the
+# gather between the groups. Within a group the banks are paired, each pair
+# facing its left-edge pins across a shared channel (MY then R0).
+set band_y0   [expr {$core_y0 + $filter_height}]
+set band_y1   [expr {$core_y1 - $filter_height}]
+set keep_east [expr {[um [$die xMin]] + [um [$die dx]] / 3.0 + 12.0}]
+
+set banks [instances_of fakeram_256x128]
+if {[llength $banks] != 8} {
+    error "macros.tcl: expected eight fakeram_256x128 banks, found [llength $banks]"
+}
+set bank_width  [um [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
+
+set keep_gap     6.0
+set pin_channel  8.0
+set gather_width 24.0
+set pair_width   [expr {2 * $bank_width + $pin_channel}]
+set bank_y       [expr {floor((($band_y0 + $band_y1 - $bank_height) / 2.0) / 0.048) * 0.048}]
+
+set x [expr {$keep_east + $keep_gap}]
+foreach pair {0 1 2 3} {
+    set west_bank [lindex $banks [expr {2 * $pair}]]
+    set east_bank [lindex $banks [expr {2 * $pair + 1}]]
+    place_macro -macro_name [$west_bank getName] -location [list $x $bank_y] -orientation MY
+    place_macro -macro_name [$east_bank getName] \
+        -location [list [expr {$x + $bank_width + $pin_channel}] $bank_y] -orientation R0
+    set x [expr {$x + $pair_width}]
+    if {$pair == 1} {
+        set x [expr {$x + $gather_width}]
+    }
+}
+
+foreach inst [concat $filters $banks] {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macro %-36s %-5s at (%.3f, %.3f)" [$inst getName] [$inst getOrient] \
+        [um [$box xMin]] [um [$box yMin]]]
+}

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------------
+# outline.mk  Partition and die outlines, in um
+# ----------------------------------------------------------------------------
+
+# Partition, sized for 53% on its final database. The height is a whole
+# number of 0.27 um rows and the width of 0.054 um sites.
+FILTER_WIDTH   = 210.222
+FILTER_HEIGHT  = 87.21
+FILTER_MARGIN_X = 0.54
+FILTER_MARGIN_Y = 1.08
+
+# Top: two rows of partitions around the band, 12 um between columns
+BAND_HEIGHT    = 95.04
+COLUMN_GAP     = 12.0
+EDGE_MARGIN    = 1.08
+
+calc = $(if $(1),$(shell awk 'BEGIN { printf "%.3f", $(1) }'))
+
+DIE_WIDTH  := $(call calc,2 * $(FILTER_WIDTH) + $(COLUMN_GAP) + 2 * $(EDGE_MARGIN))
+DIE_HEIGHT := $(call calc,2 * $(FILTER_HEIGHT) + $(BAND_HEIGHT) + 2 * $(EDGE_MARGIN))

@@ -1,0 +1,32 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of flow runs
+.. ----------------------------------------------------------------------------
+
+==========
+Flow Runs
+==========
+
+Every run below used the committed scripts of its day, 8 threads, and the
+slow corner with the grade's derates for the timing figures. Slack comes
+from placement parasitics with ideal clocks until a clock tree is built, so
+hold, overflow and DRC are not yet measured. Figures that rest on the
+typical-only SRAM views are estimates. The following table lists the runs.
+
+===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
+Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Area (um2) Record
+===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
+01    wrf_filter  synthesis    n/a       n/a       n/a       n/a      n/a     7,552      ``01_filter_synthesis.rst``
+02    wrf_filter  placement    -0.21     -0.21     (11.7)    n/a      n/a     8,485      ``02_filter_placement.rst``
+03    wrf_filter  placement    0         0         (10.4)    n/a      n/a     8,255      ``03_filter_constants.rst``
+04    wrf_filter  placement    0         0         (11.6)    n/a      n/a     8,254      ``04_filter_ci_flow.rst``
+05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
+===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
+
+Hold figures in parentheses are taken with ideal clocks. Area is the cell
+area with taps plus the macros' LEF area, at the top with the partitions'
+outlines. The placed partition and top are shown below, with cells colored
+by threshold voltage (LVT blue, RVT green, SLVT orange).
+
+.. image:: img/wrf_filter_placed.png
+
+.. image:: img/meerkat_wrf_placed.png
