@@ -28,21 +28,42 @@ all: wrf_filter-place meerkat_wrf-place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: model-test unit function ci-flow check-floorplan-bad early
+# The flow and the function checks run side by side, with eight and six
+# threads.
+SIGNOFF_CORES ?= 6
+
+.PHONY: test-function test-flow
+
+test:
+	mkdir -p build
+	$(MAKE) test-flow > build/test-flow.log 2>&1 & flow=$$!; \
+	status=0; \
+	$(MAKE) test-function || status=1; \
+	wait $$flow || { tail -n 60 build/test-flow.log; status=1; }; \
+	grep -h "^PASS\|^FAIL\|^ERROR\|^SIGNOFF\|check_floorplan:\|ci_check:" build/test-flow.log; \
+	exit $$status
+
+test-function: model-test unit function
+
+test-flow: ci-flow ci-check-bad check-floorplan-bad early
 
 unit: unit-arith gather-lint gather-unit part-unit unit-front cache-unit
 
-# Sign-off's function group on both levels, each in a folder of its own
+# Sign-off's function checks on both levels, each in a folder of its own
 function:
-	signoff run signoff/meerkat_wrf.toml --only lock,design,bench \
-	    --out $(SIGNOFF_OUT)/meerkat_wrf.function
-	signoff run signoff/wrf_filter.toml --only lock,design,bench \
-	    --out $(SIGNOFF_OUT)/wrf_filter.function
+	signoff run signoff/meerkat_wrf.toml --only lock,design,bench,mutants \
+	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/meerkat_wrf.function
+	signoff run signoff/wrf_filter.toml --only lock,design,bench,mutants \
+	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wrf_filter.function
 
-# Constraints and taps before routing: the partition's placed database and
-# the top's synthesized netlist
-early: $(FILTER_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/1_synth.v
+# Constraints and taps before routing, on the partition's globally placed
+# database and on the top's synthesized netlist. The top reads the partition
+# as the abstract of that database.
+early:
+	test -f $(FILTER_RESULTS)/3_3_place_gp.odb
+	$(MAKE) -f flow/flow.mk wrf_filter-abstract FILTER_ABSTRACT_SOURCE=3_3_place_gp
+	$(MAKE) -f flow/flow.mk meerkat_wrf-synth
 	signoff run signoff/wrf_filter.toml --early $(FILTER_RESULTS)/3_3_place_gp.odb \
 	    --out $(SIGNOFF_OUT)/wrf_filter.early
-	signoff run signoff/meerkat_wrf.toml --early $(TOP_RESULTS)/1_synth.v \
+	signoff run signoff/meerkat_wrf.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	    --out $(SIGNOFF_OUT)/meerkat_wrf.early

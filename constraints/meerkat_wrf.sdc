@@ -40,7 +40,7 @@ if {$shift} {
 } else {
     create_generated_clock -name clk_lite -source [get_ports clk_core] -divide_by 2 \
         [get_ports clk_lite]
-    set_clock_uncertainty -setup 54.5 [get_clocks clk_lite]
+    set_clock_uncertainty -setup 54.6 [get_clocks clk_lite]
 }
 set_clock_uncertainty -hold 8 [get_clocks clk_lite]
 

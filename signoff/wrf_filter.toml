@@ -6,7 +6,7 @@ include = "signoff/wrf_filter.limits.toml"
 design  = "designs/wrf_filter.json"
 
 [files]
-synth = "build/flow/wrf_filter/results/1_synth.v"
+synth = "build/flow/wrf_filter/results/1_2_yosys.v"
 odb   = "build/flow/wrf_filter/results/6_final.odb"
 gds   = "build/flow/wrf_filter/results/6_final.gds"
 
@@ -20,7 +20,77 @@ sdc  = ["constraints/wrf_filter.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/wrf_filter_shift.sdc"]
+sdc  = ["constraints/wrf_filter.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The row bus is registered at the partition's pins, so the top's repeater
+# register and its wire across the band take most of the cycle.
+
+[[timing.port]]
+name      = "row_*"
+input_ns  = [0.0, 0.640]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "out_ready"
+input_ns  = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "out_*"
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "slot_free"
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "rst_core_n"
+input_ns  = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.500]
+output_ns = [0.0, 1.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["shift"]
+input_ns  = [0.0, 1.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "clk_core"
+driver    = "BUFx2_ASAP7_75t_R"
 
 # ----------------------------------------------------------------------------
 # Macros
