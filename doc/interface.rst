@@ -473,4 +473,4 @@ With every line of a footprint in the cache, the unit delivers one block
 every 16 cycles of ``clk_core`` (4.4 Gsamples/s at 1.1 GHz). The required
 rate is 2036 samples per 1000 cycles, the rate of three 3840 x 2160 4:2:0
 streams at 60 frames/s. The sustained workload that measures it is defined in
-the design plan, section 9.
+the design plan, section 10.

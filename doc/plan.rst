@@ -365,7 +365,75 @@ word of a segment is the line's index within its half of the banks (6 bits)
 with its row in the line (2 bits). A line's tag holds its slot, plane and the
 bits of its line column and row above those of the set.
 
-8. Clocks and Resets
+8. Floorplan
+============
+
+8.1 Partition
+-------------
+
+The partition's outline is derived from its first synthesis (run 01) at
+``H_LANES`` = 2, as the following table shows. The growth of 15% for the
+clock tree and for hold and timing repair is an allowance, since no tree has
+been built yet.
+
+======================================== ==============
+Item                                     Area (um2)
+======================================== ==============
+Standard cells after synthesis           4,517
+Scan flops, 6,333 at 0.073 um2 more      462
+Tap and end cells                        66
+Clock tree and repair, 15%               757
+Window buffers                           3,112
+Total on the final database              8,914
+Core at 53%                              16,819
+======================================== ==============
+
+The partition is 210.222 x 87.21 um, a core of 17,788 um2 inside margins of
+0.54 and 1.08 um, which is 6% above the 53% core. The height is a whole
+number of 0.27 um rows and the width of 0.054 um sites. The window buffers
+stand flush with the north core edge, the western one MY and the eastern one
+R0, with their pins facing a 16.2 um channel between them. The functional
+pins take the eastern 90 um of the south edge on M5, the scan pins the whole
+south edge, and the supply pins are on M6.
+
+8.2 Top
+-------
+
+The partitions form two rows. ``u_filter0`` (R0) and ``u_filter1`` (MY) lie
+along the north edge, and ``u_filter2`` (MX) and ``u_filter3`` (R180) along
+the south edge, 1.08 um from the die edges. Every partition faces the band
+with its pin edge, so the four pin groups sit near the vertical center line,
+close to the gather. The die size follows from the partition as the
+following table shows.
+
+======================================== ==============
+Item                                     Size (um)
+======================================== ==============
+Partition width                          210.222
+Gap between the partition columns        12.0
+Die edge margin, each side               1.08
+Die width                                434.6
+Partition height                         87.21
+Band height                              95.04
+Die height                               271.6
+======================================== ==============
+
+The die is 434.6 x 271.6 um, 1.60:1. The band holds the top units in data
+flow order. The descriptor input, footprint unit, tags and registers are at
+the west end. The keep-out for the process and aging monitor (24 x 24 um,
+centered a third of the way in from the west edge at mid-height) has no
+rows, no cells and no M1 to M4 shapes. The banks stand 6 um east of it as
+four pairs, each pair facing an 8 um pin channel, with 24 um for the gather
+between the two groups of four. The AXI4 pins and ``clk_fabric`` are on M7
+along about 40 um of the north edge, centered on the gap between
+``u_filter0`` and ``u_filter1`` (review finding R4). The ``pred_`` pins are
+on the east edge, the ``desc_``, ``lite_`` and test pins on the west edge.
+
+The top grid reaches each bank's M4 supply pins with M5 straps stacked to M9
+(R10). Over the partitions the M8 and M9 straps are at most 20 um apart
+(R11). The outline is fixed at RTL freeze from the measured areas.
+
+9. Clocks and Resets
 ====================
 
 The three clocks and their resets are given in the interface specification.
@@ -375,10 +443,10 @@ FIFOs of the fill unit and the reset synchronizers. Control state uses a
 synchronous reset from the domain's synchronizer, and datapath registers
 have no reset.
 
-9. Verification
-===============
+10. Verification
+================
 
-9.1 Reference model and test cases
+10.1 Reference model and test cases
 ----------------------------------
 
 The reference model in ``model/`` computes the unit's output bit-exactly from
@@ -410,7 +478,7 @@ read only, so the final ERR_AXI equals the number of listed words. A case that i
 a barrier group use the line with the error, so the flagged blocks do not
 depend on timing.
 
-9.2 Sustained workload
+10.2 Sustained workload
 ----------------------
 
 The sustained workload is two adjacent 64 x 64 luma superblocks, at luma
