@@ -22,7 +22,9 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
-Hold figures in parentheses are taken with ideal clocks. Area is the cell
+Run 06 (``06_mutants.rst``) is the first mutant and coverage run on the
+RTL, which changed the gather. Hold figures in parentheses are taken with
+ideal clocks. Area is the cell
 area with taps plus the macros' LEF area, at the top with the partitions'
 outlines. The placed partition and top are shown below, with cells colored
 by threshold voltage (LVT blue, RVT green, SLVT orange).
