@@ -21,23 +21,28 @@ placed on the designed floorplan. Nothing is routed yet, so the design is
 drop and the hand-off views are open. The items that are known to miss are
 listed in `signoff/pending`.
 
-The figures below come from commit `HEAD` of this file's landing unless a
-run record is named.
+The function figures were measured on the RTL of commit `662410d`, the
+partition's placement on its RTL of commit `aa0c05d` (unchanged since), and
+the top's placement on the RTL before `662410d`, whose tag stage was larger.
+Slack is at SS with every derate and the setup uncertainty, ideal clocks and
+placement parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput (sustained workload) | at least 2036 samples per 1000 cycles | 2153 | `signoff run --only bench`, run `test=workload` |
-| Testbench runs on RTL | all pass | 10 of 10, both levels | `signoff run --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | top 27 of 30, 14 of 20; partition passes | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% | passes | `signoff run --only coverage` |
-| Partition cells, synthesized | 29,000 planned, 58,000 limit | 29,595 | run 01 |
-| Top cells, synthesized | 32,000 planned, 48,000 limit | see `signoff/pending` | run 05 |
-| Partition setup slack at SS, placed, ideal clocks | at least -45 ps | see run table | `runs/runs.rst` |
-| Top setup slack at SS, placed, ideal clocks | at least -45 ps | see run table | `runs/runs.rst` |
+| Throughput, sustained workload | at least 2036 samples per 1000 cycles | 2153 | `signoff run --only bench`, run `test=workload` |
+| Testbench runs on the RTL | all pass | 10 of 10 on both levels | `signoff run --only bench` |
+| Mutants caught, top | 26 of 30, and 14 of 20 in control logic | 27 of 30, 14 of 20 | run 06 |
+| Mutants caught, partition | as above | 30 of 30, 16 of 20 | run 06 |
+| Coverage, lines and branches | 90% | passes | run 06 |
+| Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
+| Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | 56,098 (missed) | `signoff/pending` |
+| Partition worst setup slack, placed | at least -45 ps | +91 ps | run 04 |
+| Top worst setup slack, placed | at least -45 ps | -521 ps (missed) | run 05 |
 | Partition utilization | 53% on the final database | 46.4% at placement | run 04 |
-| Clock 1.1 GHz, routed, all corners | met | not yet routed | |
+| Floorplan and scan check | every item passes | passes on both levels | runs 04 and 05 |
+| Setup and hold at every corner, routed | met | not yet routed | |
 | Static IR drop | 1.0% partition, 2.0% top | not yet analysed | |
-| SLVT share | at most 32% of cells | not yet measured on a final database | |
+| SLVT share | at most 32% of cells | 22% partition, 17% top, at placement | runs 04 and 05 |
 
 ## Layout of the repository
 
