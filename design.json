@@ -80,7 +80,9 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_lite",
-      "+test=registers"
+      "+test=registers",
+      "+test=cache",
+      "+test=pressure"
     ]
   },
   "spec": "doc/interface.rst",

@@ -59,7 +59,9 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_lite",
-      "+test=registers"
+      "+test=registers",
+      "+test=cache",
+      "+test=pressure"
     ]
   },
   "spec": "doc/plan.rst",

@@ -469,6 +469,114 @@ def mixed_case():
 
 
 # ----------------------------------------------------------------------------
+# Tile cache scenarios
+# ----------------------------------------------------------------------------
+
+# Block indices of the cache case, as the testbench's cache test uses them
+CACHE_SAME_LINES = 0
+CACHE_REFETCH = 2
+CACHE_FULL_SET = 4
+CACHE_GROUPS = 9
+CACHE_STALLS = 29
+CACHE_BLOCKS = 33
+
+
+def placed_warp(rng, plane, pos_x, pos_y, x0, y0):
+    """Small random warp whose footprint starts exactly at (x0, y0)."""
+    subsampling = 0 if plane == 0 else 1
+    src_x = (pos_x + 4) << subsampling
+    src_y = (pos_y + 4) << subsampling
+    while True:
+        mat2 = 65536 + int(rng.integers(-1500, 1501))
+        mat3 = int(rng.integers(-1500, 1501))
+        mat4 = int(rng.integers(-1500, 1501))
+        mat5 = 65536 + int(rng.integers(-1500, 1501))
+        fraction = 1 << (16 + subsampling)
+        dst_x = ((x0 + 7) << (16 + subsampling)) + int(rng.integers(0, fraction))
+        dst_y = ((y0 + 7) << (16 + subsampling)) + int(rng.integers(0, fraction))
+        mat = (dst_x - mat2 * src_x - mat3 * src_y, dst_y - mat4 * src_x - mat5 * src_y, mat2, mat3, mat4, mat5)
+        if model.in_supported_range(mat) and model.setup_shear(mat)[0]:
+            return mat
+
+
+def cache_case():
+    """Blocks for the cache test, which sends them in its own order.
+
+    Blocks 0 and 1 share ten lines. Blocks 2 and 3 read one chroma line whose
+    first read has an error beat, each after a barrier. Blocks 4 to 8 put five
+    keys into each of four sets. Blocks 9 to 28 are four groups of five keys,
+    group g = 2h + c covering line columns 2c and 2c + 1 modulo 4 and line
+    rows 4h to 4h + 3 modulo 8, so that the groups cover all 32 sets. Block
+    29 + g is a chroma block outside the sets of group g.
+    """
+    case = Case("cache", 9206)
+    case.add_slot(0, 960, 32)
+    rng = case.rng
+
+    def placed(plane, x0, y0, barrier=0):
+        mat = placed_warp(rng, plane, x0 + 3, y0 + 3, x0, y0)
+        index = case.add(x0 + 3, y0 + 3, plane, 0, mat, compound=int(rng.integers(0, 2)), barrier=barrier)
+        ix4, iy4, _, _ = model.project(case.descriptors[index])
+        assert (ix4 - 7, iy4 - 7) == (x0, y0)
+        return index
+
+    assert placed(0, 40, 3) == CACHE_SAME_LINES
+    placed(0, 40, 3)
+
+    assert placed(2, 48 * 8 + 3, 0, barrier=1) == CACHE_REFETCH
+    placed(2, 48 * 8 + 3, 0, barrier=1)
+    config = case.slots[0]
+    byte = config.base[2] + (4 * 1 + 2) * config.plane_pitch(2) + 64 * 8 + 16 * 1
+    case.axi_errors.append(byte >> 4)
+
+    for key in range(5):
+        index = placed(0, 192 * key, 0)
+        assert key or index == CACHE_FULL_SET
+
+    for group in range(4):
+        column, half = group % 2, group // 2
+        for key in range(5):
+            index = placed(0, 48 * (4 * key + 2 * column) + 27, 16 * half)
+            assert index == CACHE_GROUPS + 5 * group + key
+
+    for group in range(4):
+        column, half = group % 2, group // 2
+        index = placed(1 + half, 96 * (1 - column) + 27, 0)
+        assert index == CACHE_STALLS + group
+
+    assert len(case.descriptors) == CACHE_BLOCKS
+    return case
+
+
+def check_cache(case, result):
+    def sets(index):
+        return {((ly % 8) << 2) | (lx % 4) for _, _, lx, ly in result.blocks[index].lines}
+
+    def keys(index):
+        return {(slot, plane, lx >> 2, ly >> 3) for slot, plane, lx, ly in result.blocks[index].lines}
+
+    if len(result.blocks[CACHE_SAME_LINES].lines) != 10:
+        raise AssertionError("cache: the first two blocks must use ten lines")
+    if result.flagged != [CACHE_REFETCH]:
+        raise AssertionError(f"cache: flagged {result.flagged}")
+    covered = set()
+    for group in range(4):
+        first = CACHE_GROUPS + 5 * group
+        group_sets = sets(first)
+        if len(group_sets) != 8 or len(result.blocks[first].lines) != 8:
+            raise AssertionError(f"cache: group {group} does not cover eight sets")
+        for key in range(1, 5):
+            if sets(first + key) != group_sets or keys(first + key) & keys(first):
+                raise AssertionError(f"cache: group {group} key {key} is not a new key in the same sets")
+        stall = CACHE_STALLS + group
+        if sets(stall) & group_sets or len(result.blocks[stall].lines) != 8:
+            raise AssertionError(f"cache: stall block of group {group} shares its sets")
+        covered |= group_sets
+    if len(covered) != 32:
+        raise AssertionError("cache: the groups do not cover every set")
+
+
+# ----------------------------------------------------------------------------
 # Checks on the generated cases
 # ----------------------------------------------------------------------------
 
@@ -514,8 +622,8 @@ def check_edges(case, result):
 
 
 def main():
-    builders = (workload_case, edges_case, shear_case, errors_case, mixed_case)
-    checks = {"shear": check_shear, "errors": check_errors, "edges": check_edges}
+    builders = (workload_case, edges_case, shear_case, errors_case, mixed_case, cache_case)
+    checks = {"shear": check_shear, "errors": check_errors, "edges": check_edges, "cache": check_cache}
     selected = sys.argv[1:]
     for builder in builders:
         case = builder()

@@ -404,7 +404,7 @@ class ExtremeSampleTest(unittest.TestCase):
 # run again from those files alone, so stale or badly encoded files fail.
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-CASE_NAMES = ("workload", "edges", "shear", "errors", "mixed")
+CASE_NAMES = ("workload", "edges", "shear", "errors", "mixed", "cache")
 
 
 def read_hex(folder, name):

@@ -227,6 +227,7 @@ module meerkat_wrf_tb;
   reg  [6:0]  memory_rvalid_gap;
   reg  [1:0]  memory_fault;
   reg  [31:0] memory_seed;
+  integer     memory_request_limit;
   integer     bursts_issued;
   integer     bursts_outstanding;
   integer     error_beats;
@@ -240,6 +241,7 @@ module meerkat_wrf_tb;
     .rvalid_gap         (memory_rvalid_gap),
     .fault              (memory_fault),
     .seed               (memory_seed),
+    .request_limit      (memory_request_limit),
     .axi_arid           (axi_arid),
     .axi_araddr         (axi_araddr),
     .axi_arlen          (axi_arlen),
@@ -353,19 +355,23 @@ module meerkat_wrf_tb;
   // --------------------------------------------------------------------------
 
   string fail_text;
+  string fail_phase;
   event  failure;
 
-  // Every check reports through here, the first message is printed
+  // Every check reports through here, the first message is printed. The
+  // phase is kept with it because the test may move on before the report.
   task automatic fail(input string message);
-    if (!bench_failed)
-      fail_text = message;
+    if (!bench_failed) begin
+      fail_text  = message;
+      fail_phase = phase;
+    end
     bench_failed = 1'b1;
     -> failure;
   endtask
 
   always @(failure) begin
     $display("BENCH FAIL %s (test %s, case %s, phase %s, %0t ps)",
-             fail_text, test_name, case_name, phase, $realtime);
+             fail_text, test_name, case_name, fail_phase, $realtime);
     $finish;
   end
 
@@ -508,8 +514,26 @@ module meerkat_wrf_tb;
       last_row_cycle = core_cycle;
       progress_cycle = core_cycle;
     end
-    pred_ready <= random_percent() >= pred_gap;
+    pred_ready <= prediction_ready(random_percent() >= pred_gap);
   end
+
+  // Back-pressure patterns on pred_ready. The random draw is made in every
+  // cycle, so the other tests see the same random stream in every pattern.
+  localparam [1:0] PRED_RANDOM = 2'd0;
+  localparam [1:0] PRED_HOLD   = 2'd1;
+  localparam [1:0] PRED_PERIOD = 2'd2;
+
+  reg [1:0] pred_pattern;
+  integer   pred_period;
+  integer   pred_high;
+
+  function automatic prediction_ready(input random_ready);
+    case (pred_pattern)
+      PRED_HOLD:   prediction_ready = 1'b0;
+      PRED_PERIOD: prediction_ready = core_cycle % pred_period < pred_high;
+      default:     prediction_ready = random_ready;
+    endcase
+  endfunction
 
   // --------------------------------------------------------------------------
   // AXI4-Lite master
@@ -787,6 +811,26 @@ module meerkat_wrf_tb;
   integer requests_seen;
   integer beats_seen;
 
+  // Reads of each 64-byte row address, and the latest request addresses
+  localparam integer ROW_ADDRESSES = 16384;
+  localparam integer REQUEST_LOG   = 1024;
+
+  integer    row_reads   [0:ROW_ADDRESSES-1];
+  reg [19:0] request_log [0:REQUEST_LOG-1];
+
+  task automatic clear_row_reads;
+    integer index;
+    for (index = 0; index < ROW_ADDRESSES; index = index + 1)
+      row_reads[index] = 0;
+  endtask
+
+  task automatic check_no_row_read_twice(input string when);
+    integer index;
+    for (index = 0; index < ROW_ADDRESSES; index = index + 1)
+      if (row_reads[index] > 1)
+        fail($sformatf("row address %h read %0d times %s", index << 6, row_reads[index], when));
+  endtask
+
   always @(posedge clk_core) begin
     if (core_reset_window && desc_ready)
       fail("desc_ready high during the core reset");
@@ -812,9 +856,13 @@ module meerkat_wrf_tb;
       drain_watch = 1'b0;
       u_memory.clear_error_marks();
     end
+    if (drain_watch && bursts_outstanding > 0 && !axi_rready)
+      fail($sformatf("axi_rready low during the core reset drain, %0d bursts outstanding", bursts_outstanding));
     if (drain_watch && axi_arvalid && !ar_was_waiting)
       fail($sformatf("new AXI4 request during the core reset drain, %0d bursts outstanding", bursts_outstanding));
     if (axi_arvalid && axi_arready) begin
+      row_reads[axi_araddr[19:6]]                = row_reads[axi_araddr[19:6]] + 1;
+      request_log[requests_seen % REQUEST_LOG] = axi_araddr[19:0];
       requests_seen  = requests_seen + 1;
       progress_cycle = core_cycle;
     end
@@ -958,6 +1006,14 @@ module meerkat_wrf_tb;
     end
   endtask
 
+  task automatic wait_outstanding(input integer bursts);
+    while (bursts_outstanding < bursts) begin
+      if (expect_next >= 8 * send_count)
+        fail($sformatf("case ended before %0d bursts were outstanding", bursts));
+      @(posedge clk_fabric);
+    end
+  endtask
+
   function automatic integer saturated(input integer value);
     saturated = value > 32'hFFFF ? 32'hFFFF : value;
   endfunction
@@ -1076,12 +1132,17 @@ module meerkat_wrf_tb;
     reg [31:0] slot_valid_before;
     reg [255:0] probe;
 
-    configure_traffic(40, 10, 10, 0, 0, 0);
+    configure_traffic(100, 10, 10, 0, 0, 0);
     phase = "configuration";
     program_case_config();
     phase = "stream before the reset";
     queue_whole_case();
     wait_mid_traffic();
+    wait_outstanding(16);
+
+    // A request waits on axi_ar when the reset arrives
+    memory_arready_gap = 7'd100;
+    repeat (30) @(posedge clk_fabric);
 
     slot_valid_before = shadow[REG_SLOT_VALID[11:2]];
     lite_issue(lite_word(LITE_READ, 12'd0, 32'd0, 4'd0, REG_SLOT_VALID), {1'b0, 1'b0, 32'd0}, "SLOT_VALID", read_handle);
@@ -1089,8 +1150,10 @@ module meerkat_wrf_tb;
       @(posedge clk_lite);
       #0.05;
     end while (lite_ar_last != read_handle);
-    $display("core reset after %0d bursts, %0d outstanding, %0d rows returned",
-             bursts_issued, bursts_outstanding, expect_next);
+    $display("core reset after %0d bursts, %0d outstanding, %0d rows returned, axi_arvalid %0d",
+             bursts_issued, bursts_outstanding, expect_next, axi_arvalid);
+    if (bursts_outstanding < 8)
+      fail($sformatf("only %0d bursts outstanding at the core reset, at least 8 needed", bursts_outstanding));
     rst_core_n = 1'b0;
     phase = "core reset";
 
@@ -1102,6 +1165,7 @@ module meerkat_wrf_tb;
       begin
         repeat (3) @(posedge clk_fabric);
         drain_watch = 1'b1;
+        memory_arready_gap = 7'd10;
       end
     join_none
     wait_lite_cycles(2);
@@ -1170,16 +1234,27 @@ module meerkat_wrf_tb;
   task automatic run_reset_fabric;
     integer issued_at_release;
     integer release_fabric;
-    configure_traffic(40, 0, 10, 0, 0, 0);
+    configure_traffic(120, 0, 10, 0, 0, 0);
     phase = "configuration";
     program_case_config();
     phase = "stream before the reset";
     queue_whole_case();
     wait_mid_traffic();
+    while (bursts_issued - bursts_outstanding < 80 || bursts_outstanding < 16) begin
+      if (expect_next >= 8 * send_count)
+        fail("case ended before 20 lines were fetched with four more in flight");
+      @(posedge clk_fabric);
+    end
+
+    // Requests queue up behind axi_arready before the reset
+    memory_arready_gap = 7'd100;
+    repeat (40) @(posedge clk_fabric);
     @(posedge clk_fabric);
     #0.2;
-    $display("fabric reset after %0d bursts, %0d outstanding, %0d rows returned",
-             bursts_issued, bursts_outstanding, expect_next);
+    $display("fabric reset after %0d bursts, %0d outstanding, %0d rows returned, axi_arvalid %0d",
+             bursts_issued, bursts_outstanding, expect_next, axi_arvalid);
+    if (bursts_outstanding < 16)
+      fail($sformatf("only %0d bursts outstanding at the fabric reset, at least 16 needed", bursts_outstanding));
     rst_fabric_n = 1'b0;
     phase = "fabric reset";
     repeat (2) @(posedge clk_fabric);
@@ -1188,6 +1263,7 @@ module meerkat_wrf_tb;
     #0.3;
     rst_fabric_n        = 1'b1;
     fabric_reset_window = 1'b0;
+    memory_arready_gap  = 7'd0;
     issued_at_release   = requests_seen;
     release_fabric      = fabric_cycle;
     phase = "fabric reset release";
@@ -1246,6 +1322,313 @@ module meerkat_wrf_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Back-pressure test
+  // --------------------------------------------------------------------------
+
+  // pred_ready is held low until the unit has taken no descriptor for a
+  // while, so that every slot, row buffer and output queue is full.
+  task automatic pressure_hold(input integer extra_cycles);
+    integer accepted;
+    integer quiet;
+    pred_pattern = PRED_HOLD;
+    accepted = send_next;
+    quiet    = 0;
+    while (quiet < 600 && send_next < send_count) begin
+      @(posedge clk_core);
+      quiet = send_next == accepted ? quiet + 1 : 0;
+      accepted = send_next;
+    end
+    repeat (extra_cycles) @(posedge clk_core);
+    $display("%s: %0d descriptors accepted, %0d rows returned while pred_ready was held low",
+             phase, send_next, expect_next);
+  endtask
+
+  task automatic pressure_drain(input [1:0] pattern, input integer period, input integer high, input integer rows);
+    integer target;
+    pred_pattern = pattern;
+    pred_period  = period;
+    pred_high    = high;
+    target = expect_next + rows;
+    while (expect_next < target && expect_next < 8 * send_count)
+      @(posedge clk_core);
+  endtask
+
+  task automatic run_pressure;
+    configure_traffic(40, 10, 10, 0, 0, 0);
+    phase = "configuration";
+    program_case_config();
+    phase = "first hold";
+    queue_whole_case();
+    pressure_hold(1500);
+    if (send_next >= send_count)
+      fail("case too short to fill the unit under back-pressure");
+    phase = "slow drain";
+    pressure_drain(PRED_PERIOD, 13, 1, 96);
+    phase = "second hold";
+    pressure_hold(300);
+    phase = "full drain";
+    pred_gap = 0;
+    pressure_drain(PRED_RANDOM, 1, 1, 160);
+    phase = "third hold";
+    pressure_hold(700);
+    phase = "one row burst per block interval";
+    pressure_drain(PRED_PERIOD, 64, 8, 160);
+    phase = "fourth hold";
+    pressure_hold(200);
+    phase = "random drain";
+    pred_gap = 30;
+    pressure_drain(PRED_RANDOM, 1, 1, 8 * send_count);
+    wait_stream_done();
+    final_checks(0, 0, 3'd0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tile cache test
+  // --------------------------------------------------------------------------
+
+  // Block indices of the cache case
+  localparam integer CACHE_SAME_LINES = 0;
+  localparam integer CACHE_REFETCH    = 2;
+  localparam integer CACHE_FULL_SET   = 4;
+  localparam integer CACHE_GROUPS     = 9;
+  localparam integer CACHE_STALLS     = 29;
+  localparam integer CACHE_BLOCKS     = 33;
+
+  task automatic expect_requests(input integer start, input integer count, input string when);
+    if (requests_seen - start != count)
+      fail($sformatf("%0d AXI4 requests %s, expected %0d", requests_seen - start, when, count));
+  endtask
+
+  task automatic wait_all_accepted;
+    while (send_next < send_count)
+      @(posedge clk_core);
+  endtask
+
+  task automatic queue_group(input integer group, input integer keys);
+    integer key;
+    for (key = 0; key < keys; key = key + 1)
+      queue_case_block(CACHE_GROUPS + 5 * group + key);
+  endtask
+
+  task automatic share_line(input integer group, input integer key);
+    integer start;
+    integer returned;
+    integer first;
+    integer index;
+
+    // Four keys in the four ways
+    flush_and_wait();
+    queue_group(group, 4);
+    wait_stream_done();
+    clear_row_reads();
+    start    = requests_seen;
+    returned = expect_next;
+    first    = send_count;
+
+    // Stall, shared key, stall, four more users, other keys, fifth key
+    memory_request_limit = bursts_issued;
+    queue_case_block(CACHE_STALLS + group);
+    queue_case_block(CACHE_GROUPS + 5 * group + key);
+    queue_case_block(CACHE_STALLS + (group ^ 2));
+    for (index = 0; index < 4; index = index + 1)
+      queue_case_block(CACHE_GROUPS + 5 * group + key);
+    for (index = 0; index < 4; index = index + 1)
+      if (index != key)
+        queue_case_block(CACHE_GROUPS + 5 * group + index);
+    queue_case_block(CACHE_GROUPS + 5 * group + 4);
+
+    // Eight blocks wait behind the first, whose fetch alone is then let through
+    while (send_next < first + 9)
+      @(posedge clk_core);
+    repeat (60) @(posedge clk_core);
+    memory_request_limit = memory_request_limit + 32;
+    while (expect_next < returned + 16)
+      @(posedge clk_core);
+    wait_all_accepted();
+    repeat (150) @(posedge clk_core);
+    if (expect_next != returned + 16)
+      fail("a block passed the one that waits for memory");
+    memory_request_limit = -1;
+    wait_stream_done();
+    expect_requests(start, 96, "for two waiting blocks and the fifth key");
+    check_no_row_read_twice("with a shared line");
+  endtask
+
+  task automatic run_cache;
+    integer    start;
+    integer    beats;
+    integer    returned;
+    integer    index;
+    integer    group;
+    integer    key;
+    integer    handle;
+    integer    polls;
+    integer    block;
+    integer    lines;
+    reg [31:0] value;
+    reg [19:0] address;
+
+    configure_traffic(40, 0, 0, 0, 0, 0);
+    phase = "configuration";
+    program_case_config();
+    if (desc_count != CACHE_BLOCKS)
+      fail($sformatf("case %s has %0d blocks, the cache test needs %0d", case_name, desc_count, CACHE_BLOCKS));
+    clear_row_reads();
+
+    // Every shared line fetched once, right after reset
+    phase = "two blocks on ten lines";
+    start = requests_seen;
+    queue_case_block(CACHE_SAME_LINES);
+    queue_case_block(CACHE_SAME_LINES + 1);
+    wait_stream_done();
+    expect_requests(start, 40, "for two blocks on the same ten lines");
+    check_no_row_read_twice("by two blocks on the same ten lines");
+
+    // The line with the error beat is read again, and only that line
+    phase = "refetch after an error beat";
+    start = requests_seen;
+    queue_case_block(CACHE_REFETCH);
+    wait_stream_done();
+    expect_requests(start, 16, "for the block that meets an error beat");
+    reg_expect(REG_ERR_AXI, 32'd1, "ERR_AXI after one error beat");
+    lite_sync();
+    start = requests_seen;
+    queue_case_block(CACHE_REFETCH + 1);
+    wait_stream_done();
+    expect_requests(start, 4, "for the block after the error beat");
+    if (row_reads[u_memory.error_word[0][15:2]] != 2)
+      fail("row with the error beat not read again");
+    for (index = 1; index <= 4; index = index + 1) begin
+      address = request_log[(requests_seen - index) % REQUEST_LOG];
+      if (row_reads[address[19:6]] != 2)
+        fail($sformatf("row address %h read again after the error beat was not read before", address));
+    end
+
+    // The fifth key waits for a free way while all four hold pending lines
+    phase = "five keys in four sets";
+    flush_and_wait();
+    clear_row_reads();
+    start    = requests_seen;
+    returned = expect_next;
+    memory_arready_gap = 7'd100;
+    for (index = 0; index < 5; index = index + 1)
+      queue_case_block(CACHE_FULL_SET + index);
+    wait_all_accepted();
+    repeat (250) @(posedge clk_fabric);
+    if (expect_next != returned)
+      fail("a block left while axi_arready was low");
+    memory_arready_gap = 7'd0;
+    wait_stream_done();
+    expect_requests(start, 80, "for five keys in four sets");
+    check_no_row_read_twice("with five keys in four sets");
+
+    // A flush waits for the release of the block ahead of it, and the same
+    // block sent after the flush reads every line again
+    for (index = 0; index < 3; index = index + 1) begin
+      phase = $sformatf("flush after a release, block %0d", index);
+      block = index == 0 ? CACHE_SAME_LINES : index == 1 ? CACHE_FULL_SET : CACHE_GROUPS + 1;
+      lines = index == 0 ? 10 : index == 1 ? 4 : 8;
+      flush_and_wait();
+      start = requests_seen;
+      queue_case_block(block);
+      wait_all_accepted();
+      repeat (30) @(posedge clk_core);
+      lite_issue(lite_word(LITE_WRITE, REG_CTRL, 32'h1, 4'hF, 12'd0), {1'b1, 1'b0, 32'd0}, "CTRL", handle);
+      lite_wait(handle);
+      queue_case_block(block);
+      wait_stream_done();
+      expect_requests(start, 8 * lines, "for one block before and after a flush");
+    end
+
+    // Flush with four blocks waiting for their fills
+    phase = "flush with blocks queued";
+    flush_and_wait();
+    memory_latency = 16'd400;
+    start = requests_seen;
+    beats = beats_seen;
+    queue_group(0, 4);
+    wait_all_accepted();
+
+    // The last block reaches the tag stage 13 cycles after it is accepted
+    repeat (100) @(posedge clk_core);
+    if (beats_seen != beats)
+      fail("a fill returned before the flush, the memory latency is too short for this test");
+    desc_ready_seen_time = -1.0;
+    lite_issue(lite_word(LITE_WRITE, REG_CTRL, 32'h1, 4'hF, 12'd0), {1'b1, 1'b0, 32'd0}, "CTRL", handle);
+    lite_wait(handle);
+    flush_watch = 1'b1;
+    reg_expect(REG_CTRL, 32'h1, "CTRL with a flush waiting for queued blocks");
+    reg_expect(REG_STATUS, 32'h2, "STATUS with a flush waiting for queued blocks");
+    queue_group(0, 1);
+    polls = 0;
+    do begin
+      if (polls > 500)
+        fail("CTRL.FLUSH did not clear");
+      reg_read(REG_CTRL, value);
+      polls = polls + 1;
+    end while (value[0]);
+    wait_all_accepted();
+    flush_watch = 1'b0;
+    if (beats_at_ready - beats != 512)
+      fail($sformatf("desc_ready high after %0d of the 512 beats of the queued blocks", beats_at_ready - beats));
+    wait_stream_done();
+    expect_requests(start, 160, "for four blocks, a flush and one of them again");
+    memory_latency = 16'd40;
+
+    // Right after that flush every way of every set takes a line, so a
+    // second pass over the same 128 lines reads nothing
+    phase = "every way after a flush";
+    clear_row_reads();
+    start = requests_seen;
+    for (group = 0; group < 4; group = group + 1)
+      queue_group(group, 4);
+    wait_stream_done();
+    expect_requests(start, 480, "to fill every way after the flush");
+    check_no_row_read_twice("while filling every way");
+    start = requests_seen;
+    for (key = 3; key >= 0; key = key - 1)
+      for (group = 3; group >= 0; group = group - 1)
+        queue_case_block(CACHE_GROUPS + 5 * group + key);
+    wait_stream_done();
+    expect_requests(start, 0, "for 128 lines already in the cache");
+
+    // Four queued blocks hold every way of eight sets behind a block that
+    // waits for memory, and a fifth key must wait for their releases
+    for (group = 0; group < 4; group = group + 1) begin
+      phase = $sformatf("held ways, group %0d", group);
+      queue_group(group, 4);
+      wait_stream_done();
+      clear_row_reads();
+      start    = requests_seen;
+      returned = expect_next;
+      memory_arready_gap = 7'd100;
+      queue_case_block(CACHE_STALLS + group);
+      queue_group(group, 5);
+      wait_all_accepted();
+      repeat (300) @(posedge clk_core);
+      if (expect_next != returned)
+        fail("a block left while axi_arready was low");
+      memory_arready_gap = 7'd0;
+      wait_stream_done();
+      expect_requests(start, 64, "for the waiting block and the fifth key");
+      check_no_row_read_twice("with every way held");
+    end
+
+    // Five queued blocks share one line in each of eight sets. Once the
+    // first of them is released the line keeps four references, so a new
+    // key must wait while the other three ways are held too. After a flush
+    // the keys take the ways in turn, so every way is shared once.
+    for (group = 0; group < 4; group = group + 1) begin
+      for (key = 0; key < 4; key = key + 1) begin
+        phase = $sformatf("shared line, group %0d key %0d", group, key);
+        share_line(group, key);
+      end
+    end
+
+    final_checks(0, 0, 3'd0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register test
   // --------------------------------------------------------------------------
 
@@ -1296,9 +1679,13 @@ module meerkat_wrf_tb;
   reg  flush_watch;
   real desc_ready_seen_time;
 
+  integer beats_at_ready;
+
   always @(posedge clk_core)
-    if (flush_watch && desc_ready && desc_ready_seen_time < 0.0)
+    if (flush_watch && desc_ready && desc_ready_seen_time < 0.0) begin
       desc_ready_seen_time = $realtime;
+      beats_at_ready       = beats_seen;
+    end
 
   // Reset values, decoding, strobes and same-cycle access
   task automatic run_register_map;
@@ -1599,8 +1986,14 @@ module meerkat_wrf_tb;
     flush_watch          = 1'b0;
     desc_ready_seen_time = -1.0;
     memory_fault         = 2'd0;
+    memory_request_limit = -1;
+    beats_at_ready       = 0;
+    pred_pattern         = PRED_RANDOM;
+    pred_period          = 1;
+    pred_high            = 1;
     phase                = "start";
     shadow_clear();
+    clear_row_reads();
     configure_traffic(40, 0, 0, 0, 0, 0);
 
     if (!$value$plusargs("test=%s", test_name))
@@ -1610,7 +2003,8 @@ module meerkat_wrf_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
     if (!$value$plusargs("case=%s", case_name)) begin
-      if (test_name == "workload" || test_name == "edges" || test_name == "shear" || test_name == "errors")
+      if (test_name == "workload" || test_name == "edges" || test_name == "shear" || test_name == "errors"
+          || test_name == "cache")
         case_name = test_name;
       else
         case_name = "mixed";
@@ -1624,7 +2018,8 @@ module meerkat_wrf_tb;
 
     if (test_name != "workload" && test_name != "stalls" && test_name != "edges" && test_name != "shear"
         && test_name != "errors" && test_name != "reset_core" && test_name != "reset_fabric"
-        && test_name != "reset_lite" && test_name != "registers")
+        && test_name != "reset_lite" && test_name != "registers" && test_name != "cache"
+        && test_name != "pressure")
       fail($sformatf("unknown test %s", test_name));
     else begin
       load_case();
@@ -1672,6 +2067,22 @@ module meerkat_wrf_tb;
     if (test_name == "edges" || test_name == "shear") begin
       configure_traffic(40, 10, 10, 10, 10, 10);
       run_case_test(3'd0);
+      finish_run();
+    end
+  end
+
+  initial begin : test_pressure
+    wait (tests_started);
+    if (test_name == "pressure") begin
+      run_pressure();
+      finish_run();
+    end
+  end
+
+  initial begin : test_cache
+    wait (tests_started);
+    if (test_name == "cache") begin
+      run_cache();
       finish_run();
     end
   end

@@ -14,6 +14,7 @@ module wrf_tb_axi_memory (
   input      [6:0]   rvalid_gap,
   input      [1:0]   fault,
   input      [31:0]  seed,
+  input  integer     request_limit,
 
   // AXI4 read channels
   input      [3:0]   axi_arid,
@@ -57,6 +58,7 @@ module wrf_tb_axi_memory (
   integer     beat;
   integer     cycle;
   integer     offered_error;
+  integer     accepted;
   reg         seeded;
   reg [31:0]  random_state;
 
@@ -74,6 +76,7 @@ module wrf_tb_axi_memory (
     beat               = 0;
     cycle              = 0;
     offered_error      = -1;
+    accepted           = 0;
     axi_arready        = 1'b0;
     axi_rvalid         = 1'b0;
     axi_rid            = 4'd0;
@@ -195,6 +198,7 @@ module wrf_tb_axi_memory (
         queue_addr[(queue_head + queue_count) % DEPTH] = axi_araddr;
         queue_time[(queue_head + queue_count) % DEPTH] = cycle;
         queue_count = queue_count + 1;
+        accepted    = accepted + 1;
         bursts_issued <= bursts_issued + 1;
       end
       bursts_outstanding <= queue_count;
@@ -216,7 +220,9 @@ module wrf_tb_axi_memory (
         end
       end
 
-      axi_arready <= queue_count < DEPTH - 1 && random_percent() >= arready_gap;
+      // A limit of -1 accepts any number of requests
+      axi_arready <= queue_count < DEPTH - 1 && random_percent() >= arready_gap
+                     && (request_limit < 0 || accepted < request_limit);
     end
   end
 
