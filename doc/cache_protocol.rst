@@ -371,8 +371,9 @@ reset, an ID check missing, an outstanding limit of 33, an error line left
 failed, no limit on held blocks, and wrong segment, row and address
 arithmetic.
 
-The top-level testbench should run the following scenarios, which exercise
-the same cases at the ports. Lines and sets are those of section 6 of the
+The top-level testbench runs the following scenarios, which exercise the
+same cases at the ports: T1 to T4 in run ``cache``, T5 in ``reset_core`` and
+T6 in ``reset_fabric``. Lines and sets are those of section 6 of the
 interface specification.
 
 **T1, two blocks on the same ten lines.** After reset and an empty cache,

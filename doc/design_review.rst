@@ -50,9 +50,10 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
      - The fill crossing and tag pipeline models with one-sided resets
        (``make model``, tile cache protocol document, section 8); the fill
        unit's bench with bursts drained across core resets; runs
-       ``reset_core``, ``reset_fabric`` and ``reset_lite`` in mid-traffic
-       after the pointers have wrapped, each with an access in the first
-       cycle after the reset ends.
+       ``reset_core`` (at least 8 bursts outstanding and a request waiting),
+       ``reset_fabric`` (after 20 lines, with 4 in flight) and
+       ``reset_lite`` in mid-traffic after the pointers have wrapped, each
+       with an access in the first cycle after the reset ends.
    * - R3
      - The top's estimate of 16,000 cells is below its own register count.
        With a reset gate on every flop it reaches about 31,000 cells, and the
@@ -77,7 +78,9 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
        filter and the unit falls to 1.47 Gsamples/s.
      - minor
      - ``wrf_outq`` holds eight rows.
-     - Run ``workload`` printing ``FIGURE samples_per_kcycle``.
+     - Run ``workload`` printing ``FIGURE samples_per_kcycle``; run
+       ``pressure``, whose long back-pressure fills every slot and output
+       queue.
    * - R6
      - The stated 2.2 Gsamples/s rounded the need down. Three 4K60 4:2:0
        streams need 2.24 Gsamples/s.
@@ -107,8 +110,9 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
      - Any error beat leaves the line invalid, and blocks that waited for it
        are flagged.
      - Case and run ``errors``: an AXI4 error beat, then after a barrier a
-       block that needs the same line and must come out correct; the tag
-       pipeline model with error beats; the tag stage's bench.
+       block that needs the same line and must come out correct; run
+       ``cache``, in which the four rows of the failed line are read again;
+       the tag pipeline model with error beats; the tag stage's bench.
    * - R10
      - The banks' M4 supply pins had no path from the grid.
      - minor
