@@ -21,7 +21,8 @@ placed on the designed floorplan. Nothing is routed yet, so the design is
 drop and the hand-off views are open. The items that are known to miss are
 listed in `signoff/pending`.
 
-The function figures were measured on the RTL of commit `662410d`, the
+The function figures were measured on the RTL of commit `662410d` (the
+mutant counts with the testbench of `97dcc69`), the
 partition's placement on its RTL of commit `aa0c05d` (unchanged since), and
 the top's placement on the RTL before `662410d`, whose tag stage was larger.
 Slack is at SS with every derate and the setup uncertainty, ideal clocks and
@@ -30,9 +31,9 @@ placement parasitics.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, sustained workload | at least 2036 samples per 1000 cycles | 2153 | `signoff run --only bench`, run `test=workload` |
-| Testbench runs on the RTL | all pass | 10 of 10 on both levels | `signoff run --only bench` |
-| Mutants caught, top | 26 of 30, and 14 of 20 in control logic | 27 of 30, 14 of 20 | run 06 |
-| Mutants caught, partition | as above | 30 of 30, 16 of 20 | run 06 |
+| Testbench runs on the RTL | all pass | 12 of 12 on both levels | `signoff run --only bench` |
+| Mutants caught, top | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | `signoff run --only mutants`; misses in `tb/README.rst` |
+| Mutants caught, partition | as above | 30 of 30, 17 of 20 | as above |
 | Coverage, lines and branches | 90% | passes | run 06 |
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
 | Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | 56,098 (missed) | `signoff/pending` |
