@@ -31,9 +31,9 @@ and again after the lookup pipeline was cut for timing.
 2.1 Lookup
 ----------
 
-A block record is prepared in nine stages (clip, segment range by a
-multiply with 21846, row offset and the address of its first line), one
-block at a time. A prepared block becomes the lookup job once the block
+A block record is prepared in eleven stages (clip, segment range by a
+division by three two bits at a time, row offset two pitch bits a stage,
+and the address of its first line), one block at a time. A prepared block becomes the lookup job once the block
 before it has been queued. The job walks its line map in the order of entry
 ``e = 2j + i`` and each line passes the following stages.
 
@@ -42,7 +42,8 @@ Stage  Step
 ====== =============================================================================
 Walk   Key ``{slot, plane, lx[10:2], ly[13:3]}`` and set ``{ly[2:0], lx[1:0]}`` formed
        and written into a buffer of two entries
-1      Tags of the four ways read with the one-hot set
+1      Tags of the four ways read with the one-hot set, which is held in a register
+       of its own
 2      Tags compared, line state and reference counts of the set read live, hit or
        victim chosen. The lookup waits here when it misses and no way can be replaced,
        or when the fill request register would not be free.
@@ -70,15 +71,17 @@ Each line is in one of four states, kept as two bits. ``line_ready`` and
 ``line_error`` are decoded from them.
 
 ========= ===== ===== ===================================================================
-State     done  aux   Meaning
+State     done  live  Meaning
 ========= ===== ===== ===================================================================
 invalid   0     0     No data. Can be chosen as victim.
 pending   0     1     Fetch requested or in flight. Always referenced. Hits.
-ready     1     0     Filled without error. Hits. Can be chosen as victim with no references.
-failed    1     1     Last fetch had an error beat. Never hits. Stays failed while
+ready     1     1     Filled without error. Hits. Can be chosen as victim with no references.
+failed    1     0     Last fetch had an error beat. Never hits. Stays failed while
                       referenced, then becomes invalid. Can be chosen as victim with no
                       references.
 ========= ===== ===== ===================================================================
+
+``live`` marks the lines that can hit.
 
 A failed line never hits, so the next block that needs its key misses and
 fetches the key again into another way while the blocks that waited for the

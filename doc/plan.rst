@@ -149,6 +149,10 @@ The block uses the line columns ``gx_lo >> 2`` to ``gx_hi >> 2`` (one or
 two) and the line rows ``ly_lo`` to ``ly_hi`` (up to five), so at most ten
 lines, each in a different set. The line at line row ``ly_lo + j`` and line
 column ``(gx_lo >> 2) + i`` is entry ``2j + i`` of the block's line map.
+Entry ``2j + i`` always lies in set ``{ly_lo[2:0] + j, lx_lo[1:0] + i}``, so
+the units keep only entry 0's set and the ways. Entries not in use carry
+that set with way 0. The used entries of ``rel_line`` equal those of
+``q_line``.
 
 The queue head is offered to the gather with the following fields, and the
 gather pops it with ``q_take``.
@@ -277,8 +281,8 @@ Bits       Field        Description
 31:16      beta         Signed
 47:32      gamma        Signed
 63:48      delta        Signed
-79:64      sx4          Unsigned
-95:80      sy4          Unsigned
+79:64      sx4          Unsigned, bits 5 to 0 zero
+95:80      sy4          Unsigned, bits 5 to 0 zero
 96         compound     Vertical rounding, interface section 5.4
 97         error        The block leaves as zero rows with its error flag
 105:98     tag          Block tag

@@ -50,13 +50,15 @@ module wrf_async_fifo #(
     end
   end
 
-  // One clock gate for each entry
+  // One clock gate for each entry. The words are stored inverted, because
+  // the flops have an inverted output only and the read multiplexer then
+  // needs no inverter on each stored bit.
   genvar entry;
 
   generate
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
       wire             entry_clk;
-      reg  [WIDTH-1:0] word;
+      reg  [WIDTH-1:0] word_n;
 
       wrf_clock_gate u_entry_gate (
         .clk       (wr_clk),
@@ -66,10 +68,10 @@ module wrf_async_fifo #(
       );
 
       always @(posedge entry_clk) begin
-        word <= wr_data;
+        word_n <= ~wr_data;
       end
 
-      assign mem[WIDTH*entry +: WIDTH] = word;
+      assign mem[WIDTH*entry +: WIDTH] = ~word_n;
     end
   endgenerate
 
@@ -97,13 +99,19 @@ module wrf_async_fifo #(
 
   assign rd_bin_next = rd_bin + 1'b1;
 
+  // The read entry is also kept one-hot, so that the read multiplexer
+  // takes its selects straight from flops.
+  reg  [DEPTH-1:0]   rd_hot;
+
   always @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       rd_bin <= {(ADDR_BITS+1){1'b0}};
       rd_gray <= {(ADDR_BITS+1){1'b0}};
+      rd_hot <= {{(DEPTH-1){1'b0}}, 1'b1};
     end else if (rd_pop) begin
       rd_bin <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      rd_hot <= {rd_hot[DEPTH-2:0], rd_hot[DEPTH-1]};
     end
   end
 
@@ -115,6 +123,18 @@ module wrf_async_fifo #(
   );
 
   assign rd_valid = rd_gray != wr_gray_seen;
-  assign rd_data = mem[WIDTH*rd_bin[ADDR_BITS-1:0] +: WIDTH];
+
+  // Read word, a one-hot AND-OR select
+  reg  [WIDTH-1:0]   read_word;
+  integer            rd_entry;
+
+  always @(*) begin
+    read_word = {WIDTH{1'b0}};
+    for (rd_entry = 0; rd_entry < DEPTH; rd_entry = rd_entry + 1) begin
+      read_word = read_word | ({WIDTH{rd_hot[rd_entry]}} & mem[WIDTH*rd_entry +: WIDTH]);
+    end
+  end
+
+  assign rd_data = read_word;
 
 endmodule

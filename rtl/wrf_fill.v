@@ -87,8 +87,10 @@ module wrf_fill (
   // Core side: request ring
   // --------------------------------------------------------------------------
 
-  // Each entry holds line[50:44], address[43:10] and pitch[9:0]
-  wire [51*(1<<RING_BITS)-1:0] ring;
+  // Each entry holds line[50:44], address[43:10] and pitch[9:0], stored
+  // inverted, because the flops have an inverted output only and the
+  // entry multiplexers then need no inverter on each stored bit.
+  wire [51*(1<<RING_BITS)-1:0] ring_n;
   reg  [RING_BITS:0]   ring_tail;
   reg  [RING_BITS:0]   ring_sent;
   reg  [RING_BITS:0]   ring_recv;
@@ -106,7 +108,7 @@ module wrf_fill (
   generate
     for (entry = 0; entry < (1 << RING_BITS); entry = entry + 1) begin : g_ring
       wire        entry_clk;
-      reg  [50:0] ring_entry;
+      reg  [50:0] ring_entry_n;
 
       wrf_clock_gate u_entry_gate (
         .clk       (clk_core),
@@ -116,12 +118,29 @@ module wrf_fill (
       );
 
       always @(posedge entry_clk) begin
-        ring_entry <= {fr_line, fr_addr, fr_pitch};
+        ring_entry_n <= ~{fr_line, fr_addr, fr_pitch};
       end
 
-      assign ring[51*entry +: 51] = ring_entry;
+      assign ring_n[51*entry +: 51] = ring_entry_n;
     end
   endgenerate
+
+  // Entries at the send and receive pointers, one-hot AND-OR selects of
+  // the inverted entries
+  reg  [50:0]          sent_word;
+  reg  [50:0]          recv_word;
+  integer              pick;
+
+  always @(*) begin
+    sent_word = 51'd0;
+    recv_word = 51'd0;
+    for (pick = 0; pick < (1 << RING_BITS); pick = pick + 1) begin
+      sent_word = sent_word | ({51{ring_sent[RING_BITS-1:0] == pick[RING_BITS-1:0]}} & ring_n[51*pick +: 51]);
+      recv_word = recv_word | ({51{ring_recv[RING_BITS-1:0] == pick[RING_BITS-1:0]}} & ring_n[51*pick +: 51]);
+    end
+    sent_word = ~sent_word;
+    recv_word = ~recv_word;
+  end
 
   // --------------------------------------------------------------------------
   // Core side: requests into the crossing
@@ -148,7 +167,7 @@ module wrf_fill (
   wire                 complete;
 
   assign pop = core_half_rst_n & beat_ready & (~fw_valid | fw_ready);
-  assign recv_line = ring[51*ring_recv[RING_BITS-1:0] + 44 +: 7];
+  assign recv_line = recv_word[50:44];
 
   // No line completes during a fabric reset. Its last beat may still be
   // written, and the whole line is fetched again.
@@ -267,7 +286,7 @@ module wrf_fill (
     .wr_clk    (clk_core),
     .wr_rst_n  (core_half_rst_n),
     .wr_push   (send),
-    .wr_data   (ring[51*ring_sent[RING_BITS-1:0] +: 44]),
+    .wr_data   (sent_word[43:0]),
     .wr_used   (request_used),
     .rd_clk    (clk_fabric),
     .rd_rst_n  (fabric_half_rst_n),

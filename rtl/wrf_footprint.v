@@ -162,14 +162,35 @@ module wrf_footprint (
         .gated_clk (slot_clk)
     );
 
+    // Fields of the block's slot and plane, one-hot AND-OR selects
+    reg  [31:0] pick_size;
+    reg  [9:0]  pick_pitch;
+    reg  [33:0] pick_base;
+    reg         pick_valid;
+    integer     pick;
+
+    always @(*) begin
+        pick_size  = 32'd0;
+        pick_pitch = 10'd0;
+        pick_base  = 34'd0;
+        pick_valid = 1'b0;
+        for (pick = 0; pick < 8; pick = pick + 1) begin
+            pick_size  = pick_size | ({32{slot == pick[2:0]}} & slot_size[32 * pick +: 32]);
+            pick_valid = pick_valid | (slot == pick[2:0] && slot_valid[pick]);
+            pick_pitch = pick_pitch | ({10{slot == pick[2:0] && plane == 2'd0}} & slot_pitch[20 * pick +: 10]) |
+                                      ({10{slot == pick[2:0] && plane != 2'd0}} & slot_pitch[20 * pick + 10 +: 10]);
+            pick_base  = pick_base | ({34{slot == pick[2:0] && plane == 2'd0}} & slot_base[102 * pick +: 34]) |
+                                     ({34{slot == pick[2:0] && plane == 2'd1}} & slot_base[102 * pick + 34 +: 34]) |
+                                     ({34{slot == pick[2:0] && plane[1]}} & slot_base[102 * pick + 68 +: 34]);
+        end
+    end
+
     always @(posedge slot_clk) begin
-        width      <= slot_size[{slot, 5'd0} +: 16];
-        height     <= slot_size[{slot, 5'd16} +: 16];
-        fp_pitch   <= plane == 2'd0 ? slot_pitch[slot * 20 +: 10] : slot_pitch[slot * 20 + 10 +: 10];
-        fp_base    <= plane == 2'd0 ? slot_base[slot * 102 +: 34] :
-                      plane == 2'd1 ? slot_base[slot * 102 + 34 +: 34] : slot_base[slot * 102 + 68 +: 34];
-        slot_error <= plane == 2'd3 || !slot_valid[slot] || slot_size[{slot, 5'd0} +: 16] == 16'd0 ||
-                      slot_size[{slot, 5'd16} +: 16] == 16'd0;
+        width      <= pick_size[15:0];
+        height     <= pick_size[31:16];
+        fp_pitch   <= pick_pitch;
+        fp_base    <= pick_base;
+        slot_error <= plane == 2'd3 || !pick_valid || pick_size[15:0] == 16'd0 || pick_size[31:16] == 16'd0;
     end
 
     // Plane size, luma or subsampled chroma
@@ -389,24 +410,24 @@ module wrf_footprint (
     //   step 5  P * divFactor           delta sum, P read from the converter
     //   step 6  mat4 * srcX             dstY
     //   step 7  (mat5 - 65536) * srcY   dstY
-    reg  [41:0] mac_a;
+    reg  [27:0] mac_a;
     reg  [7:0]  booth_one;
     reg  [7:0]  booth_two;
     reg  [7:0]  booth_neg;
     reg  [41:0] product;
 
-    reg  [41:0] operand_a;
+    reg  [27:0] operand_a;
     reg  [15:0] operand_b;
 
     always @(*) begin
         case (step)
-        4'd0:    operand_a = {{28{beta0[13]}}, beta0};
-        4'd1:    operand_a = {24'd0, source_x};
-        4'd2:    operand_a = {24'd0, source_y};
-        4'd3:    operand_a = {27'd0, div_factor};
-        4'd5:    operand_a = product;
-        4'd6:    operand_a = {24'd0, source_x};
-        default: operand_a = {24'd0, source_y};
+        4'd0:    operand_a = {{14{beta0[13]}}, beta0};
+        4'd1:    operand_a = {10'd0, source_x};
+        4'd2:    operand_a = {10'd0, source_y};
+        4'd3:    operand_a = {13'd0, div_factor};
+        4'd5:    operand_a = product[27:0];
+        4'd6:    operand_a = {10'd0, source_x};
+        default: operand_a = {10'd0, source_y};
         endcase
         case (step)
         4'd0:    operand_b = {{2{shear_y[13]}}, shear_y};
@@ -420,7 +441,10 @@ module wrf_footprint (
     end
 
     // Radix-4 Booth digits of b, then partial products inverted for a
-    // negative digit with the +1 placed in the correction row
+    // negative digit with the +1 placed in the correction row. The
+    // multiplicand fits 28 bits, so each product is 29 bits wide. Instead of
+    // being sign-extended, each has its sign bit inverted, and the correction
+    // row adds the sum of -2^(2d + 28), modulo 2^42, once for all eight.
     wire [16:0] booth_bits = {operand_b, 1'b0};
     wire [7:0]  digit_one;
     wire [7:0]  digit_two;
@@ -436,15 +460,15 @@ module wrf_footprint (
                                   (~booth_bits[2 * d + 2] & booth_bits[2 * d + 1] & booth_bits[2 * d]);
             assign digit_neg[d] = booth_bits[2 * d + 2];
 
-            wire [41:0] select = ({42{booth_one[d]}} & mac_a) | ({42{booth_two[d]}} & {mac_a[40:0], 1'b0});
-            wire [41:0] signed_select = select ^ {42{booth_neg[d]}};
-            assign partial[d] = signed_select << (2 * d);
+            wire [28:0] select = ({29{booth_one[d]}} & {mac_a[27], mac_a}) | ({29{booth_two[d]}} & {mac_a, 1'b0});
+            wire [28:0] signed_select = select ^ {29{booth_neg[d]}};
+            assign partial[d] = {13'd0, ~signed_select[28], signed_select[27:0]} << (2 * d);
             assign correction[2 * d]     = booth_neg[d];
             assign correction[2 * d + 1] = 1'b0;
         end
     endgenerate
 
-    assign correction[41:16] = 26'd0;
+    assign correction[41:16] = {14'h2AAB, 12'd0};
 
     always @(posedge clk_core) begin
         if (busy && step <= 4'd7) begin
@@ -553,12 +577,14 @@ module wrf_footprint (
     // The start values already hold the rounding terms and the -7 of the
     // footprint origin, so each result is a shift of the converted sum.
     wire [20:0] origin    = subsampled ? product[37:17] : product[36:16];
-    wire [15:0] phase     = subsampled ? product[16:1] : product[15:0];
+    wire [15:6] phase     = subsampled ? product[16:7] : product[15:6];
     wire [15:0] gamma_sum = long_divisor ? product[29:14] : product[28:13];
     wire [12:0] delta_sum = long_divisor ? {product[41], product[41:30]} : product[41:29];
 
-    reg  [15:0] sx4;
-    reg  [15:0] sy4;
+    // Bits 5 to 0 of sx4 and sy4 cannot reach a filter phase, because the
+    // shear terms are multiples of 64, so the header carries them as zero.
+    reg  [15:6] sx4;
+    reg  [15:6] sy4;
     reg  [9:0]  gamma;
     reg  [15:0] delta_full;
     reg  [9:0]  delta;
@@ -616,7 +642,7 @@ module wrf_footprint (
     wire shear_error = range_error | shape_error | skew_error;
 
     assign fp_error  = slot_error ? 2'd1 : shear_error ? 2'd2 : 2'd0;
-    assign fp_header = {tag, slot_error | shear_error, compound, sy4, sx4,
+    assign fp_header = {tag, slot_error | shear_error, compound, sy4, 6'd0, sx4, 6'd0,
                         delta, 6'd0, gamma, 6'd0, beta, 6'd0, alpha, 6'd0};
 
     always @(posedge clk_core) begin

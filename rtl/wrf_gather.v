@@ -31,8 +31,8 @@ module wrf_gather (
     // Line release
     output reg            rel_valid,
     input  wire           rel_ready,
-    output reg  [69:0]    rel_line,
-    output reg  [9:0]     rel_used,
+    output wire [69:0]    rel_line,
+    output wire [9:0]     rel_used,
 
     // Fill writes
     input  wire           fw_valid,
@@ -47,11 +47,34 @@ module wrf_gather (
     output reg  [3:0]     row_valid,
     output reg            row_header,
     output reg  [6:0]     row_addr,
-    output reg  [239:0]   row_data,
+    output wire [239:0]   row_data,
     input  wire [3:0]     slot_free,
 
     output wire           gather_busy
 );
+
+    // ------------------------------------------------------------------------
+    // Header fields
+    // ------------------------------------------------------------------------
+
+    // Only the tag, the flags and bits 15 to 6 of the shear and phase terms
+    // of a header can be nonzero, so only these are stored.
+    function [69:0] header_pack;
+        // verilator lint_off UNUSEDSIGNAL
+        input [105:0] word;
+        // verilator lint_on UNUSEDSIGNAL
+        begin
+            header_pack = {word[105:86], word[79:70], word[63:54], word[47:38], word[31:22], word[15:6]};
+        end
+    endfunction
+
+    function [105:0] header_unpack;
+        input [69:0] fields;
+        begin
+            header_unpack = {fields[69:50], 6'd0, fields[49:40], 6'd0, fields[39:30], 6'd0,
+                             fields[29:20], 6'd0, fields[19:10], 6'd0, fields[9:0], 6'd0};
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Pending block
@@ -59,17 +82,18 @@ module wrf_gather (
 
     reg           pend_valid;
     reg           pend_done;
-    reg  [17:0]   pend_x0;
-    reg  [15:0]   pend_last_x;
-    reg  [5:0]    pend_y0;
-    reg  [15:0]   pend_last_y;
-    reg  [13:0]   pend_ly_lo;
-    reg  [2:0]    pend_gx_lo;
-    reg  [2:0]    pend_gx_hi;
-    reg  [105:0]  pend_header;
-    reg           pend_error;
-    reg  [69:0]   pend_line;
-    reg  [9:0]    pend_used;
+    reg  [17:0]   pend_x0_n;
+    reg  [15:0]   pend_last_x_n;
+    reg  [5:0]    pend_y0_n;
+    reg  [15:0]   pend_last_y_n;
+    reg  [13:0]   pend_ly_lo_n;
+    reg  [2:0]    pend_gx_lo_n;
+    reg  [2:0]    pend_gx_hi_n;
+    reg  [69:0]   pend_header_n;
+    reg           pend_error_n;
+    reg  [4:0]    pend_set_n;
+    reg  [19:0]   pend_way_n;
+    reg  [9:0]    pend_used_n;
 
     reg           running;
     wire          issue_header;
@@ -102,19 +126,42 @@ module wrf_gather (
         .gated_clk (pend_clk)
     );
 
+    // The pending block is stored inverted and the active block plainly, so
+    // that the copy between them and the release map need no inverters
+    // behind the flops, which have an inverted output only.
+    //
+    // Map entry 2j + i lies in the set of entry 0 plus j line rows and i
+    // line columns, so of the line map only that set and the ways are kept.
+    integer       map_entry;
+
     always @(posedge pend_clk) begin
-        pend_x0     <= q_x0;
-        pend_last_x <= q_last_x;
-        pend_y0     <= q_y0[5:0];
-        pend_last_y <= q_last_y;
-        pend_ly_lo  <= q_ly_lo;
-        pend_gx_lo  <= q_gx_lo[2:0];
-        pend_gx_hi  <= q_gx_hi[2:0];
-        pend_header <= q_header;
-        pend_error  <= q_error;
-        pend_line   <= q_line;
-        pend_used   <= q_line_used;
+        pend_x0_n     <= ~q_x0;
+        pend_last_x_n <= ~q_last_x;
+        pend_y0_n     <= ~q_y0[5:0];
+        pend_last_y_n <= ~q_last_y;
+        pend_ly_lo_n  <= ~q_ly_lo;
+        pend_gx_lo_n  <= ~q_gx_lo[2:0];
+        pend_gx_hi_n  <= ~q_gx_hi[2:0];
+        pend_header_n <= ~header_pack(q_header);
+        pend_error_n  <= ~q_error;
+        pend_set_n    <= ~q_line[6:2];
+        for (map_entry = 0; map_entry < 10; map_entry = map_entry + 1)
+            pend_way_n[2*map_entry +: 2] <= ~q_line[7*map_entry +: 2];
+        pend_used_n   <= ~q_line_used;
     end
+
+    wire [17:0]   pend_x0     = ~pend_x0_n;
+    wire [15:0]   pend_last_x = ~pend_last_x_n;
+    wire [5:0]    pend_y0     = ~pend_y0_n;
+    wire [15:0]   pend_last_y = ~pend_last_y_n;
+    wire [13:0]   pend_ly_lo  = ~pend_ly_lo_n;
+    wire [2:0]    pend_gx_lo  = ~pend_gx_lo_n;
+    wire [2:0]    pend_gx_hi  = ~pend_gx_hi_n;
+    wire [105:0]  pend_header = header_unpack(~pend_header_n);
+    wire          pend_error  = ~pend_error_n;
+    wire [4:0]    pend_set    = ~pend_set_n;
+    wire [19:0]   pend_way    = ~pend_way_n;
+    wire [9:0]    pend_used   = ~pend_used_n;
 
     // ------------------------------------------------------------------------
     // Line check
@@ -150,28 +197,36 @@ module wrf_gather (
         end
     end
 
-    reg  [6:0]    check_entry;
+    reg  [1:0]    check_way;
+    wire [6:0]    check_entry;
 
     always @(*) begin
-        case (check_index)
-            4'd0:    check_entry = pend_line[6:0];
-            4'd1:    check_entry = pend_line[13:7];
-            4'd2:    check_entry = pend_line[20:14];
-            4'd3:    check_entry = pend_line[27:21];
-            4'd4:    check_entry = pend_line[34:28];
-            4'd5:    check_entry = pend_line[41:35];
-            4'd6:    check_entry = pend_line[48:42];
-            4'd7:    check_entry = pend_line[55:49];
-            4'd8:    check_entry = pend_line[62:56];
-            default: check_entry = pend_line[69:63];
-        endcase
+        check_way = 2'd0;
+        for (map_entry = 0; map_entry < 10; map_entry = map_entry + 1)
+            check_way = check_way | ({2{check_index == map_entry[3:0]}} & pend_way[2*map_entry +: 2]);
+    end
+
+    assign check_entry = {pend_set[4:2] + check_index[3:1], pend_set[1:0] + {1'b0, check_index[0]}, check_way};
+
+    // State of the checked line, one-hot AND-OR selects
+    reg           check_ready;
+    reg           check_failed;
+    integer       check_pick;
+
+    always @(*) begin
+        check_ready  = 1'b0;
+        check_failed = 1'b0;
+        for (check_pick = 0; check_pick < 128; check_pick = check_pick + 1) begin
+            check_ready  = check_ready | (check_line == check_pick[6:0] && line_ready[check_pick]);
+            check_failed = check_failed | (check_line == check_pick[6:0] && line_error[check_pick]);
+        end
     end
 
     always @(posedge clk_core) begin
         check_line <= check_entry;
         check_used <= pend_used[check_index];
-        look_ok    <= ~check_used | line_ready[check_line] | line_error[check_line];
-        look_error <= check_used & line_error[check_line];
+        look_ok    <= ~check_used | check_ready | check_failed;
+        look_error <= check_used & check_failed;
     end
 
     always @(posedge clk_core) begin
@@ -398,9 +453,10 @@ module wrf_gather (
     reg  [3:0]    act_word;
     reg  [1:0]    act_part;
     reg  [2:0]    act_slot;
-    reg  [105:0]  act_header;
+    reg  [69:0]   act_header;
     reg           act_zero;
-    reg  [69:0]   act_line;
+    reg  [4:0]    act_set;
+    reg  [19:0]   act_way;
     reg  [9:0]    act_used;
     reg  [4:0]    act_left;
     reg  [4:0]    act_right;
@@ -452,9 +508,10 @@ module wrf_gather (
     always @(posedge act_clk) begin
         act_part       <= part_ptr;
         act_slot       <= part_slot;
-        act_header     <= pend_header | ({105'd0, block_error} << 97);
+        act_header     <= header_pack(pend_header | ({105'd0, block_error} << 97));
         act_zero       <= block_error;
-        act_line       <= pend_line;
+        act_set        <= pend_set;
+        act_way        <= pend_way;
         act_used       <= pend_used;
         act_left       <= setup_left;
         act_right      <= setup_right;
@@ -501,10 +558,29 @@ module wrf_gather (
         .gated_clk (rel_clk)
     );
 
+    reg  [4:0]    rel_set_n;
+    reg  [19:0]   rel_way_n;
+    wire [4:0]    rel_set = ~rel_set_n;
+    reg  [9:0]    rel_used_n;
+
     always @(posedge rel_clk) begin
-        rel_line <= act_line;
-        rel_used <= act_used;
+        rel_set_n  <= ~act_set;
+        rel_way_n  <= ~act_way;
+        rel_used_n <= ~act_used;
     end
+
+    genvar        rel_entry;
+
+    generate
+        for (rel_entry = 0; rel_entry < 10; rel_entry = rel_entry + 1) begin : g_rel_line
+            localparam integer ROW    = rel_entry / 2;
+            localparam integer COLUMN = rel_entry % 2;
+
+            assign rel_line[7*rel_entry +: 7] = {rel_set[4:2] + ROW[2:0], rel_set[1:0] + COLUMN[1:0],
+                                                 ~rel_way_n[2*rel_entry +: 2]};
+        end
+    endgenerate
+    assign rel_used = ~rel_used_n;
 
     // ------------------------------------------------------------------------
     // Issue stage
@@ -545,23 +621,30 @@ module wrf_gather (
     reg  [5:0]    pair_line0;
     reg  [5:0]    pair_line1;
 
+    // Bit 1 of the second line column, lx + 1
+    wire          pair_column = act_set[1] ^ act_set[0];
+    reg  [1:0]    pair_way0;
+    reg  [1:0]    pair_way1;
+
     always @(*) begin
         case (iss_row[4:2])
-            3'd0:    pair_line0 = {act_line[6:3],   act_line[1:0]};
-            3'd1:    pair_line0 = {act_line[20:17], act_line[15:14]};
-            3'd2:    pair_line0 = {act_line[34:31], act_line[29:28]};
-            3'd3:    pair_line0 = {act_line[48:45], act_line[43:42]};
-            3'd4:    pair_line0 = {act_line[62:59], act_line[57:56]};
-            default: pair_line0 = 6'd0;
+            3'd0:    pair_way0 = act_way[1:0];
+            3'd1:    pair_way0 = act_way[5:4];
+            3'd2:    pair_way0 = act_way[9:8];
+            3'd3:    pair_way0 = act_way[13:12];
+            3'd4:    pair_way0 = act_way[17:16];
+            default: pair_way0 = 2'd0;
         endcase
         case (iss_row[4:2])
-            3'd0:    pair_line1 = {act_line[13:10], act_line[8:7]};
-            3'd1:    pair_line1 = {act_line[27:24], act_line[22:21]};
-            3'd2:    pair_line1 = {act_line[41:38], act_line[36:35]};
-            3'd3:    pair_line1 = {act_line[55:52], act_line[50:49]};
-            3'd4:    pair_line1 = {act_line[69:66], act_line[64:63]};
-            default: pair_line1 = 6'd0;
+            3'd0:    pair_way1 = act_way[3:2];
+            3'd1:    pair_way1 = act_way[7:6];
+            3'd2:    pair_way1 = act_way[11:10];
+            3'd3:    pair_way1 = act_way[15:14];
+            3'd4:    pair_way1 = act_way[19:18];
+            default: pair_way1 = 2'd0;
         endcase
+        pair_line0 = {act_set[4:2] + iss_row[4:2], act_set[1], pair_way0};
+        pair_line1 = {act_set[4:2] + iss_row[4:2], pair_column, pair_way1};
     end
 
     // A gather read takes the bank, and the fill write waits.
@@ -755,9 +838,11 @@ module wrf_gather (
 
     // Loaded as the header enters the bank output stage, so they change in
     // the one cycle between two blocks' rows that needs no rotation.
-    reg  [2:0]    sel_shift_bank;
-    reg  [3:0]    sel_shift_base;
-    reg  [5:0]    sel_edge_index;
+    reg  [7:0]    bank_hot;
+    reg  [11:0]   base_hot;
+    reg  [35:0]   edge_hot;
+    reg  [4:0]    sel_left_end;
+    reg  [4:0]    sel_right_end;
     reg  [23:0]   sel_left;
     reg  [23:0]   sel_right;
     reg  [23:0]   sel_mid;
@@ -771,14 +856,25 @@ module wrf_gather (
         .gated_clk (sel_clk)
     );
 
+    // The shifts are held one-hot, so that the rotation selects come
+    // straight from flops.
     always @(posedge sel_clk) begin
-        sel_shift_bank <= act_shift_bank;
-        sel_shift_base <= act_shift_base;
-        sel_edge_index <= act_edge_index;
+        for (sel_sample = 0; sel_sample < 8; sel_sample = sel_sample + 1)
+            bank_hot[sel_sample] <= act_shift_bank == sel_sample[2:0];
+        for (sel_sample = 0; sel_sample < 12; sel_sample = sel_sample + 1)
+            base_hot[sel_sample] <= act_shift_base == sel_sample[3:0];
+        for (sel_sample = 0; sel_sample < 36; sel_sample = sel_sample + 1)
+            edge_hot[sel_sample] <= act_edge_index == sel_sample[5:0];
+        sel_left_end   <= act_left;
+        sel_right_end  <= act_right;
+    end
+
+    // Each sample is the left edge, the right edge or its rotated column
+    always @(*) begin
         for (sel_sample = 0; sel_sample < 24; sel_sample = sel_sample + 1) begin
-            sel_left[sel_sample]  <= (sel_sample[4:0] < act_left);
-            sel_right[sel_sample] <= (sel_sample[4:0] >= act_left) & (sel_sample[4:0] >= act_right);
-            sel_mid[sel_sample]   <= (sel_sample[4:0] >= act_left) & (sel_sample[4:0] < act_right);
+            sel_left[sel_sample]  = (sel_sample[4:0] < sel_left_end);
+            sel_right[sel_sample] = (sel_sample[4:0] >= sel_left_end) & (sel_sample[4:0] >= sel_right_end);
+            sel_mid[sel_sample]   = (sel_sample[4:0] >= sel_left_end) & (sel_sample[4:0] < sel_right_end);
         end
     end
 
@@ -786,76 +882,44 @@ module wrf_gather (
     // Rotation
     // ------------------------------------------------------------------------
 
-    // Shift the ring by 12 * bank + base, widest shifts first, keeping only
-    // the samples that the later stages can still reach. After the bank
-    // shifts, shift_c holds the three segments read.
-    wire [719:0]  shift_a;
-    wire [479:0]  shift_b;
-    wire [359:0]  shift_c;
-    wire [309:0]  shift_d;
-    wire [269:0]  shift_e;
-    wire [249:0]  shift_f;
-    wire [239:0]  shift_g;
+    // The ring is shifted by 12 * bank + base in two stages of one-hot
+    // AND-OR selects, which map to fewer cells than a tree of 2:1
+    // multiplexers. After the bank stage, segment holds the three segments
+    // read.
+    reg  [359:0]  segment;
+    reg  [239:0]  shifted;
+    reg  [9:0]    edge_sample;
+    integer       pick;
+    integer       column;
 
-    genvar i;
-    generate
-        for (i = 0; i < 72; i = i + 1) begin : g_shift_a
-            assign shift_a[10*i +: 10] = sel_shift_bank[2] ? bank_q[10*((i + 48) % 96) +: 10] : bank_q[10*i +: 10];
-        end
-        for (i = 0; i < 48; i = i + 1) begin : g_shift_b
-            assign shift_b[10*i +: 10] = sel_shift_bank[1] ? shift_a[10*(i + 24) +: 10] : shift_a[10*i +: 10];
-        end
-        for (i = 0; i < 36; i = i + 1) begin : g_shift_c
-            assign shift_c[10*i +: 10] = sel_shift_bank[0] ? shift_b[10*(i + 12) +: 10] : shift_b[10*i +: 10];
-        end
-        // Base is at most 11, so with bit 3 set the samples above 26 are
-        // never used and pass unshifted.
-        for (i = 0; i < 31; i = i + 1) begin : g_shift_d
-            if (i < 27) begin : g_reach
-                assign shift_d[10*i +: 10] = sel_shift_base[3] ? shift_c[10*(i + 8) +: 10] : shift_c[10*i +: 10];
-            end else begin : g_pass
-                assign shift_d[10*i +: 10] = shift_c[10*i +: 10];
+    always @(*) begin
+        segment = 360'd0;
+        for (column = 0; column < 36; column = column + 1) begin
+            for (pick = 0; pick < 8; pick = pick + 1) begin
+                segment[10*column +: 10] = segment[10*column +: 10] |
+                                           ({10{bank_hot[pick]}} & bank_q[10*((12*pick + column) % 96) +: 10]);
             end
         end
-        for (i = 0; i < 27; i = i + 1) begin : g_shift_e
-            assign shift_e[10*i +: 10] = sel_shift_base[2] ? shift_d[10*(i + 4) +: 10] : shift_d[10*i +: 10];
+    end
+
+    // Base is at most 11, so every output column lies in the three segments.
+    always @(*) begin
+        shifted = 240'd0;
+        for (column = 0; column < 24; column = column + 1) begin
+            for (pick = 0; pick < 12; pick = pick + 1) begin
+                shifted[10*column +: 10] = shifted[10*column +: 10] |
+                                           ({10{base_hot[pick]}} & segment[10*(column + pick) +: 10]);
+            end
         end
-        for (i = 0; i < 25; i = i + 1) begin : g_shift_f
-            assign shift_f[10*i +: 10] = sel_shift_base[1] ? shift_e[10*(i + 2) +: 10] : shift_e[10*i +: 10];
-        end
-        for (i = 0; i < 24; i = i + 1) begin : g_shift_g
-            assign shift_g[10*i +: 10] = sel_shift_base[0] ? shift_f[10*(i + 1) +: 10] : shift_f[10*i +: 10];
-        end
-    endgenerate
+    end
 
     // Sample at column lastX, picked from the three segments
-    wire [179:0]  edge_1;
-    wire [89:0]   edge_2;
-    wire [49:0]   edge_3;
-    wire [29:0]   edge_4;
-    wire [19:0]   edge_5;
-    wire [9:0]    edge_sample;
-
-    generate
-        for (i = 0; i < 18; i = i + 1) begin : g_edge_1
-            assign edge_1[10*i +: 10] = sel_edge_index[0] ? shift_c[10*(2*i + 1) +: 10] : shift_c[10*(2*i) +: 10];
+    always @(*) begin
+        edge_sample = 10'd0;
+        for (pick = 0; pick < 36; pick = pick + 1) begin
+            edge_sample = edge_sample | ({10{edge_hot[pick]}} & segment[10*pick +: 10]);
         end
-        for (i = 0; i < 9; i = i + 1) begin : g_edge_2
-            assign edge_2[10*i +: 10] = sel_edge_index[1] ? edge_1[10*(2*i + 1) +: 10] : edge_1[10*(2*i) +: 10];
-        end
-        for (i = 0; i < 4; i = i + 1) begin : g_edge_3
-            assign edge_3[10*i +: 10] = sel_edge_index[2] ? edge_2[10*(2*i + 1) +: 10] : edge_2[10*(2*i) +: 10];
-        end
-        for (i = 0; i < 2; i = i + 1) begin : g_edge_4
-            assign edge_4[10*i +: 10] = sel_edge_index[3] ? edge_3[10*(2*i + 1) +: 10] : edge_3[10*(2*i) +: 10];
-        end
-    endgenerate
-
-    assign edge_3[49:40]   = edge_2[89:80];
-    assign edge_4[29:20]   = edge_3[49:40];
-    assign edge_5[9:0]     = sel_edge_index[4] ? edge_4[19:10] : edge_4[9:0];
-    assign edge_5[19:10]   = edge_4[29:20];
-    assign edge_sample     = sel_edge_index[5] ? edge_5[19:10] : edge_5[9:0];
+    end
 
     // Edge replication. Column 0 is always sample 0 of bank 0.
     reg  [239:0]  rotated;
@@ -865,7 +929,7 @@ module wrf_gather (
         for (out_sample = 0; out_sample < 24; out_sample = out_sample + 1) begin
             rotated[10*out_sample +: 10] = ({10{sel_left[out_sample]}}  & bank_q[9:0]) |
                                            ({10{sel_right[out_sample]}} & edge_sample) |
-                                           ({10{sel_mid[out_sample]}}   & shift_g[10*out_sample +: 10]);
+                                           ({10{sel_mid[out_sample]}}   & shifted[10*out_sample +: 10]);
         end
     end
 
@@ -892,7 +956,7 @@ module wrf_gather (
         rrow_part   <= bout_part;
         rrow_addr   <= bout_addr;
         if (bout_header)
-            rrow_data <= {134'd0, act_header};
+            rrow_data <= {134'd0, header_unpack(act_header)};
         else if (bout_zero)
             rrow_data <= 240'd0;
         else
@@ -908,11 +972,18 @@ module wrf_gather (
         end
     end
 
+    // The repeater holds the row inverted, so that both registers and the
+    // port need no inverters behind the flops, which have an inverted
+    // output only.
+    reg  [239:0]  row_data_n;
+
     always @(posedge clk_core) begin
         row_header <= rrow_header;
         row_addr   <= rrow_addr;
-        row_data   <= rrow_data;
+        row_data_n <= ~rrow_data;
     end
+
+    assign row_data = ~row_data_n;
 
     // ------------------------------------------------------------------------
     // Status

@@ -17,10 +17,10 @@ module wrf_merge (
     // Prediction port
     output reg            pred_valid,
     input  wire           pred_ready,
-    output reg  [127:0]   pred_data,
-    output reg            pred_last,
-    output reg  [7:0]     pred_tag,
-    output reg            pred_error,
+    output wire [127:0]   pred_data,
+    output wire           pred_last,
+    output wire [7:0]     pred_tag,
+    output wire           pred_error,
 
     output reg            ev_block_done
 );
@@ -29,11 +29,21 @@ module wrf_merge (
     // Partition select
     // ------------------------------------------------------------------------
 
+    // The partition in turn is also kept one-hot, so that the row select
+    // takes its selects straight from flops.
     reg  [1:0]    part;
+    reg  [3:0]    part_hot;
     reg           skid_valid;
     reg           running;
+    reg  [127:0]  in_data;
+    integer       pick;
 
-    wire [127:0]  in_data  = out_data[128*part +: 128];
+    always @(*) begin
+        in_data = 128'd0;
+        for (pick = 0; pick < 4; pick = pick + 1)
+            in_data = in_data | ({128{part_hot[pick]}} & out_data[128*pick +: 128]);
+    end
+
     wire          in_last  = out_last[part];
     wire [7:0]    in_tag   = out_tag[8*part +: 8];
     wire          in_error = out_error[part];
@@ -47,10 +57,13 @@ module wrf_merge (
     end
 
     always @(posedge clk_core) begin
-        if (!rst_core_n)
+        if (!rst_core_n) begin
             part <= 2'd0;
-        else if (in_take & in_last)
+            part_hot <= 4'd1;
+        end else if (in_take & in_last) begin
             part <= part + 2'd1;
+            part_hot <= {part_hot[2:0], part_hot[3]};
+        end
     end
 
     // The ready to the partitions comes from flops only, and pred_ready
@@ -69,7 +82,19 @@ module wrf_merge (
     reg  [7:0]    skid_tag;
     reg           skid_error;
 
+    // The output register is stored inverted, because the flops have an
+    // inverted output only and the port then needs no inverters.
+    reg  [127:0]  pred_data_n;
+    reg           pred_last_n;
+    reg  [7:0]    pred_tag_n;
+    reg           pred_error_n;
+
     wire          pred_free = ~pred_valid | pred_ready;
+
+    assign pred_data  = ~pred_data_n;
+    assign pred_last  = ~pred_last_n;
+    assign pred_tag   = ~pred_tag_n;
+    assign pred_error = ~pred_error_n;
 
     always @(posedge clk_core) begin
         if (!rst_core_n) begin
@@ -86,15 +111,15 @@ module wrf_merge (
     always @(posedge clk_core) begin
         if (pred_free) begin
             if (skid_valid) begin
-                pred_data  <= skid_data;
-                pred_last  <= skid_last;
-                pred_tag   <= skid_tag;
-                pred_error <= skid_error;
+                pred_data_n  <= ~skid_data;
+                pred_last_n  <= ~skid_last;
+                pred_tag_n   <= ~skid_tag;
+                pred_error_n <= ~skid_error;
             end else begin
-                pred_data  <= in_data;
-                pred_last  <= in_last;
-                pred_tag   <= in_tag;
-                pred_error <= in_error;
+                pred_data_n  <= ~in_data;
+                pred_last_n  <= ~in_last;
+                pred_tag_n   <= ~in_tag;
+                pred_error_n <= ~in_error;
             end
         end
         if (~skid_valid) begin

@@ -303,7 +303,10 @@ module wrf_regs (
     // Each slot holds eight words in the register map's own layout: base of
     // planes 0 to 2 (low and high word each), pitch and size. Every byte lane
     // with implemented bits has its own clock gate, opened by a write that
-    // strobes it and by the reset, so a lane needs no load multiplexer.
+    // strobes it and by the reset, so a lane needs no load multiplexer. The
+    // lanes are stored inverted, because the flops have an inverted output
+    // only, and this way the slot ports and the read multiplexer take it
+    // without an inverter on each bit.
     function [7:0] lane_bits;
         input integer field;
         input integer lane;
@@ -337,7 +340,7 @@ module wrf_regs (
 
                     if (BITS != 8'd0) begin : g_bits
                         wire       lane_clk;
-                        reg  [7:0] value;
+                        reg  [7:0] value_n;
 
                         wrf_clock_gate u_gate (
                             .clk       (clk_core),
@@ -347,9 +350,9 @@ module wrf_regs (
                         );
 
                         always @(posedge lane_clk)
-                            value <= lane_data[8 * b +: 8] & BITS;
+                            value_n <= ~(lane_data[8 * b +: 8] & BITS);
 
-                        assign words[32 * f + 8 * b +: 8] = value;
+                        assign words[32 * f + 8 * b +: 8] = ~value_n;
                     end else begin : g_none
                         assign words[32 * f + 8 * b +: 8] = 8'd0;
                     end
@@ -371,10 +374,19 @@ module wrf_regs (
     // ------------------------------------------------------------------------
 
     reg  [31:0] read_value;
+    reg  [31:0] slot_value;
+    integer     word;
+
+    // Slot word, a one-hot AND-OR select
+    always @(*) begin
+        slot_value = 32'd0;
+        for (word = 0; word < 64; word = word + 1)
+            slot_value = slot_value | ({32{{slot_select, slot_field} == word[5:0]}} & slot_words[32 * word +: 32]);
+    end
 
     always @(*) begin
         if (slot_space)
-            read_value = slot_words[{slot_select, slot_field, 5'd0} +: 32];
+            read_value = slot_value;
         else begin
             case (request_address)
             10'h000: read_value = ID_VALUE;

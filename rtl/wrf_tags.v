@@ -45,7 +45,7 @@ module wrf_tags (
   output reg          fr_valid,
   input  wire         fr_ready,
   output reg  [6:0]   fr_line,
-  output reg  [33:0]  fr_addr,
+  output wire [33:0]  fr_addr,
   output reg  [9:0]   fr_pitch,
 
   input  wire         fd_valid,
@@ -83,16 +83,21 @@ module wrf_tags (
   // A slot is reserved when the block is accepted, and the lookup results
   // are added when its last line is committed. A block entry holds
   // {x0, y0, last_x, last_y, header, error} and a lookup entry
-  // {gx_lo, gx_hi, ly_lo, line, used}.
-  wire [8*175-1:0] queue_block;
-  wire [8*120-1:0] queue_lookup;
+  // {gx_lo, gx_hi, ly_lo, way, used}. Both are stored inverted, because
+  // the flops have an inverted output only and the head multiplexer then
+  // needs no inverter on each stored bit.
+  //
+  // Map entry 2j + i lies in set {ly_lo[2:0] + j, lx_lo[1:0] + i}, so only
+  // the way of each line is kept, and the line map is rebuilt at the head.
+  wire [8*175-1:0] queue_block_n;
+  wire [8*70-1:0] queue_lookup_n;
   wire [174:0] head_block;
-  wire [119:0] head_lookup;
+  wire [69:0]  head_lookup;
   reg  [3:0]   reserve_ptr;
   reg  [3:0]   commit_ptr;
   reg  [3:0]   read_ptr;
   wire         push;
-  wire [69:0]  push_line;
+  wire [19:0]  push_way;
   wire [9:0]   push_used;
   wire         head_present;
 
@@ -101,10 +106,37 @@ module wrf_tags (
   assign take = q_valid & q_take;
   assign take_counts = take & ~q_error;
 
-  assign head_block = queue_block[175*read_ptr[2:0] +: 175];
-  assign head_lookup = queue_lookup[120*read_ptr[2:0] +: 120];
+  // Head entry, a one-hot AND-OR select of the inverted words
+  reg  [174:0] head_block_n;
+  reg  [69:0]  head_lookup_n;
+  integer      head_slot;
+
+  always @(*) begin
+    head_block_n = 175'd0;
+    head_lookup_n = 70'd0;
+    for (head_slot = 0; head_slot < 8; head_slot = head_slot + 1) begin
+      head_block_n = head_block_n | ({175{read_ptr[2:0] == head_slot[2:0]}} & queue_block_n[175*head_slot +: 175]);
+      head_lookup_n = head_lookup_n | ({70{read_ptr[2:0] == head_slot[2:0]}} & queue_lookup_n[70*head_slot +: 70]);
+    end
+  end
+
+  assign head_block = ~head_block_n;
+  assign head_lookup = ~head_lookup_n;
   assign {q_x0, q_y0, q_last_x, q_last_y, q_header, q_error} = head_block;
-  assign {q_gx_lo, q_gx_hi, q_ly_lo, q_line, q_line_used} = head_lookup;
+  wire [19:0]  head_way;
+
+  assign {q_gx_lo, q_gx_hi, q_ly_lo, head_way, q_line_used} = head_lookup;
+
+  genvar map_entry;
+
+  generate
+    for (map_entry = 0; map_entry < 10; map_entry = map_entry + 1) begin : g_head_line
+      localparam integer ROW    = map_entry / 2;
+      localparam integer COLUMN = map_entry % 2;
+
+      assign q_line[7*map_entry +: 7] = {q_ly_lo[2:0] + ROW[2:0], q_gx_lo[3:2] + COLUMN[1:0], head_way[2*map_entry +: 2]};
+    end
+  endgenerate
 
   assign fp_ready = rst_core_n & ~prep_busy & (credits != QUEUE_BLOCKS) & ~flush_pending;
   assign accept = fp_valid & fp_ready;
@@ -114,7 +146,7 @@ module wrf_tags (
   generate
     for (slot = 0; slot < 8; slot = slot + 1) begin : g_block_slot
       wire         slot_clk;
-      reg  [174:0] slot_word;
+      reg  [174:0] slot_word_n;
 
       wrf_clock_gate u_gate (
         .clk       (clk_core),
@@ -124,10 +156,10 @@ module wrf_tags (
       );
 
       always @(posedge slot_clk) begin
-        slot_word <= {fp_x0, fp_y0, fp_last_x, fp_last_y, fp_header, |fp_error};
+        slot_word_n <= ~{fp_x0, fp_y0, fp_last_x, fp_last_y, fp_header, |fp_error};
       end
 
-      assign queue_block[175*slot +: 175] = slot_word;
+      assign queue_block_n[175*slot +: 175] = slot_word_n;
     end
   endgenerate
 
@@ -163,9 +195,9 @@ module wrf_tags (
   // Preparation: footprint bounds, segment and line ranges, row address
   // --------------------------------------------------------------------------
 
-  // One block at a time passes nine stages of one short add each, while
-  // the block before it is looked up.
-  reg  [9:1]   prep_valid;
+  // One block at a time passes eleven stages, while the block before it is
+  // looked up.
+  reg  [11:1]  prep_valid;
   reg          prep_hold;
   reg  [17:0]  block_x0;
   reg  [17:0]  block_y0;
@@ -184,22 +216,11 @@ module wrf_tags (
   /* verilator lint_off UNUSEDSIGNAL */
   reg  [13:0]  quad_y_hi;
   /* verilator lint_on UNUSEDSIGNAL */
-  reg  [15:0]  times3_lo;
-  reg  [16:0]  times5_lo;
-  reg  [15:0]  times3_hi;
-  reg  [16:0]  times5_hi;
-  reg  [21:0]  third_low_lo;
-  reg  [20:0]  third_high_lo;
-  reg  [21:0]  third_low_hi;
-  reg  [20:0]  third_high_hi;
-  reg  [15:0]  row_part0;
-  reg  [15:0]  row_part1;
-  reg  [15:0]  row_part2;
-  reg  [15:0]  row_part3;
-  reg  [15:0]  row_part4;
-  reg  [17:0]  row_pair0;
-  reg  [17:0]  row_pair1;
-  reg  [21:0]  row_quad;
+  reg  [7:0]   third_top_lo;
+  reg  [1:0]   third_rest_lo;
+  reg  [7:0]   third_top_hi;
+  reg  [1:0]   third_rest_hi;
+  reg  [1:0]   pitch_pair;
   reg  [23:0]  row_offset;
   reg  [25:0]  row_column;
   reg  [17:0]  row_addr_low;
@@ -212,19 +233,19 @@ module wrf_tags (
   wire         job_load;
   reg          job_valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [29:0]  third_sum_lo;
-  wire [29:0]  third_sum_hi;
+  wire [13:0]  third_lo;
+  wire [13:0]  third_hi;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign prep_busy = (|prep_valid) | prep_hold;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      prep_valid <= 9'd0;
+      prep_valid <= 11'd0;
       prep_hold <= 1'b0;
     end else begin
-      prep_valid <= {prep_valid[8:1], accept};
-      prep_hold <= prep_valid[9] | (prep_hold & ~job_load);
+      prep_valid <= {prep_valid[10:1], accept};
+      prep_hold <= prep_valid[11] | (prep_hold & ~job_load);
     end
   end
 
@@ -266,44 +287,88 @@ module wrf_tags (
     quad_y_hi <= clip(y_end, block_last_y);
   end
 
-  // Stages 3 to 5: a segment index is column / 12 = (q * 21846) >> 16 for
-  // q = column / 4, exact below 2^16, built from q * 3 and q * 5 as
-  // (q * 3) << 1 + (q * 5) << 4 + (q * 5 * 17) << 8.
-  always @(posedge clk_core) begin
-    times3_lo <= {2'd0, quad_x_lo} + {1'b0, quad_x_lo, 1'b0};
-    times5_lo <= {3'd0, quad_x_lo} + {1'b0, quad_x_lo, 2'd0};
-    times3_hi <= {2'd0, quad_x_hi} + {1'b0, quad_x_hi, 1'b0};
-    times5_hi <= {3'd0, quad_x_hi} + {1'b0, quad_x_hi, 2'd0};
-    third_low_lo <= {5'd0, times3_lo, 1'b0} + {1'b0, times5_lo, 4'd0};
-    third_high_lo <= {4'd0, times5_lo} + {times5_lo, 4'd0};
-    third_low_hi <= {5'd0, times3_hi, 1'b0} + {1'b0, times5_hi, 4'd0};
-    third_high_hi <= {4'd0, times5_hi} + {times5_hi, 4'd0};
+  // Stages 3 and 4: a segment index is column / 12 = q / 3 for
+  // q = column / 4, divided one radix-4 digit at a time from the top, four
+  // digits in stage 3 and three in stage 4
+  reg  [3:0]   digit_lo;
+  reg  [3:0]   digit_hi;
+  reg  [1:0]   carry_lo;
+  reg  [1:0]   carry_hi;
+  reg  [7:0]   upper_lo;
+  reg  [7:0]   upper_hi;
+  reg  [5:0]   lower_lo;
+  reg  [5:0]   lower_hi;
+  integer      digit;
+
+  always @(*) begin
+    carry_lo = 2'd0;
+    carry_hi = 2'd0;
+    for (digit = 6; digit >= 3; digit = digit - 1) begin
+      digit_lo = third_digit(carry_lo, quad_x_lo[2*digit +: 2]);
+      digit_hi = third_digit(carry_hi, quad_x_hi[2*digit +: 2]);
+      upper_lo[2*digit - 6 +: 2] = digit_lo[3:2];
+      upper_hi[2*digit - 6 +: 2] = digit_hi[3:2];
+      carry_lo = digit_lo[1:0];
+      carry_hi = digit_hi[1:0];
+    end
   end
 
-  assign third_sum_lo = {8'd0, third_low_lo} + {1'b0, third_high_lo, 8'd0};
-  assign third_sum_hi = {8'd0, third_low_hi} + {1'b0, third_high_hi, 8'd0};
-
   always @(posedge clk_core) begin
-    span_gx_lo <= third_sum_lo[28:16];
-    span_gx_hi <= third_sum_hi[28:16];
+    third_top_lo <= upper_lo;
+    third_rest_lo <= carry_lo;
+    third_top_hi <= upper_hi;
+    third_rest_hi <= carry_hi;
   end
 
-  // Stages 3 to 6: row offset ly_lo * pitch, two pitch bits at a time
+  reg  [3:0]   step_lo;
+  reg  [3:0]   step_hi;
+  reg  [1:0]   left_lo;
+  reg  [1:0]   left_hi;
+
+  always @(*) begin
+    left_lo = third_rest_lo;
+    left_hi = third_rest_hi;
+    for (digit = 2; digit >= 0; digit = digit - 1) begin
+      step_lo = third_digit(left_lo, quad_x_lo[2*digit +: 2]);
+      step_hi = third_digit(left_hi, quad_x_hi[2*digit +: 2]);
+      lower_lo[2*digit +: 2] = step_lo[3:2];
+      lower_hi[2*digit +: 2] = step_hi[3:2];
+      left_lo = step_lo[1:0];
+      left_hi = step_hi[1:0];
+    end
+  end
+
+  assign third_lo = {third_top_lo, lower_lo};
+  assign third_hi = {third_top_hi, lower_hi};
+
   always @(posedge clk_core) begin
-    row_part0 <= line_rows(quad_y_lo, block_pitch[1:0]);
-    row_part1 <= line_rows(quad_y_lo, block_pitch[3:2]);
-    row_part2 <= line_rows(quad_y_lo, block_pitch[5:4]);
-    row_part3 <= line_rows(quad_y_lo, block_pitch[7:6]);
-    row_part4 <= line_rows(quad_y_lo, block_pitch[9:8]);
+    span_gx_lo <= third_lo[12:0];
+    span_gx_hi <= third_hi[12:0];
+  end
+
+  // Stages 4 to 8: row offset ly_lo * pitch, two pitch bits a stage from
+  // the top
+  always @(*) begin
+    case (1'b1)
+      prep_valid[4]: pitch_pair = block_pitch[9:8];
+      prep_valid[5]: pitch_pair = block_pitch[7:6];
+      prep_valid[6]: pitch_pair = block_pitch[5:4];
+      prep_valid[7]: pitch_pair = block_pitch[3:2];
+      default:       pitch_pair = block_pitch[1:0];
+    endcase
+  end
+
+  always @(posedge clk_core) begin
     span_ly_lo <= quad_y_lo;
     span_rows <= quad_y_hi[2:0] - quad_y_lo[2:0];
-    row_pair0 <= {2'd0, row_part0} + {row_part1, 2'd0};
-    row_pair1 <= {2'd0, row_part2} + {row_part3, 2'd0};
-    row_quad <= {4'd0, row_pair0} + {row_pair1, 4'd0};
-    row_offset <= {2'd0, row_quad} + {row_part4, 8'd0};
+    if (prep_valid[3]) begin
+      row_offset <= 24'd0;
+    end else if (|prep_valid[8:4]) begin
+      row_offset <= {row_offset[21:0], 2'd0} + {8'd0, line_rows(quad_y_lo, pitch_pair)};
+    end
   end
 
-  // Stages 7 to 9: address of the first line, base + 4 * offset + lx_lo,
+  // Stages 9 to 11: address of the first line, base + 4 * offset + lx_lo,
   // with the upper half added after the lower
   always @(posedge clk_core) begin
     row_column <= {row_offset, 2'd0} + {15'd0, span_gx_lo[12:2]};
@@ -311,6 +376,22 @@ module wrf_tags (
     span_row_addr <= {block_base[33:17] + {8'd0, row_column[25:17]} + {16'd0, row_addr_low[17]}, row_addr_low[16:0]};
     span_pitch3 <= {2'd0, block_pitch} + {1'b0, block_pitch, 1'b0};
   end
+
+  // One radix-4 digit of a division by three: {quotient digit, remainder}
+  // of 4 * remainder + digit, for a remainder below three
+  function automatic [3:0] third_digit;
+    input [1:0] remainder;
+    input [1:0] value;
+    reg   [3:0] partial;
+    reg   [1:0] quotient;
+    reg   [1:0] rest;
+    begin
+      partial = {remainder, value};
+      quotient = (partial >= 4'd9) ? 2'd3 : (partial >= 4'd6) ? 2'd2 : (partial >= 4'd3) ? 2'd1 : 2'd0;
+      rest = partial[1:0] - quotient - {quotient[0], 1'b0};
+      third_digit = {quotient, rest};
+    end
+  endfunction
 
   function [15:0] line_rows;
     input [13:0] rows;
@@ -345,7 +426,8 @@ module wrf_tags (
   reg  [1:0]   job_plane;
   reg  [9:0]   job_pitch;
   reg  [11:0]  job_pitch3;
-  reg  [33:0]  job_row_addr;
+  reg  [33:0]  job_row_addr_n;
+  wire [33:0]  job_row_addr;
   reg  [12:0]  job_gx_lo;
   reg  [12:0]  job_gx_hi;
   reg  [13:0]  job_ly_lo;
@@ -353,7 +435,7 @@ module wrf_tags (
   reg  [10:0]  job_lx_hi;
   reg          job_two_columns;
   reg  [2:0]   job_rows;
-  reg  [69:0]  job_line;
+  reg  [19:0]  job_way;
   reg  [9:0]   job_used;
   reg          walk_done;
   reg  [2:0]   walk_row;
@@ -393,13 +475,18 @@ module wrf_tags (
     .gated_clk (job_clk)
   );
 
+  // The row address and the tag key of the commit stage are stored
+  // inverted, so that the registers they pass between need no inverters
+  // behind the flops, which have an inverted output only.
+  assign job_row_addr = ~job_row_addr_n;
+
   always @(posedge job_clk) begin
     job_error <= block_error;
     job_slot <= block_slot;
     job_plane <= block_plane;
     job_pitch <= block_pitch;
     job_pitch3 <= span_pitch3;
-    job_row_addr <= span_row_addr;
+    job_row_addr_n <= ~span_row_addr;
     job_gx_lo <= span_gx_lo;
     job_gx_hi <= span_gx_hi;
     job_ly_lo <= span_ly_lo;
@@ -431,26 +518,29 @@ module wrf_tags (
   // Line tables
   // --------------------------------------------------------------------------
 
-  // A line is invalid (done 0, aux 0), pending (0, 1), ready (1, 0) or
-  // failed (1, 1). Its tag holds slot, plane, lx[10:2] and ly[13:3].
+  // A line is invalid (done 0, live 0), pending (0, 1), ready (1, 1) or
+  // failed (1, 0), so live marks the lines that can hit. Its tag holds
+  // slot, plane, lx[10:2] and ly[13:3].
   wire [3199:0] tag;
   reg  [127:0] line_done;
-  reg  [127:0] line_aux;
+  reg  [127:0] line_live;
   reg  [511:0] line_refs;
 
-  assign line_ready = line_done & ~line_aux;
-  assign line_error = line_done & line_aux;
+  assign line_ready = line_done & line_live;
+  assign line_error = line_done & ~line_live;
 
   // --------------------------------------------------------------------------
   // Lookup stage 1: tag read
   // --------------------------------------------------------------------------
 
   // Two entries, so that the walk does not wait on the stage 2 result of
-  // the same cycle. An entry holds {key, set, set one-hot, entry, last}.
+  // the same cycle. An entry holds {key, set, entry, last}. The set of the
+  // entry read next is kept one-hot in a register of its own, so that the
+  // tag read takes its selects straight from flops.
   reg          stage1_write;
   reg          stage1_read;
-  wire [133:0] stage1_store;
-  wire [31:0]  stage1_set_hot;
+  wire [69:0]  stage1_store;
+  reg  [31:0]  stage1_set_hot;
   wire [24:0]  stage1_key;
   wire [4:0]   stage1_set;
   wire [3:0]   stage1_entry;
@@ -459,8 +549,30 @@ module wrf_tags (
 
   assign stage1_valid = stage1_count != 2'd0;
   assign stage1_move = stage1_valid & (~stage2_valid | resolve);
-  assign {stage1_key, stage1_set, stage1_set_hot, stage1_entry, stage1_last} =
-         stage1_store[67*stage1_read +: 67];
+  assign {stage1_key, stage1_set, stage1_entry, stage1_last} = stage1_store[35*stage1_read +: 35];
+
+  // Set at the read position of the next cycle, the one that the walk
+  // writes there now or the one stored there, decoded for both outcomes of
+  // stage 2, which decides late whether the read position moves
+  wire [4:0]   walk_set = {walk_ly[2:0], walk_lx[1:0]};
+  wire [4:0]   stay_set = (walk_step && stage1_write == stage1_read) ? walk_set :
+                          stage1_read ? stage1_store[44:40] : stage1_store[9:5];
+  wire [4:0]   move_set = (walk_step && stage1_write != stage1_read) ? walk_set :
+                          stage1_read ? stage1_store[9:5] : stage1_store[44:40];
+  reg  [31:0]  stay_hot;
+  reg  [31:0]  move_hot;
+  integer      set_bit;
+
+  always @(*) begin
+    for (set_bit = 0; set_bit < 32; set_bit = set_bit + 1) begin
+      stay_hot[set_bit] = stay_set == set_bit[4:0];
+      move_hot[set_bit] = move_set == set_bit[4:0];
+    end
+  end
+
+  always @(posedge clk_core) begin
+    stage1_set_hot <= stage1_move ? move_hot : stay_hot;
+  end
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -479,7 +591,7 @@ module wrf_tags (
   generate
     for (position = 0; position < 2; position = position + 1) begin : g_stage1
       wire        position_clk;
-      reg  [66:0] position_word;
+      reg  [34:0] position_word;
 
       wrf_clock_gate u_gate (
         .clk       (clk_core),
@@ -489,11 +601,10 @@ module wrf_tags (
       );
 
       always @(posedge position_clk) begin
-        position_word <= {job_slot, job_plane, walk_lx[10:2], walk_ly[13:3], walk_ly[2:0], walk_lx[1:0],
-                          32'd1 << {walk_ly[2:0], walk_lx[1:0]}, walk_row, walk_column, walk_last};
+        position_word <= {job_slot, job_plane, walk_lx[10:2], walk_ly[13:3], walk_set, walk_row, walk_column, walk_last};
       end
 
-      assign stage1_store[67*position +: 67] = position_word;
+      assign stage1_store[35*position +: 35] = position_word;
     end
   endgenerate
 
@@ -525,7 +636,7 @@ module wrf_tags (
   reg          commit_valid;
   reg          commit_alloc;
   reg  [6:0]   commit_line;
-  reg  [24:0]  commit_key;
+  reg  [24:0]  commit_key_n;
   reg  [3:0]   commit_entry;
   reg          commit_last;
   reg          address_valid;
@@ -592,10 +703,10 @@ module wrf_tags (
   always @(*) begin
     for (way = 0; way < 4; way = way + 1) begin
       for (group = 0; group < 32; group = group + 1) begin
-        line_match[way][group] = line_done[4*group+way] ^ line_aux[4*group+way];
+        line_match[way][group] = line_live[4*group+way];
         line_free[way][group] = (line_refs[16*group+4*way +: 4] == 4'd0)
-                                & (line_done[4*group+way] | ~line_aux[4*group+way]);
-        line_stale[way][group] = line_free[way][group] & (line_done[4*group+way] == line_aux[4*group+way]);
+                                & (line_done[4*group+way] | ~line_live[4*group+way]);
+        line_stale[way][group] = line_free[way][group] & ~line_live[4*group+way];
       end
     end
   end
@@ -674,7 +785,7 @@ module wrf_tags (
 
   always @(posedge commit_clk) begin
     commit_line <= {stage2_set, resolve_way};
-    commit_key <= stage2_key;
+    commit_key_n <= ~stage2_key;
     commit_entry <= stage2_entry;
     commit_last <= stage2_last;
   end
@@ -738,9 +849,13 @@ module wrf_tags (
     .gated_clk (request_clk)
   );
 
+  reg  [33:0]  fr_addr_n;
+
+  assign fr_addr = ~fr_addr_n;
+
   always @(posedge request_clk) begin
     fr_line <= address_line;
-    fr_addr <= {job_row_addr[33:16] + {17'd0, address_low[16]}, address_low[15:0]};
+    fr_addr_n <= ~{job_row_addr[33:16] + {17'd0, address_low[16]}, address_low[15:0]};
     fr_pitch <= job_pitch;
   end
 
@@ -748,16 +863,16 @@ module wrf_tags (
   // Line map and queue push
   // --------------------------------------------------------------------------
 
-  reg  [69:0]  map_line;
+  reg  [19:0]  map_way;
   reg  [9:0]   map_used;
   integer      entry;
 
   always @(*) begin
-    map_line = job_line;
+    map_way = job_way;
     map_used = job_used;
     for (entry = 0; entry < 10; entry = entry + 1) begin
       if (commit_valid && commit_entry == entry[3:0]) begin
-        map_line[7*entry +: 7] = commit_line;
+        map_way[2*entry +: 2] = commit_line[1:0];
         map_used[entry] = 1'b1;
       end
     end
@@ -765,22 +880,22 @@ module wrf_tags (
 
   always @(posedge clk_core) begin
     if (job_load) begin
-      job_line <= 70'd0;
+      job_way <= 20'd0;
       job_used <= 10'd0;
     end else if (commit_valid) begin
-      job_line <= map_line;
+      job_way <= map_way;
       job_used <= map_used;
     end
   end
 
   assign push = error_push | (commit_valid & commit_last);
-  assign push_line = error_push ? 70'd0 : map_line;
+  assign push_way = error_push ? 20'd0 : map_way;
   assign push_used = error_push ? 10'd0 : map_used;
 
   generate
     for (slot = 0; slot < 8; slot = slot + 1) begin : g_lookup_slot
       wire         slot_clk;
-      reg  [119:0] slot_word;
+      reg  [69:0]  slot_word_n;
 
       wrf_clock_gate u_gate (
         .clk       (clk_core),
@@ -790,10 +905,10 @@ module wrf_tags (
       );
 
       always @(posedge slot_clk) begin
-        slot_word <= {job_gx_lo, job_gx_hi, job_ly_lo, push_line, push_used};
+        slot_word_n <= ~{job_gx_lo, job_gx_hi, job_ly_lo, push_way, push_used};
       end
 
-      assign queue_lookup[120*slot +: 120] = slot_word;
+      assign queue_lookup_n[70*slot +: 70] = slot_word_n;
     end
   endgenerate
 
@@ -802,8 +917,12 @@ module wrf_tags (
   // Release: one line a cycle, then the reference count update
   // --------------------------------------------------------------------------
 
+  // A block with lines always uses map entry 0, whose set gives the sets of
+  // the others, so the release keeps that set and the ways.
+
   reg          release_busy;
-  reg  [69:0]  release_map;
+  reg  [4:0]   release_set;
+  reg  [19:0]  release_way;
   reg  [9:0]   release_left;
   reg          drop_valid;
   reg          drop_last;
@@ -822,9 +941,9 @@ module wrf_tags (
   always @(*) begin
     release_next = 7'd0;
     for (release_entry = 0; release_entry < 10; release_entry = release_entry + 1) begin
-      if (release_pick[release_entry]) begin
-        release_next = release_map[7*release_entry +: 7];
-      end
+      release_next = release_next | ({7{release_pick[release_entry]}} &
+                                     {release_set[4:2] + release_entry[3:1], release_set[1:0] + {1'b0, release_entry[0]},
+                                      release_way[2*release_entry +: 2]});
     end
   end
 
@@ -857,7 +976,10 @@ module wrf_tags (
   );
 
   always @(posedge release_clk) begin
-    release_map <= rel_line;
+    release_set <= rel_line[6:2];
+    for (release_entry = 0; release_entry < 10; release_entry = release_entry + 1) begin
+      release_way[2*release_entry +: 2] <= rel_line[7*release_entry +: 2];
+    end
   end
 
   always @(posedge clk_core) begin
@@ -924,7 +1046,7 @@ module wrf_tags (
       );
 
       always @(posedge tag_clk) begin
-        tag_entry <= commit_key;
+        tag_entry <= ~commit_key_n;
       end
 
       assign tag[25*line +: 25] = tag_entry;
@@ -950,16 +1072,16 @@ module wrf_tags (
       always @(posedge clk_core) begin
         if (!rst_core_n || flush_do) begin
           line_done[line] <= 1'b0;
-          line_aux[line] <= 1'b0;
+          line_live[line] <= 1'b0;
         end else if (commit_alloc && up) begin
           line_done[line] <= 1'b0;
-          line_aux[line] <= 1'b1;
+          line_live[line] <= 1'b1;
         end else if (filled) begin
           line_done[line] <= 1'b1;
-          line_aux[line] <= fd_error;
-        end else if (line_done[line] && line_aux[line] && unused) begin
+          line_live[line] <= ~fd_error;
+        end else if (line_done[line] && !line_live[line] && unused) begin
           line_done[line] <= 1'b0;
-          line_aux[line] <= 1'b0;
+          line_live[line] <= 1'b0;
         end
       end
     end

@@ -119,7 +119,9 @@ def expected_record(valid, slots, desc):
             base = slot.base[desc.plane] >> 6
             pitch = slot.plane_pitch(desc.plane) >> 6
             result.alpha, result.beta, result.gamma, result.delta = alpha, beta, gamma, delta
-            result.sx4, result.sy4 = sx4, sy4
+            # The record carries sx4 and sy4 with bits 5:0 cleared, which no
+            # filter phase depends on.
+            result.sx4, result.sy4 = sx4 & ~63, sy4 & ~63
     record = error
     for value, bits in ((x0, 18), (y0, 18), (last_x, 16), (last_y, 16), (base, 34), (pitch, 10)):
         record = (record << bits) | (value & ((1 << bits) - 1))

@@ -279,8 +279,12 @@ module gather_tb;
                     ml = ml + 1;
                 if (ml >= bus_block + 1)
                     fail("release before the block's rows", ml);
-                if (rel_line != b_line[ml] || rel_used != b_used[ml])
+                if (rel_used != b_used[ml])
                     fail("release line map", ml);
+                for (mk = 0; mk < 10; mk = mk + 1) begin
+                    if (b_used[ml][mk] && rel_line[7*mk +: 7] != b_line[ml][7*mk +: 7])
+                        fail("release line map", ml);
+                end
                 for (mk = 0; mk < 10; mk = mk + 1) begin
                     if (b_used[ml][mk]) begin
                         mline = b_line[ml][7*mk +: 7];
@@ -547,7 +551,8 @@ module gather_tb;
             b_qerror[n] = allow_error && (rnd(16) == 0);
             b_error[n]  = b_qerror[n];
             wide = {$random(seed), $random(seed), $random(seed), $random(seed)};
-            b_header[n] = wide[105:0];
+            // Bits 5:0 of the six shear and phase terms are zero in every header.
+            b_header[n] = wide[105:0] & {20'hFFFFF, {5{6'd0, 10'h3FF}}, 6'd0};
             b_header[n][97] = b_qerror[n];
 
             if (!b_qerror[n]) begin
