@@ -23,7 +23,8 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Run 06 (``06_mutants.rst``) is the first mutant and coverage run on the
-RTL, which changed the gather. Hold figures in parentheses are taken with
+RTL, which changed the gather. Run 07 (``07_top_area.rst``) brought the
+top's synthesized logic from 56,098 to 42,053 cells without buffers. Hold figures in parentheses are taken with
 ideal clocks. Area is the cell
 area with taps plus the macros' LEF area, at the top with the partitions'
 outlines. The placed partition and top are shown below, with cells colored

@@ -21,10 +21,11 @@ placed on the designed floorplan. Nothing is routed yet, so the design is
 drop and the hand-off views are open. The items that are known to miss are
 listed in `signoff/pending`.
 
-The function figures were measured on the RTL of commit `662410d` (the
-mutant counts with the testbench of `97dcc69`), the
-partition's placement on its RTL of commit `aa0c05d` (unchanged since), and
-the top's placement on the RTL before `662410d`, whose tag stage was larger.
+The function figures and the top's cell count were measured on the RTL and
+testbench of commit `ea930f9`, the partition's placement on its RTL of
+commit `aa0c05d` (unchanged since), and the top's placement on the RTL
+before `662410d`, whose tag stage was larger and whose top level has since
+lost a quarter of its cells. The top has not been placed again.
 Slack is at SS with every derate and the setup uncertainty, ideal clocks and
 placement parasitics.
 
@@ -36,7 +37,7 @@ placement parasitics.
 | Mutants caught, partition | as above | 30 of 30, 17 of 20 | as above |
 | Coverage, lines and branches | 90% | passes | run 06 |
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
-| Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | 56,098 (missed) | `signoff/pending` |
+| Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | 42,053 (45,753 with them) | `make -f flow/flow.mk meerkat_wrf-synth` |
 | Partition worst setup slack, placed | at least -45 ps | +91 ps | run 04 |
 | Top worst setup slack, placed | at least -45 ps | -521 ps (missed) | run 05 |
 | Partition utilization | 53% on the final database | 46.4% at placement | run 04 |
