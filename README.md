@@ -33,7 +33,7 @@ placement parasitics.
 |---|---|---|---|
 | Throughput, sustained workload | at least 2036 samples per 1000 cycles | 2153 | `signoff run --only bench`, run `test=workload` |
 | Testbench runs on the RTL | all pass | 12 of 12 on both levels | `signoff run --only bench` |
-| Mutants caught, top | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | `signoff run --only mutants`; misses in `tb/README.rst` |
+| Mutants caught, top | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff run --only mutants`; misses in `tb/README.rst` |
 | Mutants caught, partition | as above | 30 of 30, 17 of 20 | as above |
 | Coverage, lines and branches | 90% | passes | run 06 |
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
