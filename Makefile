@@ -18,7 +18,7 @@ include flow/flow.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test unit function early
+.PHONY: all test unit function early power-sources
 
 # ----------------------------------------------------------------------------
 # Everything that the committed files rebuild
@@ -49,11 +49,12 @@ test-flow: ci-flow ci-check-bad check-floorplan-bad early
 
 unit: unit-arith gather-lint gather-unit part-unit unit-front cache-unit
 
-# Sign-off's function checks on both levels, each in a folder of its own
+# Sign-off's function checks on both levels, coverage included, each in a
+# folder of its own
 function:
-	signoff run signoff/meerkat_wrf.toml --only lock,design,bench,mutants \
+	signoff run signoff/meerkat_wrf.toml --only lock,design,bench,mutants,coverage \
 	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/meerkat_wrf.function
-	signoff run signoff/wrf_filter.toml --only lock,design,bench,mutants \
+	signoff run signoff/wrf_filter.toml --only lock,design,bench,mutants,coverage \
 	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wrf_filter.function
 
 # Constraints and taps before routing, on the partition's globally placed
@@ -67,3 +68,14 @@ early:
 	    --out $(SIGNOFF_OUT)/wrf_filter.early
 	signoff run signoff/meerkat_wrf.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	    --out $(SIGNOFF_OUT)/meerkat_wrf.early
+
+# ----------------------------------------------------------------------------
+# Feed points for static IR drop
+# ----------------------------------------------------------------------------
+# The top's bumps and the partition's contacts follow from the top's grid,
+# which the floorplan stage builds.
+power-sources:
+	WRF_POWER_ODB=$(TOP_RESULTS)/2_floorplan.odb \
+	WRF_POWER_TOP=signoff/meerkat_wrf.bumps.toml \
+	WRF_POWER_PARTITION=signoff/wrf_filter.contacts.toml \
+	    openroad -no_init -exit flow/power_sources.tcl

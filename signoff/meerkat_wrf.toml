@@ -2,7 +2,7 @@
 # meerkat_wrf.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/meerkat_wrf.limits.toml"
+include = ["signoff/meerkat_wrf.limits.toml", "signoff/meerkat_wrf.bumps.toml"]
 design  = "design.json"
 patience = 4
 

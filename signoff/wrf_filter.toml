@@ -2,7 +2,7 @@
 # wrf_filter.toml  Sign-off configuration of the filter partition
 # ----------------------------------------------------------------------------
 
-include = "signoff/wrf_filter.limits.toml"
+include = ["signoff/wrf_filter.limits.toml", "signoff/wrf_filter.contacts.toml"]
 design  = "designs/wrf_filter.json"
 
 [files]
