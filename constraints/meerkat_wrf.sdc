@@ -55,10 +55,17 @@ set_clock_uncertainty -hold  8 [get_clocks clk_fabric]
 # ----------------------------------------------------------------------------
 # Test mode
 # ----------------------------------------------------------------------------
-# scan_en and test_mode are held in the sign-off modes only (0 in func, 1 in
-# shift). Holding them in the flow would stop every edge at the ICG cells.
+# scan_en is held in the sign-off modes only (0 in func, 1 in shift). Held in
+# the flow, it would stop every edge at the ICG cells.
+#
+# test_mode only selects the reset synchronizers' bypass, so the flow holds it
+# at 0 as func does. Left free, it put the bypass of each synchronizer that
+# brings a reset into another domain on paths from the first domain's
+# synchronizer, which exist in neither sign-off mode.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "flow"} {
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$shift} {
     set_case_analysis 1 [get_ports scan_en]
