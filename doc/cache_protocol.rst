@@ -140,8 +140,11 @@ done           the 16th beat has been written (``fd_valid`` one cycle later)
 
 ``fr_ready`` is low while the ring is full, and ``fill_busy`` is high while
 it is not empty. The fabric side issues the four bursts of a line in row
-order with at most 32 bursts outstanding and registers each beat before the
-data FIFO, so ``axi_rready`` is high only while two entries are free. Beat
+order with at most 32 bursts outstanding. Its count of outstanding bursts
+goes up in the cycle in which an address is loaded onto ``axi_arvalid``, not
+at the handshake, and down when the fourth beat of a burst of the current
+fetch ID is taken. Each beat is registered before the data FIFO, so
+``axi_rready`` is high only while two entries are free. Beat
 ``b`` of row ``k`` is written to bank ``{set[0], b[1:0]}`` at word
 ``{set[4:1], way, k}``. ``fd_valid`` rises one cycle after the last write
 is accepted on ``fw_``, and lines complete in request order.
@@ -159,8 +162,15 @@ then.
 3. Errors
 =========
 
-The fill unit marks a beat as an error beat when ``axi_rresp[1]`` is set,
-``axi_rid`` is not 0, or ``axi_rlast`` does not match the fourth beat of
+Every request carries the fetch ID, a 4-bit count in ``clk_fabric`` that is
+cleared while both resets are seen there and advances at the first cycle of
+each other fabric reset. A beat whose ``axi_rid`` differs from it belongs to
+a burst issued before a fabric reset. It is taken under the usual
+``axi_rready`` rule and dropped before the beat register, so it changes no
+beat count, outstanding count or error.
+
+The fill unit marks a beat of the current ID as an error beat when
+``axi_rresp[1]`` is set or ``axi_rlast`` does not match the fourth beat of
 the burst. Each error beat taken into ``clk_core`` gives one
 ``ev_axi_error`` pulse, and ``fd_error`` is set when any of the 16 beats of
 the line was an error beat. The line then becomes failed, and every block
@@ -179,39 +189,101 @@ were counted.
 4.1 Reset structure
 -------------------
 
-``wrf_fill`` takes the core and fabric resets as released by their own
-domain's synchronizer, and synchronizes each into the other domain with
-``wrf_reset_sync``. Each half of both FIFOs, and the synchronizers of its
-pointers, are held in reset while either reset is seen in that half's
-domain. Assertion is asynchronous, so both halves are cleared at the next
-edge of their own clock, before a pointer changed by the reset can be seen
-across the crossing. Each half is released on its own and the two halves
-work from pointers of zero.
+``wrf_fill`` takes four resets from the top, each the output of a
+``wrf_reset_sync`` fed from a reset port: the core reset in ``clk_core`` and
+in ``clk_fabric``, and the fabric reset in ``clk_fabric`` and in
+``clk_core``. A synchronizer clears its first two flops asynchronously and
+retimes their output through two more, so each reset changes only at edges
+of its own clock. Assertion therefore reaches the two domains, and the two
+halves of each FIFO, at unrelated times, and neither half may clear its
+pointers while the other half can still read them.
+
+The FIFO pointers and their synchronizers are cleared by a four-phase
+handshake on ``core_open`` in ``clk_core`` and ``fabric_open`` in
+``clk_fabric``, with a stale mark on each side (``core_request`` and
+``fabric_stale``). ``fabric_open`` and ``fabric_stale`` are seen in
+``clk_core``, and ``core_open`` in ``clk_fabric``, each through a
+``wrf_sync``. The steps are listed below.
+
+==== ===================================================================================
+Step Action
+==== ===================================================================================
+1    The core reset sets ``core_request`` and stops the core halves. Either reset
+     seen in ``clk_fabric`` sets ``fabric_stale`` and stops the fabric halves.
+2    ``core_open`` falls when ``core_request`` or ``fabric_stale`` (as seen) is set,
+     and only once ``fabric_open`` is seen high, that is once the fabric side has
+     answered the last rise.
+3    ``fabric_open`` follows ``core_open`` as seen in ``clk_fabric``. While it is
+     low, the fabric pointers and pointer synchronizers are cleared, and the fabric
+     side drains (section 4.2). ``fabric_stale`` is removed in a cycle in which
+     ``core_open`` is seen low and no reset is seen in ``clk_fabric``, which is
+     also a cycle in which ``fabric_open`` is loaded low.
+4    While ``fabric_open`` is seen low in ``clk_core``, the core pointers and pointer
+     synchronizers are cleared, and the ring is wound back (section 4.3).
+     ``core_open`` rises, and ``core_request`` is removed, when ``fabric_open`` and
+     ``fabric_stale`` are both seen low and the core reset has ended.
+5    ``fabric_open`` rises once ``core_open`` is seen high. The fabric halves run
+     while ``fabric_open`` is high, ``fabric_stale`` is low and no reset is seen.
+6    The core halves run while ``core_open`` is high, ``fabric_open`` is seen high,
+     ``core_request`` is low and the core reset has ended.
+==== ===================================================================================
+
+The order holds for any ratio of the two clocks, because every step waits
+for the one before it through a synchronizer. The fabric halves clear only
+while ``fabric_open`` is low, which follows a fall of ``core_open``, and the
+core halves stay stopped from that fall until they see ``fabric_open`` rise
+again. The core halves clear only while they see ``fabric_open`` low, and
+the fabric halves stay stopped and cleared until they see ``core_open``
+rise, which happens at the same edge as the last clearing of the core
+pointers. So each half clears its pointers only while the other half is
+stopped, no half runs on a pointer copy taken before the other half
+cleared, and both start from zero.
+
+Each stop is followed by a clearing of both halves before the stopped half
+runs again. A core reset is kept in ``core_request`` until ``core_open``
+has fallen and risen, and because ``core_open`` changes only once
+``fabric_open`` has answered its last change, a late answer to an earlier
+handshake is never taken for the answer to the new one. A reset seen in
+``clk_fabric`` is kept in ``fabric_stale``, which holds ``core_open`` low
+until the fabric side has seen it low after the reset, so the fabric halves
+are cleared after they stopped and never take a request or push a beat that
+the clearing discards. Bursts issued before a clearing are drained after
+it, so no beat of them is taken for a line that was requested again.
+
+The handshake flops and their synchronizers are not reset by either reset
+alone. While the core and fabric resets are both seen in ``clk_core``,
+``core_open`` is cleared, which gives power-on a known state. The rest
+follows from it within a few cycles of each clock.
 
 4.2 Core reset alone
 --------------------
 
-The tag stage, the ring and the core halves are cleared. The fabric side
-drops the line that it is issuing but keeps its count of outstanding
-bursts. An address already offered on ``axi_arvalid`` stays valid until
-``axi_arready``, as AXI4 requires, and counts as outstanding. While the core
-reset is seen and until the count is zero, ``axi_rready`` is high, every
-beat is dropped and no burst is issued. Requests written by the core side
-after its release wait in the request FIFO until the drain ends.
+The tag stage and the ring are cleared, and the FIFOs are cleared by the
+handshake. The fabric side drops the line that it is issuing but keeps its
+count of outstanding bursts and the fetch ID. An address already offered on
+``axi_arvalid`` stays valid until ``axi_arready``, as AXI4 requires. It was
+counted as outstanding when it was offered, so the drain cannot end while it
+waits. From the first cycle in which the core reset is seen in
+``clk_fabric`` until the count is zero, ``axi_rready`` is high, every beat
+is dropped and no burst is issued. The same drain follows every clearing of
+the crossing, and ends only once ``fabric_open`` is high again. Requests
+written by the core side after its release wait in the request FIFO until
+the drain ends.
 
 4.3 Fabric reset alone
 ----------------------
 
-The fabric side, its outstanding count and both FIFOs are cleared, and the
-memory is taken to drop its outstanding bursts with the same reset. While
-the fabric reset is seen in ``clk_core``, the ring's send and receive
-pointers are set to its done pointer and the beat count is cleared, so
-every line not completed is requested again from its first row when the
-fabric side is released. No line completes during the reset. A bank write
-already offered is finished, and its line is rewritten by the repeated
-fetch. The tag stage sees nothing of a fabric reset. Its pending lines stay
-pending and complete later, which at the ports is the behaviour that
-section 9 of the interface specification gives for a fabric reset.
+The fabric side and its outstanding count are cleared and the fetch ID
+advances. The FIFOs are cleared by the handshake. The memory may still
+return the dropped bursts, with the old ID, at any time, and their beats are
+taken and dropped. While the core halves are stopped, the ring's send and
+receive pointers are set to its done pointer and the beat count is cleared,
+so every line not completed is requested again from its first row when the
+crossing runs again. No line completes while the core halves are stopped. A
+bank write already offered is finished, and its line is rewritten by the
+repeated fetch. The tag stage sees nothing of a fabric reset. Its pending
+lines stay pending and complete later, which at the ports is the behaviour
+that section 9 of the interface specification gives for a fabric reset.
 
 5. Interface Details
 ====================
@@ -223,9 +295,14 @@ Item                         Choice
 ============================ ======================================================================
 ``scan_en``                  Input of ``wrf_tags`` and ``wrf_fill``, the test enable of their clock
                              gates (``wrf_clock_gate``)
-``rst_core_n``,              Inputs of ``wrf_fill``: each domain's reset as released by its own
+``rst_core_n``,              Inputs of ``wrf_fill``: each domain's reset from its own
 ``rst_fabric_n``             ``wrf_reset_sync``
-``wrf_reset_sync`` ports     ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
+``rst_core_in_fabric_n``,    Inputs of ``wrf_fill``: the other domain's reset port through a
+``rst_fabric_in_core_n``     ``wrf_reset_sync`` in this domain. ``rst_fabric_in_core_n`` only
+                             clears ``core_open`` together with the core reset.
+``wrf_reset_sync`` ports     ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``. Two flops cleared
+                             by ``rst_in_n``, two retiming flops without reset, and the bypass in
+                             test mode.
 ``wrf_sync`` ports           ``clk``, ``rst_n`` (synchronous, clears both stages), ``d``, ``q``,
                              parameter ``WIDTH``
 ``flush_req``                One-cycle pulse
@@ -237,40 +314,71 @@ Release of an error block    None. A release with ``rel_used`` of zero is ignore
 =============
 
 ``make cache-unit`` (``tests/unit/cache.mk``) lints both units with
-Verilator and reads them with Yosys, then runs three benches. Each prints a
-PASS line or stops with an error. Both checking benches were seen to fail
-on a wrong expected value and on each of the RTL faults of section 8.
+Verilator and reads them with Yosys, runs the structural reset check, then
+runs three benches. Each prints a PASS line or stops with an error. The fill
+bench runs three times: at the design's clocks, with a core clock of 4 ns
+and with a fabric clock of 6 ns. The checking benches were seen to fail on
+a wrong expected value and on the RTL faults of section 8.
 
 =================== ============================================================================
-Bench               Checks
+Check               Checks
 =================== ============================================================================
+cache-reset-check   ``scripts/check_reset_retime.ys`` on the whole design in functional mode:
+                    no flop input, clock gate enable or macro input is reached through logic
+                    from a reset port, from a flop with an asynchronous reset, or from a
+                    retimed reset of another clock
 cache_tags_tb       Lookup against a reference of the line map and addresses, line contents at
                     take and release, one fetch per key, error flags against completion times,
                     flush, reference counts of 15, throughput, core reset and a descriptor in
                     the first cycle after it
 cache_fill_tb       Bank contents and error flag of every line, completion order, error events,
-                    AXI4 address rules, 32 bursts outstanding, core and fabric resets alone in
-                    mid-traffic, fabric reset on a held last beat
-cache_sync_tb       Two-stage latency, asynchronous assertion and test bypass of the reset
-                    synchronizer
+                    AXI4 address rules and fetch ID, 32 bursts outstanding, core and fabric
+                    resets alone in mid-traffic, an address held on ``axi_arvalid`` through a
+                    core reset, bursts of earlier IDs returned after fabric resets and
+                    interleaved with new ones, 18 fabric resets in a row, resets in pairs at
+                    every spacing, a reset while the crossing opens again, fabric reset on a
+                    held last beat, both resets together
+cache_sync_tb       Release on the fourth edge, retimed assertion, a pulse shorter than a
+                    cycle, test bypass of the reset synchronizer
 =================== ============================================================================
+
+In the fill bench the memory is not reset with the fabric side. Every beat
+that the fill unit must drop (a beat of an earlier ID, or of a burst issued
+before a core reset) carries a marker in bits 127 to 120 that no memory word
+has, and a bank write with that marker fails the bench. Bursts count as
+outstanding from the cycle in which ``axi_arvalid`` rises, and the drain
+after a core reset must last until every burst issued before it is back.
 
 The results of the last run are given below.
 
 =================== ============================================================================
-Bench               Result
+Check or run        Result
 =================== ============================================================================
-cache_tags_tb       1,817 blocks taken, 1,146 of them in random traffic, 64 blocks of ten hits in
-                    879 cycles, 50 take-and-release collisions on one line
-cache_fill_tb       422 lines of 470 requested, 40 error beats and 40 events, 32 bursts
-                    outstanding at most, 89 bursts drained after core resets
+cache-reset-check   PASS. 12 asynchronous stages and 13 retiming flops found. The same script
+                    fails on the RTL before this revision, in which 1,071 flop, clock gate
+                    and macro inputs take a synchronizer output that is asserted
+                    asynchronously, and on a copy in which the register unit takes the core
+                    reset of ``clk_core`` in ``clk_lite``.
+cache_tags_tb       1,759 blocks taken, 1,092 of them in random traffic, 64 blocks of ten hits in
+                    881 cycles, 231 take-and-release collisions on one line
+cache_fill_tb       517 lines of 1,213 requested, 39 error beats and 39 events, 32 bursts
+                    outstanding at most, 87 bursts drained after core resets, 2 addresses held
+                    through a core reset and their 8 beats drained, 2,515 beats of earlier IDs
+                    dropped
+cache_fill_tb, slow 948 lines of 1,595 requested, 94 bursts drained
+core clock
+cache_fill_tb, slow 249 lines of 964 requested, 82 bursts drained
+fabric clock
 cache_sync_tb       PASS
 =================== ============================================================================
 
 A quick mapping to the ASAP7 RVT cells with Yosys and ABC at the slow
-corner gave 20,082 cells for ``wrf_tags`` and 5,269 for ``wrf_fill``. The
-storage is written through one clock gate per entry, which saved about
-17,000 enable multiplexers.
+corner gave 20,082 cells for ``wrf_tags``. The storage is written through
+one clock gate per entry, which saved about 17,000 enable multiplexers.
+The same kind of mapping (``synth``, ``dfflibmap`` and ``abc`` on the RVT
+libraries of the SS corner) gave 4,572 cells for ``wrf_fill`` against
+4,521 before the fetch ID and the crossing handshake were added. The reset
+synchronizers of the top grow by 18 flops.
 
 7. Model Checking
 =================
@@ -279,17 +387,21 @@ storage is written through one clock gate per entry, which saved about
 ----------
 
 Two Murphi models in ``model/protocol/`` are checked by ``make model``
-(``model/protocol/protocol.mk``) with Rumur on four threads. Each must
-finish within five minutes.
+(``model/protocol/protocol.mk``) with Rumur on four threads
+(``MODEL_THREADS``). Each must finish within five minutes.
 
 ======================= =======================================================================
 Model                   Content
 ======================= =======================================================================
 ``fill_crossing.m``     Messages between the tag side, the ring, both FIFOs with separate
-                        pointer copies on each side, the fabric issuer with its count and drain,
-                        and the memory. Two lines of two bursts of two beats, FIFOs and ring of
-                        two entries, two bursts outstanding. Error beats, and each reset alone
-                        with its two releases in either order.
+                        pointer copies on each side, the crossing handshake with each flop and
+                        its copy in the other domain, the fabric issuer with its count, drain
+                        and fetch ID, and a memory that keeps its bursts through a fabric reset
+                        and interleaves the beats of different IDs. Two lines of two bursts of
+                        one beat, FIFOs and ring of two entries, two bursts outstanding, a
+                        memory of two bursts, IDs modulo 2. Each reset input reaches the two
+                        domains in separate steps and is released in separate steps, up to two
+                        resets, the second only while the first is still being handled.
 ``tag_pipeline.m``      The tag stage cycle by cycle with tags, line states, reference counts,
                         the three lookup stages, block queue, gather, release, fill request
                         register and fill queue. Two sets (two ways and one way) and four keys,
@@ -297,7 +409,7 @@ Model                   Content
                         flush and the core reset.
 ======================= =======================================================================
 
-Both models check the following properties.
+The models check the following properties.
 
 =========== ====================================================================================
 Property    Check
@@ -306,13 +418,18 @@ Ownership   A line is never made pending while a block refers to it, and referen
             equal the number of blocks that refer to the line
 Data        The gather starts a block only on lines that hold its keys. A beat written into
             the banks belongs to the line at the head of the ring, at its place, and never to
-            a burst issued before a reset. No FIFO entry is read before it is written.
+            a burst issued before a core reset or a clearing of the crossing. A beat of the
+            current ID is dropped only if it is of such a burst. No FIFO entry is read before
+            it is written, and the fabric halves are cleared only while the core halves are
+            stopped.
 Order       Blocks are taken in acceptance order, fills complete in request order, and a
-            completion names a pending line
+            completion names a pending line. The outstanding count equals the bursts of the
+            current ID in the memory and on ``axi_arvalid``.
 Errors      A block is flagged exactly when one of its lines failed while it referred to it
-Progress    From every state, with no further reset and no new work, all blocks leave and
-            all fills complete (a liveness property in ``fill_crossing.m``, a bounded drain
-            of 40 cycles checked as a deadlock in ``tag_pipeline.m``)
+            (``tag_pipeline.m`` only)
+Progress    No state is reached from which nothing can move (in ``fill_crossing.m`` the tag
+            side works only while the crossing runs, so a handshake that never completes
+            ends in such a state), and in ``tag_pipeline.m`` a bounded drain of 40 cycles
 =========== ====================================================================================
 
 The last run gave the following figures.
@@ -320,26 +437,38 @@ The last run gave the following figures.
 ======================= ============== ========== ==========
 Model                   States         Time       Result
 ======================= ============== ========== ==========
-``fill_crossing.m``     977,340        18 s       no error
-``tag_pipeline.m``      6,679,024      163 s      no error
+``fill_crossing.m``     9,384,216      51 s       no error
+``tag_pipeline.m``      6,679,024      204 s      no error
 ======================= ============== ========== ==========
 
-The whole of ``make model``, compilation included, took 3 minutes 18
-seconds.
+This run used three threads (``make model MODEL_THREADS=3``), and the whole
+of it, compilation included, took 4 minutes 29 seconds.
 
 7.2 What the models leave out
 -----------------------------
 
 The models are cut to the sizes above. A pointer copy across the crossing
 is modelled as a delayed copy of the whole pointer, so Gray coding is taken
-as correct, and the assertion of a reset is one step in both domains. The
-ring's receive pointer, which lets the first beat of a line be taken while
-the last write of the line before is pending, is not modelled, nor is the
-bank write port beyond one register. The tag model starts each block at
-the lookup job, without the preparation stages, holds one entry between the
-walk and stage 2 instead of two, and completes fills as one event, because
-the fill model shows that a fabric reset only delays completions. Sequence
-numbers are kept modulo 2, so the order check compares neighbouring blocks.
+as correct. A reset reaches each domain in one step, in which every flop of
+that domain sees it, because the synchronizers retime assertion as well as
+release (the structural check of section 6 holds the RTL to this). The fill
+model leaves out error beats, which it had in its first version and which
+the tag model and ``cache_fill_tb`` cover, and it allows two resets, the
+second only while the handshake is away from rest or old bursts are still
+out, because with error beats or three resets it ran past five minutes.
+Progress is checked as freedom from deadlock rather than as a liveness
+property for the same reason. Resets of both domains together are not
+modelled (the start state is the state after power-on), and a fabric reset
+is not asserted while a burst with the ID that it would take is still in
+the memory, which is the limit of section 2.4 of the interface
+specification at modulo 2. The ring's receive pointer, which lets the first
+beat of a line be taken while the last write of the line before is pending,
+is not modelled, nor is the bank write port beyond one register. The tag
+model starts each block at the lookup job, without the preparation stages,
+holds one entry between the walk and stage 2 instead of two, and completes
+fills as one event, because the fill model shows that a fabric reset only
+delays completions. Sequence numbers are kept modulo 2, so the order check
+compares neighbouring blocks.
 
 8. Counterexamples and Tests
 ============================
@@ -365,18 +494,46 @@ C9   Victim chosen without the reference count        Line replaced under a queu
 C10  Release wins over a lookup on one line           Reference count one too low                 cache_tags_tb same lines
 C11  Flush without waiting for references             Lines invalidated under queued blocks       cache_tags_tb flush, T4
 C12  Allocation without a free request register       Fill request overwritten                    cache_tags_tb traffic, T3
+C13  Fabric halves cleared when they see a reset,     Beat read from an empty FIFO entry          cache_fill_tb core and fabric
+     not through the handshake                                                                    resets, T5, T6
+C14  ``core_open`` falls before ``fabric_open`` has   Fabric halves cleared while the core halves reset while opening (model
+     answered its last rise                           run                                         only, see below)
+C15  No drain after a clearing of the crossing        Beat of a burst issued before the clearing  model only
+                                                      written into the banks
+C16  ``fabric_stale`` removed apart from              Request taken between the two, its beat     model only
+     ``fabric_open``, and no drain as in C15          written into the banks
+C17  Beats taken whatever their ID                    Beat of a live burst dropped, or an old     cache_fill_tb fabric resets, T7
+                                                      beat written
+C18  Burst counted from the handshake on ``axi_ar``   Drain ends while an address waits, its      cache_fill_tb held address, T5
+                                                      beat written into the banks
+C19  Core reset not kept while the last rise of       Beat of a burst issued before the core      reset while opening (model
+     ``core_open`` is unanswered                      reset written into the banks                only, see below)
 ==== ================================================ =========================================== ==============================
 
-The unit benches were also run against the RTL with each of these faults
-put back, and failed in every case. The RTL faults that a model cannot show
-were tried the same way: an address dropped from ``axi_arvalid`` at a core
-reset, an ID check missing, an outstanding limit of 33, an error line left
-failed, no limit on held blocks, and wrong segment, row and address
+C1 to C12 were found with the earlier versions of the models, and C13 to
+C19 with this version of ``fill_crossing.m``, in which each change was made
+alone. Two further changes gave no counterexample, because another choice
+covers them: ``fabric_stale`` removed apart from ``fabric_open`` while the
+drain of C15 is kept, and ``fabric_stale`` not set by a core reset, which
+``core_request`` covers.
+
+The unit benches were run against the RTL with each of C1 to C12 put back
+when those were found, and failed in every case. In this revision the RTL
+versions of C13, C17 and C18 made ``cache_fill_tb`` fail at all three clock
+ratios of section 6, and so did a fetch ID that is not advanced at a fabric
+reset. The RTL versions of C14, C15, C16 and C19 passed ``cache_fill_tb`` at
+all three ratios, so these four rest on the model alone. In the RTL a
+domain sees a reset at most three edges after the input falls, earlier than
+the other domain can answer a step of the handshake, and that closes the
+windows that the model, which allows any delay, finds. Earlier revisions
+also tried RTL faults that a model cannot show: an address dropped from
+``axi_arvalid`` at a core reset, an outstanding limit of 33, an error line
+left failed, no limit on held blocks, and wrong segment, row and address
 arithmetic.
 
 The top-level testbench runs the following scenarios, which exercise the
 same cases at the ports: T1 to T4 in run ``cache``, T5 in ``reset_core`` and
-T6 in ``reset_fabric``. Lines and sets are those of section 6 of the
+T6 and T7 in ``reset_fabric``. Lines and sets are those of section 6 of the
 interface specification.
 
 **T1, two blocks on the same ten lines.** After reset and an empty cache,
@@ -423,6 +580,14 @@ two requests wait. ``axi_arvalid`` and ``axi_rready`` must be low during
 the reset. Every block accepted before the reset must leave correct and
 without ``pred_error``, with its missing lines read again after the
 release.
+
+**T7, old bursts after a fabric reset.** In T6 let the memory keep every
+burst that is outstanding at the reset and return it after the release,
+with its old ID, interleaved beat by beat with the bursts issued after the
+release. The first burst after the release carries the ID of the bursts
+before it plus one. Every block must leave correct, ERR_AXI must not change,
+and a second fabric reset while old beats are still held must give the same
+result.
 
 The held last beat of C6 cannot be arranged from the ports, because the
 gather alone decides when a bank write waits. It is covered by

@@ -48,10 +48,18 @@ scan_in        in    32           Scan chain inputs
 scan_out       out   32           Scan chain outputs
 ============== ===== ============ =================================================
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain and in every domain that it talks to. The
-scan chains are allocated as follows: chains 6N to 6N+5 belong to partition
-``u_filterN`` (N = 0 to 3), chains 24 to 29 to the top's ``clk_core``
+Each reset input is taken into its own domain and into every domain that it
+talks to by a synchronizer of four flops. The first two are cleared
+asynchronously by the input, and the last two retime their output, so the
+reset seen by the logic of a domain changes only at edges of that domain's
+clock. A reset takes effect at the second or third rising edge of the clock
+after the input falls, and ends at the fourth or fifth edge after it rises
+(section 9). At power-on every reset input is held low for at least six
+cycles of its own clock while the clocks run. In test mode the synchronizers
+are bypassed.
+
+The scan chains are allocated as follows: chains 6N to 6N+5 belong to
+partition ``u_filterN`` (N = 0 to 3), chains 24 to 29 to the top's ``clk_core``
 registers, chain 30 to ``clk_lite`` and chain 31 to ``clk_fabric``. Every
 chain stays in one clock domain.
 
@@ -98,7 +106,7 @@ no write channels.
 ============== ===== ============ =================================================
 Port           Dir   Width        Description
 ============== ===== ============ =================================================
-axi_arid       out   4            Always 0
+axi_arid       out   4            Fetch ID
 axi_araddr     out   40           Byte address, 64-byte aligned
 axi_arlen      out   8            Always 3 (four beats)
 axi_arsize     out   3            Always 4 (16 bytes)
@@ -115,10 +123,28 @@ axi_rready     out   1            Read data accepted
 
 Each burst reads one row of one cache line, that is four adjacent 16-byte
 segments. A line is requested as four bursts, its rows in order. At most 32
-bursts are outstanding. All requests use ID 0, so responses return in order.
-A beat whose ``axi_rid`` is not 0 is taken as an error beat. The master
-expects ``axi_rlast`` on every fourth beat and takes a beat that breaks this
-rule as an error beat.
+bursts are outstanding. A burst counts as outstanding from the cycle in which
+its address is offered on ``axi_arvalid`` until its fourth beat is taken.
+Every request carries the current fetch ID, so responses return in order.
+
+The fetch ID tells the bursts issued since the last fabric reset from those
+issued before it, because the memory and the interconnect need not be reset
+with ``rst_fabric_n``. The ID is cleared while the core and fabric resets are
+both in effect in ``clk_fabric``, so it is 0 after power-on. Any other fabric
+reset advances it by one, modulo 16, and a core reset alone leaves it
+unchanged. A reset is in effect in a domain for the times given in section
+9, so a fabric reset that starts less than three cycles of ``clk_fabric``
+after a core reset ends can still overlap it in this sense.
+
+A beat whose ``axi_rid`` differs from the current fetch ID belongs to a burst
+issued before a fabric reset. It is accepted under the same ``axi_rready``
+rule as any other beat and discarded. It is never written into the cache,
+counted or flagged. Of the beats of the current ID, the master expects
+``axi_rlast`` on every fourth beat and takes a beat that breaks this rule as
+an error beat. A burst dropped by a fabric reset must return before 15
+further fabric resets, or its beats are taken for those of a new burst. For
+the same reason, a reset of both domains together is taken to reset the
+memory and the interconnect as well, as at power-on.
 
 2.5 AXI4-Lite slave
 -------------------
@@ -420,8 +446,8 @@ Slot        ``plane`` is 3, the slot's SLOT_VALID bit is 0, or its width   ERR_S
             or height is 0. Checked first.
 Shear       A parameter outside the range of section 4.2, or the setup     ERR_SHEAR
             of section 5.1 gives an invalid shear
-AXI4        A beat with ``axi_rresp[1]`` set, a nonzero ``axi_rid``, or a  ERR_AXI,
-            misplaced ``axi_rlast``                                        per beat
+AXI4        A beat of the current fetch ID (section 2.4) with              ERR_AXI,
+            ``axi_rresp[1]`` set or a misplaced ``axi_rlast``              per beat
 =========== ============================================================== =============
 
 A block with a slot or shear error fetches nothing. A block that waited for
@@ -432,8 +458,11 @@ an error still leaves as eight rows, in its place in the order, with
 9. Resets
 =========
 
-No port accepts a transfer while the logic behind it is in reset. The
-following table gives the effect of each reset asserted alone.
+No port accepts a transfer while the logic behind it is in reset. A reset is
+in effect in a domain from the second or third rising edge of the domain's
+clock after the reset input falls, and the domain's ports work as before
+until then. The following table gives the effect of each reset asserted
+alone.
 
 ============== ================================================================
 Reset          Effect
@@ -443,28 +472,46 @@ rst_core_n     Footprint, tags, gather, merge, registers and partitions return
                ``lite_awready``, ``lite_arready`` and ``pred_valid`` are low.
                A register access that was accepted and not yet answered is
                answered with SLVERR. Both halves of each core/fabric FIFO are
-               cleared. The fabric side keeps its count of outstanding bursts,
-               accepts and discards their read data, and issues no request
-               until the count is zero and the core side is out of reset.
+               cleared. The fabric side keeps its count of outstanding bursts
+               and the fetch ID, accepts and discards the read data of those
+               bursts, and issues no request until the count is zero and the
+               core side is out of reset. An address already offered on
+               ``axi_arvalid`` stays valid, with the same address, until
+               ``axi_arready``, and is one of the bursts drained.
 rst_lite_n     Only the AXI4-Lite protocol logic resets, and the core half of
                the register handshake is cleared with it, so no access is made
                twice or falsely. Registers and traffic are kept. All ``lite_``
                outputs are low during the reset.
-rst_fabric_n   Outstanding bursts are dropped and both halves of each
-               core/fabric FIFO are cleared. The core side keeps the fabric
-               port closed until the fabric side is released, returns every
-               line that is queued for a fetch or in flight to miss, and
-               requests it again, so every block completes with correct data.
-               ``axi_arvalid`` and ``axi_rready`` are low during the reset.
+rst_fabric_n   The fabric side drops its outstanding bursts and advances the
+               fetch ID, and both halves of each core/fabric FIFO are cleared.
+               Beats of the dropped bursts that return during or after the
+               reset are accepted and discarded (section 2.4). The core side
+               keeps the fabric port closed until the fabric side is released,
+               returns every line that is queued for a fetch or in flight to
+               miss, and requests it again, so every block completes with
+               correct data. ``axi_arvalid`` and ``axi_rready`` are low during
+               the reset.
 ============== ================================================================
 
-After any reset ends, every port accepts a transfer from the first cycle in
-which the logic behind it is out of reset. Because the resets are released
-through synchronizers, that is at most four cycles of the port's clock after
-the reset input rises. A source may hold its valid high through the reset
-and its release. The first fill request after ``rst_fabric_n`` is released
-follows within 256 cycles of ``clk_fabric``. The AXI4 slave is taken to be
-reset with ``rst_fabric_n`` and to drop its outstanding bursts.
+The reset input passes through the four flops of its synchronizer, so the
+logic of a domain leaves reset at the fourth or fifth rising edge of its
+clock after the input rises. It is the fourth whenever no flop of the
+synchronizer goes metastable, as in a simulation. The ports then accept
+transfers on the following edges, counted from the input's rise.
+
+============== ===================== ========================
+Port           First transfer, edge  In simulation
+============== ===================== ========================
+``desc_``      5 or 6                5
+``lite_``      6 or 7                6
+============== ===================== ========================
+
+The AXI4-Lite slave takes one edge more, because it loads its state from
+the waiting address first. A source may hold its valid high through the
+reset and its release. The first fill request after ``rst_fabric_n`` is
+released follows within 256 cycles of ``clk_fabric``. The memory and the
+interconnect need not be reset with ``rst_fabric_n``, and may return the
+dropped bursts at any time.
 
 10. Throughput
 ==============

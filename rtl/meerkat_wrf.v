@@ -63,14 +63,15 @@ module meerkat_wrf (
     // Reset synchronizers
     // ------------------------------------------------------------------------
 
-    // Each reset is released in its own domain and in every domain that it
-    // talks to, so both halves of a crossing leave reset in their own clock.
-    // The fill unit holds the two synchronizers of the core/fabric crossing.
+    // Each reset is taken into its own domain and into every domain that it
+    // talks to, straight from its port.
     wire core_reset_n;
     wire core_in_lite_n;
+    wire core_in_fabric_n;
     wire lite_reset_n;
     wire lite_in_core_n;
     wire fabric_reset_n;
+    wire fabric_in_core_n;
 
     wrf_reset_sync u_reset_core (
         .clk       (clk_core),
@@ -84,6 +85,13 @@ module meerkat_wrf (
         .rst_in_n  (rst_core_n),
         .test_mode (test_mode),
         .rst_out_n (core_in_lite_n)
+    );
+
+    wrf_reset_sync u_reset_core_fabric (
+        .clk       (clk_fabric),
+        .rst_in_n  (rst_core_n),
+        .test_mode (test_mode),
+        .rst_out_n (core_in_fabric_n)
     );
 
     wrf_reset_sync u_reset_lite (
@@ -105,6 +113,13 @@ module meerkat_wrf (
         .rst_in_n  (rst_fabric_n),
         .test_mode (test_mode),
         .rst_out_n (fabric_reset_n)
+    );
+
+    wrf_reset_sync u_reset_fabric_core (
+        .clk       (clk_core),
+        .rst_in_n  (rst_fabric_n),
+        .test_mode (test_mode),
+        .rst_out_n (fabric_in_core_n)
     );
 
     // ------------------------------------------------------------------------
@@ -302,40 +317,41 @@ module meerkat_wrf (
     wire [127:0] fw_data;
 
     wrf_fill u_fill (
-        .clk_core     (clk_core),
-        .rst_core_n   (core_reset_n),
-        .clk_fabric   (clk_fabric),
-        .rst_fabric_n (fabric_reset_n),
-        .scan_en      (scan_en),
-        .test_mode    (test_mode),
-        .fr_valid     (fr_valid),
-        .fr_ready     (fr_ready),
-        .fr_line      (fr_line),
-        .fr_addr      (fr_addr),
-        .fr_pitch     (fr_pitch),
-        .fd_valid     (fd_valid),
-        .fd_line      (fd_line),
-        .fd_error     (fd_error),
-        .fw_valid     (fw_valid),
-        .fw_ready     (fw_ready),
-        .fw_bank      (fw_bank),
-        .fw_addr      (fw_addr),
-        .fw_data      (fw_data),
-        .fill_busy    (fill_busy),
-        .ev_axi_error (ev_axi_error),
-        .axi_arid     (axi_arid),
-        .axi_araddr   (axi_araddr),
-        .axi_arlen    (axi_arlen),
-        .axi_arsize   (axi_arsize),
-        .axi_arburst  (axi_arburst),
-        .axi_arvalid  (axi_arvalid),
-        .axi_arready  (axi_arready),
-        .axi_rid      (axi_rid),
-        .axi_rdata    (axi_rdata),
-        .axi_rresp    (axi_rresp),
-        .axi_rlast    (axi_rlast),
-        .axi_rvalid   (axi_rvalid),
-        .axi_rready   (axi_rready)
+        .clk_core             (clk_core),
+        .rst_core_n           (core_reset_n),
+        .clk_fabric           (clk_fabric),
+        .rst_fabric_n         (fabric_reset_n),
+        .rst_fabric_in_core_n (fabric_in_core_n),
+        .rst_core_in_fabric_n (core_in_fabric_n),
+        .scan_en              (scan_en),
+        .fr_valid             (fr_valid),
+        .fr_ready             (fr_ready),
+        .fr_line              (fr_line),
+        .fr_addr              (fr_addr),
+        .fr_pitch             (fr_pitch),
+        .fd_valid             (fd_valid),
+        .fd_line              (fd_line),
+        .fd_error             (fd_error),
+        .fw_valid             (fw_valid),
+        .fw_ready             (fw_ready),
+        .fw_bank              (fw_bank),
+        .fw_addr              (fw_addr),
+        .fw_data              (fw_data),
+        .fill_busy            (fill_busy),
+        .ev_axi_error         (ev_axi_error),
+        .axi_arid             (axi_arid),
+        .axi_araddr           (axi_araddr),
+        .axi_arlen            (axi_arlen),
+        .axi_arsize           (axi_arsize),
+        .axi_arburst          (axi_arburst),
+        .axi_arvalid          (axi_arvalid),
+        .axi_arready          (axi_arready),
+        .axi_rid              (axi_rid),
+        .axi_rdata            (axi_rdata),
+        .axi_rresp            (axi_rresp),
+        .axi_rlast            (axi_rlast),
+        .axi_rvalid           (axi_rvalid),
+        .axi_rready           (axi_rready)
     );
 
     // ------------------------------------------------------------------------

@@ -3,16 +3,13 @@
 // ----------------------------------------------------------------------------
 
 module wrf_fill (
-  // Each domain's reset is also the asynchronous input of a reset
-  // synchronizer in the other domain.
-  /* verilator lint_off SYNCASYNCNET */
   input  wire         clk_core,
   input  wire         rst_core_n,
   input  wire         clk_fabric,
   input  wire         rst_fabric_n,
-  /* verilator lint_on SYNCASYNCNET */
+  input  wire         rst_fabric_in_core_n,
+  input  wire         rst_core_in_fabric_n,
   input  wire         scan_en,
-  input  wire         test_mode,
 
   input  wire         fr_valid,
   output wire         fr_ready,
@@ -38,7 +35,7 @@ module wrf_fill (
   output wire [7:0]   axi_arlen,
   output wire [2:0]   axi_arsize,
   output wire [1:0]   axi_arburst,
-  output reg          axi_arvalid,
+  output wire         axi_arvalid,
   input  wire         axi_arready,
   input  wire [3:0]   axi_rid,
   input  wire [127:0] axi_rdata,
@@ -56,32 +53,76 @@ module wrf_fill (
   localparam OUTSTANDING  = 6'd32;
 
   // --------------------------------------------------------------------------
-  // Resets across the crossing
+  // Crossing handshake
   // --------------------------------------------------------------------------
 
-  wire fabric_in_core_n;
-  wire core_in_fabric_n;
-  wire core_half_rst_n;
-  wire fabric_half_rst_n;
+  // The FIFO halves are cleared only through this handshake, so that
+  // neither half clears its pointers while the other can still read them.
+  // core_open changes only when fabric_open has answered its last change,
+  // and a core reset in the meantime waits in core_request. Only a reset
+  // of both domains together clears core_open directly, to leave power-on
+  // in a known state.
+  reg                  core_request;
+  reg                  core_open;
+  reg                  fabric_open;
+  reg                  fabric_stale;
+  wire                 core_open_seen;
+  wire                 fabric_open_seen;
+  wire                 fabric_stale_seen;
+  wire                 fabric_reset_seen;
+  wire                 core_run;
+  wire                 fabric_run;
 
-  wrf_reset_sync u_fabric_reset_core (
-    .clk       (clk_core),
-    .rst_in_n  (rst_fabric_n),
-    .test_mode (test_mode),
-    .rst_out_n (fabric_in_core_n)
+  assign fabric_reset_seen = ~rst_fabric_n | ~rst_core_in_fabric_n;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_request <= 1'b1;
+    end else if (!core_open && !fabric_open_seen && !fabric_stale_seen) begin
+      core_request <= 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n && !rst_fabric_in_core_n) begin
+      core_open <= 1'b0;
+    end else if (core_open && fabric_open_seen && (!rst_core_n || core_request || fabric_stale_seen)) begin
+      core_open <= 1'b0;
+    end else if (!core_open && !fabric_open_seen && rst_core_n && !fabric_stale_seen) begin
+      core_open <= 1'b1;
+    end
+  end
+
+  wrf_sync u_core_open_sync (
+    .clk   (clk_fabric),
+    .rst_n (1'b1),
+    .d     (core_open),
+    .q     (core_open_seen)
   );
 
-  wrf_reset_sync u_core_reset_fabric (
-    .clk       (clk_fabric),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_in_fabric_n)
+  always @(posedge clk_fabric) begin
+    fabric_open <= core_open_seen;
+  end
+
+  // A reset seen here holds core_open low until it has been seen low. Both
+  // flops load at the same edge, so the mark goes only with fabric_open.
+  always @(posedge clk_fabric) begin
+    if (fabric_reset_seen) begin
+      fabric_stale <= 1'b1;
+    end else if (!core_open_seen) begin
+      fabric_stale <= 1'b0;
+    end
+  end
+
+  wrf_sync #(.WIDTH(2)) u_fabric_state_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     ({fabric_open, fabric_stale}),
+    .q     ({fabric_open_seen, fabric_stale_seen})
   );
 
-  // Either reset clears both halves of each FIFO, and each half stays in
-  // reset until its own domain has seen both resets released.
-  assign core_half_rst_n = rst_core_n & fabric_in_core_n;
-  assign fabric_half_rst_n = rst_fabric_n & core_in_fabric_n;
+  assign core_run = rst_core_n & ~core_request & core_open & fabric_open_seen;
+  assign fabric_run = ~fabric_reset_seen & ~fabric_stale & fabric_open;
 
   // --------------------------------------------------------------------------
   // Core side: request ring
@@ -149,7 +190,7 @@ module wrf_fill (
   wire [REQUEST_BITS:0] request_used;
   wire                 send;
 
-  assign send = core_half_rst_n & (ring_sent != ring_tail) & ~request_used[REQUEST_BITS];
+  assign send = core_run & (ring_sent != ring_tail) & ~request_used[REQUEST_BITS];
 
   // --------------------------------------------------------------------------
   // Core side: beats out of the crossing into the banks
@@ -166,12 +207,12 @@ module wrf_fill (
   reg                  fw_error;
   wire                 complete;
 
-  assign pop = core_half_rst_n & beat_ready & (~fw_valid | fw_ready);
+  assign pop = core_run & beat_ready & (~fw_valid | fw_ready);
   assign recv_line = recv_word[50:44];
 
-  // No line completes during a fabric reset. Its last beat may still be
-  // written, and the whole line is fetched again.
-  assign complete = fw_valid & fw_ready & fw_last & fabric_in_core_n;
+  // No line completes while the crossing is stopped. Its last beat may
+  // still be written, and the whole line is fetched again.
+  assign complete = fw_valid & fw_ready & fw_last & core_run;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -187,13 +228,13 @@ module wrf_fill (
     end
   end
 
-  // A fabric reset drops every request sent and every beat received, so the
-  // lines from ring_done on are fetched again.
+  // A stopped crossing drops every request sent and every beat received,
+  // so the lines from ring_done on are fetched again.
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       ring_sent <= {(RING_BITS+1){1'b0}};
       ring_recv <= {(RING_BITS+1){1'b0}};
-    end else if (!fabric_in_core_n) begin
+    end else if (!core_run) begin
       ring_sent <= ring_done;
       ring_recv <= ring_done;
     end else begin
@@ -207,7 +248,7 @@ module wrf_fill (
   end
 
   always @(posedge clk_core) begin
-    if (!core_half_rst_n) begin
+    if (!core_run) begin
       recv_beat <= 4'd0;
       recv_error <= 1'b0;
     end else if (pop) begin
@@ -224,7 +265,7 @@ module wrf_fill (
     end else if (pop) begin
       fw_valid <= 1'b1;
       fw_last <= recv_beat == 4'd15;
-    end else if (fw_ready || !fabric_in_core_n) begin
+    end else if (fw_ready || !core_run) begin
       fw_valid <= fw_valid & ~fw_ready;
       fw_last <= 1'b0;
     end
@@ -284,12 +325,12 @@ module wrf_fill (
   ) u_request_fifo (
     .scan_en   (scan_en),
     .wr_clk    (clk_core),
-    .wr_rst_n  (core_half_rst_n),
+    .wr_rst_n  (fabric_open_seen),
     .wr_push   (send),
     .wr_data   (sent_word[43:0]),
     .wr_used   (request_used),
     .rd_clk    (clk_fabric),
-    .rd_rst_n  (fabric_half_rst_n),
+    .rd_rst_n  (fabric_open),
     .rd_pop    (take_request),
     .rd_valid  (request_valid),
     .rd_data   (request_out)
@@ -301,16 +342,36 @@ module wrf_fill (
   ) u_data_fifo (
     .scan_en   (scan_en),
     .wr_clk    (clk_fabric),
-    .wr_rst_n  (fabric_half_rst_n),
+    .wr_rst_n  (fabric_open),
     .wr_push   (push),
     .wr_data   ({beat_error, beat_data}),
     .wr_used   (data_used),
     .rd_clk    (clk_core),
-    .rd_rst_n  (core_half_rst_n),
+    .rd_rst_n  (fabric_open_seen),
     .rd_pop    (pop),
     .rd_valid  (beat_ready),
     .rd_data   (beat_out)
   );
+
+  // --------------------------------------------------------------------------
+  // Fabric side: fetch ID
+  // --------------------------------------------------------------------------
+
+  // Beats of bursts issued before a fabric reset still carry the old ID
+  reg  [3:0]           fetch_id;
+  reg                  fabric_was_running;
+
+  always @(posedge clk_fabric) begin
+    fabric_was_running <= rst_fabric_n;
+  end
+
+  always @(posedge clk_fabric) begin
+    if (!rst_fabric_n && !rst_core_in_fabric_n) begin
+      fetch_id <= 4'd0;
+    end else if (!rst_fabric_n && fabric_was_running) begin
+      fetch_id <= fetch_id + 1'b1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Fabric side: burst issue
@@ -320,27 +381,24 @@ module wrf_fill (
   reg  [33:0]          burst_addr;
   reg  [9:0]           line_pitch;
   reg  [1:0]           burst_index;
+  reg                  address_valid;
   reg  [5:0]           outstanding;
   reg                  draining;
   wire                 issue_open;
-  wire                 ar_done;
   wire                 burst_done;
   wire                 issue;
-  wire [5:0]           accepted;
 
-  assign axi_arid = 4'd0;
+  assign axi_arid = fetch_id;
   assign axi_arlen = 8'd3;
   assign axi_arsize = 3'd4;
   assign axi_arburst = 2'd1;
 
-  assign issue_open = fabric_half_rst_n & ~draining;
+  assign issue_open = fabric_run & ~draining;
   assign take_request = issue_open & ~line_active & request_valid;
-  assign ar_done = axi_arvalid & axi_arready;
-  assign accepted = outstanding + {5'd0, ar_done};
-  assign issue = issue_open & line_active & (~axi_arvalid | axi_arready) & (accepted < OUTSTANDING);
+  assign issue = issue_open & line_active & (~address_valid | axi_arready) & (outstanding < OUTSTANDING);
 
   always @(posedge clk_fabric) begin
-    if (!fabric_half_rst_n) begin
+    if (!fabric_run) begin
       line_active <= 1'b0;
     end else if (take_request) begin
       line_active <= 1'b1;
@@ -364,13 +422,15 @@ module wrf_fill (
   // requires, and its burst is drained with the others.
   always @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
-      axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
     end else if (issue) begin
-      axi_arvalid <= 1'b1;
+      address_valid <= 1'b1;
     end else if (axi_arready) begin
-      axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
     end
   end
+
+  assign axi_arvalid = address_valid & rst_fabric_n;
 
   wire                 address_clk;
 
@@ -385,22 +445,23 @@ module wrf_fill (
     axi_araddr <= {burst_addr, 6'd0};
   end
 
+  // A burst counts from the cycle its address is offered
   always @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       outstanding <= 6'd0;
     end else begin
-      outstanding <= accepted - {5'd0, burst_done};
+      outstanding <= outstanding + {5'd0, issue} - {5'd0, burst_done};
     end
   end
 
-  // After a core reset the bursts still outstanding are read and dropped
-  // before any new burst is issued.
+  // After a core reset or a clearing of the crossing the bursts still
+  // outstanding are read and dropped before any new burst is issued.
   always @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       draining <= 1'b0;
-    end else if (!core_in_fabric_n) begin
+    end else if (!rst_core_in_fabric_n || !fabric_open) begin
       draining <= 1'b1;
-    end else if (outstanding == 6'd0 && !axi_arvalid && !beat_valid) begin
+    end else if (outstanding == 6'd0) begin
       draining <= 1'b0;
     end
   end
@@ -413,21 +474,36 @@ module wrf_fill (
   reg                  beat_last;
   wire                 discard;
   wire                 beat_take;
+  wire                 beat_current;
 
-  // Room for two beats, because a beat is registered before it is pushed
-  assign discard = draining | ~core_in_fabric_n;
-  assign axi_rready = rst_fabric_n & (discard | (data_used <= 4'd6));
+  // Room for two beats, because a beat is registered before it is pushed.
+  // The room is registered too, a cycle early, so that axi_rready leaves
+  // flops for the north pins. At most one beat is pushed in that cycle,
+  // so five used entries then are at most six when the beat is taken.
+  reg                  room;
+
+  always @(posedge clk_fabric) begin
+    if (!rst_fabric_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= data_used <= 4'd5;
+    end
+  end
+
+  assign discard = draining | ~rst_core_in_fabric_n;
+  assign axi_rready = rst_fabric_n & (discard | room);
   assign beat_take = axi_rvalid & axi_rready;
+  assign beat_current = beat_take & (axi_rid == fetch_id);
   assign burst_done = beat_valid & beat_last;
-  assign push = fabric_half_rst_n & beat_valid & ~discard;
+  assign push = fabric_run & beat_valid & ~draining;
 
   always @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       beat_valid <= 1'b0;
       beat_index <= 2'd0;
     end else begin
-      beat_valid <= beat_take;
-      if (beat_take) begin
+      beat_valid <= beat_current;
+      if (beat_current) begin
         beat_index <= beat_index + 1'b1;
       end
     end
@@ -437,15 +513,15 @@ module wrf_fill (
 
   wrf_clock_gate u_beat_gate (
     .clk       (clk_fabric),
-    .enable    (beat_take),
+    .enable    (beat_current),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
 
-  // Error beat: an error response, a nonzero ID or a misplaced rlast
+  // Error beat: an error response or a misplaced rlast
   always @(posedge beat_clk) begin
     beat_data <= axi_rdata;
-    beat_error <= axi_rresp[1] | (|axi_rid) | (axi_rlast ^ (beat_index == 2'd3));
+    beat_error <= axi_rresp[1] | (axi_rlast ^ (beat_index == 2'd3));
     beat_last <= beat_index == 2'd3;
   end
 

@@ -11,8 +11,10 @@ module wrf_reset_sync (
 
   reg stage1;
   reg stage2;
+  reg retime1;
+  reg retime2;
 
-  // Asserted at once, released on the second edge after rst_in_n rises
+  // Cleared at once, released on the second edge after rst_in_n rises
   always @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1 <= 1'b0;
@@ -23,6 +25,13 @@ module wrf_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The output is used as a synchronous reset, so assertion is retimed
+  // too. Otherwise flops of one domain could see it at different edges.
+  always @(posedge clk) begin
+    retime1 <= stage2;
+    retime2 <= retime1;
+  end
+
+  assign rst_out_n = test_mode ? rst_in_n : retime2;
 
 endmodule

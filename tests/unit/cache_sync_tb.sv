@@ -38,16 +38,20 @@ module cache_sync_tb;
   endtask
 
   initial begin
-    // Release on the second edge after the input rises
+    // Power-on: defined low from the second edge
     repeat (2) @(posedge clk);
+    #1;
+    check(!rst_out_n, "reset not low two edges after power-on");
+
+    // Release on the fourth edge after the input rises
     #100;
     rst_in_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #1;
+    check(!rst_out_n, "reset released before the fourth edge");
     @(posedge clk);
     #1;
-    check(!rst_out_n, "reset released after one edge");
-    @(posedge clk);
-    #1;
-    check(rst_out_n, "reset not released after two edges");
+    check(rst_out_n, "reset not released on the fourth edge");
 
     // Data appears on the second edge
     d = 4'ha;
@@ -58,16 +62,44 @@ module cache_sync_tb;
     #1;
     check(q == 4'ha, "data not through after two edges");
 
-    // Assertion without a clock edge, and the synchronizer cleared with it
+    // Assertion is retimed too: no change before the next edge, low on the
+    // second edge, and the synchronizer cleared on the third
     #200;
     rst_in_n = 1'b0;
     #1;
-    check(!rst_out_n, "reset not asserted at once");
+    check(rst_out_n, "reset asserted between clock edges");
+    @(posedge clk);
+    #1;
+    check(rst_out_n, "reset asserted on the first edge");
+    @(posedge clk);
+    #1;
+    check(!rst_out_n, "reset not asserted on the second edge");
     @(posedge clk);
     #1;
     check(q == 4'h0, "synchronizer not cleared by its reset");
 
+    // A pulse shorter than a cycle is still seen for two cycles
+    rst_in_n = 1'b1;
+    repeat (6) @(posedge clk);
+    #100;
+    rst_in_n = 1'b0;
+    #50;
+    rst_in_n = 1'b1;
+    @(posedge clk);
+    #1;
+    check(rst_out_n, "short pulse seen on the first edge");
+    @(posedge clk);
+    #1;
+    check(!rst_out_n, "short pulse not seen on the second edge");
+    @(posedge clk);
+    #1;
+    check(!rst_out_n, "short pulse not held for a second cycle");
+    repeat (2) @(posedge clk);
+    #1;
+    check(rst_out_n, "short pulse held too long");
+
     // Scan bypass
+    rst_in_n = 1'b0;
     test_mode = 1'b1;
     #1;
     check(!rst_out_n, "bypass does not follow the input low");
