@@ -276,6 +276,9 @@ def edge_positions(width, height):
     return result
 
 
+WIDE_FRAME = 16420
+
+
 def edges_case():
     case = Case("edges", 9202)
     case.add_slot(0, 101, 75)
@@ -299,6 +302,22 @@ def edges_case():
             case.add(width // 2, 0, plane, slot, (0, -8388608, 65536, 200, -300, 65536))
             case.add(max(width - 8, 0), max(height - 8, 0), plane, slot,
                      (8388607, 8388607, 65536, 0, 0, 65536), compound=1)
+
+    # Luma columns at and above 16,384, where the segment index needs every
+    # bit of the division by 12, up to the right edge of a 16,420 wide frame.
+    # They draw from a generator of their own and are written at once, so
+    # that the memory of the other frames stays as it was.
+    main = case.rng
+    case.rng = np.random.default_rng(92021)
+    case.add_slot(5, WIDE_FRAME, 4, frames=False)
+    config = case.slots[5]
+    case.memory.write_plane(config.base[0], config.pitch_luma, make_frame(case.rng, WIDE_FRAME, 4), case.rng)
+    for x0 in range(16360, WIDE_FRAME + 2, 3):
+        mat = placed_warp(case.rng, 0, x0 + 3, 0, x0, -7)
+        index = case.add(x0 + 3, 0, 0, 5, mat, compound=x0 % 2)
+        ix4, iy4, _, _ = model.project(case.descriptors[index])
+        assert (ix4 - 7, iy4 - 7) == (x0, -7)
+    case.rng = main
     return case
 
 
@@ -478,7 +497,12 @@ CACHE_REFETCH = 2
 CACHE_FULL_SET = 4
 CACHE_GROUPS = 9
 CACHE_STALLS = 29
-CACHE_BLOCKS = 33
+CACHE_PICTURES = 33
+CACHE_BLOCKS = 39
+
+# Footprint corners of the new-picture blocks. The first covers luma line
+# column 5, line row 3.
+PICTURE_CORNERS = ((250, 10), (520, 5), (700, 14))
 
 
 def placed_warp(rng, plane, pos_x, pos_y, x0, y0):
@@ -507,15 +531,19 @@ def cache_case():
     keys into each of four sets. Blocks 9 to 28 are four groups of five keys,
     group g = 2h + c covering line columns 2c and 2c + 1 modulo 4 and line
     rows 4h to 4h + 3 modulo 8, so that the groups cover all 32 sets. Block
-    29 + g is a chroma block outside the sets of group g.
+    29 + g is a chroma block outside the sets of group g. Blocks 33 to 38 are
+    three luma footprints, each in slot 0 and then in slot 1, which holds a
+    second picture of the same size. The test sends the slot 1 blocks with
+    slot 0 in their descriptor after it has given slot 0 the second picture.
     """
     case = Case("cache", 9206)
     case.add_slot(0, 960, 32)
     rng = case.rng
 
-    def placed(plane, x0, y0, barrier=0):
-        mat = placed_warp(rng, plane, x0 + 3, y0 + 3, x0, y0)
-        index = case.add(x0 + 3, y0 + 3, plane, 0, mat, compound=int(rng.integers(0, 2)), barrier=barrier)
+    def placed(plane, x0, y0, barrier=0, slot=0, mat=None):
+        if mat is None:
+            mat = placed_warp(rng, plane, x0 + 3, y0 + 3, x0, y0)
+        index = case.add(x0 + 3, y0 + 3, plane, slot, mat, compound=int(rng.integers(0, 2)), barrier=barrier)
         ix4, iy4, _, _ = model.project(case.descriptors[index])
         assert (ix4 - 7, iy4 - 7) == (x0, y0)
         return index
@@ -543,6 +571,18 @@ def cache_case():
         column, half = group % 2, group // 2
         index = placed(1 + half, 96 * (1 - column) + 27, 0)
         assert index == CACHE_STALLS + group
+
+    # The second picture draws from a generator of its own, so that the
+    # memory of the first stays as it was
+    main = case.rng
+    case.rng = rng = np.random.default_rng(92061)
+    case.add_slot(1, 960, 32)
+    for x0, y0 in PICTURE_CORNERS:
+        index = placed(0, x0, y0)
+        again = placed(0, x0, y0, slot=1, mat=case.descriptors[index].mat)
+        case.descriptors[again].compound = case.descriptors[index].compound
+        assert again == index + 1
+    case.rng = main
 
     assert len(case.descriptors) == CACHE_BLOCKS
     return case
@@ -574,6 +614,17 @@ def check_cache(case, result):
         covered |= group_sets
     if len(covered) != 32:
         raise AssertionError("cache: the groups do not cover every set")
+    slot0, slot1 = case.slots[0], case.slots[1]
+    if (slot0.width, slot0.height, slot0.pitch_luma) != (slot1.width, slot1.height, slot1.pitch_luma):
+        raise AssertionError("cache: the two pictures differ in size or pitch")
+    if (5, 3) not in {(lx, ly) for _, _, lx, ly in result.blocks[CACHE_PICTURES].lines}:
+        raise AssertionError("cache: the first picture block does not read luma line (5, 3)")
+    for index in range(CACHE_PICTURES, CACHE_BLOCKS, 2):
+        old, new = result.blocks[index], result.blocks[index + 1]
+        if old.desc.slot != 0 or new.desc.slot != 1 or old.error or new.error:
+            raise AssertionError(f"cache: picture blocks {index} and {index + 1} are not clean slot 0 and 1 blocks")
+        if np.array_equal(old.pred, new.pred):
+            raise AssertionError(f"cache: picture blocks {index} and {index + 1} give the same rows")
 
 
 # ----------------------------------------------------------------------------

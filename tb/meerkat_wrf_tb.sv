@@ -16,7 +16,9 @@ module meerkat_wrf_tb;
   localparam integer SEND_MAX        = 2 * DESC_MAX + 64;
   localparam integer LITE_MAX        = 8192;
   localparam integer ACCEPT_SPACING  = 16;
-  localparam integer RESET_BOUND     = 4;
+  localparam integer RESET_EDGE_DESC = 5;
+  localparam integer RESET_EDGE_LITE = 6;
+  localparam integer RESET_ENTRY     = 3;
   localparam integer REQUEST_BOUND   = 256;
   localparam integer MID_BURSTS      = 40;
   localparam integer MID_ROWS        = 64;
@@ -226,11 +228,15 @@ module meerkat_wrf_tb;
   reg  [6:0]  memory_arready_gap;
   reg  [6:0]  memory_rvalid_gap;
   reg  [1:0]  memory_fault;
+  reg         memory_keep;
   reg  [31:0] memory_seed;
   integer     memory_request_limit;
   integer     bursts_issued;
   integer     bursts_outstanding;
   integer     error_beats;
+  integer     stale_beats;
+  integer     stale_bursts;
+  integer     foreign_beats;
   wire        memory_failed;
 
   wrf_tb_axi_memory u_memory (
@@ -240,6 +246,7 @@ module meerkat_wrf_tb;
     .arready_gap        (memory_arready_gap),
     .rvalid_gap         (memory_rvalid_gap),
     .fault              (memory_fault),
+    .keep_on_reset      (memory_keep),
     .seed               (memory_seed),
     .request_limit      (memory_request_limit),
     .axi_arid           (axi_arid),
@@ -258,6 +265,9 @@ module meerkat_wrf_tb;
     .bursts_issued      (bursts_issued),
     .bursts_outstanding (bursts_outstanding),
     .error_beats        (error_beats),
+    .stale_beats        (stale_beats),
+    .stale_bursts       (stale_bursts),
+    .foreign_beats      (foreign_beats),
     .failed             (memory_failed)
   );
 
@@ -397,6 +407,7 @@ module meerkat_wrf_tb;
   integer     accepts;
   integer     first_accept_cycle;
   integer     last_accept_cycle;
+  real        last_accept_time;
   integer     last_row_cycle;
   integer     progress_cycle;
   integer     desc_gap;
@@ -466,6 +477,7 @@ module meerkat_wrf_tb;
       if (accepts == 0)
         first_accept_cycle = core_cycle;
       last_accept_cycle = core_cycle;
+      last_accept_time  = $realtime;
       accepts           = accepts + 1;
       send_next         = send_next + 1;
       progress_cycle    = core_cycle;
@@ -550,6 +562,7 @@ module meerkat_wrf_tb;
   integer     lite_aw_cycle   [0:LITE_MAX-1];
   integer     lite_ar_cycle   [0:LITE_MAX-1];
   real        lite_ar_time    [0:LITE_MAX-1];
+  real        lite_aw_time    [0:LITE_MAX-1];
   integer     lite_ar_last;
   integer     lite_count;
   integer     lite_next;
@@ -616,6 +629,7 @@ module meerkat_wrf_tb;
         if (lite_awvalid && lite_awready) begin
           aw_pending = 1'b0;
           lite_aw_cycle[lite_next] = lite_cycle;
+          lite_aw_time[lite_next]  = $realtime;
           lite_awvalid <= 1'b0;
         end
         if (lite_wvalid && lite_wready) begin
@@ -810,6 +824,12 @@ module meerkat_wrf_tb;
   reg     ar_was_waiting;
   integer requests_seen;
   integer beats_seen;
+  reg     region_check;
+  reg [39:0] region_low;
+  reg [39:0] region_high;
+  reg     fetch_id_known;
+  reg [3:0] fetch_id;
+  integer interleaved_beats;
 
   // Reads of each 64-byte row address, and the latest request addresses
   localparam integer ROW_ADDRESSES = 16384;
@@ -852,7 +872,7 @@ module meerkat_wrf_tb;
   always @(posedge clk_fabric) begin
     if (fabric_reset_window && (axi_arvalid || axi_rready))
       fail("axi_arvalid or axi_rready high during the fabric reset");
-    if (drain_watch && rst_core_n && bursts_outstanding == 0) begin
+    if (drain_watch && rst_core_n && bursts_outstanding == 0 && !(axi_arvalid && ar_was_waiting)) begin
       drain_watch = 1'b0;
       u_memory.clear_error_marks();
     end
@@ -860,6 +880,8 @@ module meerkat_wrf_tb;
       fail($sformatf("axi_rready low during the core reset drain, %0d bursts outstanding", bursts_outstanding));
     if (drain_watch && axi_arvalid && !ar_was_waiting)
       fail($sformatf("new AXI4 request during the core reset drain, %0d bursts outstanding", bursts_outstanding));
+    if (region_check && axi_arvalid && axi_arready && (axi_araddr < region_low || axi_araddr >= region_high))
+      fail($sformatf("request %h outside the frame buffer %h to %h", axi_araddr, region_low, region_high));
     if (axi_arvalid && axi_arready) begin
       row_reads[axi_araddr[19:6]]                = row_reads[axi_araddr[19:6]] + 1;
       request_log[requests_seen % REQUEST_LOG] = axi_araddr[19:0];
@@ -869,6 +891,14 @@ module meerkat_wrf_tb;
     if (axi_rvalid && axi_rready) begin
       beats_seen     = beats_seen + 1;
       progress_cycle = core_cycle;
+      if (fetch_id_known && axi_rid == fetch_id && stale_bursts > 0)
+        interleaved_beats = interleaved_beats + 1;
+    end
+    if (!rst_fabric_n)
+      fetch_id_known = 1'b0;
+    else if (axi_arvalid && axi_arready) begin
+      fetch_id_known = 1'b1;
+      fetch_id       = axi_arid;
     end
     ar_was_waiting = axi_arvalid && !axi_arready;
   end
@@ -1044,10 +1074,12 @@ module meerkat_wrf_tb;
       fail($sformatf("%0d bursts outstanding at the end", bursts_outstanding));
   endtask
 
-  task automatic report_release(input string port, input integer edges);
-    $display("%s transfer on edge %0d after the reset ended (bound %0d)", port, edges, RESET_BOUND);
-    if (edges > RESET_BOUND)
-      fail($sformatf("%s transfer %0d cycles after the reset ended, bound %0d", port, edges, RESET_BOUND));
+  // First transfer of a valid held through the release, counted in edges of
+  // the port's clock from the rise of the reset input
+  task automatic report_release(input string port, input integer edges, input integer expected);
+    $display("%s transfer on edge %0d after the reset ended (expected %0d)", port, edges, expected);
+    if (edges != expected)
+      fail($sformatf("%s transfer on edge %0d after the reset ended, expected edge %0d", port, edges, expected));
   endtask
 
   // A write and a read held through a reset: the write first, both OKAY
@@ -1131,6 +1163,8 @@ module meerkat_wrf_tb;
     integer    release_lite;
     reg [31:0] slot_valid_before;
     reg [255:0] probe;
+    reg [39:0] held_address;
+    integer    held_requests;
 
     configure_traffic(100, 10, 10, 0, 0, 0);
     phase = "configuration";
@@ -1154,6 +1188,10 @@ module meerkat_wrf_tb;
              bursts_issued, bursts_outstanding, expect_next, axi_arvalid);
     if (bursts_outstanding < 8)
       fail($sformatf("only %0d bursts outstanding at the core reset, at least 8 needed", bursts_outstanding));
+    if (!axi_arvalid || axi_arready)
+      fail("no request waiting on axi_ar at the core reset");
+    held_address  = axi_araddr;
+    held_requests = requests_seen;
     rst_core_n = 1'b0;
     phase = "core reset";
 
@@ -1161,14 +1199,26 @@ module meerkat_wrf_tb;
     // new stream asks for lines while the fabric side still drains.
     memory_latency = 16'd600;
 
+    // axi_arready stays low for ten fabric cycles into the reset, then the
+    // waiting request must be the next one taken, with its address
     fork
       begin
-        repeat (3) @(posedge clk_fabric);
+        repeat (10) @(posedge clk_fabric);
+        if (!axi_arvalid || axi_araddr != held_address)
+          fail($sformatf("request %h waiting at the core reset was withdrawn", held_address));
         drain_watch = 1'b1;
         memory_arready_gap = 7'd10;
+        while (requests_seen == held_requests)
+          @(posedge clk_fabric);
+        if (request_log[held_requests % REQUEST_LOG] != held_address[19:0])
+          fail($sformatf("request %h taken after the core reset, the waiting one was %h",
+                         request_log[held_requests % REQUEST_LOG], held_address));
+        $display("request %h waiting at the core reset taken after it, with %0d bursts outstanding",
+                 held_address, bursts_outstanding);
       end
     join_none
-    wait_lite_cycles(2);
+    wait_lite_cycles(RESET_ENTRY);
+    #0.1;
     core_reset_window = 1'b1;
     @(negedge clk_core);
     restart_stream();
@@ -1209,9 +1259,9 @@ module meerkat_wrf_tb;
 
     while (accepts == 0)
       @(posedge clk_core);
-    report_release("desc", first_accept_cycle - release_core + 1);
+    report_release("desc", first_accept_cycle - release_core + 1, RESET_EDGE_DESC);
     lite_wait(write_handle);
-    report_release("lite_aw", lite_aw_cycle[write_handle] - release_lite + 1);
+    report_release("lite_aw", lite_aw_cycle[write_handle] - release_lite + 1, RESET_EDGE_LITE);
     check_held_access(write_handle, 32'h0);
     shadow_write(REG_IRQ_ENABLE, 32'h4, 4'hF);
     wait_stream_done();
@@ -1231,10 +1281,47 @@ module meerkat_wrf_tb;
     final_checks(1, 0, 3'h4);
   endtask
 
-  task automatic run_reset_fabric;
+  // The interconnect is not reset with the fabric side, so the bursts
+  // outstanding at the reset return after its release with their old IDs,
+  // interleaved beat by beat with the new bursts. A second reset follows
+  // while beats of the first are still held.
+  task automatic fabric_reset_pulse(input integer count);
     integer issued_at_release;
     integer release_fabric;
+    integer stale_at_release;
+    $display("fabric reset %0d after %0d bursts, %0d outstanding, %0d rows returned, axi_arvalid %0d",
+             count, bursts_issued, bursts_outstanding, expect_next, axi_arvalid);
+    rst_fabric_n = 1'b0;
+    phase = $sformatf("fabric reset %0d", count);
+    repeat (RESET_ENTRY) @(posedge clk_fabric);
+    #0.1;
+    fabric_reset_window = 1'b1;
+    repeat (11) @(posedge clk_fabric);
+    #0.3;
+    rst_fabric_n        = 1'b1;
+    fabric_reset_window = 1'b0;
+    memory_arready_gap  = 7'd0;
+    memory_latency      = 16'd8;
+    memory_rvalid_gap   = 7'd90;
+    issued_at_release   = requests_seen;
+    release_fabric      = fabric_cycle;
+    stale_at_release    = stale_bursts;
+    phase = $sformatf("fabric reset %0d release", count);
+    while (requests_seen == issued_at_release) begin
+      if (fabric_cycle - release_fabric > REQUEST_BOUND)
+        fail($sformatf("no AXI4 request within %0d fabric cycles after the fabric reset", REQUEST_BOUND));
+      @(posedge clk_fabric);
+    end
+    $display("first AXI4 request %0d fabric cycles after the fabric reset ended, ID %0d, %0d bursts held from before",
+             fabric_cycle - release_fabric, axi_arid, stale_at_release);
+    if (stale_at_release < 8)
+      fail($sformatf("only %0d bursts held through the fabric reset, at least 8 needed", stale_at_release));
+    memory_rvalid_gap = 7'd10;
+  endtask
+
+  task automatic run_reset_fabric;
     configure_traffic(120, 0, 10, 0, 0, 0);
+    memory_keep = 1'b1;
     phase = "configuration";
     program_case_config();
     phase = "stream before the reset";
@@ -1251,30 +1338,28 @@ module meerkat_wrf_tb;
     repeat (40) @(posedge clk_fabric);
     @(posedge clk_fabric);
     #0.2;
-    $display("fabric reset after %0d bursts, %0d outstanding, %0d rows returned, axi_arvalid %0d",
-             bursts_issued, bursts_outstanding, expect_next, axi_arvalid);
     if (bursts_outstanding < 16)
       fail($sformatf("only %0d bursts outstanding at the fabric reset, at least 16 needed", bursts_outstanding));
-    rst_fabric_n = 1'b0;
-    phase = "fabric reset";
-    repeat (2) @(posedge clk_fabric);
-    fabric_reset_window = 1'b1;
-    repeat (12) @(posedge clk_fabric);
-    #0.3;
-    rst_fabric_n        = 1'b1;
-    fabric_reset_window = 1'b0;
-    memory_arready_gap  = 7'd0;
-    issued_at_release   = requests_seen;
-    release_fabric      = fabric_cycle;
-    phase = "fabric reset release";
-    while (requests_seen == issued_at_release) begin
-      if (fabric_cycle - release_fabric > REQUEST_BOUND)
-        fail($sformatf("no AXI4 request within %0d fabric cycles after the fabric reset", REQUEST_BOUND));
+    fabric_reset_pulse(1);
+
+    // Second reset with beats of both earlier IDs still to come
+    while (interleaved_beats < 8 || stale_bursts < 4) begin
+      if (expect_next >= 8 * send_count || stale_bursts == 0)
+        fail($sformatf("%0d new beats interleaved with %0d held bursts, the second reset needs 8 and 4",
+                       interleaved_beats, stale_bursts));
       @(posedge clk_fabric);
     end
-    $display("first AXI4 request %0d fabric cycles after the fabric reset ended", fabric_cycle - release_fabric);
+    memory_rvalid_gap = 7'd90;
+    while (bursts_outstanding - stale_bursts < 2)
+      @(posedge clk_fabric);
+    @(posedge clk_fabric);
+    #0.2;
+    fabric_reset_pulse(2);
+
     phase = "stream after the reset";
     wait_stream_done();
+    $display("%0d beats held through the fabric resets and dropped, %0d new beats interleaved with them",
+             stale_beats, interleaved_beats);
     final_checks(0, 0, 3'd0);
   endtask
 
@@ -1297,7 +1382,8 @@ module meerkat_wrf_tb;
              bursts_issued, bursts_outstanding, expect_next);
     rst_lite_n = 1'b0;
     phase = "lite reset";
-    wait_lite_cycles(2);
+    wait_lite_cycles(RESET_ENTRY);
+    #0.1;
     lite_reset_window = 1'b1;
     @(negedge clk_lite);
     lite_abort = 1'b1;
@@ -1311,7 +1397,7 @@ module meerkat_wrf_tb;
     release_lite      = lite_cycle;
     phase = "lite reset release";
     lite_wait(write_handle);
-    report_release("lite_aw", lite_aw_cycle[write_handle] - release_lite + 1);
+    report_release("lite_aw", lite_aw_cycle[write_handle] - release_lite + 1, RESET_EDGE_LITE);
     check_held_access(write_handle, shadow[REG_SLOT_VALID[11:2]]);
     shadow_write(REG_IRQ_ENABLE, 32'h5, 4'hF);
     reg_expect(REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE written after the lite reset");
@@ -1392,7 +1478,10 @@ module meerkat_wrf_tb;
   localparam integer CACHE_FULL_SET   = 4;
   localparam integer CACHE_GROUPS     = 9;
   localparam integer CACHE_STALLS     = 29;
-  localparam integer CACHE_BLOCKS     = 33;
+  localparam integer CACHE_PICTURES   = 33;
+  localparam integer CACHE_BLOCKS     = 39;
+  localparam integer PICTURE_PLACES   = 3;
+  localparam integer PICTURE_BURSTS   = 92;
 
   task automatic expect_requests(input integer start, input integer count, input string when);
     if (requests_seen - start != count)
@@ -1467,6 +1556,9 @@ module meerkat_wrf_tb;
     integer    lines;
     reg [31:0] value;
     reg [19:0] address;
+    reg [39:0] base_old;
+    reg [39:0] base_new;
+    reg [39:0] bytes;
 
     configure_traffic(40, 0, 0, 0, 0, 0);
     phase = "configuration";
@@ -1625,7 +1717,114 @@ module meerkat_wrf_tb;
       end
     end
 
+    // Blocks queued when the slot's base changes keep the old picture, and
+    // those sent after the change and a flush read the new one
+    base_old = luma_base(0);
+    base_new = luma_base(1);
+    bytes    = luma_bytes(0);
+    if (bytes != luma_bytes(1))
+      fail("the two pictures of the cache case differ in size");
+    for (index = 0; index < 3; index = index + 1)
+      new_base_round(index == 0 ? 0 : index == 1 ? 3 : 9, base_old, base_new, bytes);
+
+    // New picture in the same buffer, then a flush
+    phase = "new picture in the same buffer";
+    flush_and_wait();
+    set_region(base_old, bytes);
+    queue_case_block(CACHE_PICTURES);
+    wait_stream_done();
+    u_memory.copy_words(32'(base_new >> 4), 32'(base_old >> 4), 32'(bytes >> 4));
+    flush_and_wait();
+    start = requests_seen;
+    queue_block({1'b0, in_slot_zero(CACHE_PICTURES + 1)}, CACHE_PICTURES + 1);
+    wait_stream_done();
+    expect_requests(start, 20, "for the block after the new picture and a flush");
+    region_check = 1'b0;
+
     final_checks(0, 0, 3'd0);
+  endtask
+
+  // Slot 0 luma frame buffer of the case
+  function automatic [31:0] config_value(input [11:0] addr);
+    integer index;
+    config_value = 32'd0;
+    for (index = 0; index < config_count; index = index + 1)
+      if (case_config[index][43:32] == addr)
+        config_value = case_config[index][31:0];
+  endfunction
+
+  function automatic [39:0] luma_base(input integer slot);
+    reg [11:0] offset;
+    offset = REG_SLOT_BASE + 12'(32 * slot);
+    luma_base = {config_value(offset + 12'h4), config_value(offset)} & 40'hFF_FFFF_FFC0;
+  endfunction
+
+  function automatic [39:0] luma_bytes(input integer slot);
+    reg [11:0] offset;
+    reg [31:0] pitch;
+    reg [31:0] size;
+    offset = REG_SLOT_BASE + 12'(32 * slot);
+    pitch  = config_value(offset + 12'h18);
+    size   = config_value(offset + 12'h1C);
+    luma_bytes = 40'(pitch[15:6]) * 64 * 40'(4 * ((size[31:16] + 3) / 4));
+  endfunction
+
+  function automatic [255:0] in_slot_zero(input integer index);
+    in_slot_zero        = case_desc[index][255:0];
+    in_slot_zero[36:34] = 3'd0;
+  endfunction
+
+  task automatic set_region(input [39:0] base, input [39:0] bytes);
+    region_low   = base;
+    region_high  = base + bytes;
+    region_check = 1'b1;
+  endtask
+
+  // Three blocks wait for their fills when BASE_Y_LO of slot 0 is written,
+  // the given number of cycles after the last of them was accepted. A
+  // flush follows, then the same footprints, which must read the new base.
+  task automatic new_base_round(input integer delay, input [39:0] base_old, input [39:0] base_new,
+                                input [39:0] bytes);
+    integer start;
+    integer first;
+    integer index;
+    integer base_handle;
+    integer flush_handle;
+    phase = $sformatf("new base %0d cycles after an accept, blocks queued", delay);
+    flush_and_wait();
+    set_region(base_old, bytes);
+    memory_arready_gap = 7'd100;
+    start = requests_seen;
+    first = send_count;
+    for (index = 0; index < PICTURE_PLACES; index = index + 1)
+      queue_case_block(CACHE_PICTURES + 2 * index);
+    wait_all_accepted();
+    repeat (delay) @(posedge clk_core);
+    lite_issue(lite_word(LITE_WRITE, REG_SLOT_BASE, base_new[31:0], 4'hF, 12'd0), {1'b1, 1'b0, 32'd0},
+               "BASE_Y_LO", base_handle);
+    shadow_write(REG_SLOT_BASE, base_new[31:0], 4'hF);
+    lite_issue(lite_word(LITE_WRITE, REG_CTRL, 32'h1, 4'hF, 12'd0), {1'b1, 1'b0, 32'd0}, "CTRL", flush_handle);
+    lite_wait(flush_handle);
+    if (lite_aw_time[base_handle] <= last_accept_time)
+      fail("BASE_Y_LO written before the last block was accepted");
+    $display("BASE_Y_LO of slot 0 taken %.1f ns after the last of three blocks was accepted",
+             lite_aw_time[base_handle] - last_accept_time);
+    if (expect_next != 8 * first)
+      fail("a block left before its fills were let through");
+    repeat (40) @(posedge clk_core);
+
+    memory_arready_gap = 7'd0;
+    for (index = 0; index < PICTURE_PLACES; index = index + 1)
+      queue_block({1'b0, in_slot_zero(CACHE_PICTURES + 2 * index + 1)}, CACHE_PICTURES + 2 * index + 1);
+    while (send_next <= first + PICTURE_PLACES)
+      @(posedge clk_core);
+    phase = $sformatf("new base %0d cycles after an accept, blocks after the flush", delay);
+    set_region(base_new, bytes);
+    wait_stream_done();
+    expect_requests(start, 2 * PICTURE_BURSTS, "for three blocks before and after a new base");
+    region_check = 1'b0;
+    reg_write(REG_SLOT_BASE, base_old[31:0]);
+    lite_sync();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1769,6 +1968,7 @@ module meerkat_wrf_tb;
     integer    busy_reads;
     integer    free_slot;
     integer    beats_before;
+    integer    foreign;
     reg [31:0] value;
     reg [255:0] descriptor;
 
@@ -1888,20 +2088,28 @@ module meerkat_wrf_tb;
     if (bursts_issued < issued + 4)
       fail($sformatf("block after a flush issued %0d bursts, expected at least 4", bursts_issued - issued));
 
-    // Error beats of each kind (SLVERR, nonzero rid, missing rlast) flag the
-    // block and leave its lines to be fetched again
+    // Error beats (SLVERR, missing rlast) flag the block and leave its lines
+    // to be fetched again. Beats with another ID, here each burst's four
+    // beats preceded by four with an error response, are dropped and not
+    // counted, and the block is correct.
     phase = "AXI4 error beats";
     reg_write(REG_IRQ_ENABLE, 32'h4);
     beats_before = error_beats;
     for (index = 1; index < 4; index = index + 1) begin
       flush_and_wait();
       memory_fault = 2'(index);
-      issued = error_beats;
-      queue_flagged_block(block);
+      issued  = error_beats;
+      foreign = foreign_beats;
+      if (index == 2)
+        queue_case_block(block);
+      else
+        queue_flagged_block(block);
       wait_stream_done();
       wait_idle();
       memory_fault = 2'd0;
-      if (error_beats == issued)
+      if (index == 2 && foreign_beats == foreign)
+        fail("no beat with another ID was delivered");
+      if (index != 2 && error_beats == issued)
         fail($sformatf("no error beat of kind %0d was delivered", index));
       reg_expect(REG_ERR_AXI, saturated(error_beats - beats_before), $sformatf("ERR_AXI after error beats of kind %0d", index));
     end
@@ -1983,9 +2191,17 @@ module meerkat_wrf_tb;
     ar_was_waiting       = 1'b0;
     requests_seen        = 0;
     beats_seen           = 0;
+    fetch_id_known       = 1'b0;
+    fetch_id             = 4'd0;
+    region_check         = 1'b0;
+    region_low           = 40'd0;
+    region_high          = 40'd0;
+    last_accept_time     = 0.0;
+    interleaved_beats    = 0;
     flush_watch          = 1'b0;
     desc_ready_seen_time = -1.0;
     memory_fault         = 2'd0;
+    memory_keep          = 1'b0;
     memory_request_limit = -1;
     beats_at_ready       = 0;
     pred_pattern         = PRED_RANDOM;
