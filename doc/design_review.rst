@@ -99,8 +99,9 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
      - With ``scan_en`` held at 1 in the flow's constraints, gated registers
        get no hold repair in shift mode.
      - minor
-     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only
-       the sign-off modes hold them by case analysis.
+     - The flow's constraints leave ``scan_en`` free. Only the sign-off
+       modes hold it by case analysis. ``test_mode``, which reaches no clock
+       gate, is held at 0 in the flow as in ``func`` (run 09).
      - ``signoff run`` in mode ``shift`` at the fast corner and the scan
        shift simulation (pending, scan not yet stitched).
    * - R9
@@ -128,3 +129,71 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
        partition's drop analysed with sources at the top's contact points.
      - ``signoff run`` ir at both levels with those sources (pending, not yet
        routed).
+
+2. Second Review
+================
+
+A second reading of the plan raised five further cases. The table below
+gives each in the same form. Cases S1 and S4 were already handled by the
+design, and S2 and S3 were fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The tile cache keeps lines across a change of a slot's base or of a
+       frame's contents, so a later block could be filtered from the old
+       picture.
+     - serious
+     - None needed. The cache is not coherent by specification, software
+       flushes it with ``CTRL.FLUSH`` after such a change, and a descriptor
+       uses the slot registers as they are when it is accepted (interface
+       specification, section 6).
+     - Run ``cache``: a new picture in the same buffer read after a flush,
+       and a base rewritten while the slot's blocks are queued, whose
+       addresses and rows must stay those of the old buffer.
+   * - S2
+     - After a fabric reset alone an interconnect that was not reset returns
+       beats of old bursts, which the single ID matched to new requests.
+     - serious
+     - ``axi_arid`` carries a fetch ID that advances at each fabric reset,
+       and beats of any other ID are dropped (interface specification,
+       sections 2.4 and 9).
+     - ``cache_fill_tb`` with a memory that keeps its bursts; run
+       ``reset_fabric`` with two resets and 175 old beats; run
+       ``registers`` with beats of another ID; ``fill_crossing.m``.
+   * - S3
+     - A reset synchronizer asserted its output asynchronously into logic
+       that uses it as a synchronous reset, so flops of a running domain
+       could see a reset at different edges and lose a handshake.
+     - serious
+     - Each synchronizer retimes assertion through two more flops. The fill
+       unit's FIFOs are cleared through a four-phase handshake between the
+       domains, so neither half clears while the other runs (tile cache
+       protocol, section 4.1).
+     - ``make cache-reset-check``, which fails on the earlier RTL;
+       ``cache_fill_tb`` at three clock ratios; ``fill_crossing.m`` with
+       resets reaching the domains in separate steps.
+   * - S4
+     - A core reset while ``axi_arvalid`` waits for ``axi_arready`` could
+       withdraw the address or leave its burst uncounted.
+     - serious
+     - None needed for the address, which was held. The burst is now also
+       counted from the cycle ARVALID rises, where it had been counted at
+       the handshake and kept out of a new start only by ARVALID itself.
+     - ``cache_fill_tb``; run ``reset_core``, whose reset falls with an
+       address waiting; an AR hold check in every run.
+   * - S5
+     - The top's drop analysis had no current for the partitions, so both
+       levels could pass their shares while the sum exceeds 3%.
+     - minor
+     - None in the design. The sign-off command counts each partition copy
+       at the top with the power of the partition's own run.
+     - ``signoff run`` ir at the top (pending until the top is routed).
+

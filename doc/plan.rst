@@ -59,15 +59,16 @@ wrf_regs        AXI4-Lite protocol in ``clk_lite``, register file in ``clk_core`
 =============== ===================================================================
 
 The gather holds the eight banks, so their paths are ``u_gather/u_bank0``
-to ``u_gather/u_bank7``, each with its macro at ``u_ram``. The fill unit
-holds the two reset synchronizers of the core/fabric crossing, and the top
-the five others.
+to ``u_gather/u_bank7``, each with its macro at ``u_ram``. The top holds
+all seven reset synchronizers, among them the two that bring the core and
+fabric resets into each other's domain for the fill unit.
 
 The wrappers are ``wrf_sram_256x128`` (one ``fakeram_256x128`` bank),
 ``wrf_sram_64x256`` (one ``fakeram7_64x256`` window buffer),
 ``wrf_clock_gate`` (an ``ICGx1_ASAP7_75t_R`` with its test enable on
 ``scan_en``), ``wrf_sync`` (two-stage synchronizer) and ``wrf_reset_sync``
-(asynchronous assertion, two-stage release, bypassed by ``test_mode``).
+(two flops cleared asynchronously by the input and two retiming flops, so
+that the output changes only at clock edges, bypassed by ``test_mode``).
 
 2.3 Partition units
 -------------------
