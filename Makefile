@@ -23,7 +23,9 @@ SIGNOFF_OUT := build/signoff
 # ----------------------------------------------------------------------------
 # Everything that the committed files rebuild
 # ----------------------------------------------------------------------------
-all: wrf_filter-place meerkat_wrf-place
+all:
+	$(MAKE) -f flow/flow.mk wrf_filter-handoff
+	$(MAKE) -f flow/flow.mk meerkat_wrf-handoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -79,3 +81,31 @@ power-sources:
 	WRF_POWER_TOP=signoff/meerkat_wrf.bumps.toml \
 	WRF_POWER_PARTITION=signoff/wrf_filter.contacts.toml \
 	    openroad -no_init -exit flow/power_sources.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# Each level is built to GDS with its hand-off views and signed off in a
+# folder of its own, the partition first, since the top reads its views and
+# its power. A failing check stops nothing: every level and every project
+# check runs, and the summary at the end fails if any of them failed.
+SIGNOFF_FULL_CORES ?= 8
+
+.PHONY: signoff signoff-summary
+
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) -f flow/flow.mk wrf_filter-handoff FLOW_CORES=$(FLOW_CORES)
+	-signoff run signoff/wrf_filter.toml -j $(SIGNOFF_FULL_CORES) \
+	    --out $(SIGNOFF_OUT)/wrf_filter > $(SIGNOFF_OUT)/wrf_filter.log 2>&1
+	$(MAKE) -f flow/flow.mk meerkat_wrf-handoff FLOW_CORES=$(FLOW_CORES)
+	-signoff run signoff/meerkat_wrf.toml -j $(SIGNOFF_FULL_CORES) \
+	    --out $(SIGNOFF_OUT)/meerkat_wrf > $(SIGNOFF_OUT)/meerkat_wrf.log 2>&1
+	-$(MAKE) checks > $(SIGNOFF_OUT)/checks.log 2>&1
+	$(MAKE) signoff-summary
+
+signoff-summary:
+	grep -h "^PASS\|^FAIL\|^OPEN\|^SIGNOFF" $(SIGNOFF_OUT)/wrf_filter.log $(SIGNOFF_OUT)/meerkat_wrf.log
+	grep -h "^PASS\|^FAIL" $(SIGNOFF_OUT)/checks.log
+	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(SIGNOFF_OUT)/wrf_filter.log $(SIGNOFF_OUT)/meerkat_wrf.log
+	! grep -q "^FAIL" $(SIGNOFF_OUT)/checks.log

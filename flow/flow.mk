@@ -35,7 +35,7 @@ TOP_RESULTS    := $(call results,meerkat_wrf)
 
 .PHONY: wrf_filter-synth wrf_filter-floorplan wrf_filter-place wrf_filter-abstract
 .PHONY: meerkat_wrf-synth meerkat_wrf-floorplan meerkat_wrf-place
-.PHONY: ci-flow ci-check-bad check-floorplan check-floorplan-bad
+.PHONY: ci-flow ci-check-bad check-floorplan check-floorplan-bad check-clock-layers check-clock-layers-bad
 .PHONY: wrf_filter-timing meerkat_wrf-timing wrf_filter-image meerkat_wrf-image
 
 # ----------------------------------------------------------------------------
@@ -65,12 +65,73 @@ wrf_filter-place: | $(FILTER_RESULTS)/2_floorplan.odb
 # for each corner, with that corner's libraries and derates alone.
 FILTER_ABSTRACT_SOURCE ?= 3_place
 view_libs = slow:WC:SS fast:BC:FF typical:TC:TT
+view_field = $(word $(2),$(subst :, ,$(1)))
+write_views = $(foreach view,$(view_libs),$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/write_views.tcl) \
+	RUN_LOG_NAME_STEM=views_$(call view_field,$(view),1) CORNERS= CORNER=$(call view_field,$(view),2) \
+	WRF_VIEW_STAGE=$(2) WRF_VIEW_CORNER=$(call view_field,$(view),1) \
+	WRF_DERATE_CORNER=$(call view_field,$(view),3) &&) true
 
 wrf_filter-abstract: | $(FILTER_RESULTS)/$(FILTER_ABSTRACT_SOURCE).odb
-	$(foreach view,$(view_libs),$(call orfs,wrf_filter) run RUN_SCRIPT=$(abspath flow/write_views.tcl) \
-		RUN_LOG_NAME_STEM=views_$(word 1,$(subst :, ,$(view))) CORNERS= CORNER=$(word 2,$(subst :, ,$(view))) \
-		WRF_VIEW_STAGE=$(FILTER_ABSTRACT_SOURCE) WRF_VIEW_CORNER=$(word 1,$(subst :, ,$(view))) \
-		WRF_DERATE_CORNER=$(word 3,$(subst :, ,$(view))) &&) true
+	$(call write_views,wrf_filter,$(FILTER_ABSTRACT_SOURCE))
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing of either level
+# ----------------------------------------------------------------------------
+# LEVEL-cts, -grt, -route and -final each restart from the previous stage's
+# saved database, and a missing database is built first.
+FLOW_LEVELS := wrf_filter meerkat_wrf
+
+.PHONY: $(foreach stage,cts grt route final views handoff,$(addsuffix -$(stage),$(FLOW_LEVELS)))
+
+# The databases are kept, though make reaches them through pattern rules.
+.PRECIOUS: $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(FLOW_BUILD)/%/results/$(stage).odb) \
+	$(FLOW_BUILD)/%/results/6_final_views_typical.txt
+
+$(FLOW_BUILD)/%/results/4_cts.odb: | $(FLOW_BUILD)/%/results/3_place.odb
+	$(MAKE) -f flow/flow.mk $*-cts
+
+$(FLOW_BUILD)/%/results/5_1_grt.odb: | $(FLOW_BUILD)/%/results/4_cts.odb
+	$(MAKE) -f flow/flow.mk $*-grt
+
+$(FLOW_BUILD)/%/results/5_route.odb: | $(FLOW_BUILD)/%/results/5_1_grt.odb
+	$(MAKE) -f flow/flow.mk $*-route
+
+$(FLOW_BUILD)/%/results/6_final.odb: | $(FLOW_BUILD)/%/results/5_route.odb
+	$(MAKE) -f flow/flow.mk $*-final
+
+$(addsuffix -cts,$(FLOW_LEVELS)): %-cts: | $(FLOW_BUILD)/%/results/3_place.odb
+	$(call orfs,$*) do-cts
+
+# Global routing alone, so that overflow and timing are judged before the
+# detailed router starts.
+$(addsuffix -grt,$(FLOW_LEVELS)): %-grt: | $(FLOW_BUILD)/%/results/4_cts.odb
+	$(call orfs,$*) do-5_1_grt
+
+$(addsuffix -route,$(FLOW_LEVELS)): %-route: | $(FLOW_BUILD)/%/results/5_1_grt.odb
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(addsuffix -final,$(FLOW_LEVELS)): %-final: | $(FLOW_BUILD)/%/results/5_route.odb
+	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs,$*) do-gds
+
+# Views of the routed level, each corner from its own extraction, and the
+# hand-off set in one folder.
+$(FLOW_BUILD)/%/results/6_final_views_typical.txt: | $(FLOW_BUILD)/%/results/6_final.odb
+	$(MAKE) -f flow/flow.mk $*-views
+
+$(addsuffix -views,$(FLOW_LEVELS)): %-views: | $(FLOW_BUILD)/%/results/6_final.odb
+	$(call write_views,$*,6_final)
+
+handoff_files = 6_final.gds:$(1).gds 6_final.v:$(1).v $(1).lef:$(1).lef \
+	$(foreach corner,slow fast typical,$(1)_$(corner).lib:$(1)_$(corner).lib \
+	$(1)_$(corner).spef:$(1)_$(corner).spef 6_final_views_$(corner).txt:$(1)_$(corner)_clock.txt)
+
+$(addsuffix -handoff,$(FLOW_LEVELS)): %-handoff: | $(FLOW_BUILD)/%/results/6_final_views_typical.txt
+	rm -rf $(FLOW_BUILD)/$*/handoff
+	mkdir -p $(FLOW_BUILD)/$*/handoff
+	$(foreach file,$(call handoff_files,$*),cp $(call results,$*)/$(call view_field,$(file),1) \
+		$(FLOW_BUILD)/$*/handoff/$(call view_field,$(file),2) &&) true
+	cp constraints/$*.sdc constraints/wrf_derate.tcl $(FLOW_BUILD)/$*/handoff/
 
 # ----------------------------------------------------------------------------
 # Top
@@ -84,6 +145,9 @@ $(TOP_RESULTS)/1_synth.odb: | $(FILTER_RESULTS)/wrf_filter_slow.lib
 
 $(TOP_RESULTS)/2_floorplan.odb:
 	$(MAKE) -f flow/flow.mk meerkat_wrf-floorplan
+
+$(TOP_RESULTS)/3_place.odb:
+	$(MAKE) -f flow/flow.mk meerkat_wrf-place
 
 meerkat_wrf-synth: | $(FILTER_RESULTS)/wrf_filter_slow.lib
 	$(call orfs,meerkat_wrf) clean_synth
@@ -100,8 +164,6 @@ meerkat_wrf-place: | $(TOP_RESULTS)/2_floorplan.odb
 # ----------------------------------------------------------------------------
 # Slow-corner timing of the placed database, and a picture of it.
 TIMING_STAGE ?= 3_place
-
-FLOW_LEVELS := wrf_filter meerkat_wrf
 
 $(addsuffix -timing,$(FLOW_LEVELS)): %-timing:
 	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) \
@@ -164,3 +226,17 @@ check-floorplan-bad:
 		CHECK_ODB=$(FILTER_RESULTS)/3_3_place_gp.odb \
 		openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_bad.log 2>&1
 	grep "FAIL  layers.*MAX_ROUTING_LAYER is M7" $(FLOW_BUILD)/check_bad.log
+
+# Clock nets above the last buffer level of each routed level stay on that
+# level's clock layers, as its configuration gives them.
+clock_layers = $(shell sed -n 's/^export WRF_CLOCK_LAYERS *= *//p' flow/$(1)/config.mk)
+check_clock_layers = CHECK_ODB=$(call results,$(1))/6_final.odb CHECK_CLOCK_LAYERS=$(2) \
+	openroad -no_init -exit scripts/check_clock_layers.tcl
+
+check-clock-layers:
+	$(foreach level,$(CHECK_LEVELS),$(call check_clock_layers,$(level),$(call clock_layers,$(level))) &&) true
+
+# The partition's tree held to M2-M3 must fail.
+check-clock-layers-bad:
+	! $(call check_clock_layers,wrf_filter,M2-M3) > $(FLOW_BUILD)/clock_layers_bad.log 2>&1
+	grep "FAIL  clock_layers.*outside M2-M3" $(FLOW_BUILD)/clock_layers_bad.log

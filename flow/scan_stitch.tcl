@@ -2,6 +2,11 @@
 # scan_stitch.tcl  Stitch scan chains by placement
 # ----------------------------------------------------------------------------
 
+# Synchronizer first stages
+proc first_stage {name} {
+    expr {[string match *stage1* $name] || [string match *retime1* $name]}
+}
+
 # Chains
 #
 # WRF_SCAN_CHAINS maps each clock port to the chain numbers it owns, for
@@ -105,10 +110,11 @@ dict for {root members} $flops {
 
         # A chain must not end on a synchronizer's first stage, whose output
         # would then reach scan_out unsynchronized. Such a flop swaps places
-        # with the nearest one before it.
-        if {[string match *stage1* [[lindex $ordered $last 0] getName]]} {
+        # with the nearest one before it. The reset synchronizers' retiming
+        # flops (retime1) are first stages too, for the reset's assertion.
+        if {[first_stage [[lindex $ordered $last 0] getName]]} {
             for {set j [expr {$last - 1}]} {$j >= $first} {incr j -1} {
-                if {![string match *stage1* [[lindex $ordered $j 0] getName]]} {
+                if {![first_stage [[lindex $ordered $j 0] getName]]} {
                     set end [lindex $ordered $last]
                     lset ordered $last [lindex $ordered $j]
                     lset ordered $j $end

@@ -107,3 +107,32 @@ driver    = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name      = "rst_*"
 driver    = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+# clk_core and clk_fabric meet only in the fill unit's two asynchronous FIFOs
+# and in the reset synchronizers (tile cache protocol, section 4.1).
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_fill.u_data_fifo.rd_gray", "u_fill.u_data_fifo.wr_gray",
+            "u_fill.u_request_fifo.rd_gray", "u_fill.u_request_fifo.wr_gray"]
+gated_by = ["u_fill.fabric_open", "u_fill.u_fabric_state_sync.stage2[1]"]
+reason   = "Gray-coded FIFO pointers, one bit changes per write or read, two-stage wrf_sync in the other domain, cleared with its FIFO half by the crossing handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fill.core_open", "u_fill.fabric_open", "u_fill.fabric_stale"]
+reason = "levels of the four-phase handshake that clears the FIFOs; each changes only after the other side has answered its last change"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fill.u_data_fifo.g_entry[*].word_n", "u_fill.u_request_fifo.g_entry[*].word_n"]
+reason = "FIFO words are written a full synchronizer delay before the reader's synchronized write pointer shows them, and are read only through the read pointer's one-hot select"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_lite_n", "rst_fabric_n"]
+reason = "each reset is asserted asynchronously into wrf_reset_sync in every domain that it reaches, released through its two stages and retimed by two more"

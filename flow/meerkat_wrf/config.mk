@@ -18,6 +18,10 @@ export WRF_CONSTRAINTS   = $(PROJECT_ROOT)/constraints
 export WRF_DERATE_CORNER = SS
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
+# The stock reports of each stage take minutes at this size; flow.mk's own
+# timing target reports the stages that are judged.
+export SKIP_REPORT_METRICS = 1
+
 # ----------------------------------------------------------------------------
 # Libraries and corners
 # ----------------------------------------------------------------------------
@@ -56,7 +60,10 @@ export CORE_AREA = $(EDGE_MARGIN) $(EDGE_MARGIN) \
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+
+# Clock nets above the last buffer level
+export WRF_CLOCK_LAYERS      = M6-M7
+export MIN_CLK_ROUTING_LAYER = $(firstword $(subst -, ,$(WRF_CLOCK_LAYERS)))
 
 export POST_FLOORPLAN_TCL  = $(WRF_FLOW)/meerkat_wrf/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(WRF_FLOW)/meerkat_wrf/macros.tcl
@@ -68,6 +75,10 @@ export PDN_TCL             = $(WRF_FLOW)/meerkat_wrf/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.60
+
+# With the default 512 x 512 bins, nearly all of them covered by the fixed
+# partitions and banks, the placement without pins diverged (GPL-0305, run 09).
+export GLOBAL_PLACEMENT_ARGS         = -bin_grid_count 256
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WRF_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(WRF_FLOW)/meerkat_wrf/pins.tcl
 export IO_PLACER_H                   = M4
@@ -80,3 +91,25 @@ export WRF_SCAN_EDGE                 = west
 # ----------------------------------------------------------------------------
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
+
+# The SDC is read again after the tree, when the flow has unset SDC_FILE.
+# The banks' and partitions' clock pins are taken off the tree before it is
+# built. Each bank is hung one buffer level above its registers' leaf net,
+# so that it is clocked ahead of its interface registers by about its input
+# hold time (review finding R3). Each partition gets a feed buffer from the
+# clock's input path at the arrival that puts its registers level with the
+# top's, and the clock gates are moved up their branches
+# (meerkat_wrf/cts_balance.tcl).
+export WRF_SDC_FILE           = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export WRF_CTS_DETACH        ?= $(BANK_RAM) wrf_filter
+export WRF_FILTER_VIEWS       = $(FILTER_VIEWS)
+export WRF_CTS_ADVANCE       ?= 1
+export PRE_CTS_TCL            = $(WRF_FLOW)/cts_setup.tcl
+export POST_CTS_TCL           = $(WRF_FLOW)/meerkat_wrf/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/route.tcl

@@ -61,7 +61,10 @@ export CORE_AREA = $(FILTER_MARGIN_X) $(FILTER_MARGIN_Y) \
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
-export MIN_CLK_ROUTING_LAYER = M4
+
+# Clock nets above the last buffer level
+export WRF_CLOCK_LAYERS      = M5-M6
+export MIN_CLK_ROUTING_LAYER = $(firstword $(subst -, ,$(WRF_CLOCK_LAYERS)))
 
 export POST_FLOORPLAN_TCL  = $(WRF_FLOW)/wrf_filter/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(WRF_FLOW)/wrf_filter/macros.tcl
@@ -83,5 +86,20 @@ export WRF_SCAN_EDGE                  = south
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 6
 export SETUP_SLACK_MARGIN = 0
+
+# The SDC is read again after the tree, when the flow has unset SDC_FILE.
+# The window buffers stay on the tree (WRF_CTS_DETACH empty), because the
+# tree builder clocks them within 5 ps of the registers' mean.
+export WRF_SDC_FILE           = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export WRF_CTS_DETACH        ?=
+export PRE_CTS_TCL            = $(WRF_FLOW)/cts_setup.tcl
+export POST_CTS_TCL           = $(WRF_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/route.tcl

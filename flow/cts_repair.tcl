@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# cts_repair.tcl  Macro clock pins, port budgets and repair after CTS
+# ----------------------------------------------------------------------------
+
+# Macro clock pins
+#
+# Each pin taken off in cts_setup.tcl joins the leaf net of the nearest
+# register that shared its net, so that the macro is clocked with the
+# registers around it.
+set block [ord::get_db_block]
+foreach entry $::wrf_detached {
+    lassign $entry iterm registers
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach register $registers {
+        lassign [[$register getInst] getLocation] rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $register
+            set best $distance
+        }
+    }
+    set net [$nearest getNet]
+    $iterm connect $net
+    puts [format "cts_repair: %s/%s joins %s beside %s" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$net getName] [[$nearest getInst] getName]]
+}
+
+# Input registers
+#
+# A register that captures an input port directly needs hold delay for the
+# clock tree's derate spread, which then costs three times as much at SS and
+# breaks the input budget. Each leaf net that clocks mostly such registers is
+# therefore driven from one level higher in the tree, which advances its
+# registers by one buffer delay.
+proc port_driven {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+        }
+    }
+    return ""
+}
+
+set advanced 0
+set leaf_nets {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set data [$inst findITerm D]
+    set clock [$inst findITerm CLK]
+    if {$data eq "NULL" || $clock eq "NULL" || [$data getNet] eq "NULL" || [$clock getNet] eq "NULL"} continue
+    if {[port_driven [$data getNet]]} {
+        dict incr leaf_nets [[$clock getNet] getName]
+    }
+}
+dict for {name count} $leaf_nets {
+    set net [$block findNet $name]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            incr registers
+        }
+    }
+    set leaf [tree_driver $net]
+    if {$leaf eq "" || 2 * $count < $registers} continue
+    set parent [tree_driver [[$leaf findITerm A] getNet]]
+    if {$parent eq ""} continue
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect [[$parent findITerm A] getNet]
+    incr advanced
+    puts [format "cts_repair: %s (%d of %d registers at input ports) advanced past %s" \
+        $name $count $registers [$parent getName]]
+}
+puts "cts_repair: $advanced leaf nets advanced"
+
+# Scan chains in leaf clock order
+source $::env(WRF_FLOW)/scan_reorder.tcl
+
+# Constraints with the tree
+#
+# The SDC is read again with the tree in place, so that the port delays
+# count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(WRF_SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_min_period
+
+# Repair
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Macro clock pins after the top's clock tree
+# ----------------------------------------------------------------------------
+
+# Bank and partition clock pins
+#
+# Each clock pin taken off in cts_setup.tcl joins the net one buffer
+# level above the leaf net of the nearest register that shared its net. The
+# bank is then clocked ahead of its interface registers by one buffer delay,
+# which covers most of its 50 ps input hold time (review finding R3). The
+# partitions are placed again by cts_balance.tcl. The list is emptied, so
+# cts_repair.tcl only repairs.
+set block [ord::get_db_block]
+foreach entry $::wrf_detached {
+    lassign $entry iterm registers
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach register $registers {
+        lassign [[$register getInst] getLocation] rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $register
+            set best $distance
+        }
+    }
+
+    # Only buffers are climbed, so that an inverter or a clock gate keeps the
+    # bank on the net that it shared
+    set net [$nearest getNet]
+    set levels 0
+    while {$levels < $::env(WRF_CTS_ADVANCE)} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set input ""
+        foreach other [[$driver getInst] getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                set input [$other getNet]
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set net $input
+        incr levels
+    }
+    $iterm connect $net
+    puts [format "cts: %s/%s joins %s, %d level(s) above %s" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$net getName] $levels [[$nearest getInst] getName]]
+}
+set ::wrf_detached {}
+
+source $::env(WRF_FLOW)/meerkat_wrf/cts_balance.tcl
+source $::env(WRF_FLOW)/cts_repair.tcl
