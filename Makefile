@@ -15,6 +15,7 @@ include tests/unit/part.mk
 include tests/unit/front.mk
 include tests/unit/cache.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF_OUT := build/signoff
 

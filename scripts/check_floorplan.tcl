@@ -113,6 +113,40 @@ if {$limit eq ""} {
         $utilization $core_area $limit]
 }
 
+# Straight pieces of a routed wire as {layer x0 y0 x1 y1}. A via or patch
+# gives a piece of no length on its layer. Deleting decoders crashed
+# openroad here, so one decoder serves every wire.
+set decoder [odb::dbWireDecoder]
+
+proc wire_segments {wire} {
+    global decoder
+    set segments {}
+    if {$wire eq "NULL"} {
+        return $segments
+    }
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+        set code [$decoder next]
+        if {$code == $odb::dbWireDecoder_END_DECODE} break
+        set layer [$decoder getLayer]
+        if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set previous {}
+        } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $previous]} {
+                lappend segments [list $layer {*}$previous {*}$point]
+            }
+            set previous $point
+        } elseif {[llength $previous] && $code in [list $odb::dbWireDecoder_VIA \
+                $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT]} {
+            lappend segments [list $layer {*}$previous {*}$previous]
+        }
+    }
+    return $segments
+}
+
 # Layers in the database
 set high {}
 foreach net [$block getNets] {
@@ -126,15 +160,11 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            set layer [$shape getTechLayer]
-            if {[$layer getRoutingLevel] > $wanted} {
-                lappend high "[$net getName] on [$layer getName]"
-                break
-            }
+    foreach segment [wire_segments [$net getWire]] {
+        lassign $segment layer
+        if {[$layer getRoutingLevel] > $wanted} {
+            lappend high "[$net getName] on [$layer getName]"
+            break
         }
     }
 }
@@ -353,6 +383,14 @@ if {$level eq "wrf_filter"} {
                     lappend problems "[$net getName] on [$layer getName]"
                     break
                 }
+            }
+        }
+        foreach segment [wire_segments [$net getWire]] {
+            lassign $segment layer ax ay bx by
+            if {[$layer getRoutingLevel] <= 4 && [$layer getRoutingLevel] > 0
+                && min($ax, $bx) < $x1 && max($ax, $bx) > $x0 && min($ay, $by) < $y1 && max($ay, $by) > $y0} {
+                lappend problems "[$net getName] routed on [$layer getName]"
+                break
             }
         }
     }

@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl  Flat timing of the top with its partitions
+# ----------------------------------------------------------------------------
+
+set corner $::env(FLAT_CORNER)
+set mode   $::env(FLAT_MODE)
+set label  "$corner $mode"
+
+set failures 0
+
+proc fail {text} {
+    global failures label
+    incr failures
+    puts "FAIL  flat_timing  $label  $text"
+}
+
+proc capture {command} {
+    sta::redirect_string_begin
+    set status [catch {uplevel 1 $command} message]
+    set text [sta::redirect_string_end]
+    if {$status} {
+        error $message
+    }
+    return $text
+}
+
+# A missing input stops the run before anything is read.
+set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) $::env(FLAT_FILTER_SPEF) \
+    $::env(FLAT_SDC)]
+foreach path $inputs {
+    if {![file readable $path]} {
+        fail "cannot read $path"
+    }
+}
+if {$failures} {
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+# Only the cells' Liberty is read, never the partition's abstract, so that
+# every partition instance is timed from its own gates.
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design meerkat_wrf
+
+set instances [get_cells -quiet $::env(FLAT_INSTANCES)]
+if {[llength $instances] != [llength $::env(FLAT_INSTANCES)]} {
+    fail "found [llength $instances] of the partition instances $::env(FLAT_INSTANCES)"
+}
+foreach instance $instances {
+    if {[get_property $instance is_hierarchical] ne "1"} {
+        fail "[get_full_name $instance] is a leaf cell, not the partition's netlist"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The network keeps its own divider. A flat layout extracted with another
+# divider still matches, because the netlist's escaped names keep their
+# slashes.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $::env(FLAT_INSTANCES) {
+    read_spef -path $instance $::env(FLAT_FILTER_SPEF)
+}
+
+# Unannotated nets are counted from the report's own summary lines.
+set annotation [capture report_parasitic_annotation]
+set unannotated 0
+set summaries 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {Found (\d+) (partially )?unannotated drivers} $line -> count]} {
+        incr unannotated $count
+        incr summaries
+    }
+}
+if {$summaries == 0} {
+    fail "no annotation summary in: $annotation"
+}
+if {$unannotated > $::env(FLAT_UNANNOTATED_MAX)} {
+    fail "$unannotated drivers without parasitics, at most $::env(FLAT_UNANNOTATED_MAX)"
+    set listing [split [capture {report_parasitic_annotation -report_unannotated}] "\n"]
+    puts [join [lrange $listing 0 20] "\n"]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints as sign-off reads them
+# ----------------------------------------------------------------------------
+set ::SIGNOFF_CORNER $corner
+set ::SIGNOFF_ROLE   [expr {$corner eq "FF" ? "fast" : "slow"}]
+set ::SIGNOFF_MODE   $mode
+set ::clock_tree_built 1
+foreach sdc $::env(FLAT_SDC) {
+    source $sdc
+}
+set_propagated_clock [all_clocks]
+
+# Every register must see a clock, also behind the clock gates in shift.
+set unclocked [capture {check_setup -verbose -no_clock}]
+if {[string trim $unclocked] ne ""} {
+    fail "registers without a clock:\n[join [lrange [split $unclocked "\n"] 0 20] "\n"]"
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+# Lines other than the figure's own go to the log, where they are judged
+# with the rest.
+proc figure {command} {
+    set value NaN
+    foreach line [split [capture $command] "\n"] {
+        if {[regexp {^(?:worst slack|tns) (?:max|min) (-?[0-9]+\.[0-9]+)\s*$} $line -> found]} {
+            set value $found
+        } elseif {[string trim $line] ne ""} {
+            puts $line
+        }
+    }
+    if {$value eq "NaN"} {
+        fail "no figure from '$command'"
+    }
+    return $value
+}
+
+set setup_wns [figure "report_worst_slack -max -digits 2"]
+set setup_tns [figure "report_tns -max -digits 2"]
+set hold_wns  [figure "report_worst_slack -min -digits 2"]
+set hold_tns  [figure "report_tns -min -digits 2"]
+
+puts [format "      flat_timing  %-2s %-5s  setup WNS %8s ps  TNS %10s ps   hold WNS %8s ps  TNS %10s ps" \
+    $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns]
+
+foreach {name value} [list "setup WNS" $setup_wns "hold WNS" $hold_wns] {
+    if {$value eq "NaN"} continue
+    if {$value < 0} {
+        fail "$name is $value ps"
+    }
+}
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 2 > $::env(FLAT_REPORT)
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 2 >> $::env(FLAT_REPORT)
+
+if {$failures} {
+    exit 1
+}
+puts "PASS  flat_timing  $label  no negative slack, $unannotated drivers without parasitics"
+exit 0
