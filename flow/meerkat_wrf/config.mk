@@ -92,6 +92,11 @@ export WRF_SCAN_EDGE                 = west
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Repair after the tree works on the worst tenth of the failing endpoints.
+# With all of them it ran 670 passes in 25 minutes at -146 ps without gain,
+# held by clock gate enables whose branches the tree leaves early.
+export TNS_END_PERCENT    = 10
+
 # The SDC is read again after the tree, when the flow has unset SDC_FILE.
 # The banks' and partitions' clock pins are taken off the tree before it is
 # built. Each bank is hung one buffer level above its registers' leaf net,

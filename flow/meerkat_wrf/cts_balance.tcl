@@ -157,8 +157,8 @@ foreach round {1 2} {
 # clock's path from its port to the tree's root is a chain of buffers, and
 # each partition gets a buffer of its own beside its pin, fed from the net of
 # that chain whose arrival is nearest the wanted one less an allowance for
-# the wire. A second pass moves a feed one net along the chain where the
-# registers would still be more than 20 ps off.
+# the wire. Two more passes correct each feed by the offset measured after
+# the wire has been buffered.
 set chain {}
 set net [[$block findBTerm clk_core] getNet]
 while {1} {
@@ -201,26 +201,22 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-foreach pass {1 2} {
+foreach pass {1 2 3} {
     estimate_parasitics -placement
     set updated {}
     foreach entry $feeds {
         lassign $entry inst feed index
         if {$pass == 1} {
             set wanted [expr {$target - $partition_arrival - 60.0}]
-            set index 0
-            for {set i 0} {$i < [llength $chain]} {incr i} {
-                if {[net_arrival [lindex $chain $i]] <= $wanted} {
-                    set index $i
-                }
-            }
         } else {
             set late [expr {[arrival [get_pins [$inst getName]/clk_core]] + $partition_arrival - $target}]
             puts [format "cts_balance: %s registers %.0f ps from the free registers' mean" [$inst getName] $late]
-            if {$late > 20.0 && $index > 0} {
-                incr index -1
-            } elseif {$late < -20.0 && $index < [llength $chain] - 1} {
-                incr index
+            set wanted [expr {[net_arrival [lindex $chain $index]] - $late}]
+        }
+        set index 0
+        for {set i 0} {$i < [llength $chain]} {incr i} {
+            if {[net_arrival [lindex $chain $i]] <= $wanted} {
+                set index $i
             }
         }
         set input [$feed findITerm A]
