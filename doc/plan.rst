@@ -498,3 +498,57 @@ cycle, and ``pred_ready`` is held high. The figure ``samples_per_kcycle`` is
 64 samples per block times the number of blocks, times 1000, over the
 ``clk_core`` cycles from the first descriptor accepted to the last row
 returned. The requirement is at least 2036.
+
+11. RTL Freeze and Outline
+==========================
+
+11.1 Freeze
+-----------
+
+The RTL is frozen at commit ``2dd10df``, the first whose RTL holds every
+change that the first full pass called for (the second review's cases and
+the registered ``axi_rready``). After freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+11.2 Outline from the measured areas
+------------------------------------
+
+The partition's area is measured on its globally routed database of the
+first full pass, whose cells are those of the final database, since
+detailed routing and fill add none that count. The following table derives
+the outline from it at the 53% utilization of the final database.
+
+======================================== ==============
+Item                                     Value
+======================================== ==============
+Standard cells, taps aside               5,502.5 um2 (36,097 cells)
+Window buffers                           3,112.2 um2
+Tap cells                                66 um2
+Total on the final database              8,680.7 um2
+Core at 53%                              16,379 um2
+======================================== ==============
+
+The die is kept near 1.6:1 with the band of 95.04 um, which the banks'
+height of 84 um sets, and the channels of 12 um between the partitions. For
+a partition core of width ``w`` and height ``h``, the die is
+``2(w + 1.08) + 14.16`` wide and ``2(h + 2.16) + 97.2`` high, so a ratio of
+1.6 gives ``w = 1.6 h + 73.06``. With ``w h`` = 16,379 um2 the core height
+is 80.9 um, rounded up to 300 rows. The following table gives the outline.
+
+======================================== ==============
+Item                                     Size (um)
+======================================== ==============
+Partition core                           202.23 x 81.00
+Partition, with margins of 0.54 and 1.08 203.31 x 83.16
+Gap between the partition columns        12.0
+Band height                              95.04
+Die                                      420.78 x 263.52
+Die area                                 110,884 um2
+Aspect ratio                             1.597
+======================================== ==============
+
+The window buffers (33.25 x 46.8 um) and the banks (16.72 x 84 um) fit this
+outline as they fit the first one. The builds of the first full pass used
+the outline of section 8 (die 434.6 x 271.6 um), derived from the first
+synthesis. The next pass builds this outline, which then joins the limits
+as the goal on ``die_area_um2``.

@@ -20,10 +20,14 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 03    wrf_filter  placement    0         0         (10.4)    n/a      n/a     8,255      ``03_filter_constants.rst``
 04    wrf_filter  placement    0         0         (11.6)    n/a      n/a     8,254      ``04_filter_ci_flow.rst``
 05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
+09    meerkat_wrf placement    -29       -163      (8.0)     n/a      n/a     94,803     ``09_top_placement.rst``
+10    meerkat_wrf placement    -18.6     -80       (9.0)     n/a      n/a     94,803     ``10_top_clock_tree.rst``
+10    meerkat_wrf clock tree   -146      -52,764   n/a       n/a      n/a     n/a        ``10_top_clock_tree.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Run 06 (``06_mutants.rst``) is the first mutant and coverage run on the
-RTL, which changed the gather. Run 07 (``07_top_area.rst``) brought the
+RTL, which changed the gather. The clock tree row of run 10 is the repair
+after the tree, which was stopped before it wrote a database. Run 07 (``07_top_area.rst``) brought the
 top's synthesized logic from 56,098 to 42,053 cells without buffers. Hold figures in parentheses are taken with
 ideal clocks. Area is the cell
 area with taps plus the macros' LEF area, at the top with the partitions'

@@ -14,37 +14,47 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ## Status
 
-The RTL is complete at full size and passes the self-checking testbench, its
-mutants and its coverage on both levels. Both levels are synthesized and
-placed on the designed floorplan. Nothing is routed yet, so the design is
-**not signed off**: clock trees, routing, GDS, the full `signoff run`, IR
-drop and the hand-off views are open. The items that are known to miss are
-listed in `signoff/pending`.
+The RTL is complete at full size and **frozen at commit `2dd10df`**
+(`doc/plan.rst`, section 11, which also derives the outline from the
+measured areas: die 420.78 x 263.52 um, 1.6:1). It passes the self-checking
+testbench, its mutants and its coverage on both levels, and the second plan
+review's five cases are in the review table with their tests.
 
-The function figures and the top's cell count were measured on the RTL and
-testbench of commit `ea930f9`, the partition's placement on its RTL of
-commit `aa0c05d` (unchanged since), and the top's placement on the RTL
-before `662410d`, whose tag stage was larger and whose top level has since
-lost a quarter of its cells. The top has not been placed again.
-Slack is at SS with every derate and the setup uncertainty, ideal clocks and
-placement parasitics.
+The first full pass is under way and the design is **not signed off**. The
+partition is placed, has its clock tree and is globally routed with no
+overflow; its detailed routing, views and full `signoff run` are not
+finished in this pass. The top is placed within the setup target, but its
+clock tree spreads the registers' arrivals over about 600 ps, so repair
+after the tree stopped at -146 ps and the top was not routed (run 10). The
+items that are known to miss are listed in `signoff/pending`. The builds of
+this pass use the first outline (die 434.6 x 271.6 um); the next pass builds
+the frozen one.
+
+The function figures were measured on the frozen RTL (CI on commit
+`a7c88f9`), the placed figures on runs 09 and 10 and the partition's
+clock-tree and routing figures on its run of the first full pass. Slack is at
+SS with every derate and the setup uncertainty, with placement parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, sustained workload | at least 2036 samples per 1000 cycles | 2153 | `signoff run --only bench`, run `test=workload` |
-| Testbench runs on the RTL | all pass | 12 of 12 on both levels | `signoff run --only bench` |
-| Mutants caught, top | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff run --only mutants`; misses in `tb/README.rst` |
+| Throughput, sustained workload | at least 2036 samples per 1000 cycles | 2112 | `signoff run --only bench`, run `test=workload` |
+| Testbench runs on the RTL | all pass | 12 of 12 on both levels (17 and 15 checked items) | `signoff run --only bench` |
+| Mutants caught, top | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | `signoff run --only mutants`; misses in `tb/README.rst` |
 | Mutants caught, partition | as above | 30 of 30, 17 of 20 | as above |
-| Coverage, lines and branches | 90% | passes | run 06 |
+| Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
-| Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | 42,053 (45,753 with them) | `make -f flow/flow.mk meerkat_wrf-synth` |
-| Partition worst setup slack, placed | at least -45 ps | +91 ps | run 04 |
-| Top worst setup slack, placed | at least -45 ps | -521 ps (missed) | run 05 |
-| Partition utilization | 53% on the final database | 46.4% at placement | run 04 |
-| Floorplan and scan check | every item passes | passes on both levels | runs 04 and 05 |
+| Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
+| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; -1 ps after global route with its tree | run 04; partition record of this pass |
+| Top worst setup slack | at least -45 ps placed; met routed | -18.6 ps placed; -146 ps after its tree (missed) | runs 09 and 10 |
+| Partition utilization | 53% on the final database | 48.8% after global route | check-floorplan-final |
+| Floorplan and scan check | every item passes | passes on both levels | runs 09 and 10 |
+| Scan shift through every chain | every chain shifts | 32 chains, 39,658 flops pass | `make check-scan-sim` on run 09 |
+| No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
+| Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
+| Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top | `signoff run --only crossings` |
 | Setup and hold at every corner, routed | met | not yet routed | |
 | Static IR drop | 1.0% partition, 2.0% top | not yet analysed | |
-| SLVT share | at most 32% of cells | 22% partition, 17% top, at placement | runs 04 and 05 |
+| SLVT share | at most 32% of cells | 20.9% partition, 9.7% top | check-slvt |
 
 ## Layout of the repository
 
@@ -59,7 +69,7 @@ placement parasitics.
 | `tb/` | The self-checking top-level testbench |
 | `constraints/` | SDC files by mode and the grade's derate script |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks for both levels |
-| `scripts/` | The floorplan and scan check |
+| `scripts/` | The project's own checks: floorplan, layers, scan and reset simulations, flat timing, derates, SLVT share, clock layers |
 | `signoff/` | Sign-off configurations, the locked limits and the open items |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 
@@ -75,16 +85,20 @@ OpenROAD-flow-scripts. `make model` needs the Debian package `rumur`.
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs
 the reference model's own test, every unit bench, `signoff run --only
-lock,design,bench,mutants` on both levels, synthesis and the flow through
-global placement of `wrf_filter` with its checks, the floorplan check on a
-bad input, and `signoff run --early` on both levels.
+lock,design,bench,mutants,coverage` on both levels, synthesis and the flow
+through global placement of `wrf_filter` with its checks, the floorplan
+check on a bad input, and `signoff run --early` on both levels.
 
 | Command | Effect |
 |---|---|
 | `make test` | The CI checks above |
-| `make` | Both levels through placement |
+| `make` | Both levels to GDS and their hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make signoff` | `make`, then `signoff run` on the partition and the top, each in its own folder, then the project's own checks |
+| `make checks` | The project's own checks: reset and scan simulations, flat timing, floorplan, layers, SLVT share, derates, latency |
+| `make checks-bad` | The same checks on bad inputs, each of which must fail |
 | `make cases` | Writes the test cases again from the reference model |
 | `make model` | Runs the Murphi models of the tile cache protocol (outside CI) |
 | `make unit` | The unit benches |
+| `make power-sources` | Writes the bump and contact points for static IR drop from the top's grid |
 
 The build folder is `build/`, which may be a link to a folder elsewhere.
