@@ -52,14 +52,3 @@ foreach macro {fakeram_256x128 fakeram7_64x256} {
     set_timing_derate -late  -cell_delay $macro_late  $views
     set_timing_derate -early -cell_delay $macro_early $views
 }
-
-# ----------------------------------------------------------------------------
-# Partition views
-# ----------------------------------------------------------------------------
-# A partition's timing views are written with this script in force, so their
-# arcs already carry the corner's derates and are not derated again.
-set views [get_lib_cells -quiet */wrf_filter]
-if {[llength $views] > 0} {
-    set_timing_derate -late  -cell_delay 1.0 $views
-    set_timing_derate -early -cell_delay 1.0 $views
-}

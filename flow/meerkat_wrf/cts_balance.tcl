@@ -230,6 +230,33 @@ foreach pass {1 2 3} {
     repair_clock_nets
     detailed_placement
 }
+# A partition that is still early at the end of the chain gets buffers in
+# series ahead of its feed, about 25 ps each at SS.
+estimate_parasitics -placement
+foreach entry $feeds {
+    lassign $entry inst feed index
+    set late [expr {[arrival [get_pins [$inst getName]/clk_core]] + $partition_arrival - $target}]
+    set count [expr {int(round(-$late / 25.0))}]
+    set input [$feed findITerm A]
+    for {set i 0} {$i < $count} {incr i} {
+        set delay [odb::dbInst_create $block $feed_master [$inst getName]_clock_delay_$i]
+        set delay_net [odb::dbNet_create $block [$inst getName]_clock_delay_$i]
+        $delay_net setSigType CLOCK
+        set source [$input getNet]
+        $input disconnect
+        [$delay findITerm A] connect $source
+        [$delay findITerm Y] connect $delay_net
+        $input connect $delay_net
+        lassign [$feed getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set input [$delay findITerm A]
+    }
+    if {$count > 0} {
+        puts [format "cts_balance: %s %.0f ps early, %d buffers ahead of its feed" [$inst getName] [expr {-$late}] $count]
+    }
+}
+detailed_placement
 estimate_parasitics -placement
 foreach entry $feeds {
     lassign $entry inst feed index
