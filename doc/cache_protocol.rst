@@ -570,8 +570,10 @@ before asserting ``rst_core_n`` alone, with at least eight bursts
 outstanding. ``axi_arvalid`` must stay high with the same address until
 ``axi_arready``. No burst may be issued until every burst issued before the
 reset has returned its four beats, and ``axi_rready`` must stay high while
-they return. A descriptor sent in the first cycle in which ``desc_ready``
-is high after the release must be correct.
+they return. ``axi_arready`` stays low for ten ``clk_fabric`` cycles after
+the reset falls, and the waiting address is the next one taken. A
+descriptor sent in the first cycle in which ``desc_ready`` is high after the
+release must be correct.
 
 **T6, fabric reset with lines in flight.** After at least 20 lines have
 been fetched, so that the FIFO pointers are nonzero and have wrapped,

@@ -360,7 +360,9 @@ the following rules.
 * The cache is not coherent with memory. After software changes a frame
   that a slot refers to, or a slot's registers, it must flush the cache
   (``CTRL.FLUSH``) before it sends descriptors that use the slot.
-* A descriptor uses the slot registers as they are when it is accepted.
+* A descriptor uses the slot registers as they are when it is accepted. A
+  register write whose AXI4-Lite write handshake completes after that does
+  not affect it.
 
 Requests can meet on one resource in the following places. Each has a fixed
 outcome.
