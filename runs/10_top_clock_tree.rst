@@ -77,11 +77,44 @@ built again with the same scripts, stood at -146 ps after 530 passes and 28
 minutes (TNS -52.8 ns on 556 endpoints) and was stopped too, so no clock
 tree database of the top was written.
 
-5. Unchecked
+5. Global Routing Trial
+=======================
+
+To see the top's congestion, a copy of the placed database was given the
+same tree without repair and routed globally without incremental repair
+(``FLOW_BUILD=build/top_g``, ``SKIP_INCREMENTAL_REPAIR=1``). The router did
+not converge. After 25 rounds of its extra iterations the congestion
+report held 10,944 overflowing edges with a total overflow of 321,350
+tracks, and the router began to drop the clock nets' non-default rules
+(``GRT-0273`` on 52 nets). It was stopped in its second series of extra
+iterations. The following table splits the overflow.
+
+=========================================== ==============
+Edges whose nets include                    Overflow
+=========================================== ==============
+Clock nets                                  279,833 (87%)
+Gather nets                                 41,085
+All                                         321,350
+=========================================== ==============
+
+The worst edge lay at (64, 150) in the tag stage, with a capacity of 20
+and a usage of 206, all of them clock nets of the tag line gates
+(``clknet_0_u_tags/g_line[*].tag_clk``). By 50 um squares the overflow is
+highest in the band's west end (tags and registers, x 0 to 100 um, 160,000) and around the
+fill unit and gather (x 250 to 350 um, 91,000). The route hook gives every
+clock net that drives no register the layers M6 and M7 alone, as the clock
+layer rule asks above the last buffer level, and at the top that is about
+2,900 nets, most of them the roots of the 370 gated branches and the gates'
+own clock pins that the balancing moved to shared trunk nets. Two layers do
+not hold them. The gather's overflow (capacity 6, usage 7 to 9) lies in the
+banks' pin channels.
+
+6. Unchecked
 ============
 
-The top was not routed in this run, because its timing after the tree is
-far from met. Hold after the tree, congestion and the tree's layers were
-not judged. The tree's spread is the first thing to fix in the next pass,
-for example by building the gated branches first and placing each gate
-near its registers' centre, or by a trunk of the project's own.
+The top was not routed in detail, because its timing after the tree is far
+from met and its global route overflows. Hold after the tree was not
+judged. The tree's spread and the number of gated clock nets held to M6 and M7 are
+the first things to fix in the next pass, for example by fewer, larger
+clock gates at the top, each placed near its registers' centre, by
+building the gated branches first, or by a trunk of the project's own.
