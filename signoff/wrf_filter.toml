@@ -11,6 +11,15 @@ odb   = "build/flow/wrf_filter/results/6_final.odb"
 gds   = "build/flow/wrf_filter/results/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode", "row_header"]
+reason = "test_mode is a port of every level, but the partition has no reset synchronizer for it to bypass; row_header marks the header word, which word 0 of each slot address already marks (design plan, section 4.2)"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
