@@ -19,6 +19,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 02    wrf_filter  placement    -0.21     -0.21     (11.7)    n/a      n/a     8,485      ``02_filter_placement.rst``
 03    wrf_filter  placement    0         0         (10.4)    n/a      n/a     8,255      ``03_filter_constants.rst``
 04    wrf_filter  placement    0         0         (11.6)    n/a      n/a     8,254      ``04_filter_ci_flow.rst``
+08    wrf_filter  routed       -12       -57       -0.3      0        0       8,681      ``08_filter_route.rst``
 05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
 09    meerkat_wrf placement    -29       -163      (8.0)     n/a      n/a     94,803     ``09_top_placement.rst``
 10    meerkat_wrf placement    -18.6     -80       (9.0)     n/a      n/a     94,803     ``10_top_clock_tree.rst``
@@ -27,7 +28,9 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 
 Run 06 (``06_mutants.rst``) is the first mutant and coverage run on the
 RTL, which changed the gather. The clock tree row of run 10 is the repair
-after the tree, which was stopped before it wrote a database. Run 07 (``07_top_area.rst``) brought the
+after the tree, which was stopped before it wrote a database. Run 08's
+figures come from its whole sign-off run with extracted parasitics (setup
+at SS, hold at FF); its DRC count covers the deck's sampled windows. Run 07 (``07_top_area.rst``) brought the
 top's synthesized logic from 56,098 to 42,053 cells without buffers. Hold figures in parentheses are taken with
 ideal clocks. Area is the cell
 area with taps plus the macros' LEF area, at the top with the partitions'
@@ -37,3 +40,5 @@ by threshold voltage (LVT blue, RVT green, SLVT orange).
 .. image:: img/wrf_filter_placed.png
 
 .. image:: img/meerkat_wrf_placed.png
+
+.. image:: img/wrf_filter_routed.png

@@ -21,18 +21,20 @@ testbench, its mutants and its coverage on both levels, and the second plan
 review's five cases are in the review table with their tests.
 
 The first full pass is under way and the design is **not signed off**. The
-partition is placed, has its clock tree and is globally routed with no
-overflow; its detailed routing, views and full `signoff run` are not
-finished in this pass. The top is placed within the setup target, but its
-clock tree spreads the registers' arrivals over about 600 ps, so repair
-after the tree stopped at -146 ps and the top was not routed (run 10). The
-items that are known to miss are listed in `signoff/pending`. The builds of
-this pass use the first outline (die 434.6 x 271.6 um); the next pass builds
-the frozen one.
+partition is routed to GDS (0 router violations) and its first whole `signoff
+run` passed 24 checks, DRC, LVS and IR drop (0.95%) among them, and failed
+setup by 12 ps at SS, slew at its clock root, gate-level simulation from
+all-ones flops and one structure item that is now listed (run 08). The top
+is placed within the setup target, but its clock tree spreads the
+registers' arrivals over about 600 ps, repair after the tree stopped at -146
+ps, and a global routing trial overflowed on its gated clock nets, so the
+top was not routed (run 10). The items that are known to miss are listed
+in `signoff/pending`. The builds of this pass use the first outline (die
+434.6 x 271.6 um); the next pass builds the frozen one.
 
 The function figures were measured on the frozen RTL (CI on commit
 `a7c88f9`), the placed figures on runs 09 and 10 and the partition's
-clock-tree and routing figures on its run of the first full pass. Slack is at
+routed figures on its first whole `signoff run` (run 08). Slack is at
 SS with every derate and the setup uncertainty, with placement parasitics.
 
 | Target | Limit | Measured | Source |
@@ -44,17 +46,19 @@ SS with every derate and the setup uncertainty, with placement parasitics.
 | Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
 | Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
-| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; -1 ps after global route with its tree | run 04; partition record of this pass |
+| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; -12 ps routed at SS, hold -0.3 ps at FF | runs 04 and 08 |
 | Top worst setup slack | at least -45 ps placed; met routed | -18.6 ps placed; -146 ps after its tree (missed) | runs 09 and 10 |
-| Partition utilization | 53% on the final database | 48.8% after global route | check-floorplan-final |
+| Partition utilization | 53% on the final database | 48.8% | run 08 |
 | Floorplan and scan check | every item passes | passes on both levels | runs 09 and 10 |
 | Scan shift through every chain | every chain shifts | 32 chains, 39,658 flops pass | `make check-scan-sim` on run 09 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | not yet routed | |
-| Static IR drop | 1.0% partition, 2.0% top | not yet analysed | |
+| Setup and hold at every corner, routed | met | partition -12 ps setup at SS, -0.3 ps hold at FF; top not routed | run 08 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.95% (VSS), 0.42% (VDD) from the top's contacts; top not routed | run 08 |
 | SLVT share | at most 32% of cells | 20.9% partition, 9.7% top | check-slvt |
+| DRC and LVS, partition | clean | both pass | run 08 |
+| Partition power, workload at TT | (for the top's IR drop) | 28.2 mW, 16.2 mW of it in the window buffers | run 08 |
 
 ## Layout of the repository
 
