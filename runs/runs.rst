@@ -6,7 +6,7 @@
 Flow Runs
 ==========
 
-Every run below used the committed scripts of its day, 8 threads, and the
+Every run below used the committed scripts of its day, 4 to 8 threads, and the
 slow corner with the grade's derates for the timing figures. Slack comes
 from placement parasitics with ideal clocks until a clock tree is built, so
 hold, overflow and DRC are not yet measured. Figures that rest on the
