@@ -81,7 +81,7 @@ wrf_filter-abstract: | $(FILTER_RESULTS)/$(FILTER_ABSTRACT_SOURCE).odb
 # saved database, and a missing database is built first.
 FLOW_LEVELS := wrf_filter meerkat_wrf
 
-.PHONY: $(foreach stage,cts grt route final views handoff,$(addsuffix -$(stage),$(FLOW_LEVELS)))
+.PHONY: $(foreach stage,cts grt route eco final views handoff,$(addsuffix -$(stage),$(FLOW_LEVELS)))
 
 # The databases are kept, though make reaches them through pattern rules.
 .PRECIOUS: $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(FLOW_BUILD)/%/results/$(stage).odb) \
@@ -109,6 +109,22 @@ $(addsuffix -grt,$(FLOW_LEVELS)): %-grt: | $(FLOW_BUILD)/%/results/4_cts.odb
 
 $(addsuffix -route,$(FLOW_LEVELS)): %-route: | $(FLOW_BUILD)/%/results/5_1_grt.odb
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call results,$*)/5_route.odb $(call results,$*)/5_3_route_pre_eco.odb
+	$(MAKE) -f flow/flow.mk $*-eco
+
+# Timing ECO on the routed database (flow/eco.tcl): threshold-voltage swaps
+# at the slow corner, then a hold check at the fast corner in a session of
+# its own (flow/eco_hold.tcl). It starts from the routed database before
+# the ECO, 5_3_route_pre_eco.odb, and its database becomes 5_route.odb.
+$(addsuffix -eco,$(FLOW_LEVELS)): %-eco: | $(FLOW_BUILD)/%/results/5_route.odb
+	test -f $(call results,$*)/5_3_route_pre_eco.odb || \
+		cp $(call results,$*)/5_route.odb $(call results,$*)/5_3_route_pre_eco.odb
+	rm -f $(call results,$*)/5_4_eco.odb $(FLOW_BUILD)/$*/reports/eco_swaps.txt
+	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+		CORNERS= CORNER=WC WRF_DERATE_CORNER=SS
+	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_hold \
+		CORNERS= CORNER=BC WRF_DERATE_CORNER=FF
+	cp $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb
 
 $(addsuffix -final,$(FLOW_LEVELS)): %-final: | $(FLOW_BUILD)/%/results/5_route.odb
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

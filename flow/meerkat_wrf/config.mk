@@ -128,3 +128,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/route.tcl
 # global routing would rebuild much of the tree's neighbourhood. The first
 # routed pass keeps the tree stage's repair.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ECO on the routed database (flow/eco.tcl), with the partition's slew target
+export WRF_ECO_SETUP_TARGET = 10
+export WRF_ECO_SLEW_LIMIT   = 90
+export WRF_ECO_SLEW_MARGIN  = 8
+export WRF_ECO_HOLD_TARGET  = 5

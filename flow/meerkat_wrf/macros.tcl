@@ -60,9 +60,16 @@ foreach {name x y orient} $partition_sites {
 # ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------
-# The eight banks stand east of the keep-out in two groups of four, with the
-# gather between the groups. Within a group the banks are paired, each pair
-# facing its left-edge pins across a shared channel (MY then R0).
+# The eight banks stand at the band's east end in two groups of four, with
+# the gather between the groups. Within a group the banks are paired, each
+# pair facing its left-edge pins across a shared channel (MY then R0).
+#
+# Over a bank only M6 runs east to west (its view blocks M1 to M4 and M8 is
+# power), so the banks are kept off the band's middle, where the partitions'
+# pins, the fabric interface below the north gap and the row bus meet. With
+# the banks just east of the keep-out, the bank data, the row bus, the
+# partitions' outputs and the fill unit all crossed the banks on M6, and
+# global routing overflowed (run 12).
 set band_y0   [expr {$core_y0 + $filter_height}]
 set band_y1   [expr {$core_y1 - $filter_height}]
 set keep_east [expr {[um [$die xMin]] + [um [$die dx]] / 3.0 + 12.0}]
@@ -74,13 +81,18 @@ if {[llength $banks] != 8} {
 set bank_width  [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
 
-set keep_gap     6.0
+set east_gap     4.0
 set pin_channel  8.0
 set gather_width 24.0
 set pair_width   [expr {2 * $bank_width + $pin_channel}]
 set bank_y       [expr {floor((($band_y0 + $band_y1 - $bank_height) / 2.0) / 0.048) * 0.048}]
+set banks_width  [expr {4 * $pair_width + $gather_width}]
+set bank_x0      [expr {floor(($core_x1 - $east_gap - $banks_width) / 0.054) * 0.054}]
+if {$bank_x0 < $keep_east} {
+    error "macros.tcl: the banks would start at $bank_x0 um, west of the keep-out's east edge"
+}
 
-set x [expr {$keep_east + $keep_gap}]
+set x $bank_x0
 foreach pair {0 1 2 3} {
     set west_bank [lindex $banks [expr {2 * $pair}]]
     set east_bank [lindex $banks [expr {2 * $pair + 1}]]
