@@ -427,9 +427,16 @@ The die is 434.6 x 271.6 um, 1.60:1. The band holds the top units in data
 flow order. The descriptor input, footprint unit, tags and registers are at
 the west end. The keep-out for the process and aging monitor (24 x 24 um,
 centered a third of the way in from the west edge at mid-height) has no
-rows, no cells and no M1 to M4 shapes. The banks stand 6 um east of it as
-four pairs, each pair facing an 8 um pin channel, with 24 um for the gather
-between the two groups of four. The AXI4 pins and ``clk_fabric`` are on M7
+rows, no cells and no M1 to M4 shapes. The banks stand at the band's east
+end, 4 um from the core edge, as four pairs, each pair facing an 8 um pin
+channel, with 24 um for the gather between the two groups of four. Over a
+bank only M6 runs east to west, because the bank's view blocks M1 to M4 and
+M8 carries power. With the banks just east of the keep-out (6 um), as the
+builds up to run 12 had them, they covered the band's middle, where the
+partitions' pins, the fabric interface below the north gap, the row bus and
+the partitions' outputs meet, and all of these crossed the banks on M6;
+global routing overflowed there (run 12). From run 14 the band's middle is
+free of banks. The AXI4 pins and ``clk_fabric`` are on M7
 along about 40 um of the north edge, centered on the gap between
 ``u_filter0`` and ``u_filter1`` (review finding R4). The ``pred_`` pins are
 on the east edge, the ``desc_``, ``lite_`` and test pins on the west edge.

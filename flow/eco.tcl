@@ -17,6 +17,7 @@
 #
 # The swaps speed up paths at every corner, so eco_hold.tcl then checks hold
 # at the fast corner in a session of its own and fails the stage on a miss.
+# Both read the parasitics that eco_extract.tcl wrote.
 # The list of swaps is written to reports/eco_swaps.txt.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -27,11 +28,7 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 source $::env(WRF_SDC_FILE)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_slow.spef
-write_spef $spef
-read_spef $spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 
 set setup_target $::env(WRF_ECO_SETUP_TARGET)
 set slew_margin  [expr {$::env(WRF_ECO_SLEW_MARGIN) / 100.0}]

@@ -2,8 +2,8 @@
 # eco_hold.tcl  Hold at the fast corner after the ECO's swaps
 # ----------------------------------------------------------------------------
 
-# A session of its own at the fast corner, with its derates and extracted
-# parasitics. Every endpoint on a path that the ECO changed must keep its
+# A session of its own at the fast corner, with its derates and the
+# parasitics that eco_extract.tcl wrote. Every endpoint on a path that the ECO changed must keep its
 # hold slack at WRF_ECO_HOLD_TARGET (ps) or more, and the stage fails
 # otherwise. The endpoints are the setup endpoints named in eco_swaps.txt and
 # the fanout endpoints of each swapped cell.
@@ -16,11 +16,7 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 source $::env(WRF_SDC_FILE)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_fast.spef
-write_spef $spef
-read_spef $spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 
 set swaps_file $::env(REPORTS_DIR)/eco_swaps.txt
 if {![file exists $swaps_file]} {

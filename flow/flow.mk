@@ -112,14 +112,17 @@ $(addsuffix -route,$(FLOW_LEVELS)): %-route: | $(FLOW_BUILD)/%/results/5_1_grt.o
 	cp $(call results,$*)/5_route.odb $(call results,$*)/5_3_route_pre_eco.odb
 	$(MAKE) -f flow/flow.mk $*-eco
 
-# Timing ECO on the routed database (flow/eco.tcl): threshold-voltage swaps
-# at the slow corner, then a hold check at the fast corner in a session of
+# Timing ECO on the routed database (flow/eco.tcl): an extraction in a
+# session of its own (flow/eco_extract.tcl), threshold-voltage swaps at the
+# slow corner, then a hold check at the fast corner in a session of
 # its own (flow/eco_hold.tcl). It starts from the routed database before
 # the ECO, 5_3_route_pre_eco.odb, and its database becomes 5_route.odb.
 $(addsuffix -eco,$(FLOW_LEVELS)): %-eco: | $(FLOW_BUILD)/%/results/5_route.odb
 	test -f $(call results,$*)/5_3_route_pre_eco.odb || \
 		cp $(call results,$*)/5_route.odb $(call results,$*)/5_3_route_pre_eco.odb
-	rm -f $(call results,$*)/5_4_eco.odb $(FLOW_BUILD)/$*/reports/eco_swaps.txt
+	rm -f $(call results,$*)/5_4_eco.odb $(call results,$*)/5_4_eco.spef $(FLOW_BUILD)/$*/reports/eco_swaps.txt
+	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
+		CORNERS= CORNER=WC WRF_DERATE_CORNER=SS
 	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		CORNERS= CORNER=WC WRF_DERATE_CORNER=SS
 	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_hold \

@@ -264,6 +264,83 @@ foreach entry $feeds {
     puts [format "cts_balance: %s registers %.0f ps from the free registers' mean" [$inst getName] $late]
 }
 
+# ----------------------------------------------------------------------------
+# clk_lite
+# ----------------------------------------------------------------------------
+# clk_lite is timed as generated from clk_core with its rising edges aligned
+# at the two ports, so its tree must reach its registers with clk_core's. Its
+# own tree of 96 registers is short, and its registers were clocked about
+# 560 ps before clk_core's: the register file's paths from clk_lite to
+# clk_core then missed hold by up to 596 ps on 6,705 endpoints, and the hold
+# repair ran over 4,000 passes (run 14). A chain of buffers between the port
+# and the tree delays the whole tree instead, set in two passes from the
+# measured arrivals.
+set lite_port [$block findBTerm clk_lite]
+if {$lite_port eq "NULL" || [$lite_port getNet] eq "NULL"} {
+    error "cts_balance.tcl: no clk_lite port net"
+}
+set lite_root [$lite_port getNet]
+set lite_end  $lite_root
+set lite_chain {}
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    set lite_registers [clocked_registers $lite_root]
+    if {![llength $lite_registers]} {
+        error "cts_balance.tcl: no register behind clk_lite"
+    }
+    set lite_mean [mean [lmap register $lite_registers {arrival [get_pins $register]}]]
+    set early [expr {$target - $lite_mean}]
+    if {$pass == 1} {
+        set stage 25.0
+    } else {
+        # The stage delay measured on the chain of the first pass
+        set stage [expr {[llength $lite_chain] ? ($lite_mean - $lite_first) / [llength $lite_chain] : 25.0}]
+    }
+    set count [expr {max(0, int(round($early / $stage)))}]
+    puts [format "cts_balance: clk_lite registers %.0f ps before clk_core's mean (%d registers), %d buffers of %.1f ps added" \
+        $early [llength $lite_registers] $count $stage]
+    if {$pass == 1} {
+        set lite_first $lite_mean
+    }
+    if {$count == 0} break
+
+    # The buffers go in at the end of the chain, the port net at first: the
+    # chain's last net drives the first new buffer, and the last new buffer
+    # drives what that net drove before.
+    set loads {}
+    foreach iterm [$lite_end getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set box [$lite_port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set previous $lite_end
+    for {set i 0} {$i < $count} {incr i} {
+        set index [llength $lite_chain]
+        set delay [odb::dbInst_create $block $feed_master clk_lite_delay_$index]
+        set delay_net [odb::dbNet_create $block clk_lite_delay_$index]
+        $delay_net setSigType CLOCK
+        [$delay findITerm A] connect $previous
+        [$delay findITerm Y] connect $delay_net
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        lappend lite_chain $delay
+        set previous $delay_net
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $previous
+    }
+    set lite_end $previous
+    detailed_placement
+}
+estimate_parasitics -placement
+set lite_mean [mean [lmap register [clocked_registers $lite_root] {arrival [get_pins $register]}]]
+puts [format "cts_balance: clk_lite registers %.0f ps from clk_core's mean, %d delay buffers" \
+    [expr {$lite_mean - $target}] [llength $lite_chain]]
+
 # The moved pins lengthen some tree nets. report_clock_skew is left out
 # here, because it crashed on the edited tree (signal 6 in
 # ClkSkews::reportClkSkew).
