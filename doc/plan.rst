@@ -546,8 +546,9 @@ Total on the final database              8,680.7 um2
 Core at 53%                              16,379 um2
 ======================================== ==============
 
-The die is kept near 1.6:1 with the band of 95.04 um, which the banks'
-height of 84 um sets, and the channels of 12 um between the partitions. For
+The die was first kept near 1.6:1 with the band of 95.04 um, which the
+banks' height of 84 um sets, and the channels of 12 um between the
+partitions. For
 a partition core of width ``w`` and height ``h``, the die is
 ``2(w + 1.08) + 14.16`` wide and ``2(h + 2.16) + 97.2`` high, so a ratio of
 1.6 gives ``w = 1.6 h + 73.06``. With ``w h`` = 16,379 um2 the core height
@@ -565,8 +566,25 @@ Die area                                 110,884 um2
 Aspect ratio                             1.597
 ======================================== ==============
 
+That band left 5.5 um of rows above and below the banks, where only M2, M4
+and M6 run east to west (over a bank only M6), and at the frozen outline
+the top's global routing overflowed by 1 or 2 horizontal tracks an edge
+above and below the west bank group (run 14). From run 14 the band is
+103.68 um (384 rows, 9.8 um above and below the banks), which changes the
+die and leaves the partition as it is:
+
+======================================== ==============
+Item                                     Size (um)
+======================================== ==============
+Band height, from run 14                 103.68
+Die, from run 14                         420.78 x 272.16
+Die area, from run 14                    114,519 um2
+Aspect ratio, from run 14                1.546
+======================================== ==============
+
 The window buffers (33.25 x 46.8 um) and the banks (16.72 x 84 um) fit this
 outline as they fit the first one. The builds of the first full pass used
 the outline of section 8 (die 434.6 x 271.6 um), derived from the first
-synthesis. The builds from run 11 on use this outline, which then joins the limits
-as the goal on ``die_area_um2``.
+synthesis. The builds from run 11 on use this outline, with the taller
+band from run 14, which then joins the limits as the goal on
+``die_area_um2``.

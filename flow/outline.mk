@@ -10,8 +10,12 @@ FILTER_HEIGHT  = 83.16
 FILTER_MARGIN_X = 0.54
 FILTER_MARGIN_Y = 1.08
 
-# Top: two rows of partitions around the band, 12 um between columns
-BAND_HEIGHT    = 95.04
+# Top: two rows of partitions around the band, 12 um between columns. The
+# band is 103.68 um (384 rows) from run 14: at 95.04 um global routing
+# overflowed by 1 or 2 horizontal tracks an edge above and below the west
+# bank group, which leaves only M6 for east-west wires across the banks
+# (design plan, section 11.2).
+BAND_HEIGHT    = 103.68
 COLUMN_GAP     = 12.0
 EDGE_MARGIN    = 1.08
 

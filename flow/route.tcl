@@ -6,7 +6,15 @@
 #
 # The global router gives the clock range to clock nets that drive no
 # register, which are the nets above the last buffer level. Leaf nets keep
-# the signal layers.
+# the signal layers. A level may route those nets on a wider range than its
+# clock-layer rule (WRF_CLOCK_ROUTE_LAYERS); the clock-layer check still
+# holds it to WRF_CLOCK_LAYERS.
+if {[info exists ::env(WRF_CLOCK_ROUTE_LAYERS)] && $::env(WRF_CLOCK_ROUTE_LAYERS) ne ""} {
+    set clock_route_layers $::env(WRF_CLOCK_ROUTE_LAYERS)
+} else {
+    set clock_route_layers $::env(WRF_CLOCK_LAYERS)
+}
+puts "route.tcl: clock nets above the last buffer level on $clock_route_layers"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(WRF_CLOCK_LAYERS)
+    -clock $clock_route_layers
 

@@ -8,8 +8,8 @@ wrf_filter,excepted_endpoints,0
 wrf_filter,exceptions,4
 wrf_filter,hold_slack_ns,0.000422
 wrf_filter,period_ns,0.909
-wrf_filter,power_mw,28.4173
-wrf_filter,setup_slack_ns,-0.009503
+wrf_filter,power_mw,28.4183
+wrf_filter,setup_slack_ns,0.004957
 wrf_filter,synth_cells,29563
 wrf_filter,timed_endpoints,27422
 wrf_filter,wire_length_um,254311

@@ -124,6 +124,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/route.tcl
 
+# Held to M6 and M7, the upper clock nets overflowed global routing by
+# 421,381 tracks at its fifth extra iteration and by 429,683 at its tenth,
+# nearly all of it on edges crossed by the gated branches (tag lines, register
+# lanes) in the band's dense west; on M2 to M7 the same database overflowed by
+# 18,471, 1 or 2 tracks an edge over the west bank group (run 14). The top
+# therefore routes them on M2 to M7 and misses its clock-layer rule
+# (WRF_CLOCK_LAYERS, M6-M7), which stays the one that the check applies.
+export WRF_CLOCK_ROUTE_LAYERS = M2-M7
+
+# A residue of overflow is left to the detailed router rather than stopping
+# the flow; the global router's report gives the figure for the run record.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # The top's timing after the tree is still far from met, and repair after
 # global routing would rebuild much of the tree's neighbourhood. The first
 # routed pass keeps the tree stage's repair.
