@@ -253,7 +253,8 @@ check_clock_layers = CHECK_ODB=$(call results,$(1))/6_final.odb CHECK_CLOCK_LAYE
 	openroad -no_init -exit scripts/check_clock_layers.tcl
 
 check-clock-layers:
-	$(foreach level,$(CHECK_LEVELS),$(call check_clock_layers,$(level),$(call clock_layers,$(level))) &&) true
+	status=0; $(foreach level,$(CHECK_LEVELS),$(call check_clock_layers,$(level),$(call clock_layers,$(level))) || status=1;) \
+	exit $$status
 
 # The partition's tree held to M2-M3 must fail.
 check-clock-layers-bad:

@@ -309,6 +309,6 @@ check-flat-timing-bad:
 # ----------------------------------------------------------------------------
 # All checks, and each one on its bad input
 # ----------------------------------------------------------------------------
-checks: check-reset-sim check-scan-sim check-flat-timing check-targets
+checks: check-reset-sim check-scan-sim check-flat-timing check-targets check-clock-layers
 
-checks-bad: check-reset-sim-bad check-scan-sim-bad check-flat-timing-bad check-targets-bad
+checks-bad: check-reset-sim-bad check-scan-sim-bad check-flat-timing-bad check-targets-bad check-clock-layers-bad

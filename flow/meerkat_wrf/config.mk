@@ -135,7 +135,10 @@ export WRF_CLOCK_ROUTE_LAYERS = M2-M7
 
 # A residue of overflow is left to the detailed router rather than stopping
 # the flow; the global router's report gives the figure for the run record.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# On a trial of run 15 the overflow was 3,001 tracks after 10 extra
+# iterations, 2,089 after 15, 2,214 after 20 and 1,713 after 25, at about two
+# minutes an iteration, so the stage stops after 15.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # The top's timing after the tree is still far from met, and repair after
 # global routing would rebuild much of the tree's neighbourhood. The first
