@@ -18,3 +18,21 @@ puts "route.tcl: clock nets above the last buffer level on $clock_route_layers"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $clock_route_layers
 
+
+# Clock non-default rules
+#
+# Where WRF_CLOCK_NDR is 0, the tree's non-default rules (double spacing on
+# its upper nets) are taken off before global routing. At the top, with
+# overflow left after its extra iterations, the global router dropped the
+# rule from one clock net at a time and ran its 15 iterations again for each
+# (GRT-0273), three rounds in 40 minutes before the run was stopped (run 15).
+if {[info exists ::env(WRF_CLOCK_NDR)] && !$::env(WRF_CLOCK_NDR)} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "route.tcl: non-default rules taken off $cleared nets"
+}

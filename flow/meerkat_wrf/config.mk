@@ -112,6 +112,8 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export WRF_CTS_DETACH        ?= $(BANK_RAM) wrf_filter
 export WRF_FILTER_VIEWS       = $(FILTER_VIEWS)
 export WRF_CTS_ADVANCE       ?= 0
+export WRF_CTS_BUFFERED       = $(BANK_RAM)
+export WRF_CTS_BANK_BUFFER   ?=
 export PRE_CTS_TCL            = $(WRF_FLOW)/cts_setup.tcl
 export WRF_CTS_GATES          = $(WRF_FLOW)/meerkat_wrf/cts_gates.tcl
 export WRF_GATE_REGISTERS     = 32
@@ -132,13 +134,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/route.tcl
 # therefore routes them on M2 to M7 and misses its clock-layer rule
 # (WRF_CLOCK_LAYERS, M6-M7), which stays the one that the check applies.
 export WRF_CLOCK_ROUTE_LAYERS = M2-M7
+export WRF_CLOCK_NDR          = 0
 
 # A residue of overflow is left to the detailed router rather than stopping
 # the flow; the global router's report gives the figure for the run record.
 # On a trial of run 15 the overflow was 3,001 tracks after 10 extra
 # iterations, 2,089 after 15, 2,214 after 20 and 1,713 after 25, at about two
-# minutes an iteration, so the stage stops after 15.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# minutes an iteration, and on run 15's own tree 1,476 after 10, so the
+# stage stops after 10. The tree's non-default rules are taken off first
+# (WRF_CLOCK_NDR, flow/route.tcl).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # The top's timing after the tree is still far from met, and repair after
 # global routing would rebuild much of the tree's neighbourhood. The first

@@ -50,7 +50,40 @@ foreach entry $::wrf_detached {
     $iterm connect $net
     puts [format "cts: %s/%s joins %s, %d level(s) above %s" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$net getName] $levels [[$nearest getInst] getName]]
+
+    # A bank of a master in WRF_CTS_BUFFERED gets a buffer of its own, of the
+    # cell WRF_CTS_BANK_BUFFER, at its clock pin and driven from the net
+    # above that leaf net. The bank then hangs one buffer below the leaf
+    # buffer's input, as its registers do, instead of loading the leaf net:
+    # with four banks on one leaf net, 83 um apart, the last bank's clock
+    # came 176 ps after the leaf buffer's output at FF, and the banks' input
+    # hold missed by up to 134 ps after the tree's repair (run 15).
+    set master [[$iterm getInst] getMaster]
+    if {$::env(WRF_CTS_BANK_BUFFER) ne "" && [$master getName] in $::env(WRF_CTS_BUFFERED)} {
+        set leaf [$net getFirstOutput]
+        if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+            error "cts.tcl: [$net getName] has no buffer driver for [[$iterm getInst] getName]"
+        }
+        set parent [[[$leaf getInst] findITerm A] getNet]
+        set cell [[ord::get_db] findMaster $::env(WRF_CTS_BANK_BUFFER)]
+        if {$cell eq "NULL"} {
+            error "cts.tcl: no master $::env(WRF_CTS_BANK_BUFFER)"
+        }
+        set name [string map {/ _} [[$iterm getInst] getName]]_clkbuf
+        set buffer [odb::dbInst_create $block $cell $name]
+        set bank_net [odb::dbNet_create $block ${name}_net]
+        $bank_net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $bank_net
+        $iterm disconnect
+        $iterm connect $bank_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "cts: %s drives %s/%s from %s, above %s" $name [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [$parent getName] [[$leaf getInst] getName]]
+    }
 }
+global_connect
 set ::wrf_detached {}
 
 source $::env(WRF_FLOW)/meerkat_wrf/cts_balance.tcl
