@@ -36,3 +36,21 @@ if {[info exists ::env(WRF_CLOCK_NDR)] && !$::env(WRF_CLOCK_NDR)} {
     }
     puts "route.tcl: non-default rules taken off $cleared nets"
 }
+
+# Congestion left to the detailed router
+#
+# Where WRF_GRT_ALLOW_CONGESTION is 1, every global_route call of the stage
+# gets -allow_congestion, the incremental ones after the repairs too: the
+# stage's own arguments reach only its first call, and its last incremental
+# call stopped the top with GRT-0116 (run 15).
+if {[info exists ::env(WRF_GRT_ALLOW_CONGESTION)] && $::env(WRF_GRT_ALLOW_CONGESTION)
+    && [info commands ::wrf_global_route] eq ""} {
+    rename ::global_route ::wrf_global_route
+    proc ::global_route {args} {
+        if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        uplevel 1 [list ::wrf_global_route {*}$args]
+    }
+    puts "route.tcl: global routing allows congestion in every call"
+}

@@ -113,7 +113,12 @@ export WRF_CTS_DETACH        ?= $(BANK_RAM) wrf_filter
 export WRF_FILTER_VIEWS       = $(FILTER_VIEWS)
 export WRF_CTS_ADVANCE       ?= 0
 export WRF_CTS_BUFFERED       = $(BANK_RAM)
-export WRF_CTS_BANK_BUFFER   ?=
+# A buffer of its own for each bank clock pin (meerkat_wrf/cts.tcl). Run 15's
+# routed top was built without it; on a copy of its placed database the
+# tree stage with it took the worst hold slack at FF in the functional mode
+# from -133.7 ps (bank u_bank7's address pins) to -76.1 ps (scan inputs in
+# the tag unit), and left setup at -54.5 ps.
+export WRF_CTS_BANK_BUFFER   ?= BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(WRF_FLOW)/cts_setup.tcl
 export WRF_CTS_GATES          = $(WRF_FLOW)/meerkat_wrf/cts_gates.tcl
 export WRF_GATE_REGISTERS     = 32
@@ -144,6 +149,7 @@ export WRF_CLOCK_NDR          = 0
 # stage stops after 10. The tree's non-default rules are taken off first
 # (WRF_CLOCK_NDR, flow/route.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export WRF_GRT_ALLOW_CONGESTION = 1
 
 # The top's timing after the tree is still far from met, and repair after
 # global routing would rebuild much of the tree's neighbourhood. The first
