@@ -47,6 +47,15 @@ if {[info exists ::env(WRF_GRT_ALLOW_CONGESTION)] && $::env(WRF_GRT_ALLOW_CONGES
     && [info commands ::wrf_global_route] eq ""} {
     rename ::global_route ::wrf_global_route
     proc ::global_route {args} {
+        # With no repair and no power recovery the stage changes nothing
+        # between its incremental calls, and after an incremental pair with
+        # -allow_congestion the parasitics estimate found no routes
+        # (EST-0005, run 15): the pair is skipped.
+        if {("-start_incremental" in $args || "-end_incremental" in $args)
+            && $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
+            puts "route.tcl: global_route $args skipped, nothing changed"
+            return
+        }
         if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
             lappend args -allow_congestion
         }

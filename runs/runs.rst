@@ -22,17 +22,29 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 08    wrf_filter  routed       -12       -57       -0.3      0        0       8,681      ``08_filter_route.rst``
 11    wrf_filter  routed       +0.8      0         -0.035    0        0       8,742      ``11_filter_frozen_outline.rst``
 13    wrf_filter  routed       -9.5      -13       +0.4      0        0       8,788      ``13_filter_rebuilt.rst``
+14    wrf_filter  routed       +5.0      0         +0.4      0        0       n/a        ``14_eco_and_top_band.rst``
+15    wrf_filter  routed       +4.6      0         +6.0      0        0       8,767      ``15_full_pass.rst``
 05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
 09    meerkat_wrf placement    -29       -163      (8.0)     n/a      n/a     94,803     ``09_top_placement.rst``
 10    meerkat_wrf placement    -18.6     -80       (9.0)     n/a      n/a     94,803     ``10_top_clock_tree.rst``
 10    meerkat_wrf clock tree   -146      -52,764   n/a       n/a      n/a     n/a        ``10_top_clock_tree.rst``
 12    meerkat_wrf placement    -68.2     -131      (n/a)     n/a      n/a     n/a        ``12_top_tree_and_congestion.rst``
 12    meerkat_wrf clock tree   -72.7     -5,572    -102.6    99,389   n/a     n/a        ``12_top_tree_and_congestion.rst``
+14    meerkat_wrf placement    +5.24     0         (8.96)    n/a      n/a     n/a        ``14_eco_and_top_band.rst``
+14    meerkat_wrf clock tree   -31.7     -36,000   -116.9    18,471   n/a     n/a        ``14_eco_and_top_band.rst``
+15    meerkat_wrf placement    +32.6     0         (8.8)     n/a      n/a     n/a        ``15_full_pass.rst``
+15    meerkat_wrf clock tree   -54.5     -366      -151.3    1,208    n/a     n/a        ``15_full_pass.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
-Runs 11 to 13 use the frozen outline. Run 12's overflow is the global
+Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
+partition with the top's band at 95.04 um (run 14) and 103.68 um (run 15).
+Run 12's overflow is the global
 router's at its fifth extra iteration with the clock nets on M2 to M7; with
-them on M6 and M7 it was 368,482. Its hold figure is at FF with placement
+them on M6 and M7 it was 368,482. Run 14's is at the fifth extra iteration
+with the clock nets on M2 to M7, and run 15's is the global routing stage's
+final report after ten, on the same layers, with the tree's non-default
+rules taken off. The partition rows of runs 14 and 15 come from whole
+sign-off runs; run 15's ended in SIGNOFF PASS. Its hold figure is at FF with placement
 parasitics. The area of runs 11 and 13 is the routed design area that the
 flow reports. Run 06 (``06_mutants.rst``) is the first mutant and coverage run on the
 RTL, which changed the gather. The clock tree row of run 10 is the repair

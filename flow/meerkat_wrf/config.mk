@@ -151,6 +151,11 @@ export WRF_CLOCK_NDR          = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export WRF_GRT_ALLOW_CONGESTION = 1
 
+# ASAP7 has no antenna rules and no diode cell, so antenna repair changes
+# nothing, but with overflow left it dropped the global routes and the
+# stage's last parasitics estimate stopped with EST-0005 (run 15).
+export SKIP_ANTENNA_REPAIR = 1
+
 # The top's timing after the tree is still far from met, and repair after
 # global routing would rebuild much of the tree's neighbourhood. The first
 # routed pass keeps the tree stage's repair.

@@ -10,36 +10,37 @@ order. It is built on ASAP7 at 1.1 GHz under an automotive grade with a
 15-year powered-on mission profile, from Verilog RTL through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Top level after its clock tree](runs/img/meerkat_wrf_cts.png)
+![Top level after its clock tree, run 15 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_cts_run15.png)
 
 ## Status
 
 The RTL is complete at full size and **frozen at commit `2dd10df`**
 (`doc/plan.rst`, section 11, which also derives the outline from the
-measured areas: die 420.78 x 263.52 um, 1.6:1). It passes the self-checking
-testbench, its mutants and its coverage on both levels, and the second plan
-review's five cases are in the review table with their tests.
+measured areas; from run 15 the top's band is 103.68 um, which makes the die
+420.78 x 272.16 um, 1.55:1). It passes the self-checking testbench, its
+mutants and its coverage on both levels, and the second plan review's five
+cases are in the review table with their tests.
 
-The first full pass is under way and the design is **not signed off**.
-Both levels are now built at the frozen outline. The partition is routed to
-GDS with 0 router violations, and its last whole `signoff run` passed 24
-checks, DRC, LVS, IR drop (0.96%), equivalence and the gate-level
-simulations among them. It misses setup by 9.5 ps at SS on four row inputs
-and the slew limit on two output ports by up to 7 ps (run 13). The top is
-placed and has its clock tree, with the clock gates cloned, placed at their
-registers and sized, but after the tree's repair it misses setup by 72.7
-ps and hold by 102.6 ps with placement parasitics, and global routing
-overflows: by 368,482 tracks with its clock nets held to M6 and M7, and by
-99,389 with them on every layer, the rest over the eight banks, which
-block M1 to M4 across 190 um of the band (run 12). The top is therefore
-not routed, `make signoff` has not run end to end, and the next pass has
-to rework the band's floorplan and the gated clock branches. The items that
-are known to miss are listed in `signoff/pending`.
+The first full pass is under way. **The partition is signed off**: run 15
+rebuilt it from synthesis with the committed scripts, and its whole
+`signoff run` ended in SIGNOFF PASS (27 checks: setup +4.6 ps at SS, hold
++6.0 ps at FF, IR drop 0.91% from the top's contacts, DRC and LVS clean).
+Two of the project's own targets still miss on it: utilization (53.5%
+against 53%) and the clock-layer rule (131 short pieces of 71 upper clock
+nets on M4).
+
+**The top is not signed off.** In run 15 it placed at +32.6 ps with ideal
+clocks; after its tree it misses setup by 54.5 ps and hold by 151.3 ps with
+placement parasitics, and its global routing leaves 1,208 tracks of
+overflow with the upper clock nets on M2 to M7, so it misses its clock-layer
+rule (M6-M7), which on M6-M7 alone overflowed by over 420,000 tracks (run
+14). TOP_ROUTE_STATUS The items that are known to miss are listed in
+`signoff/pending`.
 
 The function figures were measured on the frozen RTL (CI on commit
-`a7c88f9`, and the bench again in run 13), the partition's figures on its
-whole `signoff run` of run 13 and the top's on run 12. Slack is at SS (setup)
-and FF (hold) with every derate and the setup uncertainty.
+`a7c88f9`, and the bench again in runs 13 and 15), the partition's figures
+on its whole `signoff run` of run 15 and the top's on run 15. Slack is at
+SS (setup) and FF (hold) with every derate and the setup uncertainty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,21 +51,21 @@ and FF (hold) with every derate and the setup uncertainty.
 | Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
 | Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
-| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; -9.5 ps routed at SS (4 endpoints), hold +0.4 ps at FF | runs 04 and 13 |
-| Top worst setup slack | at least -45 ps placed; met routed | -68.2 ps placed (missed); -72.7 ps after its tree, hold -102.6 ps | run 12 |
-| Partition utilization | 53% on the final database | 53.7% | run 13 |
-| Floorplan and scan check | every item passes | passes on both placed levels; the routed partition fails utilization only | runs 12 and 13 |
+| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +4.6 ps routed at SS, hold +6.0 ps at FF | runs 04 and 15 (`signoff run`) |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed; -54.5 ps after its tree, hold -151.3 ps | run 15 |
+| Partition utilization | 53% on the final database | 53.5% (missed) | run 15 |
+| Floorplan and scan check | every item passes | passes on both placed levels; the routed partition fails utilization only | runs 12 and 15 |
 | Scan shift through every chain | every chain shifts | 32 chains, 39,658 flops pass | `make check-scan-sim` on run 09 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 217 shapes of 76 nets on M4; top not routed | `make -f flow/flow.mk check-clock-layers`, run 13 |
-| Top global routing | no overflow | 99,389 tracks over (clock nets on M2-M7), 368,482 (on M6-M7) | run 12 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 131 shapes of 71 nets on M4 (missed); top routed on M2-M7 (missed) | `make check-clock-layers`, run 15 |
+| Top global routing | no overflow | 1,208 tracks over, clock nets on M2-M7 (missed) | run 15 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition -9.5 ps setup at SS, hold met; top not routed | run 13 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.96% (VSS), 0.92% (VDD) from the top's contacts; top not routed | run 13 |
-| SLVT share | at most 32% of cells | 20.6% partition routed, 10.9% top after its tree | `scripts/check_vt.tcl` on runs 13 and 12 |
-| DRC and LVS, partition | clean | both pass | run 13 |
-| Partition power, workload at TT | (for the top's IR drop) | 28.4 mW | run 13 |
+| Setup and hold at every corner, routed | met | partition met (+4.6 ps setup, +6.0 ps hold); top TOP_ROUTED_SLACK | run 15 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.91% (VSS), 0.88% (VDD) from the top's contacts; top TOP_IR | run 15 |
+| SLVT share | at most 32% of cells | 20.7% partition routed, 9.8% top after its tree | `scripts/check_vt.tcl` on run 15 |
+| DRC and LVS, partition | clean | both pass | run 15 |
+| Partition power, workload at TT | (for the top's IR drop) | 28.36 mW | run 15 |
 
 ## Layout of the repository
 
@@ -104,7 +105,7 @@ check on a bad input, and `signoff run --early` on both levels.
 | `make test` | The CI checks above |
 | `make` | Both levels to GDS and their hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
 | `make signoff` | `make`, then `signoff run` on the partition and the top, each in its own folder, then the project's own checks |
-| `make checks` | The project's own checks: reset and scan simulations, flat timing, floorplan, layers, SLVT share, derates, latency |
+| `make checks` | The project's own checks: reset and scan simulations, flat timing, floorplan, layers, SLVT share, derates, latency, clock layers |
 | `make checks-bad` | The same checks on bad inputs, each of which must fail |
 | `make cases` | Writes the test cases again from the reference model |
 | `make model` | Runs the Murphi models of the tile cache protocol (outside CI) |
