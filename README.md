@@ -34,7 +34,9 @@ clocks; after its tree it misses setup by 54.5 ps and hold by 151.3 ps with
 placement parasitics, and its global routing leaves 1,208 tracks of
 overflow with the upper clock nets on M2 to M7, so it misses its clock-layer
 rule (M6-M7), which on M6-M7 alone overflowed by over 420,000 tracks (run
-14). TOP_ROUTE_STATUS The items that are known to miss are listed in
+14). The top's detailed routing was started on that database at the end of
+run 15 and its result is not recorded yet, so the top has no GDS and `make
+signoff` has not run end to end. The items that are known to miss are listed in
 `signoff/pending`.
 
 The function figures were measured on the frozen RTL (CI on commit
@@ -61,8 +63,8 @@ SS (setup) and FF (hold) with every derate and the setup uncertainty.
 | Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 131 shapes of 71 nets on M4 (missed); top routed on M2-M7 (missed) | `make check-clock-layers`, run 15 |
 | Top global routing | no overflow | 1,208 tracks over, clock nets on M2-M7 (missed) | run 15 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+4.6 ps setup, +6.0 ps hold); top TOP_ROUTED_SLACK | run 15 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.91% (VSS), 0.88% (VDD) from the top's contacts; top TOP_IR | run 15 |
+| Setup and hold at every corner, routed | met | partition met (+4.6 ps setup, +6.0 ps hold); top not routed | run 15 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.91% (VSS), 0.88% (VDD) from the top's contacts; top not routed | run 15 |
 | SLVT share | at most 32% of cells | 20.7% partition routed, 9.8% top after its tree | `scripts/check_vt.tcl` on run 15 |
 | DRC and LVS, partition | clean | both pass | run 15 |
 | Partition power, workload at TT | (for the top's IR drop) | 28.36 mW | run 15 |
