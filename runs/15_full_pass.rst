@@ -112,6 +112,8 @@ repair stayed at -54.5 ps, the repair inserted 2,761 hold buffers (against
 the worst at -76.1 ps, on scan inputs in the tag unit (``u_tags/line_live``),
 and none of the banks among the five worst. The routed top of this run
 keeps the tree without it; the configuration turns it on from run 16.
+Global routing of that copy with the stage as committed left 1,097 tracks
+of overflow on 946 edges.
 
 .. image:: img/meerkat_wrf_cts_run15.png
 
@@ -163,3 +165,72 @@ are the gather's, between its logic west of the banks, the gap and the
 banks' pin channels.
 
 .. image:: img/meerkat_wrf_congestion_run15.png
+
+6. Top Detailed Routing
+=======================
+
+The detailed router ran on 14 threads from that global routing and
+converged in 14 iterations (34,918, 8,026, 6,823, 504, 110, 45, 33, 33, 11,
+11, 11, 6, 6 and 0 violations) in 1 hour 14 minutes, at a peak of 28 GB.
+The flow reports a design area of 90,328 um2 at 80% utilization of the
+top's rows.
+
+The ECO stage then extracted the routed top in a session of its own and
+swapped threshold voltages at SS. It found 424 endpoints below its 10 ps
+target (worst -169.6 ps) and 7,367 driver pins over its 82.8 ps slew
+target, and its 3,606 swaps took the worst setup slack to -64.6 ps, on the
+gather's row capture (``u_gather/rrow_data``) and the tag unit's clock gate
+enables. Its hold check at FF then found 76 paths through swapped cells
+below 5 ps, 65 of them below zero and the worst at -76.1 ps; many of them
+had missed before the swaps, since the top's tree stage left 1,446 hold
+endpoints below zero. The check was stopped after those 76 (it had not
+ended in 12 minutes), so the stage wrote no database, and the top's final
+stage was started from the routed database before the ECO
+(``5_3_route_pre_eco.odb``, the same file as ``5_route.odb``). Reading
+the ECO's SPEF, OpenSTA could not find 833 pins on the nets of the
+``clk_lite`` delay chain and the partitions' clock feeds (STA-1652), so
+those clock nets had no parasitics in the ECO's sessions; that is not yet
+understood.
+
+A second copy of the bank-buffer tree (scratch) was globally routed with
+the repairs of the global routing stage turned on
+(``SKIP_INCREMENTAL_REPAIR`` = 0), to see whether they close hold before
+detailed routing; pin access alone took 28 minutes on 2 threads, and the
+run was stopped in its ``repair_design`` by the end of the session.
+
+The final stage needed two more settings at the top, each from its log:
+the final report's power grid analysis stopped on M8 and M9, which the
+platform gives no resistance (PSM-0021), so ``flow/meerkat_wrf/final_report.tcl``
+sets them from the extraction rules; and the GDS merge found no layout for
+the ``wrf_filter`` cell, so the top's configuration now names the
+partition's GDS (``ADDITIONAL_GDS``). The final database's SPEF lacked the
+same ``clk_lite`` delay chain pins (STA-1652).
+
+The final stage then wrote the top's GDS with the partition's layout in
+it. The project's clock-layer check on the final database::
+
+    FAIL  clock_layers           8902 shapes of 1079 trunk nets outside M6-M7
+
+The routed top is shown below (LVT blue, RVT green, SLVT orange; the rows'
+fill cells are drawn in their implant's color).
+
+.. image:: img/meerkat_wrf_routed_run15.png
+
+7. Open
+=======
+
+- The top's hold: the tree stage's repair leaves 1,446 endpoints below
+  zero at FF with placement parasitics, and nothing repairs hold after it.
+  The bank buffers of run 16 remove the worst group; a hold repair at
+  global routing or a hold ECO with incremental routing is next.
+- The top's setup: -169.6 ps routed before the ECO, on the gather's row
+  capture and the tag unit's clock gate enables.
+- The STA-1652 warnings on the ``clk_lite`` delay chain and the partition
+  feeds in the SPEF written by OpenRCX.
+- The ECO's hold check at the top judges paths that missed before the
+  swaps as its own and takes over 12 minutes; it needs the slack before the
+  swaps as its reference.
+- The top's hand-off views and its ``signoff run``, the flat timing and the
+  project's checks on the routed top have not run.
+- Clock-layer rule: missed at both levels (partition 131 pieces on M4, top
+  routed on M2 to M7); partition utilization 53.5%.

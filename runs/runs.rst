@@ -34,6 +34,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 14    meerkat_wrf clock tree   -31.7     -36,000   -116.9    18,471   n/a     n/a        ``14_eco_and_top_band.rst``
 15    meerkat_wrf placement    +32.6     0         (8.8)     n/a      n/a     n/a        ``15_full_pass.rst``
 15    meerkat_wrf clock tree   -54.5     -366      -151.3    1,208    n/a     n/a        ``15_full_pass.rst``
+15    meerkat_wrf routed       -169.6    n/a       n/a       1,208    0       90,328     ``15_full_pass.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -44,7 +45,10 @@ them on M6 and M7 it was 368,482. Run 14's is at the fifth extra iteration
 with the clock nets on M2 to M7, and run 15's is the global routing stage's
 final report after ten, on the same layers, with the tree's non-default
 rules taken off. The partition rows of runs 14 and 15 come from whole
-sign-off runs; run 15's ended in SIGNOFF PASS. Its hold figure is at FF with placement
+sign-off runs; run 15's ended in SIGNOFF PASS. Run 15's routed top row is
+the ECO stage's extraction at SS before its swaps, its DRC count the
+detailed router's, and its area the flow's design area; it has had no
+sign-off run. Its hold figure is at FF with placement
 parasitics. The area of runs 11 and 13 is the routed design area that the
 flow reports. Run 06 (``06_mutants.rst``) is the first mutant and coverage run on the
 RTL, which changed the gather. The clock tree row of run 10 is the repair

@@ -34,6 +34,9 @@ export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK_RAM).lef $(FILTER_VIEWS)/wrf_filter.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_RAM).lib $(FILTER_VIEWS)/wrf_filter_slow.lib
+# The partition's layout goes into the top's GDS; the banks' kit views have
+# no layout (GDS_ALLOW_EMPTY).
+export ADDITIONAL_GDS  = $(FILTER_VIEWS)/6_final.gds
 
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BANK_RAM).lib \
@@ -160,6 +163,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # global routing would rebuild much of the tree's neighbourhood. The first
 # routed pass keeps the tree stage's repair.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+export PRE_FINAL_REPORT_TCL = $(WRF_FLOW)/meerkat_wrf/final_report.tcl
 
 # ECO on the routed database (flow/eco.tcl), with the partition's slew target
 export WRF_ECO_SETUP_TARGET = 10

@@ -10,7 +10,7 @@ order. It is built on ASAP7 at 1.1 GHz under an automotive grade with a
 15-year powered-on mission profile, from Verilog RTL through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Top level after its clock tree, run 15 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_cts_run15.png)
+![Top level routed, run 15 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run15.png)
 
 ## Status
 
@@ -34,9 +34,14 @@ clocks; after its tree it misses setup by 54.5 ps and hold by 151.3 ps with
 placement parasitics, and its global routing leaves 1,208 tracks of
 overflow with the upper clock nets on M2 to M7, so it misses its clock-layer
 rule (M6-M7), which on M6-M7 alone overflowed by over 420,000 tracks (run
-14). The top's detailed routing was started on that database at the end of
-run 15 and its result is not recorded yet, so the top has no GDS and `make
-signoff` has not run end to end. The items that are known to miss are listed in
+14). Its detailed routing converged to 0 violations in 1 hour 14 minutes.
+The ECO on the routed top took its worst setup slack from -169.6 to -64.6
+ps at SS, but its hold check found 76 paths through swapped cells below
+target (worst -76.1 ps; the tree stage had left 1,446 hold endpoints below
+zero at FF), so the top's final stage was run on the routed database before
+the ECO, which wrote the top's first GDS. The top has not had a `signoff
+run` on its routed database, its hand-off views are not written, and
+`make signoff` has not run end to end. The items that are known to miss are listed in
 `signoff/pending`.
 
 The function figures were measured on the frozen RTL (CI on commit
@@ -54,14 +59,14 @@ SS (setup) and FF (hold) with every derate and the setup uncertainty.
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
 | Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
 | Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +4.6 ps routed at SS, hold +6.0 ps at FF | runs 04 and 15 (`signoff run`) |
-| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed; -54.5 ps after its tree, hold -151.3 ps | run 15 |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed; -54.5 ps after its tree, hold -151.3 ps; -169.6 ps routed (flow's extraction, before the ECO) | run 15 |
 | Partition utilization | 53% on the final database | 53.5% (missed) | run 15 |
 | Floorplan and scan check | every item passes | passes on both placed levels; the routed partition fails utilization only | runs 12 and 15 |
 | Scan shift through every chain | every chain shifts | 32 chains, 39,658 flops pass | `make check-scan-sim` on run 09 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 131 shapes of 71 nets on M4 (missed); top routed on M2-M7 (missed) | `make check-clock-layers`, run 15 |
-| Top global routing | no overflow | 1,208 tracks over, clock nets on M2-M7 (missed) | run 15 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 131 shapes of 71 nets on M4 (missed); top 8,902 shapes of 1,079 nets outside M6-M7 (missed) | `make check-clock-layers`, run 15 |
+| Top global routing | no overflow | 1,208 tracks over, clock nets on M2-M7 (missed); detailed routing 0 violations | run 15 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
 | Setup and hold at every corner, routed | met | partition met (+4.6 ps setup, +6.0 ps hold); top not routed | run 15 |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.91% (VSS), 0.88% (VDD) from the top's contacts; top not routed | run 15 |
