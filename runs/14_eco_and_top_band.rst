@@ -58,7 +58,7 @@ The whole sign-off run on the ECO's database passed every check but the
 two open items, ``slack`` and ``electrical``, whose pending rows had listed
 them as missing: setup +4.96 ps at SS, hold +0.4 ps at FF, and no slew
 fault. Both rows are removed. A repeat of the run with the rows removed
-was stopped by the end of the session before it ended.
+was stopped before it ended, and its result is not known.
 
 3. Top With the Banks at the Band's East End
 ============================================
@@ -102,7 +102,7 @@ fill 84 um of the band's 95.04 um, and across them only M6 runs east to
 west, so about 130 to 250 more horizontal tracks are needed there, at about
 45 tracks for each um of band.
 
-Two follow-ups were started and stopped by the end of the session without
+Two follow-ups were started and stopped before they gave
 a result: the same database routed with the overflow allowed, and the
 whole top rebuilt with a band of 103.68 um.
 

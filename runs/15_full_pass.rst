@@ -196,7 +196,7 @@ A second copy of the bank-buffer tree (scratch) was globally routed with
 the repairs of the global routing stage turned on
 (``SKIP_INCREMENTAL_REPAIR`` = 0), to see whether they close hold before
 detailed routing; pin access alone took 28 minutes on 2 threads, and the
-run was stopped in its ``repair_design`` by the end of the session.
+run was stopped in its ``repair_design``, before it wrote a database.
 
 The final stage needed two more settings at the top, each from its log:
 the final report's power grid analysis stopped on M8 and M9, which the
