@@ -114,6 +114,51 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_min_period
 
+# Hold repair in a call of its own
+#
+# Where WRF_HOLD_CELLS names lib cells (the kit's delay cells, which the
+# platform keeps from use), they are free for this call alone, so that the
+# repair chooses among them and the plain buffers for its best delay for the
+# area. The call's hold buffers are counted by master afterwards.
+proc wrf_repair_hold {} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    set freed {}
+    if {[info exists ::env(WRF_HOLD_CELLS)] && $::env(WRF_HOLD_CELLS) ne ""} {
+        set freed [get_lib_cells $::env(WRF_HOLD_CELLS)]
+        if {[llength $freed] == 0} {
+            error "cts_repair.tcl: WRF_HOLD_CELLS ($::env(WRF_HOLD_CELLS)) matches no lib cell"
+        }
+        unset_dont_use $freed
+    }
+    # A sweep that backs out a buffer for setup's sake restarts the call's
+    # buffer count, which can end its loop early, so the call is repeated
+    # while it adds cells.
+    set rounds [expr {[info exists ::env(WRF_HOLD_ROUNDS)] ? $::env(WRF_HOLD_ROUNDS) : 4}]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set count [llength [$block getInsts]]
+        repair_timing_helper -hold -max_passes 1000000
+        set added [expr {[llength [$block getInsts]] - $count}]
+        puts "cts_repair: hold round $round added $added cells"
+        if {$added == 0} break
+    }
+    if {[llength $freed] > 0} {
+        set_dont_use $freed
+    }
+    set masters {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            dict incr masters [[$inst getMaster] getName]
+        }
+    }
+    dict for {master count} $masters {
+        puts [format "cts_repair: hold repair added %5d of %s" $count $master]
+    }
+}
+
 # Repair
 #
 # Where WRF_REPAIR_MAX_PASSES is given, setup repair stops after that many
@@ -129,7 +174,17 @@ if {[info exists ::env(WRF_REPAIR_MAX_PASSES)]} {
 if {![info exists ::env(WRF_CTS_REPAIR_DESIGN)] || $::env(WRF_CTS_REPAIR_DESIGN)} {
     repair_design_helper
 }
-repair_timing_helper {*}$repair_limits
+if {$repair_limits eq ""} {
+    repair_timing_helper
+} else {
+    # repair_timing counts -max_passes per endpoint in its hold loop, so a
+    # limit meant for setup ended the hold repair after its first sweep: one
+    # buffer at most for each of 5,060 endpoints, and -151 ps left at the
+    # tree stage of run 15. Setup is repaired with the limit, and hold
+    # after it in a call of its own, with as many sweeps as make progress.
+    repair_timing_helper -setup {*}$repair_limits
+    wrf_repair_hold
+}
 detailed_placement
 
 # Clock port buffer

@@ -129,6 +129,28 @@ $(addsuffix -eco,$(FLOW_LEVELS)): %-eco: | $(FLOW_BUILD)/%/results/5_route.odb
 		CORNERS= CORNER=BC WRF_DERATE_CORNER=FF
 	cp $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb
 
+# The ECO's hold check must fail on a copy of the routed partition whose
+# cells on the 20 worst hold paths took their faster twins
+# (scripts/eco_hold_bad.tcl).
+ECO_BAD := build/checks/eco_hold_bad
+
+.PHONY: eco-hold-bad eco-hold-bad-run
+eco-hold-bad:
+	test -f $(FILTER_RESULTS)/5_3_route_pre_eco.odb
+	test -f $(FILTER_RESULTS)/5_4_eco.spef
+	rm -rf $(ECO_BAD)
+	mkdir -p $(ECO_BAD)/wrf_filter/results $(ECO_BAD)/wrf_filter/reports
+	cp $(FILTER_RESULTS)/5_3_route_pre_eco.odb $(FILTER_RESULTS)/5_4_eco.spef $(ECO_BAD)/wrf_filter/results/
+	$(MAKE) -f flow/flow.mk FLOW_BUILD=$(ECO_BAD) eco-hold-bad-run
+
+eco-hold-bad-run:
+	$(call orfs,wrf_filter) run RUN_SCRIPT=$(abspath scripts/eco_hold_bad.tcl) \
+		RUN_LOG_NAME_STEM=eco_hold_bad_swaps CORNERS= CORNER=BC WRF_DERATE_CORNER=FF
+	! $(call orfs,wrf_filter) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) \
+		RUN_LOG_NAME_STEM=eco_hold_bad CORNERS= CORNER=BC WRF_DERATE_CORNER=FF \
+		> $(FLOW_BUILD)/eco_hold_bad.log 2>&1
+	grep "endpoints lowered below" $(FLOW_BUILD)/eco_hold_bad.log
+
 $(addsuffix -final,$(FLOW_LEVELS)): %-final: | $(FLOW_BUILD)/%/results/5_route.odb
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call orfs,$*) do-gds

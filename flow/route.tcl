@@ -42,7 +42,8 @@ if {[info exists ::env(WRF_CLOCK_NDR)] && !$::env(WRF_CLOCK_NDR)} {
 # Where WRF_GRT_ALLOW_CONGESTION is 1, every global_route call of the stage
 # gets -allow_congestion, the incremental ones after the repairs too: the
 # stage's own arguments reach only its first call, and its last incremental
-# call stopped the top with GRT-0116 (run 15).
+# call stopped the top with GRT-0116 (run 15). The call that starts an
+# incremental pair gets it as well.
 if {[info exists ::env(WRF_GRT_ALLOW_CONGESTION)] && $::env(WRF_GRT_ALLOW_CONGESTION)
     && [info commands ::wrf_global_route] eq ""} {
     rename ::global_route ::wrf_global_route
@@ -56,7 +57,7 @@ if {[info exists ::env(WRF_GRT_ALLOW_CONGESTION)] && $::env(WRF_GRT_ALLOW_CONGES
             puts "route.tcl: global_route $args skipped, nothing changed"
             return
         }
-        if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
+        if {"-allow_congestion" ni $args} {
             lappend args -allow_congestion
         }
         uplevel 1 [list ::wrf_global_route {*}$args]

@@ -33,7 +33,14 @@ FILTER_VIEWS ?= $(PROJECT_ROOT)/build/flow/wrf_filter/results
 export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK_RAM).lef $(FILTER_VIEWS)/wrf_filter.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_RAM).lib $(FILTER_VIEWS)/wrf_filter_slow.lib
+# A session of one corner (CORNER on make's command line: the ECO, its hold
+# check, the views) reads the partition's view of that corner. The platform
+# adds ADDITIONAL_LIBS to that corner's libraries; with the slow view named
+# here for every corner, the hold check of run 15's ECO and the top's fast
+# view read the partition's slow timing.
+FILTER_VIEW_CORNER = $(if $(filter BC,$(CORNER)),fast,$(if $(filter TC,$(CORNER)),typical,slow))
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_RAM).lib \
+    $(FILTER_VIEWS)/wrf_filter_$(FILTER_VIEW_CORNER).lib
 # The partition's layout goes into the top's GDS; the banks' kit views have
 # no layout (GDS_ALLOW_EMPTY).
 export ADDITIONAL_GDS  = $(FILTER_VIEWS)/6_final.gds
@@ -122,6 +129,11 @@ export WRF_CTS_BUFFERED       = $(BANK_RAM)
 # from -133.7 ps (bank u_bank7's address pins) to -76.1 ps (scan inputs in
 # the tag unit), and left setup at -54.5 ps.
 export WRF_CTS_BANK_BUFFER   ?= BUFx12_ASAP7_75t_L
+# The hold repair after the tree may use the kit's delay cells, which the
+# platform keeps from use (flow/cts_repair.tcl frees them for that call
+# alone). RVT, the slowest flavour, gives the most delay for the area.
+export WRF_HOLD_CELLS        ?= */HB*xp67_ASAP7_75t_R
+export WRF_HOLD_ROUNDS       ?= 4
 export PRE_CTS_TCL            = $(WRF_FLOW)/cts_setup.tcl
 export WRF_CTS_GATES          = $(WRF_FLOW)/meerkat_wrf/cts_gates.tcl
 export WRF_GATE_REGISTERS     = 32

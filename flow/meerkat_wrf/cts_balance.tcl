@@ -190,7 +190,7 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm clk_core]
     $pin disconnect
     set feed [odb::dbInst_create $block $feed_master [$inst getName]_clock_feed]
-    set feed_net [odb::dbNet_create $block [$inst getName]_clock_feed]
+    set feed_net [odb::dbNet_create $block [$inst getName]_clock_feed_net]
     $feed_net setSigType CLOCK
     [$feed findITerm Y] connect $feed_net
     $pin connect $feed_net
@@ -240,7 +240,7 @@ foreach entry $feeds {
     set input [$feed findITerm A]
     for {set i 0} {$i < $count} {incr i} {
         set delay [odb::dbInst_create $block $feed_master [$inst getName]_clock_delay_$i]
-        set delay_net [odb::dbNet_create $block [$inst getName]_clock_delay_$i]
+        set delay_net [odb::dbNet_create $block [$inst getName]_clock_delay_${i}_net]
         $delay_net setSigType CLOCK
         set source [$input getNet]
         $input disconnect
@@ -320,7 +320,7 @@ foreach pass {1 2} {
     for {set i 0} {$i < $count} {incr i} {
         set index [llength $lite_chain]
         set delay [odb::dbInst_create $block $feed_master clk_lite_delay_$index]
-        set delay_net [odb::dbNet_create $block clk_lite_delay_$index]
+        set delay_net [odb::dbNet_create $block clk_lite_delay_${index}_net]
         $delay_net setSigType CLOCK
         [$delay findITerm A] connect $previous
         [$delay findITerm Y] connect $delay_net
