@@ -21,7 +21,10 @@
 # The list of swaps is written to reports/eco_swaps.txt.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_route_pre_eco.odb
+# WRF_ECO_BASE names the routed database that the stage starts from: the
+# detailed router's, or eco_repair.tcl's where that stage repaired.
+set eco_base [expr {[info exists ::env(WRF_ECO_BASE)] ? $::env(WRF_ECO_BASE) : "5_3_route_pre_eco"}]
+read_db $::env(RESULTS_DIR)/$eco_base.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 # The constraints of the functional mode, with the clock port's driver

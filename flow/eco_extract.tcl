@@ -9,7 +9,10 @@
 # serves eco.tcl and eco_hold.tcl. One set of RC rules serves both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_route_pre_eco.odb
+# WRF_ECO_BASE names the routed database that the stage starts from: the
+# detailed router's, or eco_repair.tcl's where that stage repaired.
+set eco_base [expr {[info exists ::env(WRF_ECO_BASE)] ? $::env(WRF_ECO_BASE) : "5_3_route_pre_eco"}]
+read_db $::env(RESULTS_DIR)/$eco_base.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -113,21 +113,37 @@ $(addsuffix -route,$(FLOW_LEVELS)): %-route: | $(FLOW_BUILD)/%/results/5_1_grt.o
 	$(MAKE) -f flow/flow.mk $*-eco
 
 # Timing ECO on the routed database (flow/eco.tcl): an extraction in a
-# session of its own (flow/eco_extract.tcl), threshold-voltage swaps at the
-# slow corner, then a hold check at the fast corner in a session of
-# its own (flow/eco_hold.tcl). It starts from the routed database before
-# the ECO, 5_3_route_pre_eco.odb, and its database becomes 5_route.odb.
+# session of its own (flow/eco_extract.tcl); where the level's WRF_ECO_REPAIR
+# asks for it, a repair with incremental routing (flow/eco_repair.tcl) and an
+# extraction of its result; threshold-voltage swaps at the slow corner; then
+# a hold check at the fast corner in a session of its own
+# (flow/eco_hold.tcl). It starts from the routed database before the ECO,
+# 5_3_route_pre_eco.odb, and its database becomes 5_route.odb.
+eco_extract = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract$(2) \
+	CORNERS= CORNER=WC WRF_DERATE_CORNER=SS WRF_ECO_BASE=$(3)
+
 $(addsuffix -eco,$(FLOW_LEVELS)): %-eco: | $(FLOW_BUILD)/%/results/5_route.odb
 	test -f $(call results,$*)/5_3_route_pre_eco.odb || \
 		cp $(call results,$*)/5_route.odb $(call results,$*)/5_3_route_pre_eco.odb
-	rm -f $(call results,$*)/5_4_eco.odb $(call results,$*)/5_4_eco.spef $(FLOW_BUILD)/$*/reports/eco_swaps.txt
-	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
-		CORNERS= CORNER=WC WRF_DERATE_CORNER=SS
+	rm -f $(call results,$*)/5_4_eco.odb $(call results,$*)/5_4_eco.spef $(FLOW_BUILD)/$*/reports/eco_swaps.txt \
+		$(call results,$*)/5_3_route_repaired.odb
+	$(call eco_extract,$*,,5_3_route_pre_eco)
+	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_4_eco_repair \
+		WRF_DERATE_CORNER=SS
+	base=5_3_route_pre_eco; \
+	if test -f $(call results,$*)/5_3_route_repaired.odb; then \
+		base=5_3_route_repaired; \
+		$(call eco_extract,$*,_repaired,$$base) || exit 1; \
+	fi; \
 	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-		CORNERS= CORNER=WC WRF_DERATE_CORNER=SS
+		CORNERS= CORNER=WC WRF_DERATE_CORNER=SS WRF_ECO_BASE=$$base
 	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_hold \
 		CORNERS= CORNER=BC WRF_DERATE_CORNER=FF
 	cp $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb
+
+$(addsuffix -final,$(FLOW_LEVELS)): %-final: | $(FLOW_BUILD)/%/results/5_route.odb
+	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs,$*) do-gds
 
 # The ECO's hold check must fail on a copy of the routed partition whose
 # cells on the 20 worst hold paths took their faster twins
@@ -151,9 +167,6 @@ eco-hold-bad-run:
 		> $(FLOW_BUILD)/eco_hold_bad.log 2>&1
 	grep "endpoints lowered below" $(FLOW_BUILD)/eco_hold_bad.log
 
-$(addsuffix -final,$(FLOW_LEVELS)): %-final: | $(FLOW_BUILD)/%/results/5_route.odb
-	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(call orfs,$*) do-gds
 
 # Views of the routed level, each corner from its own extraction, and the
 # hand-off set in one folder.

@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# eco_repair.tcl  Repair on the routed database, rerouted incrementally
+# ----------------------------------------------------------------------------
+
+# flow.mk runs this stage after the first extraction of the routed database
+# (5_3_route_pre_eco.odb, 5_4_eco.spef) and before the threshold-voltage swaps
+# of eco.tcl. Where the level's WRF_ECO_REPAIR names "hold", "setup" or both,
+# repair_timing works on those checks with the extracted parasitics at both
+# corners, the new and changed cells are legalised, the wires of every net
+# that touches them are taken off, and global and detailed routing route
+# those nets again. The result is 5_3_route_repaired.odb, which the swaps
+# start from after an extraction of their own. Where WRF_ECO_REPAIR is empty
+# the stage writes nothing.
+if {![info exists ::env(WRF_ECO_REPAIR)] || [string trim $::env(WRF_ECO_REPAIR)] eq ""} {
+    puts "eco_repair: WRF_ECO_REPAIR is empty, nothing repaired"
+    exit
+}
+foreach kind $::env(WRF_ECO_REPAIR) {
+    if {$kind ni {hold setup}} {
+        error "eco_repair.tcl: WRF_ECO_REPAIR names $kind, not hold or setup"
+    }
+}
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_route_pre_eco.odb 5_1_grt.sdc
+set ::clock_tree_built 1
+source $::env(WRF_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_4_eco.spef
+}
+puts "eco_repair: before the repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# State before the repair: each instance's master and location
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+if {"setup" in $::env(WRF_ECO_REPAIR)} {
+    repair_timing_helper -setup
+}
+if {"hold" in $::env(WRF_ECO_REPAIR)} {
+    repair_timing_helper -hold -max_passes 1000000
+}
+detailed_placement
+check_placement -verbose
+
+# Nets that touch a new, moved or resized instance lose their wires
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco_repair: $changed instances new, moved or resized; wires of $destroyed of [dict size $touched] nets taken off"
+
+global_route -end_incremental -allow_congestion
+set_propagated_clock [all_clocks]
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_repair_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
+if {[info exists ::env(OR_K)]} { lappend route_args -or_k $::env(OR_K) }
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+    error "eco_repair.tcl: nets left unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Timing with the estimate of the rerouted nets; the swaps' extraction
+# follows in a session of its own.
+estimate_parasitics -placement
+puts "eco_repair: after the repair (placement estimate on the rerouted nets)"
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/5_3_route_repaired.odb
