@@ -171,10 +171,13 @@ export WRF_GRT_ALLOW_CONGESTION = 1
 # stage's last parasitics estimate stopped with EST-0005 (run 15).
 export SKIP_ANTENNA_REPAIR = 1
 
-# The top's timing after the tree is still far from met, and repair after
-# global routing would rebuild much of the tree's neighbourhood. The first
-# routed pass keeps the tree stage's repair.
-export SKIP_INCREMENTAL_REPAIR = 1
+# No repair after global routing. From the tree stage's estimate to the
+# routed database, run 15's worst setup slack went from -54.5 ps to -169.6
+# ps with no repair between them, but on run 16's tree the stage's repair
+# took 62 minutes for repair_design (3,302 buffers in 1,717 nets) and its
+# repair_timing, with no pass limit, had taken the global-route estimate from
+# -522 ps to -168 ps in 26 minutes and 1,560 passes when it was stopped.
+export SKIP_INCREMENTAL_REPAIR ?= 1
 
 export PRE_FINAL_REPORT_TCL = $(WRF_FLOW)/meerkat_wrf/final_report.tcl
 
