@@ -24,6 +24,48 @@ name = "shift"
 sdc  = ["constraints/meerkat_wrf.sdc"]
 
 # ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+# Each follows from the Meerkat-WRF Interface Specification.
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+          "axi_araddr[5]", "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]",
+          "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize[0]",
+          "axi_arsize[1]", "axi_arsize[2]", "axi_arburst[0]", "axi_arburst[1]"]
+reason = "every read is a 64-byte aligned INCR burst of four 16-byte beats (Interface Specification, section 2.4): the address's low six bits, the length, the size and the burst type are constants"
+
+[[allow]]
+what   = "constant_output"
+names  = ["lite_bresp[0]", "lite_rresp[0]"]
+reason = "the register slave answers OKAY or SLVERR only, so bit 0 of each response is always 0 (Interface Specification, section 2.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rdata[120]", "axi_rdata[121]", "axi_rdata[122]", "axi_rdata[123]",
+          "axi_rdata[124]", "axi_rdata[125]", "axi_rdata[126]", "axi_rdata[127]"]
+reason = "a 16-byte segment holds twelve 10-bit samples in bits 119 to 0, and bits 127 to 120 are not used (Interface Specification, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rresp[0]"]
+reason = "a read error is bit 1 of the response, set for SLVERR and DECERR; bit 0 only tells OKAY from EXOKAY (Interface Specification, section 2.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[38]", "desc_data[39]", "desc_data[48]", "desc_data[49]", "desc_data[50]",
+          "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]",
+          "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]",
+          "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "descriptor bits 39 to 38 and 63 to 48 are reserved and ignored (Interface Specification, section 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lite_araddr[0]", "lite_araddr[1]", "lite_awaddr[0]", "lite_awaddr[1]"]
+reason = "the registers are 32 bits wide and bits 1 to 0 of a register address are ignored (Interface Specification, section 2.5)"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
