@@ -35,6 +35,8 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 15    meerkat_wrf placement    +32.6     0         (8.8)     n/a      n/a     n/a        ``15_full_pass.rst``
 15    meerkat_wrf clock tree   -54.5     -366      -151.3    1,208    n/a     n/a        ``15_full_pass.rst``
 15    meerkat_wrf routed       -169.6    n/a       n/a       1,208    0       90,328     ``15_full_pass.rst``
+16    meerkat_wrf clock tree   -60.8     -2,344    +13.5     1,033    n/a     n/a        ``16_top_hold.rst``
+16    meerkat_wrf routed       -363.0    -54,080   -90.6     1,033    2       90,348     ``16_top_hold.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -45,7 +47,11 @@ them on M6 and M7 it was 368,482. Run 14's is at the fifth extra iteration
 with the clock nets on M2 to M7, and run 15's is the global routing stage's
 final report after ten, on the same layers, with the tree's non-default
 rules taken off. The partition rows of runs 14 and 15 come from whole
-sign-off runs; run 15's ended in SIGNOFF PASS. Run 15's routed top row is
+sign-off runs; run 15's ended in SIGNOFF PASS. Run 16's routed top row comes from the top's first whole sign-off
+run (setup at SS, hold at FF, DRC on the deck's sampled windows), on the
+routed database before the ECO; its clock tree row is the tree stage's own
+report with both corners loaded and placement parasitics, and its overflow
+that of global routing without repair. Run 15's routed top row is
 the ECO stage's extraction at SS before its swaps, its DRC count the
 detailed router's, and its area the flow's design area; it has had no
 sign-off run. Its hold figure is at FF with placement

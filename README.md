@@ -10,7 +10,7 @@ order. It is built on ASAP7 at 1.1 GHz under an automotive grade with a
 15-year powered-on mission profile, from Verilog RTL through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Top level routed, run 15 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run15.png)
+![Top level routed, run 16 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run16.png)
 
 ## Status
 
@@ -29,24 +29,39 @@ Two of the project's own targets still miss on it: utilization (53.5%
 against 53%) and the clock-layer rule (131 short pieces of 71 upper clock
 nets on M4).
 
-**The top is not signed off.** In run 15 it placed at +32.6 ps with ideal
-clocks; after its tree it misses setup by 54.5 ps and hold by 151.3 ps with
-placement parasitics, and its global routing leaves 1,208 tracks of
-overflow with the upper clock nets on M2 to M7, so it misses its clock-layer
-rule (M6-M7), which on M6-M7 alone overflowed by over 420,000 tracks (run
-14). Its detailed routing converged to 0 violations in 1 hour 14 minutes.
-The ECO on the routed top took its worst setup slack from -169.6 to -64.6
-ps at SS, but its hold check found 76 paths through swapped cells below
-target (worst -76.1 ps; the tree stage had left 1,446 hold endpoints below
-zero at FF), so the top's final stage was run on the routed database before
-the ECO, which wrote the top's first GDS. The top has not had a `signoff
-run` on its routed database, its hand-off views are not written, and
-`make signoff` has not run end to end. The items that are known to miss are listed in
-`signoff/pending`.
+**The top is not signed off.** Run 16 took it from its placed database of
+run 15 through a new tree stage, whose hold repair now runs in calls of its
+own (+13.5 ps at the end of the stage, against -151.3 ps in run 15), to
+detailed routing (0 violations after 19 iterations), GDS and its hand-off
+views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC). Its first
+whole `signoff run` ended in SIGNOFF FAIL. Thirteen of its checks failed
+only on pending rows that the routed top no longer needed, and 21 constant
+outputs and 31 unread inputs were not yet listed with their reasons. With
+both corrected, a second whole run of the same database ended in **SIGNOFF
+OPEN**: 22 checks pass, and every miss is in `signoff/pending` with its
+figure:
+
+- setup -363.0 ps at SS and hold -90.6 ps at FF. The gather's gated clock
+  leaves reach bank-spread registers with 138 ps of wire and 414 ps slews,
+  so those registers clock late.
+- clock port skew 89.9 ps (limit 45.5 ps) and clock slew 419.8 ps (limit
+  60 ps).
+- 5,803 pins over the slew limit, the worst on the partitions' `test_mode`.
+- static drop 3.50% on VDD and 3.78% on VSS (limit 2%).
+- one M4 spacing violation to VDD.
+- a partition LEF in the top's database that differs from the routed one.
+
+The ECO's threshold-voltage swaps reached -168.7 ps of setup, but they
+lowered 30 hold endpoints, so the final stage used the database before
+them, as the flow intends. The repairs of the global routing stage were stopped (62 minutes of
+`repair_design`, and `repair_timing` unfinished after 26 more) and are off
+again. `make signoff`
+has not run end to end in one command: its stages ran one by one (run 15
+for the partition, run 16 for the top).
 
 The function figures were measured on the frozen RTL (CI on commit
 `a7c88f9`, and the bench again in runs 13 and 15), the partition's figures
-on its whole `signoff run` of run 15 and the top's on run 15. Slack is at
+on its whole `signoff run` of run 15 and the top's on its whole `signoff run` of run 16. Slack is at
 SS (setup) and FF (hold) with every derate and the setup uncertainty.
 
 | Target | Limit | Measured | Source |
@@ -59,20 +74,20 @@ SS (setup) and FF (hold) with every derate and the setup uncertainty.
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
 | Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
 | Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +4.6 ps routed at SS, hold +6.0 ps at FF | runs 04 and 15 (`signoff run`) |
-| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed; -54.5 ps after its tree, hold -151.3 ps; -169.6 ps routed (flow's extraction, before the ECO) | run 15 |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); -60.8 ps after its tree, hold +13.5 ps (placement parasitics); routed -363.0 ps at SS, hold -90.6 ps at FF (missed) | runs 15 and 16 (`signoff run`) |
 | Partition utilization | 53% on the final database | 53.5% (missed) | run 15 |
 | Floorplan and scan check | every item passes | passes on both placed levels; the routed partition fails utilization only | runs 12 and 15 |
-| Scan shift through every chain | every chain shifts | 32 chains, 39,658 flops pass | `make check-scan-sim` on run 09 |
+| Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of runs 15 and 16 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 131 shapes of 71 nets on M4 (missed); top 8,902 shapes of 1,079 nets outside M6-M7 (missed) | `make check-clock-layers`, run 15 |
-| Top global routing | no overflow | 1,208 tracks over, clock nets on M2-M7 (missed); detailed routing 0 violations | run 15 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 131 shapes of 71 nets on M4 (missed); top: 8,682 shapes of 1,076 nets outside M6-M7 (missed) | `make check-clock-layers`, runs 15 and 16 |
+| Top global routing | no overflow | 1,033 tracks over, clock nets on M2-M7 (missed); detailed routing 0 violations, sign-off 1 M4 spacing | run 16 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+4.6 ps setup, +6.0 ps hold); top not routed | run 15 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.91% (VSS), 0.88% (VDD) from the top's contacts; top not routed | run 15 |
-| SLVT share | at most 32% of cells | 20.7% partition routed, 9.8% top after its tree | `scripts/check_vt.tcl` on run 15 |
-| DRC and LVS, partition | clean | both pass | run 15 |
-| Partition power, workload at TT | (for the top's IR drop) | 28.36 mW | run 15 |
+| Setup and hold at every corner, routed | met | partition met (+4.6 ps setup, +6.0 ps hold, run 15); top missed (-363.0 ps setup at SS, -90.6 ps hold at FF, run 16) | `signoff run` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.91% (VSS), 0.88% (VDD) from the top's contacts (run 15); top 3.78% (VSS), 3.50% (VDD) (missed, run 16) | `signoff run` |
+| SLVT share | at most 32% of cells | 20.7% partition routed (run 15), 10.0% top routed (run 16) | `make check-slvt` |
+| DRC and LVS | clean | partition: both pass (run 15); top: LVS passes, DRC 2 M4.S.1 markers at one spot (run 16) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 28.36 mW (run 15); top 223.64 mW with each partition at 28.36 mW (run 16) | `signoff run` |
 
 ## Layout of the repository
 
@@ -114,6 +129,7 @@ check on a bad input, and `signoff run --early` on both levels.
 | `make signoff` | `make`, then `signoff run` on the partition and the top, each in its own folder, then the project's own checks |
 | `make checks` | The project's own checks: reset and scan simulations, flat timing, floorplan, layers, SLVT share, derates, latency, clock layers |
 | `make checks-bad` | The same checks on bad inputs, each of which must fail |
+| `make -f flow/flow.mk eco-hold-bad` | The ECO's hold check on a copy of the routed partition with its worst hold paths sped up, which must fail |
 | `make cases` | Writes the test cases again from the reference model |
 | `make model` | Runs the Murphi models of the tile cache protocol (outside CI) |
 | `make unit` | The unit benches |
