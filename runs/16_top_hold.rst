@@ -135,7 +135,7 @@ bin (``scripts/congestion_map.py``), in the same region as run 15's.
 .. image:: img/meerkat_wrf_congestion_run16.png
 
 5. Top Detailed Routing and ECO
-==============================
+===============================
 
 The detailed router converged in 19 iterations (34,989, 8,433, 7,116, 663,
 179, 57, 20, 17, 17, 1, 1, 1, 1, 1, 5, 1, 1, 1 and 0 violations) in 62
@@ -224,7 +224,7 @@ it wrote the top's rows of ``runs/signoff.csv``)::
     SIGNOFF OPEN meerkat_wrf (not signed off): 22 passed; open: macros, routing, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Every check that fails is on the pending list with run 16's figure, and
-the figures of both runs are the same.
+the run's figures line is the same as the first run's.
 
 8. Project Checks
 =================
