@@ -269,8 +269,11 @@ unread inputs, and the cause of the rest is not yet known.
   repair stage (``flow/eco_repair.tcl``, written, not yet run) is next.
 - The ECO's swaps lower some hold endpoints; the swaps need a hold guard
   of their own, or the hold repair of ``flow/eco_repair.tcl`` after them.
-- The partitions' ``test_mode`` nets (1.2 ns slews) and 5,803 pins over the
-  slew limit at SS.
+- The partitions' ``test_mode`` inputs (1.2 ns slews): in the final
+  netlist the ``test_mode`` port drives the four partitions and one gate
+  with no buffer, since the flow's port buffering leaves out inputs under
+  case analysis; it needs a buffer tree of its own (``insert_buffer``).
+  5,803 pins are over the slew limit at SS in all.
 - Static drop at the top (3.5% and 3.8% against 2%): the bump feed and the
   grid over the bottom partitions.
 - The top's floorplan on the routed partition's LEF (``macros``).
