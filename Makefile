@@ -88,21 +88,25 @@ power-sources:
 # ----------------------------------------------------------------------------
 # Each level is built to GDS with its hand-off views and signed off in a
 # folder of its own, the partition first, since the top reads its views and
-# its power. A failing check stops nothing: every level and every project
-# check runs, and the summary at the end fails if any of them failed.
-SIGNOFF_FULL_CORES ?= 8
+# its power. The partition's sign-off runs beside the top's build, which
+# needs only the partition's views. A failing check stops nothing: every
+# level and every project check runs, and the summary at the end fails if
+# any of them failed.
+SIGNOFF_FULL_CORES      ?= 8
+SIGNOFF_PARTITION_CORES ?= 4
 
 .PHONY: signoff signoff-summary
 
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) -f flow/flow.mk wrf_filter-handoff FLOW_CORES=$(FLOW_CORES)
-	-signoff run signoff/wrf_filter.toml -j $(SIGNOFF_FULL_CORES) \
-	    --out $(SIGNOFF_OUT)/wrf_filter > $(SIGNOFF_OUT)/wrf_filter.log 2>&1
-	$(MAKE) -f flow/flow.mk meerkat_wrf-handoff FLOW_CORES=$(FLOW_CORES)
+	signoff run signoff/wrf_filter.toml -j $(SIGNOFF_PARTITION_CORES) \
+	    --out $(SIGNOFF_OUT)/wrf_filter > $(SIGNOFF_OUT)/wrf_filter.log 2>&1 & partition=$$!; \
+	$(MAKE) -f flow/flow.mk meerkat_wrf-handoff FLOW_CORES=$(FLOW_CORES); status=$$?; \
+	wait $$partition; exit $$status
 	-signoff run signoff/meerkat_wrf.toml -j $(SIGNOFF_FULL_CORES) \
 	    --out $(SIGNOFF_OUT)/meerkat_wrf > $(SIGNOFF_OUT)/meerkat_wrf.log 2>&1
-	-$(MAKE) checks > $(SIGNOFF_OUT)/checks.log 2>&1
+	-$(MAKE) -k checks > $(SIGNOFF_OUT)/checks.log 2>&1
 	$(MAKE) signoff-summary
 
 signoff-summary:

@@ -96,6 +96,13 @@ export IO_PLACER_V                   = M7
 export WRF_SCAN_CHAINS               = clk_core {24 25 26 27 28 29} clk_lite {30} clk_fabric {31}
 export WRF_SCAN_EDGE                 = west
 
+# The test_mode port is held by the flow's case analysis, which keeps the
+# stage's repair off its net to the four partitions; it is freed for that
+# repair alone (meerkat_wrf/resize_pre.tcl, resize_post.tcl).
+export PRE_RESIZE_TCL        = $(WRF_FLOW)/meerkat_wrf/resize_pre.tcl
+export POST_RESIZE_TCL       = $(WRF_FLOW)/meerkat_wrf/resize_post.tcl
+export WRF_REPAIR_HELD_PORTS = test_mode
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
@@ -137,6 +144,7 @@ export WRF_HOLD_ROUNDS       ?= 4
 export PRE_CTS_TCL            = $(WRF_FLOW)/cts_setup.tcl
 export WRF_CTS_GATES          = $(WRF_FLOW)/meerkat_wrf/cts_gates.tcl
 export WRF_GATE_REGISTERS     = 32
+export WRF_GATE_SPAN          = 40
 export WRF_DPL_MAX_DISPLACEMENT = 2000 400
 export POST_CTS_TCL           = $(WRF_FLOW)/meerkat_wrf/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -12,10 +12,16 @@ set db    [ord::get_db]
 set sizes {8 ICGx2_ASAP7_75t_R 32 ICGx3_ASAP7_75t_R 64 ICGx4_ASAP7_75t_R}
 set largest ICGx5_ASAP7_75t_R
 
-# Gates with many registers are cloned first, one clone for each group of
-# registers along the row direction, so that no gate drives more than
-# WRF_GATE_REGISTERS of them. A clone shares the gate's clock, enable and
-# test enable, so the logic is unchanged.
+# Gates are cloned first, so that no gate drives more than
+# WRF_GATE_REGISTERS registers or registers spread over more than
+# WRF_GATE_SPAN um (width plus height of their box). A gate's registers are
+# halved across the longer side of their box until each group meets both
+# limits; the gate keeps the first group and each clone takes one of the
+# others. A clone shares the gate's clock, enable and test enable, so the
+# logic is unchanged. Grouped by count alone along the rows (run 16), the
+# gather's bank-select gate left one leaf net over registers beside four
+# banks, 106 um across, with 138 ps of wire and a 414 ps slew at SS, the
+# worst setup and hold paths of the routed top.
 proc gate_registers {inst} {
     set registers {}
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -26,22 +32,46 @@ proc gate_registers {inst} {
     return $registers
 }
 
+proc gate_groups {registers limit span} {
+    set xs {}
+    set ys {}
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $registers] <= $limit && $width + $height <= $span} {
+        return [list $registers]
+    }
+    if {[llength $registers] < 2} {
+        return [list $registers]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $registers {
+        list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+    }]]
+    set half [expr {[llength $sorted] / 2}]
+    set groups {}
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        lappend groups {*}[gate_groups [lmap pair $part {lindex $pair 0}] $limit $span]
+    }
+    return $groups
+}
+
 set limit  $::env(WRF_GATE_REGISTERS)
+set span   [expr {round($::env(WRF_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
 set clones 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
     set registers [gate_registers $inst]
-    set groups [expr {([llength $registers] + $limit - 1) / $limit}]
-    if {$groups < 2} continue
+    if {![llength $registers]} continue
+    set groups [gate_groups $registers $limit $span]
+    if {[llength $groups] < 2} continue
 
-    set registers [lsort -command {apply {{a b} {
-        lassign [[$a getInst] getLocation] ax ay
-        lassign [[$b getInst] getLocation] bx by
-        expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : $ax > $bx)}
-    }}} $registers]
-    set size [expr {([llength $registers] + $groups - 1) / $groups}]
-    for {set group 1} {$group < $groups} {incr group} {
+    for {set group 1} {$group < [llength $groups]} {incr group} {
         set name [$inst getName]_clone$group
         set clone [odb::dbInst_create $block [$inst getMaster] $name]
         foreach pin {CLK ENA SE} {
@@ -50,7 +80,7 @@ foreach inst [$block getInsts] {
         set net [odb::dbNet_create $block ${name}_gclk]
         $net setSigType CLOCK
         [$clone findITerm GCLK] connect $net
-        foreach iterm [lrange $registers [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        foreach iterm [lindex $groups $group] {
             $iterm disconnect
             $iterm connect $net
         }
@@ -59,7 +89,7 @@ foreach inst [$block getInsts] {
         incr clones
     }
 }
-puts "cts_gates: $clones clones of gates with more than $limit registers"
+puts "cts_gates: $clones clones of gates with more than $limit registers or a span over $::env(WRF_GATE_SPAN) um"
 
 set moved 0
 foreach inst [$block getInsts] {
