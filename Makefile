@@ -24,8 +24,12 @@ SIGNOFF_OUT := build/signoff
 # ----------------------------------------------------------------------------
 # Everything that the committed files rebuild
 # ----------------------------------------------------------------------------
+# Each level's stages whose inputs changed are removed first (flow/stages.py),
+# so that a kept build folder under a checkout laid anew redoes only those.
 all:
+	$(MAKE) -f flow/flow.mk wrf_filter-stages
 	$(MAKE) -f flow/flow.mk wrf_filter-handoff
+	$(MAKE) -f flow/flow.mk meerkat_wrf-stages
 	$(MAKE) -f flow/flow.mk meerkat_wrf-handoff
 
 # ----------------------------------------------------------------------------
@@ -50,7 +54,12 @@ test-function: model-test unit function
 
 test-flow: ci-flow ci-check-bad check-floorplan-bad early
 
-unit: unit-arith gather-lint gather-unit part-unit unit-front cache-unit
+unit: unit-arith gather-lint gather-unit part-unit unit-front cache-unit stages-unit
+
+# Content stamps of the flow's stages
+.PHONY: stages-unit
+stages-unit:
+	python3 tests/unit/stages_test.py
 
 # Sign-off's function checks on both levels, coverage included, each in a
 # folder of its own
@@ -62,14 +71,23 @@ function:
 
 # Constraints and taps before routing, on the partition's globally placed
 # database and on the top's synthesized netlist. The top reads the partition
-# as the abstract of that database.
+# as the abstract of that database. Both are built in a folder of their own
+# (EARLY_BUILD), so that the routed partition's views and the top's stages
+# in build/flow are left as they are.
+EARLY_BUILD := build/flow-early
+
 early:
 	test -f $(FILTER_RESULTS)/3_3_place_gp.odb
-	$(MAKE) -f flow/flow.mk wrf_filter-abstract FILTER_ABSTRACT_SOURCE=3_3_place_gp
-	$(MAKE) -f flow/flow.mk meerkat_wrf-synth
-	signoff run signoff/wrf_filter.toml --early $(FILTER_RESULTS)/3_3_place_gp.odb \
+	rm -rf $(EARLY_BUILD)
+	mkdir -p $(EARLY_BUILD)/wrf_filter/results
+	cp $(FILTER_RESULTS)/3_3_place_gp.odb $(EARLY_BUILD)/wrf_filter/results/
+	$(MAKE) -f flow/flow.mk FLOW_BUILD=$(EARLY_BUILD) wrf_filter-abstract \
+	    FILTER_ABSTRACT_SOURCE=3_3_place_gp
+	$(MAKE) -f flow/flow.mk FLOW_BUILD=$(EARLY_BUILD) meerkat_wrf-synth \
+	    FILTER_VIEWS=$(abspath $(EARLY_BUILD))/wrf_filter/results
+	signoff run signoff/wrf_filter.toml --early $(EARLY_BUILD)/wrf_filter/results/3_3_place_gp.odb \
 	    --out $(SIGNOFF_OUT)/wrf_filter.early
-	signoff run signoff/meerkat_wrf.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	signoff run signoff/meerkat_wrf.toml --early $(EARLY_BUILD)/meerkat_wrf/results/1_2_yosys.v \
 	    --out $(SIGNOFF_OUT)/meerkat_wrf.early
 
 # ----------------------------------------------------------------------------
@@ -99,9 +117,11 @@ SIGNOFF_PARTITION_CORES ?= 4
 
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) -f flow/flow.mk wrf_filter-stages
 	$(MAKE) -f flow/flow.mk wrf_filter-handoff FLOW_CORES=$(FLOW_CORES)
 	signoff run signoff/wrf_filter.toml -j $(SIGNOFF_PARTITION_CORES) \
 	    --out $(SIGNOFF_OUT)/wrf_filter > $(SIGNOFF_OUT)/wrf_filter.log 2>&1 & partition=$$!; \
+	$(MAKE) -f flow/flow.mk meerkat_wrf-stages && \
 	$(MAKE) -f flow/flow.mk meerkat_wrf-handoff FLOW_CORES=$(FLOW_CORES); status=$$?; \
 	wait $$partition; exit $$status
 	-signoff run signoff/meerkat_wrf.toml -j $(SIGNOFF_FULL_CORES) \

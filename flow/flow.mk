@@ -33,6 +33,16 @@ results = $(FLOW_BUILD)/$(1)/results
 FILTER_RESULTS := $(call results,wrf_filter)
 TOP_RESULTS    := $(call results,meerkat_wrf)
 
+# Content stamps (flow/stages.py): each stage records its stamp once built,
+# and LEVEL-stages removes the results of every stage whose inputs changed,
+# so that the rules below, which build any missing database, redo them.
+level_rtl = $(if $(filter meerkat_wrf,$(1)),$(TOP_RTL),$(FILTER_RTL))
+stamp     = WRF_FLOW_BUILD=$(FLOW_BUILD) python3 flow/stages.py stamp $(1) $(2) $(call level_rtl,$(1))
+
+.PHONY: wrf_filter-stages meerkat_wrf-stages
+wrf_filter-stages meerkat_wrf-stages: %-stages:
+	WRF_FLOW_BUILD=$(FLOW_BUILD) python3 flow/stages.py check $* $(call level_rtl,$*)
+
 .PHONY: wrf_filter-synth wrf_filter-floorplan wrf_filter-place wrf_filter-abstract
 .PHONY: meerkat_wrf-synth meerkat_wrf-floorplan meerkat_wrf-place
 .PHONY: ci-flow ci-check-bad check-floorplan check-floorplan-bad check-clock-layers check-clock-layers-bad
@@ -44,6 +54,7 @@ TOP_RESULTS    := $(call results,meerkat_wrf)
 # Each stage restarts from the previous stage's saved database.
 $(FILTER_RESULTS)/1_synth.odb:
 	$(call orfs,wrf_filter) synth
+	$(call stamp,wrf_filter,synth)
 
 $(FILTER_RESULTS)/2_floorplan.odb:
 	$(MAKE) -f flow/flow.mk wrf_filter-floorplan
@@ -54,12 +65,15 @@ $(FILTER_RESULTS)/3_place.odb:
 wrf_filter-synth:
 	$(call orfs,wrf_filter) clean_synth
 	$(call orfs,wrf_filter) synth
+	$(call stamp,wrf_filter,synth)
 
 wrf_filter-floorplan: | $(FILTER_RESULTS)/1_synth.odb
 	$(call orfs,wrf_filter) do-floorplan
+	$(call stamp,wrf_filter,floorplan)
 
 wrf_filter-place: | $(FILTER_RESULTS)/2_floorplan.odb
 	$(call orfs,wrf_filter) do-place
+	$(call stamp,wrf_filter,place)
 
 # Abstract of the placed partition for the top: its LEF and one Liberty view
 # for each corner, with that corner's libraries and derates alone.
@@ -84,7 +98,7 @@ FLOW_LEVELS := wrf_filter meerkat_wrf
 .PHONY: $(foreach stage,cts grt route eco final views handoff,$(addsuffix -$(stage),$(FLOW_LEVELS)))
 
 # The databases are kept, though make reaches them through pattern rules.
-.PRECIOUS: $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(FLOW_BUILD)/%/results/$(stage).odb) \
+.PRECIOUS: $(foreach stage,4_cts 5_1_grt 5_route 5_4_eco 6_final,$(FLOW_BUILD)/%/results/$(stage).odb) \
 	$(FLOW_BUILD)/%/results/6_final_views_typical.txt
 
 $(FLOW_BUILD)/%/results/4_cts.odb: | $(FLOW_BUILD)/%/results/3_place.odb
@@ -96,20 +110,26 @@ $(FLOW_BUILD)/%/results/5_1_grt.odb: | $(FLOW_BUILD)/%/results/4_cts.odb
 $(FLOW_BUILD)/%/results/5_route.odb: | $(FLOW_BUILD)/%/results/5_1_grt.odb
 	$(MAKE) -f flow/flow.mk $*-route
 
-$(FLOW_BUILD)/%/results/6_final.odb: | $(FLOW_BUILD)/%/results/5_route.odb
+$(FLOW_BUILD)/%/results/5_4_eco.odb: | $(FLOW_BUILD)/%/results/5_route.odb
+	$(MAKE) -f flow/flow.mk $*-eco
+
+$(FLOW_BUILD)/%/results/6_final.odb: | $(FLOW_BUILD)/%/results/5_4_eco.odb
 	$(MAKE) -f flow/flow.mk $*-final
 
 $(addsuffix -cts,$(FLOW_LEVELS)): %-cts: | $(FLOW_BUILD)/%/results/3_place.odb
 	$(call orfs,$*) do-cts
+	$(call stamp,$*,cts)
 
 # Global routing alone, so that overflow and timing are judged before the
 # detailed router starts.
 $(addsuffix -grt,$(FLOW_LEVELS)): %-grt: | $(FLOW_BUILD)/%/results/4_cts.odb
 	$(call orfs,$*) do-5_1_grt
+	$(call stamp,$*,grt)
 
 $(addsuffix -route,$(FLOW_LEVELS)): %-route: | $(FLOW_BUILD)/%/results/5_1_grt.odb
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call results,$*)/5_route.odb $(call results,$*)/5_3_route_pre_eco.odb
+	$(call stamp,$*,route)
 	$(MAKE) -f flow/flow.mk $*-eco
 
 # Timing ECO on the routed database (flow/eco.tcl): an extraction in a
@@ -140,10 +160,12 @@ $(addsuffix -eco,$(FLOW_LEVELS)): %-eco: | $(FLOW_BUILD)/%/results/5_route.odb
 	$(call orfs,$*) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_hold \
 		CORNERS= CORNER=BC WRF_DERATE_CORNER=FF
 	cp $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb
+	$(call stamp,$*,eco)
 
 $(addsuffix -final,$(FLOW_LEVELS)): %-final: | $(FLOW_BUILD)/%/results/5_route.odb
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call orfs,$*) do-gds
+	$(call stamp,$*,final)
 
 # The ECO's hold check must fail on a copy of the routed partition whose
 # cells on the 20 worst hold paths took their faster twins
@@ -175,6 +197,7 @@ $(FLOW_BUILD)/%/results/6_final_views_typical.txt: | $(FLOW_BUILD)/%/results/6_f
 
 $(addsuffix -views,$(FLOW_LEVELS)): %-views: | $(FLOW_BUILD)/%/results/6_final.odb
 	$(call write_views,$*,6_final)
+	$(call stamp,$*,views)
 
 handoff_files = 6_final.gds:$(1).gds 6_final.v:$(1).v $(1).lef:$(1).lef \
 	$(foreach corner,slow fast typical,$(1)_$(corner).lib:$(1)_$(corner).lib \
@@ -196,6 +219,7 @@ $(FILTER_RESULTS)/wrf_filter_slow.lib:
 
 $(TOP_RESULTS)/1_synth.odb: | $(FILTER_RESULTS)/wrf_filter_slow.lib
 	$(call orfs,meerkat_wrf) synth
+	$(call stamp,meerkat_wrf,synth)
 
 $(TOP_RESULTS)/2_floorplan.odb:
 	$(MAKE) -f flow/flow.mk meerkat_wrf-floorplan
@@ -206,12 +230,15 @@ $(TOP_RESULTS)/3_place.odb:
 meerkat_wrf-synth: | $(FILTER_RESULTS)/wrf_filter_slow.lib
 	$(call orfs,meerkat_wrf) clean_synth
 	$(call orfs,meerkat_wrf) synth
+	$(call stamp,meerkat_wrf,synth)
 
 meerkat_wrf-floorplan: | $(TOP_RESULTS)/1_synth.odb
 	$(call orfs,meerkat_wrf) do-floorplan
+	$(call stamp,meerkat_wrf,floorplan)
 
 meerkat_wrf-place: | $(TOP_RESULTS)/2_floorplan.odb
 	$(call orfs,meerkat_wrf) do-place
+	$(call stamp,meerkat_wrf,place)
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -189,6 +189,9 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 
 export PRE_FINAL_REPORT_TCL = $(WRF_FLOW)/meerkat_wrf/final_report.tcl
 
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
 # ECO on the routed database (flow/eco.tcl), with the partition's slew target
 export WRF_ECO_SETUP_TARGET = 10
 export WRF_ECO_SLEW_LIMIT   = 90

@@ -94,14 +94,6 @@ export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 12
 export SLEW_MARGIN        = 25
 
-# ECO on the routed database (flow/eco.tcl). The ECO times the functional
-# mode with the flow's extraction, which put the row inputs' setup slack
-# 10.4 ps above the sign-off's (run 13: 0.9 ps against -9.5 ps), so its setup
-# target is 15 ps. The slew target is the 90 ps limit less 8%.
-export WRF_ECO_SETUP_TARGET = 15
-export WRF_ECO_SLEW_LIMIT   = 90
-export WRF_ECO_SLEW_MARGIN  = 8
-export WRF_ECO_HOLD_TARGET  = 5
 export WRF_CTS_REPAIR_DESIGN = 0
 
 # The SDC is read again after the tree, when the flow has unset SDC_FILE.
@@ -119,3 +111,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(WRF_FLOW)/route.tcl
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# ECO on the routed database (flow/eco.tcl). The ECO times the functional
+# mode with the flow's extraction, which put the row inputs' setup slack
+# 10.4 ps above the sign-off's (run 13: 0.9 ps against -9.5 ps), so its setup
+# target is 15 ps. The slew target is the 90 ps limit less 8%.
+export WRF_ECO_SETUP_TARGET = 15
+export WRF_ECO_SLEW_LIMIT   = 90
+export WRF_ECO_SLEW_MARGIN  = 8
+export WRF_ECO_HOLD_TARGET  = 5
