@@ -57,6 +57,16 @@ proc swap_cell {inst_obj reason} {
     if {[$master isSequential] || [string match ICG* [$master getName]]} {
         return 0
     }
+    # Cells of the clock network keep their cells: the tree's hold repair
+    # was made on them, and a faster clock buffer moves the launch of every
+    # register below it. In run 16 the slew swaps took 23 clock buffers to
+    # their faster twins, and the hold check then found endpoints lowered
+    # with no swapped cell on their data paths.
+    foreach pin [get_pins -of_objects $inst_obj -filter "direction==output"] {
+        if {[sta::is_clock $pin]} {
+            return 0
+        }
+    }
     set twin [faster_twin [$master getName]]
     if {$twin eq ""} {
         return 0

@@ -194,3 +194,8 @@ export WRF_ECO_SETUP_TARGET = 10
 export WRF_ECO_SLEW_LIMIT   = 90
 export WRF_ECO_SLEW_MARGIN  = 8
 export WRF_ECO_HOLD_TARGET  = 5
+# Swaps on the worst hold path to an endpoint that they lowered are taken
+# back, up to four rounds (flow/eco_hold.tcl). On run 16's routed top, with
+# the clock cells kept out of the swaps, one round took back 46 of 4,937
+# swaps and left the worst setup slack at -183.0 ps (from -363.0 ps).
+export WRF_ECO_HOLD_REVERT  = 4
