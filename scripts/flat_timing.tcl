@@ -70,23 +70,53 @@ foreach instance $::env(FLAT_INSTANCES) {
     read_spef -path $instance $::env(FLAT_FILTER_SPEF)
 }
 
-# Unannotated nets are counted from the report's own summary lines.
+# Unannotated drivers are counted from the report's own summary lines, and
+# each listed driver is then sorted by its load. A driver with no net or a
+# net with no load has no wire to extract: the interface's unread inputs,
+# the tree's dummy loads (clkload*), the banks' and windows' unused read
+# bits and buffers left with no load. In run 16 all 3,788 unannotated
+# drivers were of that kind. The limit applies to drivers with a load.
+# sta::net_load_pins sees the whole flat net, where get_pins -of_objects
+# would see one level of the hierarchy and miss the loads across a
+# partition's boundary.
 set annotation [capture report_parasitic_annotation]
-set unannotated 0
+set reported 0
 set summaries 0
 foreach line [split $annotation "\n"] {
     if {[regexp {Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-        incr unannotated $count
+        incr reported $count
         incr summaries
     }
 }
 if {$summaries == 0} {
     fail "no annotation summary in: $annotation"
 }
+set loadless 0
+set unannotated_pins {}
+foreach line [split [capture {report_parasitic_annotation -report_unannotated}] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    if {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+    }
+    if {$net in {"" NULL} || [llength [sta::net_load_pins $net]] == 0} {
+        incr loadless
+    } else {
+        lappend unannotated_pins $name
+    }
+}
+set unannotated [llength $unannotated_pins]
+if {$loadless + $unannotated != $reported} {
+    fail "the listing gives [expr {$loadless + $unannotated}] unannotated drivers, the summary $reported"
+}
+puts "      flat_timing  $label  $reported unannotated drivers: $loadless without a load, $unannotated with one"
 if {$unannotated > $::env(FLAT_UNANNOTATED_MAX)} {
-    fail "$unannotated drivers without parasitics, at most $::env(FLAT_UNANNOTATED_MAX)"
-    set listing [split [capture {report_parasitic_annotation -report_unannotated}] "\n"]
-    puts [join [lrange $listing 0 20] "\n"]
+    fail "$unannotated drivers with a load and without parasitics, at most $::env(FLAT_UNANNOTATED_MAX)"
+    puts [join [lrange $unannotated_pins 0 20] "\n"]
 }
 
 # ----------------------------------------------------------------------------
@@ -148,5 +178,5 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -dig
 if {$failures} {
     exit 1
 }
-puts "PASS  flat_timing  $label  no negative slack, $unannotated drivers without parasitics"
+puts "PASS  flat_timing  $label  no negative slack, $unannotated drivers with a load and without parasitics"
 exit 0
