@@ -120,9 +120,13 @@ def stage_files(level, stage):
     return sorted(set(found))
 
 
+class Missing(Exception):
+    """An input of a stage is not there."""
+
+
 def file_digest(digest, path):
     if not os.path.isfile(path):
-        fail("input missing: " + path)
+        raise Missing(path)
     digest.update(os.path.relpath(path, ROOT).encode() + b"\0")
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
@@ -130,31 +134,43 @@ def file_digest(digest, path):
     digest.update(b"\0")
 
 
-def stamps(level, rtl):
-    """Each stage's stamp from the current files."""
+def stamps(level, rtl, last=None):
+    """Each stage's stamp from the current files, up to the stage last. A
+    stage with an input missing, and every later one, has none (None)."""
     parts = config_sections(level)
-    result = {}
+    result = {name: None for name in NAMES}
     previous = b""
     for name, _, inputs in STAGES:
-        digest = hashlib.sha256(previous)
-        digest.update(parts[name].encode())
-        for pattern in inputs:
-            path = os.path.join(ROOT, pattern.format(level=level))
-            # A script of the level that it does not have is not an input.
-            if "{level}" in pattern and not os.path.exists(path):
-                continue
-            file_digest(digest, path)
-        if name == "synth":
-            if not rtl:
-                fail("no RTL sources given for " + level)
-            for path in sorted(rtl):
-                file_digest(digest, os.path.abspath(path))
-        if level == "meerkat_wrf":
-            for view in PARTITION_VIEWS.get(name, []):
-                file_digest(digest, os.path.join(results("wrf_filter"), view))
-        result[name] = digest.hexdigest()
+        try:
+            result[name] = stage_stamp(level, name, inputs, parts, rtl, previous)
+        except Missing as missing:
+            print("stages: %s %s: input missing: %s" % (level, name, missing))
+            break
         previous = result[name].encode()
+        if name == last:
+            break
     return result
+
+
+def stage_stamp(level, name, inputs, parts, rtl, previous):
+    """The stamp of one stage over the previous stage's stamp and its inputs."""
+    digest = hashlib.sha256(previous)
+    digest.update(parts[name].encode())
+    for pattern in inputs:
+        path = os.path.join(ROOT, pattern.format(level=level))
+        # A script of the level that it does not have is not an input.
+        if "{level}" in pattern and not os.path.exists(path):
+            continue
+        file_digest(digest, path)
+    if name == "synth":
+        if not rtl:
+            fail("no RTL sources given for " + level)
+        for path in sorted(rtl):
+            file_digest(digest, os.path.abspath(path))
+    if level == "meerkat_wrf":
+        for view in PARTITION_VIEWS.get(name, []):
+            file_digest(digest, os.path.join(results("wrf_filter"), view))
+    return digest.hexdigest()
 
 
 def stamp_path(level, name):
@@ -192,7 +208,9 @@ def main(argv):
         if len(argv) < 3 or argv[2] not in NAMES:
             fail("stamp needs one of the stages " + ", ".join(NAMES))
         name, rtl = argv[2], argv[3:]
-        current = stamps(level, rtl)
+        current = stamps(level, rtl, name)
+        if current[name] is None:
+            fail("%s %s: an input is missing, so the stage has no stamp" % (level, name))
         for earlier in NAMES[:NAMES.index(name)]:
             if stored(level, earlier) != current[earlier]:
                 fail("%s %s: the earlier stage %s has no current stamp" % (level, name, earlier))
@@ -213,7 +231,7 @@ def main(argv):
             continue
         if stale:
             continue
-        if mark != current[name]:
+        if current[name] is None or mark != current[name]:
             stale = name
     if command == "check" and stale:
         remove_from(level, stale)
