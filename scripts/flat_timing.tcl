@@ -81,23 +81,40 @@ foreach instance $::env(FLAT_INSTANCES) {
 # partition's boundary.
 set annotation [capture report_parasitic_annotation]
 set reported 0
+set partial 0
 set summaries 0
 foreach line [split $annotation "\n"] {
-    if {[regexp {Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-        incr reported $count
+    if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
+        set reported $count
+        incr summaries
+    } elseif {[regexp {Found (\d+) partially unannotated drivers} $line -> count]} {
+        set partial $count
         incr summaries
     }
 }
-if {$summaries == 0} {
+if {$summaries != 2} {
     fail "no annotation summary in: $annotation"
 }
+# The listing gives the unannotated drivers under their summary line, then
+# the partially unannotated ones with their loads. Only the first part is
+# sorted; a partially unannotated driver has a load and counts as one.
 set loadless 0
+set listed 0
 set unannotated_pins {}
+set section ""
 foreach line [split [capture {report_parasitic_annotation -report_unannotated}] "\n"] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
+    if {[regexp {^Found \d+ unannotated drivers} $name]} {
+        set section unannotated
+        continue
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $name]} {
+        set section partial
         continue
     }
+    if {$name eq "" || $section ne "unannotated"} {
+        continue
+    }
+    incr listed
     if {[get_ports -quiet $name] ne ""} {
         set net [get_nets -quiet $name]
     } else {
@@ -109,11 +126,11 @@ foreach line [split [capture {report_parasitic_annotation -report_unannotated}] 
         lappend unannotated_pins $name
     }
 }
-set unannotated [llength $unannotated_pins]
-if {$loadless + $unannotated != $reported} {
-    fail "the listing gives [expr {$loadless + $unannotated}] unannotated drivers, the summary $reported"
+if {$listed != $reported} {
+    fail "the listing gives $listed unannotated drivers, the summary $reported"
 }
-puts "      flat_timing  $label  $reported unannotated drivers: $loadless without a load, $unannotated with one"
+set unannotated [expr {[llength $unannotated_pins] + $partial}]
+puts "      flat_timing  $label  [expr {$reported + $partial}] unannotated drivers: $loadless without a load, $unannotated with one ($partial of them partially)"
 if {$unannotated > $::env(FLAT_UNANNOTATED_MAX)} {
     fail "$unannotated drivers with a load and without parasitics, at most $::env(FLAT_UNANNOTATED_MAX)"
     puts [join [lrange $unannotated_pins 0 20] "\n"]
