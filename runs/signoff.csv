@@ -1,19 +1,19 @@
 name,figure,value
 meerkat_wrf,bench_cycles,6534
 meerkat_wrf,bench_samples_per_kcycle,2112
-meerkat_wrf,cell_area_um2,11257.3
+meerkat_wrf,cell_area_um2,11565.9
 meerkat_wrf,core_area_um2,113024
 meerkat_wrf,die_area_um2,114519
-meerkat_wrf,excepted_endpoints,6694
+meerkat_wrf,excepted_endpoints,6752
 meerkat_wrf,exceptions,10
-meerkat_wrf,hold_slack_ns,-0.090613
+meerkat_wrf,hold_slack_ns,-0.256666
 meerkat_wrf,max_delays_ns,5.909
 meerkat_wrf,period_ns,0.909
-meerkat_wrf,power_mw,223.638
-meerkat_wrf,setup_slack_ns,-0.363017
+meerkat_wrf,power_mw,225.766
+meerkat_wrf,setup_slack_ns,-0.346446
 meerkat_wrf,synth_cells,46564
-meerkat_wrf,timed_endpoints,61181
-meerkat_wrf,wire_length_um,903701
+meerkat_wrf,timed_endpoints,61885
+meerkat_wrf,wire_length_um,888108
 wrf_filter,bench_cycles,6534
 wrf_filter,bench_samples_per_kcycle,2112
 wrf_filter,cell_area_um2,5591.53
