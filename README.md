@@ -10,7 +10,7 @@ order. It is built on ASAP7 at 1.1 GHz under an automotive grade with a
 15-year powered-on mission profile, from Verilog RTL through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Top level routed, run 16 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run16.png)
+![Top level routed, run 17 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run17.png)
 
 ## Status
 
@@ -21,48 +21,51 @@ measured areas; from run 15 the top's band is 103.68 um, which makes the die
 mutants and its coverage on both levels, and the second plan review's five
 cases are in the review table with their tests.
 
-The first full pass is under way. **The partition is signed off**: run 15
-rebuilt it from synthesis with the committed scripts, and its whole
-`signoff run` ended in SIGNOFF PASS (27 checks: setup +4.6 ps at SS, hold
-+6.0 ps at FF, IR drop 0.91% from the top's contacts, DRC and LVS clean).
-Two of the project's own targets still miss on it: utilization (53.5%
-against 53%) and the clock-layer rule (131 short pieces of 71 upper clock
-nets on M4).
+The first full pass is under way. **`make signoff` has now run end to end
+in one command** (run 17, `runs/17_make_signoff.rst`): it rebuilt the top
+from synthesis on the routed partition's views, through its tree, routing,
+ECO, GDS and hand-off views, signed off both levels and ran the project's
+checks. The partition's stages were those of run 15, which were in place,
+so that command did not rebuild the partition.
 
-**The top is not signed off.** Run 16 took it from its placed database of
-run 15 through a new tree stage, whose hold repair now runs in calls of its
-own (+13.5 ps at the end of the stage, against -151.3 ps in run 15), to
-detailed routing (0 violations after 19 iterations), GDS and its hand-off
-views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC). Its first
-whole `signoff run` ended in SIGNOFF FAIL. Thirteen of its checks failed
-only on pending rows that the routed top no longer needed, and 21 constant
-outputs and 31 unread inputs were not yet listed with their reasons. With
-both corrected, a second whole run of the same database ended in **SIGNOFF
-OPEN**: 22 checks pass, and every miss is in `signoff/pending` with its
-figure:
+**The partition is signed off**: its whole `signoff run` in run 17 ended in
+SIGNOFF PASS (28 checks: setup +4.6 ps at SS, hold +6.0 ps at FF, IR drop
+0.89% from the top's contacts, DRC and LVS clean). Two of the project's
+own targets still miss on it: utilization (53.5% against 53%) and the
+clock-layer rule.
 
-- setup -363.0 ps at SS and hold -90.6 ps at FF. The gather's gated clock
-  leaves reach bank-spread registers with 138 ps of wire and 414 ps slews,
-  so those registers clock late.
-- clock port skew 89.9 ps (limit 45.5 ps) and clock slew 419.8 ps (limit
-  60 ps).
-- 5,803 pins over the slew limit, the worst on the partitions' `test_mode`.
-- static drop 3.50% on VDD and 3.78% on VSS (limit 2%).
-- one M4 spacing violation to VDD.
-- a partition LEF in the top's database that differs from the routed one.
+**The top is not signed off.** Its whole `signoff run` within `make
+signoff` ended in SIGNOFF FAIL: two checks (macros, DRC) failed only on
+pending rows that run 17 no longer needed, the record check on figures
+that moved from run 16, and LVS on one short that had no pending row.
+With the pending file corrected, a second whole run of the same database
+ended in **SIGNOFF OPEN**: 23 checks pass. The misses, each in `signoff/pending` with its figure:
 
-The ECO's threshold-voltage swaps reached -168.7 ps of setup, but they
-lowered 30 hold endpoints, so the final stage used the database before
-them, as the flow intends. The repairs of the global routing stage were stopped (62 minutes of
-`repair_design`, and `repair_timing` unfinished after 26 more) and are off
-again. `make signoff`
-has not run end to end in one command: its stages ran one by one (run 15
-for the partition, run 16 for the top).
+- setup -346.5 ps at SS and hold -256.7 ps at SS (-163.0 ps at FF). The
+  gather's bank-output registers are clocked 450 ps after bank 6: their
+  gated branch has long routed clock wires (repair buffers of 48 and 113
+  ps, a 243 ps slew at the gate's output), where the tree stage had
+  estimated -19.7 ps and +12.9 ps.
+- clock slew 202.4 ps at TT on 8 pins (limit 60 ps). The port skew now
+  passes (89.9 ps in run 16).
+- 3,704 pins over the slew limit at SS (5,803 in run 16).
+- static drop 3.17% on VDD (limit 2%; 3.50% in run 16); VSS passes.
+- one short on M6 between `axi_rdata[21]` and VDD over `u_filter1`'s
+  corner, from a pin that stands over the partition (routing and LVS).
+
+Against run 16, run 17 no longer has the placed partition's LEF in the
+top's database, the unbuffered `test_mode` net, the M4 spacing (its
+routing is new), the clock port skew miss or the ECO's hold failure (the
+swaps are now taken back where they lower hold), and the project's flat
+timing check counts drivers without parasitics by their load. After the
+run, the flow got content stamps for its stages, so the next `make
+signoff` rebuilds both levels.
 
 The function figures were measured on the frozen RTL (CI on commit
 `a7c88f9`, and the bench again in runs 13 and 15), the partition's figures
-on its whole `signoff run` of run 15 and the top's on its whole `signoff run` of run 16. Slack is at
-SS (setup) and FF (hold) with every derate and the setup uncertainty.
+on its whole `signoff run` of run 17 (the same database as run 15) and the
+top's on its whole `signoff run` of run 17. Slack is at SS (setup) and at
+the corner named (hold), with every derate and the setup uncertainty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -73,21 +76,21 @@ SS (setup) and FF (hold) with every derate and the setup uncertainty.
 | Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
 | Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
-| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +4.6 ps routed at SS, hold +6.0 ps at FF | runs 04 and 15 (`signoff run`) |
-| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); -60.8 ps after its tree, hold +13.5 ps (placement parasitics); routed -363.0 ps at SS, hold -90.6 ps at FF (missed) | runs 15 and 16 (`signoff run`) |
-| Partition utilization | 53% on the final database | 53.5% (missed) | run 15 |
-| Floorplan and scan check | every item passes | passes on both placed levels; the routed partition fails utilization only | runs 12 and 15 |
-| Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of runs 15 and 16 |
+| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +4.6 ps routed at SS, hold +6.0 ps at FF | runs 04, 15 and 17 (`signoff run`) |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); -19.7 ps after its tree, hold +12.9 ps (placement parasitics); routed -346.5 ps at SS, hold -256.7 ps at SS and -163.0 ps at FF (missed) | runs 15 and 17 (`signoff run`) |
+| Partition utilization | 53% on the final database | 53.5% (missed) | runs 15 and 17 |
+| Floorplan and scan check | every item passes | passes on both placed levels; the routed partition fails utilization only | runs 12, 15 and 17 |
+| Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 17 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 131 shapes of 71 nets on M4 (missed); top: 8,682 shapes of 1,076 nets outside M6-M7 (missed) | `make check-clock-layers`, runs 15 and 16 |
-| Top global routing | no overflow | 1,033 tracks over, clock nets on M2-M7 (missed); detailed routing 0 violations, sign-off 1 M4 spacing | run 16 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 131 shapes of 71 nets on M4 (missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (missed) | `make check-clock-layers`, run 17 |
+| Top global routing | no overflow | 1,339 tracks over, clock nets on M2-M7 (missed); detailed routing ended at 2 violations, one short on M6 (missed) | run 17 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+4.6 ps setup, +6.0 ps hold, run 15); top missed (-363.0 ps setup at SS, -90.6 ps hold at FF, run 16) | `signoff run` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.91% (VSS), 0.88% (VDD) from the top's contacts (run 15); top 3.78% (VSS), 3.50% (VDD) (missed, run 16) | `signoff run` |
-| SLVT share | at most 32% of cells | 20.7% partition routed (run 15), 10.0% top routed (run 16) | `make check-slvt` |
-| DRC and LVS | clean | partition: both pass (run 15); top: LVS passes, DRC 2 M4.S.1 markers at one spot (run 16) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 28.36 mW (run 15); top 223.64 mW with each partition at 28.36 mW (run 16) | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+4.6 ps setup, +6.0 ps hold, run 17); top missed (-346.5 ps setup at SS, -256.7 ps hold at SS, run 17) | `signoff run` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.89% (VDD) from the top's 570 contacts of each net (run 17); top 3.17% VDD (missed), 1.90% VSS (run 17) | `signoff run` |
+| SLVT share | at most 32% of cells | 20.7% partition routed, 13.5% top routed (run 17) | `make check-slvt` |
+| DRC and LVS | clean | partition: both pass (run 17); top: DRC passes on its 241 sampled windows, LVS finds one short, VDD to `axi_rdata[21]` (missed, run 17) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 28.36 mW; top 225.77 mW with each partition at 28.36 mW (run 17) | `signoff run` |
 
 ## Layout of the repository
 
@@ -126,7 +129,7 @@ check on a bad input, and `signoff run --early` on both levels.
 |---|---|
 | `make test` | The CI checks above |
 | `make` | Both levels to GDS and their hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
-| `make signoff` | `make`, then `signoff run` on the partition and the top, each in its own folder, then the project's own checks |
+| `make signoff` | `make`, with `signoff run` on the partition beside the top's build, then on the top, each in its own folder, then the project's own checks (`make -k checks`) |
 | `make checks` | The project's own checks: reset and scan simulations, flat timing, floorplan, layers, SLVT share, derates, latency, clock layers |
 | `make checks-bad` | The same checks on bad inputs, each of which must fail |
 | `make -f flow/flow.mk eco-hold-bad` | The ECO's hold check on a copy of the routed partition with its worst hold paths sped up, which must fail |
@@ -136,3 +139,11 @@ check on a bad input, and `signoff run --early` on both levels.
 | `make power-sources` | Writes the bump and contact points for static IR drop from the top's grid |
 
 The build folder is `build/`, which may be a link to a folder elsewhere.
+`make` and `make signoff` keep a stage's results while the content of its
+inputs is unchanged: each stage records a stamp over its scripts, its
+section of the level's `config.mk`, the RTL and constraints (synthesis) and,
+at the top, the partition's views, chained to the previous stage's stamp
+(`flow/stages.py`, checked by `tests/unit/stages_test.py`). A stage whose
+stamp no longer matches is redone with every later one; file dates play no
+part. Results without a stamp are redone. `make early` works in
+`build/flow-early`, apart from the routed levels.
