@@ -14,21 +14,21 @@ One command, on the committed scripts of ``100c4d6``::
     make signoff FLOW_CORES=12 SIGNOFF_FULL_CORES=12
 
 It ran from 09:03 to 13:16 (252 minutes) and exited with 2, since the
-top's run ended in SIGNOFF FAIL and project checks failed. Before it, the top's results folder
-was removed, so the top was built from synthesis on the routed partition's
-views. The partition's stages were those of run 15, whose results were in
+top's run ended in SIGNOFF FAIL and project checks failed. Before it, the
+top's results folder was removed, so the top was built from synthesis on
+the routed partition's views. The partition's stages were those of run 15, whose results were in
 place, so ``wrf_filter-handoff`` only copied its hand-off set; its whole
 ``signoff run`` then ran beside the top's build (``-j 4``). The top's
 ``signoff run`` followed the top's hand-off views, then ``make -k checks``.
 
-Two commits landed while the command ran, each before the stage that reads
-it: ``004a5d7`` (the ECO's clock-cell rule and hold take-back, and
-``WRF_ECO_HOLD_REVERT`` in the top's configuration) at 09:34, before the
+Three commits landed while the command ran, each before the stage that
+reads it: ``004a5d7`` (the ECO's clock-cell rule and hold take-back, and
+``WRF_ECO_HOLD_REVERT`` in the top's configuration) at 09:33, before the
 ECO stage began at 11:24, and ``467d506`` and ``a8299c1`` (the flat timing
-check's count of drivers without parasitics) before ``make checks``. So
-the run's flow is ``100c4d6`` up to detailed routing and ``004a5d7`` from the
-ECO on, and its checks are ``a8299c1``'s. The content stamps of
-``flow/stages.py`` came after it (section 8).
+check's count of drivers without parasitics) at 09:57 and 10:42, before
+``make checks``. So the run's flow is ``100c4d6`` up to detailed routing
+and ``004a5d7`` from the ECO on, and its checks are ``a8299c1``'s. The
+content stamps of ``flow/stages.py`` came after it (section 11).
 
 2. Changes Before the Run
 =========================
