@@ -261,10 +261,13 @@ leaf's 59.5 ps of wire with a 179 ps slew at the register. The same
 branch launches the worst setup path, 1.166 ns late, so the row capture in
 ``u_gather/rrow_data`` misses by 346 ps. The tree stage, with placement
 parasitics, had put these paths at -19.7 ps of setup and +12.9 ps of hold:
-the clock wires in the bank region came out far longer once routed. What
-made them long (global routing's overflow over the bank group, the clock
-nets' share of M2 to M7 there, or the gate's place after legalization,
-which may move a cell 2,000 sites) was not yet traced.
+the clock wires in the bank region came out far longer once routed. On the tree stage's database the branch already runs back and forth: the
+repair buffers stand at x = 244.7 and 310.9 um, the leaf buffer at 351.6
+um beside the gate clone (351.6, 123.4 um), the gate's first buffer 22 um
+back west at 329.8 um, and the register at 352.3 um (a probe of
+``4_cts.odb``; instance origins). How much of the routed delay comes from
+that layout and how much from detours in global routing's overflow over
+the bank group was not yet traced.
 
 11. Changes After the Run
 =========================
