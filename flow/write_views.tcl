@@ -3,8 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # flow.mk runs this once for each corner, because with several corners loaded
-# the fast view gets the slow clock-to-output. The committed SDC is read
-# afresh, so that each view carries its own corner's derates.
+# the fast view gets the slow clock-to-output.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set stage  $::env(WRF_VIEW_STAGE)
@@ -39,16 +38,29 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
-# Timing model, with the clock source latency left out of every arc
+# Mean register arrival, with the corner's derates, for the top's balance
 set_clock_latency -source 0 [all_clocks]
+set arrivals {}
+foreach clock [all_clocks] {
+    dict set arrivals [get_name $clock] [mean_clock_arrival [get_name $clock]]
+}
+
+# Timing model
+#
+# The model is written without the grade's derates, because the top's
+# constraints derate the partition's arcs as they do its own cells. Its
+# clock-to-output and clock tree path arcs are then derated once, at the top.
+# Setup and hold arcs take no derate there, so the derated inside of those
+# paths is covered by the partition's own sign-off against its port budgets.
+unset_timing_derate
 set lib $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $lib
 
 # Clock insertion
 #
 # The top balances its tree to the partition's insertion delay. The view
-# gives it as the clock pin's min and max clock tree paths (rising, with the
-# corner's derates), and the mean register arrival lies between them.
+# gives it as the clock pin's min and max clock tree paths (rising, without
+# derates), and the summary adds the mean register arrival with them.
 set file [open $lib]
 set text [read $file]
 close $file
@@ -66,7 +78,7 @@ foreach kind {min max} {
 set file [open $view_dir/${stage}_views_$corner.txt w]
 foreach clock [all_clocks] {
     set line [format "%s %s %s clock tree path %.1f to %.1f ps, mean register arrival %.1f ps" \
-        $stage $corner [get_name $clock] {*}$insertion [mean_clock_arrival [get_name $clock]]]
+        $stage $corner [get_name $clock] {*}$insertion [dict get $arrivals [get_name $clock]]]
     puts $file $line
     puts "write_views: $line"
 }

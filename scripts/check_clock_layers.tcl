@@ -46,8 +46,11 @@ proc is_tree_cell {master} {
 # Trunk nets
 # ----------------------------------------------------------------------------
 # The tree is traced from each clock port through buffers, inverters and
-# clock gates. A net that drives one of them is a trunk net, and a net that
-# drives only registers and macros is a leaf net, which may use any layer.
+# clock gates. A net whose loads are all such cells is a trunk net. A net
+# with a register, macro or partition clock pin among its loads is a leaf
+# net, which may use any layer. This is the global router's own split
+# (clock nets that clock no register get the clock layers), so a trunk net
+# here is exactly one that the router was asked to hold to the range.
 set ports {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
@@ -72,17 +75,22 @@ while {[llength $queue]} {
     dict set seen [$net getName] 1
 
     set next {}
+    set sinks 0
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![is_tree_cell [[$iterm getInst] getMaster]]} continue
+        if {![$iterm isInputSignal]} continue
+        if {![is_tree_cell [[$iterm getInst] getMaster]]} {
+            incr sinks
+            continue
+        }
         foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend next [$output getNet]
             }
         }
     }
-    if {[llength $next]} {
+    lappend queue {*}$next
+    if {[llength $next] && !$sinks} {
         lappend trunk $net
-        lappend queue {*}$next
     } else {
         incr leaves
     }
@@ -153,8 +161,9 @@ foreach net $trunk {
                 continue
             }
             dict set fault_nets [$net getName] 1
-            lappend faults [format "%s on %s at (%.2f, %.2f)" [$net getName] $name \
-                [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}]]
+            lappend faults [format "%s on %s at (%.2f, %.2f) to (%.2f, %.2f)" [$net getName] $name \
+                [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
+                [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
         }
     }
 }
@@ -173,7 +182,7 @@ if {[llength $unrouted]} {
 }
 if {[llength $faults]} {
     puts "FAIL  clock_layers           [llength $faults] shapes of [dict size $fault_nets] trunk nets outside $low_name-$high_name"
-    foreach fault [lrange $faults 0 9] {
+    foreach fault [lrange $faults 0 [expr {[info exists ::env(CHECK_LIST)] ? $::env(CHECK_LIST) - 1 : 9}]] {
         puts "      $fault"
     }
     incr failures

@@ -88,11 +88,14 @@ export WRF_SCAN_EDGE                  = south
 # ----------------------------------------------------------------------------
 # Routed wires came out longer than the global router's estimate, mostly
 # on scan links, and sign-off read setup 11 ps and hold 6 ps worse than the
-# flow (run 08). The repairs before detailed routing keep those margins. A
-# slew margin of 15% still left 7 pins up to 98 ps at sign-off (run 11).
+# flow (run 08). The repairs before detailed routing keep those margins.
+# A slew margin of 15% left 7 pins up to 98 ps at sign-off (run 11), before
+# the ECO stage repaired slew on the routed database; 25% cost the area that
+# put the final database at 53.5% (runs 15 and 17), so the margin is 15% and
+# the ECO takes the rest.
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 12
-export SLEW_MARGIN        = 25
+export SLEW_MARGIN        = 15
 
 export WRF_CTS_REPAIR_DESIGN = 0
 
@@ -103,6 +106,11 @@ export WRF_SDC_FILE           = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export WRF_CTS_DETACH        ?=
 export WRF_CLOCK_PORT_BUFFER  = clk_core
+
+# The tree builder's dummy loads, which level the leaf buffers' loads, were
+# 506 cells and 38 um2 of the final database (run 15).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL            = $(WRF_FLOW)/cts_setup.tcl
 export POST_CTS_TCL           = $(WRF_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
