@@ -49,6 +49,11 @@ if {[info exists ::env(WRF_CTS_GATES)]} {
     source $::env(WRF_CTS_GATES)
 }
 
+# Clock trunk of the level, where it builds one
+if {[info exists ::env(WRF_CTS_TRUNK)]} {
+    source $::env(WRF_CTS_TRUNK)
+}
+
 # Legalizing after the tree
 #
 # The top's rows above and below the banks are a few microns high, and the

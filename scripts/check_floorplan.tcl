@@ -343,14 +343,146 @@ if {$level eq "wrf_filter"} {
         pass partitions "four partitions in place, gaps at most 12 um"
     }
 
-    # AXI4 pins within 40 um centered on the north gap
+    # AXI4 pins within 48 um centered on the north gap
     if {$gap_center ne "" && [llength $north_x]} {
         set spread [tcl::mathfunc::max {*}[lmap x $north_x {expr {abs($x - $gap_center)}}]]
-        if {$spread > 20.0} {
-            fail axi_pins [format "north pins reach %.1f um from the gap center, at most 20" $spread]
+        if {$spread > 24.0} {
+            fail axi_pins [format "north pins reach %.1f um from the gap center, at most 24" $spread]
         } else {
             pass axi_pins [format "north pins within %.1f um of the gap center" $spread]
         }
+    }
+
+    # Pin access over macros
+    #
+    # A pin over a partition or bank must reach its net above the layers that
+    # the macro blocks. On a placed database its track must stay clear of the
+    # top's straps on the pin's layer; once routed, no wire of its net may
+    # run on a blocked layer inside the macro.
+    set clearance [expr {round([dict get $settings WRF_PIN_STRAP_CLEARANCE] * $dbu)}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set box [$inst getBBox]
+        set width  [$master getWidth]
+        set height [$master getHeight]
+        set flip_x [expr {[$inst getOrient] in {MY R180}}]
+        set flip_y [expr {[$inst getOrient] in {MX R180}}]
+        if {[$inst getOrient] ni {R0 MY MX R180}} {
+            fail pin_access "[$inst getName] is [$inst getOrient], which the check does not read"
+        }
+        set top_level 0
+        set blocked {}
+        foreach obstruction [$master getObstructions] {
+            set layer [$obstruction getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            set top_level [expr {max($top_level, [$layer getRoutingLevel])}]
+            set x0 [expr {$flip_x ? $width - [$obstruction xMax] : [$obstruction xMin]}]
+            set x1 [expr {$flip_x ? $width - [$obstruction xMin] : [$obstruction xMax]}]
+            set y0 [expr {$flip_y ? $height - [$obstruction yMax] : [$obstruction yMin]}]
+            set y1 [expr {$flip_y ? $height - [$obstruction yMin] : [$obstruction yMax]}]
+            lappend blocked [list [$layer getRoutingLevel] [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+                [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]
+        }
+        lappend macros [list $inst $box $top_level $blocked]
+    }
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} {
+                    lappend straps $shape
+                }
+            }
+        }
+    }
+    set problems {}
+    set routed 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+        if {[llength [$bterm getBPins]] == 0} continue
+        set pin [$bterm getBBox]
+        set pin_layer [lindex [pin_layers $bterm] 0]
+        set level [[$tech findLayer $pin_layer] getRoutingLevel]
+        set vertical [expr {"north" in [pin_side $bterm] || "south" in [pin_side $bterm]}]
+        set edge_reach [expr {round(5.0 * $dbu)}]
+        foreach macro $macros {
+            lassign $macro inst box top_level
+            set at_edge [expr {[$box xMin] - [$pin xMax] < $edge_reach && [$pin xMin] - [$box xMax] < $edge_reach
+                               && [$box yMin] - [$pin yMax] < $edge_reach && [$pin yMin] - [$box yMax] < $edge_reach}]
+            set over [expr {$at_edge && ($vertical ? [$pin xMax] > [$box xMin] && [$pin xMin] < [$box xMax]
+                                                   : [$pin yMax] > [$box yMin] && [$pin yMin] < [$box yMax])}]
+            if {!$over} continue
+            if {$level <= $top_level} {
+                lappend problems "[$bterm getName] on $pin_layer over [$inst getName]"
+                continue
+            }
+            foreach shape $straps {
+                if {[$shape getTechLayer] ne [$tech findLayer $pin_layer]} continue
+                set near [expr {$vertical
+                    ? [$shape xMin] - $clearance < [$pin xMax] && [$shape xMax] + $clearance > [$pin xMin]
+                      && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]
+                    : [$shape yMin] - $clearance < [$pin yMax] && [$shape yMax] + $clearance > [$pin yMin]
+                      && [$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax]}]
+                if {$near} {
+                    lappend problems [format "%s within %.2f um of a strap over %s" [$bterm getName] \
+                        [microns $clearance] [$inst getName]]
+                    break
+                }
+            }
+        }
+        # A macro's own pin on the net may be reached inside its outline
+        set reach [expr {round(1.0 * $dbu)}]
+        set own_pins {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set box [$iterm getBBox]
+                lappend own_pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+            }
+        }
+        foreach segment [wire_segments [[$bterm getNet] getWire]] {
+            set routed 1
+            lassign $segment layer ax ay bx by
+            set at_pin 0
+            foreach own $own_pins {
+                lassign $own px0 py0 px1 py1
+                if {min($ax, $bx) >= $px0 && max($ax, $bx) <= $px1 && min($ay, $by) >= $py0 && max($ay, $by) <= $py1} {
+                    set at_pin 1
+                }
+            }
+            if {$at_pin} continue
+            set hit ""
+            foreach macro $macros {
+                lassign $macro inst box top_level blocked
+                foreach shape $blocked {
+                    lassign $shape level x0 y0 x1 y1
+                    if {$level == [$layer getRoutingLevel]
+                        && min($ax, $bx) < $x1 && max($ax, $bx) > $x0 && min($ay, $by) < $y1 && max($ay, $by) > $y0} {
+                        set hit [format "%s routed on %s over %s's blockage at (%.2f, %.2f)" [$bterm getName] \
+                            [$layer getName] [$inst getName] [microns $ax] [microns $ay]]
+                        break
+                    }
+                }
+                if {$hit ne ""} break
+            }
+            if {$hit ne ""} {
+                lappend problems $hit
+                break
+            }
+        }
+    }
+    set problems [lsort -unique $problems]
+    if {[llength $problems]} {
+        fail pin_access "[llength $problems] pins cross a macro below its top layer, e.g. [lrange $problems 0 2]"
+        foreach problem [lsearch -all -inline $problems *routed*] {
+            puts "      $problem"
+        }
+    } else {
+        pass pin_access [format "no pin crosses a macro below its top layer, %d macros%s" [llength $macros] \
+            [expr {$routed ? ", routed" : ", placed"}]]
     }
 
     # Keep-out for the process and aging monitor

@@ -93,6 +93,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WRF_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(WRF_FLOW)/meerkat_wrf/pins.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M7
+export WRF_PIN_STRAP_CLEARANCE       = 0.3
 export WRF_SCAN_CHAINS               = clk_core {24 25 26 27 28 29} clk_lite {30} clk_fabric {31}
 export WRF_SCAN_EDGE                 = west
 
@@ -143,16 +144,34 @@ export WRF_HOLD_CELLS        ?= */HB*xp67_ASAP7_75t_R
 export WRF_HOLD_ROUNDS       ?= 4
 export PRE_CTS_TCL            = $(WRF_FLOW)/cts_setup.tcl
 export WRF_CTS_GATES          = $(WRF_FLOW)/meerkat_wrf/cts_gates.tcl
-export WRF_GATE_REGISTERS     = 32
+export WRF_GATE_REGISTERS     = 24
 export WRF_GATE_SPAN          = 40
 export WRF_DPL_MAX_DISPLACEMENT = 2000 400
 export POST_CTS_TCL           = $(WRF_FLOW)/meerkat_wrf/cts.tcl
+
+# The tree is built below a trunk of buffers from clk_core's port
+# (meerkat_wrf/cts_trunk.tcl), for the clock ports' nets alone, so that
+# clock gates drive their registers directly. Leaf clusters of at most 20
+# registers within 30 um keep a BUFx12 leaf under 60 ps at TT. The tree
+# builder gives the clock gates a tree of their own, whose leaves drove 20
+# gates and 67 fF at a 91 ps slew at SS, so that tree's clusters hold 8
+# gates within 25 um. The tree builder
+# adds no wire buffers (no -repair_clock_nets) and no dummy loads, which
+# were 2,826 cells in run 17.
+export WRF_CTS_TRUNK    = $(WRF_FLOW)/meerkat_wrf/cts_trunk.tcl
+export WRF_CLOCK_PORTS  = clk_core clk_lite clk_fabric
+export WRF_TRUNK_PORTS  = clk_core
+export WRF_TRUNK_PITCH  = 60
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+    -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
+    -dont_use_dummy_load -obstruction_aware -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(WRF_FLOW)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/meerkat_wrf/grt_post.tcl
 
 # Held to M6 and M7, the upper clock nets overflowed global routing by
 # 421,381 tracks at its fifth extra iteration and by 429,683 at its tenth,
@@ -161,7 +180,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/route.tcl
 # 18,471, 1 or 2 tracks an edge over the west bank group (run 14). The top
 # therefore routes them on M2 to M7 and misses its clock-layer rule
 # (WRF_CLOCK_LAYERS, M6-M7), which stays the one that the check applies.
-export WRF_CLOCK_ROUTE_LAYERS = M2-M7
+export WRF_CLOCK_ROUTE_LAYERS ?= M2-M7
 export WRF_CLOCK_NDR          = 0
 
 # A residue of overflow is left to the detailed router rather than stopping

@@ -88,3 +88,6 @@ set ::wrf_detached {}
 
 source $::env(WRF_FLOW)/meerkat_wrf/cts_balance.tcl
 source $::env(WRF_FLOW)/cts_repair.tcl
+
+set ::env(WRF_ARRIVALS_STAGE) 4_cts
+source $::env(WRF_FLOW)/clock_arrivals.tcl

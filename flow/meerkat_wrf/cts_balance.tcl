@@ -74,6 +74,50 @@ foreach inst [$block getInsts] {
 
 set_propagated_clock [all_clocks]
 
+# Register tree delayed by the gates' own delay
+#
+# The tree builder gives the clock gates a tree of their own beside the
+# registers' one and brings both to their sinks together, so every gated
+# register is late by its gate's delay and net. Where the tree has such a
+# register tree (the root net's name with _regs), buffers in series ahead of
+# its root make up that difference once, so that few gates need moving.
+set regs_net [$block findNet ${::wrf_tree_root}_regs]
+if {$regs_net ne "NULL"} {
+    estimate_parasitics -placement
+    set free_arrivals {}
+    foreach pin [clocked_registers $regs_net] {
+        lappend free_arrivals [arrival [get_pins $pin]]
+    }
+    set gated_arrivals {}
+    foreach mover $movers {
+        foreach pin [clocked_registers [lindex $mover 2]] {
+            lappend gated_arrivals [arrival [get_pins $pin]]
+        }
+    }
+    set late [expr {[mean $gated_arrivals] - [mean $free_arrivals]}]
+    set count [expr {max(0, int(round($late / 25.0)))}]
+    set root [[$regs_net getFirstOutput] getInst]
+    set input [$root findITerm A]
+    lassign [$root getLocation] x y
+    set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    for {set i 0} {$i < $count} {incr i} {
+        set delay [odb::dbInst_create $block $delay_master clk_core_regs_delay_$i]
+        set delay_net [odb::dbNet_create $block clk_core_regs_delay_${i}_net]
+        $delay_net setSigType CLOCK
+        set source [$input getNet]
+        $input disconnect
+        [$delay findITerm A] connect $source
+        [$delay findITerm Y] connect $delay_net
+        $input connect $delay_net
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set input [$delay findITerm A]
+    }
+    detailed_placement
+    puts [format "cts_balance: gated registers %.0f ps after the free ones, %d buffers ahead of %s" \
+        $late $count [$regs_net getName]]
+}
+
 foreach round {1 2} {
     estimate_parasitics -placement
 
@@ -95,8 +139,10 @@ foreach round {1 2} {
         }
     }
     set reference {}
+    set reference_pins {}
     foreach pin $free {
         if {![dict exists $gated $pin]} {
+            lappend reference_pins $pin
             lappend reference [arrival [get_pins $pin]]
         }
     }
@@ -153,28 +199,11 @@ foreach round {1 2} {
 # Partitions
 # ----------------------------------------------------------------------------
 # A partition's registers are clocked its own mean arrival after its pin, so
-# the pin must be reached that much before the free registers' mean. The
-# clock's path from its port to the tree's root is a chain of buffers, and
-# each partition gets a buffer of its own beside its pin, fed from the net of
-# that chain whose arrival is nearest the wanted one less an allowance for
-# the wire. Two more passes correct each feed by the offset measured after
-# the wire has been buffered.
-set chain {}
-set net [[$block findBTerm clk_core] getNet]
-while {1} {
-    lappend chain $net
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] != 1} break
-    set next [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$next getMaster] getName]]} break
-    set net [[$next findITerm Y] getNet]
-}
-
+# the pin must be reached that much before the free registers' mean. Each
+# partition gets a buffer of its own beside its pin, fed from the net of the
+# clock trunk or its partition branch (cts_trunk.tcl) whose buffer stands
+# nearest the pin, and buffers in series ahead of that feed make up what it
+# is early, about 25 ps each at SS.
 proc net_arrival {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -183,6 +212,10 @@ proc net_arrival {net} {
     arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
 }
 
+set chain [lrange $::wrf_trunk 1 end]
+if {![llength $chain]} {
+    error "cts_balance.tcl: no trunk net to feed the partitions from"
+}
 set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set feeds {}
 foreach inst [$block getInsts] {
@@ -195,46 +228,60 @@ foreach inst [$block getInsts] {
     [$feed findITerm Y] connect $feed_net
     $pin connect $feed_net
     set box [$pin getBBox]
-    $feed setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    $feed setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
     $feed setPlacementStatus PLACED
-    lappend feeds [list $inst $feed 0]
+
+    set source [lindex $chain 0]
+    foreach net $chain {
+        set here [lindex [[[$net getFirstOutput] getInst] getLocation] 0]
+        set best [lindex [[[$source getFirstOutput] getInst] getLocation] 0]
+        if {abs($here - $x) < abs($best - $x)} {
+            set source $net
+        }
+    }
+    [$feed findITerm A] connect $source
+    lappend feeds [list $inst $feed]
+    puts [format "cts_balance: %s fed from %s" [$inst getName] [$source getName]]
 }
 detailed_placement
 
-foreach pass {1 2 3} {
-    estimate_parasitics -placement
-    set updated {}
-    foreach entry $feeds {
-        lassign $entry inst feed index
-        if {$pass == 1} {
-            set wanted [expr {$target - $partition_arrival - 60.0}]
-        } else {
-            set late [expr {[arrival [get_pins [$inst getName]/clk_core]] + $partition_arrival - $target}]
-            puts [format "cts_balance: %s registers %.0f ps from the free registers' mean" [$inst getName] $late]
-            set wanted [expr {[net_arrival [lindex $chain $index]] - $late}]
-        }
-        set index 0
-        for {set i 0} {$i < [llength $chain]} {incr i} {
-            if {[net_arrival [lindex $chain $i]] <= $wanted} {
-                set index $i
-            }
-        }
-        set input [$feed findITerm A]
-        $input disconnect
-        $input connect [lindex $chain $index]
-        lappend updated [list $inst $feed $index]
-        puts [format "cts_balance: %s fed from %s" [$inst getName] [[lindex $chain $index] getName]]
-    }
-    set feeds $updated
-    estimate_parasitics -placement
-    repair_clock_nets
-    detailed_placement
-}
-# A partition that is still early at the end of the chain gets buffers in
-# series ahead of its feed, about 25 ps each at SS.
+# A partition that is late even from its nearest trunk net holds the whole
+# tree back: buffers in series ahead of the tree's root delay the top's
+# registers by the least lateness of the partitions.
 estimate_parasitics -placement
+set lateness [lmap entry $feeds {
+    expr {[arrival [get_pins [[lindex $entry 0] getName]/clk_core]] + $partition_arrival - $target}
+}]
+set count [expr {max(0, int(round([tcl::mathfunc::min {*}$lateness] / 25.0)))}]
+set root_net [$block findNet $::wrf_tree_root]
+set tree_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+lassign [[[lindex $tree_loads 0] getInst] getLocation] x y
+set source $root_net
+for {set i 0} {$i < $count} {incr i} {
+    set delay [odb::dbInst_create $block $feed_master clk_core_tree_delay_$i]
+    set delay_net [odb::dbNet_create $block clk_core_tree_delay_${i}_net]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set source $delay_net
+}
+foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $source
+}
+if {$count} {
+    detailed_placement
+    estimate_parasitics -placement
+    set target [mean [lmap pin $reference_pins {arrival [get_pins $pin]}]]
+}
+puts [format "cts_balance: partitions %s ps late, %d buffers ahead of the tree, free registers' mean now %.1f ps" \
+    [join [lmap late $lateness {format %.0f $late}] /] $count $target]
+
 foreach entry $feeds {
-    lassign $entry inst feed index
+    lassign $entry inst feed
     set late [expr {[arrival [get_pins [$inst getName]/clk_core]] + $partition_arrival - $target}]
     set count [expr {int(round(-$late / 25.0))}]
     set input [$feed findITerm A]
@@ -252,14 +299,13 @@ foreach entry $feeds {
         $delay setPlacementStatus PLACED
         set input [$delay findITerm A]
     }
-    if {$count > 0} {
-        puts [format "cts_balance: %s %.0f ps early, %d buffers ahead of its feed" [$inst getName] [expr {-$late}] $count]
-    }
+    puts [format "cts_balance: %s %.0f ps from the free registers' mean, %d buffers ahead of its feed" \
+        [$inst getName] $late [expr {max($count, 0)}]]
 }
 detailed_placement
 estimate_parasitics -placement
 foreach entry $feeds {
-    lassign $entry inst feed index
+    lassign $entry inst feed
     set late [expr {[arrival [get_pins [$inst getName]/clk_core]] + $partition_arrival - $target}]
     puts [format "cts_balance: %s registers %.0f ps from the free registers' mean" [$inst getName] $late]
 }
@@ -341,9 +387,8 @@ set lite_mean [mean [lmap register [clocked_registers $lite_root] {arrival [get_
 puts [format "cts_balance: clk_lite registers %.0f ps from clk_core's mean, %d delay buffers" \
     [expr {$lite_mean - $target}] [llength $lite_chain]]
 
-# The moved pins lengthen some tree nets. report_clock_skew is left out
-# here, because it crashed on the edited tree (signal 6 in
-# ClkSkews::reportClkSkew).
-estimate_parasitics -placement
-repair_clock_nets
+# No buffers are added to the tree's nets here, since the tree builder sized
+# them. In run 17 repair_clock_nets put wire buffers on tree nets after the
+# gates had moved, and two of them drove nets of 53 and 67 um that were
+# routed round the banks (113 and 48 ps).
 estimate_parasitics -placement

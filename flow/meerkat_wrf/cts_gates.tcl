@@ -9,7 +9,7 @@
 # and sized for their number.
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set sizes {8 ICGx2_ASAP7_75t_R 32 ICGx3_ASAP7_75t_R 64 ICGx4_ASAP7_75t_R}
+set sizes {6 ICGx2_ASAP7_75t_R 12 ICGx3_ASAP7_75t_R 20 ICGx4_ASAP7_75t_R}
 set largest ICGx5_ASAP7_75t_R
 
 # Gates are cloned first, so that no gate drives more than
@@ -32,6 +32,27 @@ proc gate_registers {inst} {
     return $registers
 }
 
+# A group whose registers stand on both sides of a bank or partition is cut
+# at that macro, since its gate's net would have to go round it. Over the
+# banks only M5 to M7 are free, and in run 17 such a net of 24 um between
+# registers either side of a bank was routed 118 um on M3 round it.
+proc macro_cut {xs ys} {
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach box $::gate_macros {
+        lassign $box mx0 my0 mx1 my1
+        if {$x0 < $mx0 && $x1 > $mx1 && $y1 > $my0 && $y0 < $my1} {
+            return [list 0 [expr {($mx0 + $mx1) / 2}]]
+        }
+        if {$y0 < $my0 && $y1 > $my1 && $x1 > $mx0 && $x0 < $mx1} {
+            return [list 1 [expr {($my0 + $my1) / 2}]]
+        }
+    }
+    return {}
+}
+
 proc gate_groups {registers limit span} {
     set xs {}
     set ys {}
@@ -42,6 +63,20 @@ proc gate_groups {registers limit span} {
     }
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set cut [macro_cut $xs $ys]
+    if {[llength $cut]} {
+        lassign $cut axis at
+        set sides {{} {}}
+        foreach iterm $registers {
+            set side [expr {[lindex [[$iterm getInst] getLocation] $axis] > $at}]
+            lset sides $side [concat [lindex $sides $side] [list $iterm]]
+        }
+        set groups {}
+        foreach side $sides {
+            lappend groups {*}[gate_groups $side $limit $span]
+        }
+        return $groups
+    }
     if {[llength $registers] <= $limit && $width + $height <= $span} {
         return [list $registers]
     }
@@ -58,6 +93,14 @@ proc gate_groups {registers limit span} {
         lappend groups {*}[gate_groups [lmap pair $part {lindex $pair 0}] $limit $span]
     }
     return $groups
+}
+
+set ::gate_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::gate_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 
 set limit  $::env(WRF_GATE_REGISTERS)

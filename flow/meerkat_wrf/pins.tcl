@@ -6,9 +6,9 @@
 #
 # The descriptor and AXI4-Lite ports face the parser on the west edge, the
 # prediction port faces reconstruction on the east edge, and the AXI4 port
-# with clk_fabric faces the fabric on the north edge. The AXI4 pins take M7
-# along 40 um centered on the gap between the northern partitions, because
-# the 12 um gap alone has too few tracks for them. All other pins are west.
+# with clk_fabric faces the fabric on the north edge. The 197 north pins
+# take M7 along 48 um centred on the gap between the northern partitions,
+# because the 12 um gap alone has 187 tracks. All other pins are west.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
@@ -16,8 +16,32 @@ set die   [$block getDieArea]
 set west_filter [$block findInst u_filter0]
 set east_filter [$block findInst u_filter1]
 set gap_center [expr {([[$west_filter getBBox] xMax] + [[$east_filter getBBox] xMin]) / 2.0 / $dbu}]
-set north_x0 [expr {$gap_center - 20.0}]
-set north_x1 [expr {$gap_center + 20.0}]
+set north_x0 [expr {$gap_center - 24.0}]
+set north_x1 [expr {$gap_center + 24.0}]
+
+# North pins over a partition
+#
+# A pin over a partition must run down M7 to the band, since the partition
+# blocks M1 to M6. Beside the top's M7 straps that track is not free: in run
+# 17 a pin 0.24 um from a strap was routed across the partition's corner on
+# M6, a short. The pin placer therefore leaves out the north edge within
+# WRF_PIN_STRAP_CLEARANCE um of each M7 strap.
+set clearance [expr {round($::env(WRF_PIN_STRAP_CLEARANCE) * $dbu)}]
+set excludes {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+            set x0 [expr {([$wire xMin] - $clearance) / double($dbu)}]
+            set x1 [expr {([$wire xMax] + $clearance) / double($dbu)}]
+            if {$x1 < $north_x0 || $x0 > $north_x1} continue
+            lappend excludes -exclude top:[format %.3f $x0]-[format %.3f $x1]
+        }
+    }
+}
+set ::env(PLACE_PINS_ARGS) [concat [expr {[info exists ::env(PLACE_PINS_ARGS)] ? $::env(PLACE_PINS_ARGS) : ""}] $excludes]
+puts "pins.tcl: [expr {[llength $excludes] / 2}] M7 strap ranges left out of the north edge"
 
 # The core clock enters at the band's mid-height, where its trunk runs east
 # between the partitions.
