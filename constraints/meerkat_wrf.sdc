@@ -25,7 +25,8 @@ set shift [expr {$mode eq "shift"}]
 # ----------------------------------------------------------------------------
 set core_period [expr {$shift ? 5000 : 909}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup [expr {$shift ? 150 : 27.3}] [get_clocks clk_core]
+set core_setup_uncertainty [expr {$shift ? 150 : 27.3}]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold  8 [get_clocks clk_core]
 
 # ----------------------------------------------------------------------------
@@ -51,6 +52,29 @@ set fabric_period [expr {$shift ? 5000 : 1250}]
 create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 set_clock_uncertainty -setup [expr {$shift ? 150 : 37.5}] [get_clocks clk_fabric]
 set_clock_uncertainty -hold  8 [get_clocks clk_fabric]
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+# The partition's timing views carry no derate, and the top's derates reach
+# its clock-to-output and clock tree path arcs but not its setup and hold
+# arcs, which hold the partition's own clock insertion. Those checks take
+# the derate on that insertion as extra uncertainty at the partition's clock
+# pin: the clock's early or late factor on the view's largest insertion
+# (330, 245 and 200 ps at SS, TT and FF) and the data factor on 30 ps of
+# input logic, on top of the clock's own uncertainty.
+#              setup extra  hold extra
+set partition_clock {
+    SS         19           31
+    TT         14           14
+    FF         11           17
+}
+lassign [dict get $partition_clock $wrf_corner] setup_extra hold_extra
+set partition_pins [get_pins -quiet u_filter*/clk_core]
+if {[llength $partition_pins]} {
+    set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $setup_extra}] $partition_pins
+    set_clock_uncertainty -hold  [expr {8 + $hold_extra}] $partition_pins
+}
 
 # ----------------------------------------------------------------------------
 # Test mode

@@ -198,3 +198,306 @@ design, and S2 and S3 were fixed.
        at the top with the power of the partition's own run.
      - ``signoff run`` ir at the top (pending until the top is routed).
 
+
+3. Clock Distribution Review
+============================
+
+The table below gives the findings of a review of section 9 of the design
+plan, as changed for the top's clock distribution, and of the flow scripts
+that implement it, with figures derived from the plan, the constraints and
+the kit's NLDM views (``BUFx12_ASAP7_75t_L``, ``SDFHx1_ASAP7_75t_L``,
+``ICGx2`` to ``ICGx5_ASAP7_75t_R``, ``HB4xp67_ASAP7_75t_R`` and
+``fakeram_256x128``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Bank to output register. The bank's buffer hangs on the register tree,
+       because its nearest register is a free one, and its output registers
+       ``g_bank_out[*].out_q`` hang behind gate clones on the gate tree, so
+       the two clock paths part at the trunk's last net, about 330 ps above
+       the sinks at SS. Setup is safe, since 909 ps less 27.3 of uncertainty,
+       248.5 of access (218 x 1.14), 24 of SDFHx1 setup and about 10 of wire
+       leaves about 600 ps. Hold is not. The least clock-to-output is 196.2
+       ps (218 x 0.90) at every corner, and after the 4 ps hold, 8 ps of
+       uncertainty and about 45 ps of derate spread on the parted paths
+       ((1.09 - 0.95) x 330), the output registers may trail the bank by at
+       most about 140 ps at SS.
+       Section 9.2 counts the gate's delay as extra hold margin, but a later
+       capture clock takes hold margin away. The same delay is then taken
+       from the next edge, out_q to ``u_gather/rrow_data``, which set run
+       17's worst setup (-346.5 ps) beside its worst hold (bank 6 at 0.712
+       ns, ``out_q[108]`` at 1.166 ns, -256.7 ps). The SRAM figures come from
+       a typical-only view and are estimates, and a real fast-corner bank
+       answers sooner than 196 ps.
+     - serious
+     - Section 9.2 is corrected, because on this pair the gate's delay costs
+       hold and on the next stage it costs setup. Clock the bank-output
+       registers from the register tree beside their bank, with the read
+       enable as a data mux, or balance each ``g_bank_out`` gate clone on
+       its own to its bank's arrival. Add two rows to the skew budget: output
+       registers against their bank, 0 to +100 ps at SS, and output
+       registers no later than the free registers' mean.
+     - In the next tree-stage run, the balance's per-gate offsets of the
+       ``g_bank_out`` clones and each bank clock pin's arrival against its
+       out_q registers. Sign-off hold at SS and FF from
+       ``u_gather/u_bank*/u_ram/rd_out`` and setup at SS into
+       ``u_gather/rrow_data``.
+   * - C2
+     - Bank inputs (fill writes and read addresses). The bank's clock pin is
+       25 fF, so its own BUFx12 (44 ps at SS and 23 ps at FF into 27 fF) is
+       no faster than a leaf buffer with 20 registers and their wire (about
+       41 and 23 ps). The bank is therefore clocked level with its nearest
+       register's leaf, not a leaf delay ahead of it. Its 50 ps hold stands
+       at every corner, while SDFHx1's clock-to-output falls to 25 to 27 ps
+       at FF, so each input misses by about 35 ps at FF (50 + 8 - 24 early
+       clock-to-output - 2 of wire + 3 of derate spread) and by about 14 ps
+       at SS. This holds for all 1,040 timed bank inputs (eight bits of each
+       bank's write data are tied), among them ``bank_wdata``, one 120-bit
+       register that feeds all eight banks from a clock that parts from
+       theirs several levels up. One ``HB4xp67_ASAP7_75t_R`` (53 to 60 ps at
+       FF) mends each input and adds 115 to 140 ps of derated delay at SS to
+       its setup path. The fix of R3, under which the bank inputs need no
+       hold buffers, does not hold.
+     - serious
+     - Either budget the hold cells in the plan (one on each ``bank_wdata``
+       bit at its register, serving all eight banks, and one on each
+       address, enable and write-enable pin, 200 to 1,040 cells) and derive
+       the banks' input setup at SS with them, or give each bank a measured
+       advance of at least 40 ps at FF (its buffer two tree levels up,
+       trimmed), checked against the limit of C1, which the advance also
+       reduces. The budget row "one leaf delay early" is replaced by the
+       figure that the tree stage measures.
+     - In the next tree-stage run, the hold cells added on nets into
+       ``u_gather/u_bank*/u_ram``, counted apart from the rest, and each
+       bank clock pin's arrival at FF against its input registers. Sign-off
+       hold at FF and setup at SS at the bank pins.
+   * - C3
+     - Partition clock feeds. The western pins (x about 134 um, the mirror of
+       287 um about the die's centre line) are fed from the first branch net
+       (x = 120 um), four BUFx12 from the port with the feed, and the
+       eastern pins from the last branch net, seven BUFx12. The three extra
+       60 um stages cost about 40 ps each at SS with the grade's 1.09, so
+       ``u_filter1`` and ``u_filter3`` clock their registers about 120 ps
+       after the western pair (about 65 ps at FF). The tree is delayed by
+       the least lateness of the four and a partition that is late gets no
+       buffer, so the eastern pair stays about 120 ps behind the top's free
+       registers against a budget of 13 ps. Hold on their ``row_*`` inputs
+       loses that much, and their ``out_*`` paths to the merge lose it from
+       the 450 ps that the partition's output budget leaves the top.
+     - serious
+     - Take the trunk to the die's centre line (x about 210 um) and branch
+       west and east by equal stages to x about 134 and 287 um, so that the
+       four feeds have the same stage count. Otherwise delay the top by the
+       greatest lateness and pad the earlier partitions. Section 9.3 is
+       corrected either way.
+     - In the next tree-stage run, the four lines giving each partition's
+       registers against the free registers' mean, each within 13 ps. Flat
+       timing for hold at FF into the row inputs of ``u_filter1`` and
+       ``u_filter3`` and setup at SS from their outputs.
+   * - C4
+     - Derates at the partition boundary. The clock-to-output arcs are
+       derated once, at the top, and the balance adds the summary's derated
+       mean register arrival to the top's derated pin arrival, each part
+       once, as section 9.4 intends. The setup and hold arcs carry the
+       partition's clock insertion without any derate, however. In run 15's
+       fast view the hold arc of ``row_data[0]`` is 114 to 122 ps over a
+       clock tree path of 134 to 196 ps, and the slow view's path is 221 to
+       327 ps. The late clock derate missing from those arcs is about 14 ps
+       of hold at FF and 27 ps at SS, and the early one about 15 ps of setup
+       at SS. The partition's own sign-off does not close the gap, since it
+       bounds its inputs against its mean register arrival (600 ps and 0),
+       and the top never checks arrivals at the pins against that reference.
+     - serious
+     - Put the missing part back at the top as clock uncertainty on
+       ``u_filter*/clk_core``, with 8 ps plus 9% of the slow view's longest
+       clock tree path for hold (about 38 ps) and 27.3 ps plus 5% for setup
+       (about 44 ps). Otherwise write the views with the derates and hold
+       the partition cells at 1.0 at the top, with a written reason. Section
+       9.4 is corrected either way.
+     - Flat timing at SS and FF, compared at the partitions' input registers
+       with the top's sign-off at the same pins for hold and setup. The
+       difference must stay inside the margin.
+   * - C5
+     - ``clk_lite`` against ``clk_core``. The generated clock is right
+       (divided by two from the ``clk_core`` port, rising edges at 0 and
+       1818 ps), so each crossing is timed as a 909 ps path. The two trees
+       share no cell, though, so each crossing carries both insertions in
+       full as non-common path, about 440 ps each at SS, some 375 ps of
+       ``clk_lite``'s in its chain of about 15 BUFx12 at the port. The
+       derate spread is then about 62 ps at SS ((1.09 - 0.95) x 440) and
+       about 33 ps at FF on every toggle path of the register exchange,
+       which has no synchronizer, while the budget's 13 ps covers the means
+       only. Neither the interface specification nor the constraints give
+       the ports' alignment tolerance, so any skew of the outside divider
+       comes straight off these margins.
+     - serious
+     - Give the alignment tolerance of ``clk_lite`` against ``clk_core`` at
+       the ports in the interface specification (section 2.1) and add it to
+       the uncertainty between the two clocks (``set_clock_uncertainty
+       -from`` and ``-to``). Budget the derate spread in section 9.2 and
+       count the crossing endpoints and their hold cells.
+     - Sign-off hold at SS and FF and setup at SS between the two clocks, in
+       both directions. Run ``registers`` for function.
+   * - C6
+     - Clock layers. Section 9.1 says that nets above the last buffer level
+       take M6 and M7 in global routing, but the top routes them on M2 to M7
+       (``WRF_CLOCK_ROUTE_LAYERS``), so the clock-layer check on M6 and M7
+       fails by construction, as in run 17 (9,864 shapes of 1,667 trunk
+       nets). The tree stage estimates the same nets on M6 (11.9 ohm/um). A
+       60 um trunk or branch stage then has about 5 ps of wire delay in the
+       estimate and about 19 ps on M2 (46 ohm/um, 2.8 kohm), up to 14 ps
+       more for each stage and about 100 ps over the seven stages to the
+       eastern partitions, against the budget of 25 ps between tree stage
+       and global route. The level table also counts the gate tree's leaves
+       (a BUFx12 and up to 8 gates) as leaf nets on M2 to M7. The ICG's
+       clock pin is no register clock in the kit's Liberty (its CLK to GCLK
+       arcs are combinational), so router and check both hold those nets to
+       M6 and M7, with a via stack within 1 um of each gate.
+     - serious
+     - The gates' own nets are now leaf nets, so the nets above the last
+       level are only the trunk, branch, H-tree, gate-tree and delay-chain
+       nets, far fewer than in run 14. Route them on M6 and M7
+       (``WRF_CLOCK_ROUTE_LAYERS`` = M6-M7) and correct the table's leaf row.
+       Extend the arrival budget to the routed database, where run 17 lost
+       most of its setup.
+     - In the next global route, the overflow on M6 and M7 and the
+       comparison of clock arrivals between tree stage and global route,
+       with the bank and partition clock pins added (it lists register pins
+       only). The clock-layer check on the routed database.
+   * - C7
+     - Gate sizing. A gate is sized by its register count alone, while its
+       net spans up to 40 um and gets no buffer. At TT an ICGx2 with 6
+       registers over that span (about 10 fF with its wire) gives about 47
+       ps at the gate, and an ICGx5 with 24 registers (about 24 fF) about 50
+       ps. Up to 20 um of M2 to the farthest register adds about 6 ps of RC
+       delay and 10 to 15 ps of slew, so those registers see 57 to 62 ps
+       against the limit of 60. The same wire puts 5 to 7 ps between near
+       and far registers, all of the 5 ps budget for one gate.
+     - minor
+     - Size each gate by its estimated load (pins and half-perimeter wire)
+       for 45 ps at TT: ICGx2 up to 9.5 fF, ICGx3 up to 14 fF, ICGx4 up to
+       18 fF and ICGx5 up to 22 fF, and clone further beyond that. The
+       budget for one gate is set at 8 ps.
+     - In the next tree-stage run, the slew at TT on every register clock
+       pin behind a gate. Sign-off clock slew at TT.
+   * - C8
+     - Clock slew coverage. The requirement limits every clock net to 60 ps
+       and the constraints set that limit on clock paths, but in run 17's
+       sign-off slew report at SS the gate outputs are held to the 90 ps data
+       limit (``g_bank_out[6].u_out_gate/u_icg_clone2/GCLK`` at 243 ps
+       against 90 ps), and the clocks item counts register clock pins alone
+       (13,878). The gates' clock pins, the banks' 25 fF clock pins, the
+       partitions' clock pins and the trunk's inputs are checked by nothing.
+     - minor
+     - A short project script reports the TT slew of every pin on the clock
+       network against 60 ps, at the tree stage and on the routed database,
+       and the level table gives each level's slew at TT.
+     - That script in ``make checks`` and at the tree stage.
+   * - C9
+     - Derate spread on parted clock paths. Every budget in section 9.2 is a
+       nominal mean at SS. The gate tree parts from the register tree at the
+       trunk's last net, so a gated and a free register share only the
+       trunk, and about 330 ps of each clock path at SS lies apart. The
+       grade then opens hold by about 45 ps at SS ((1.09 - 0.95) x 330) and
+       about 25 ps at FF ((1.08 - 0.95) x 190), and setup by about 45 ps at
+       SS, beyond any nominal skew. The means also hide single gates, since by
+       the plan's own ranges (gates 60 to 100 ps, leaves 40 to 90 ps) one
+       gate's registers can sit about 45 ps from the gated mean.
+     - serious
+     - Give the budget for each pair of groups that share data paths as a
+       derated worst case with its common point. Balance each gate against
+       the free registers beside it rather than the mean, and hang its
+       clock pin on the register tree at the net above the nearest free
+       register's leaf, as the banks are, so that about 120 ps of each path
+       lies apart (about 17 ps of spread at SS).
+     - In the next tree-stage run, the largest per-gate offset from the free
+       registers beside it. A derated skew report at SS and FF between gated
+       and free registers that share data paths.
+   * - C10
+     - Port registers. Sign-off holds the ``clk_core`` port registers within
+       5% of the period (45.5 ps) of their mean at every corner. Run 17
+       passed by 0.8 ps (44.6 ps at SS, ``u_merge/pred_last_n``) and run 16
+       failed (89.9 ps). The budget has no row for them, yet the ``desc_``
+       registers sit behind the descriptor gate of the footprint unit, now
+       at least ten clones of up to 24 registers sized apart, the ``pred_``
+       registers are free, and the advance of input-register leaves after
+       the tree moves a leaf by a whole buffer level (about 40 ps at SS).
+     - serious
+     - Add a row for the port registers, at most 35 ps from their mean at
+       SS before routing. Balance the descriptor gate's clones against the
+       ``pred_`` registers one by one, and let the leaf advance skip port
+       registers.
+     - In the next tree-stage run, the port-register spread for each clock.
+       Sign-off port skew of ``clk_core`` at SS, TT and FF.
+   * - C11
+     - Gate enables. The budget has no row for them, though a gate's clock
+       pin leads its registers by the gate's delay (60 to 71 ps at SS for
+       ICGx2 to ICGx5 at their loads, before the grade), and ICG enable setup
+       is 48 to 67 ps at SS. A gate moved up a level by the balance loses a
+       further 30 to 40 ps, and the clones of one gate share its enable net.
+       The setup repair of runs 15 and 16 ended on enables in the tag unit
+       (``u_tags/u_commit_gate``).
+     - minor
+     - Add a row for enable paths (the period less uncertainty, the gate's
+       delay, its enable setup and any level it is moved), and move no gate
+       whose enable slack is below the level's delay.
+     - In the next tree-stage run, the setup slack at the gates' ``ENA``
+       pins before and after the balance.
+   * - C12
+     - Reference mean. The free registers' mean that the gates, partitions
+       and ``clk_lite`` are balanced to includes the free registers of
+       ``clk_fabric``, which is asynchronous (3,387 registers in run 17, of
+       which 106 are ``clk_fabric``'s). With the fabric registers' arrival
+       near 201 ps against ``clk_core``'s 704 ps in run 17's top view, the
+       reference came about 16 ps early, and about 7 ps with the new tree.
+     - minor
+     - Take the reference from ``clk_core``'s registers alone.
+     - The tree stage's line giving the free registers' mean, whose count
+       must equal ``clk_core``'s register-tree sinks.
+   * - C13
+     - Hold repair volume. The plan gives no budget, while run 16 added 6,109
+       hold cells and run 17 5,218 (4,980 ``HB4xp67_ASAP7_75t_R``), each
+       costing 115 to 140 ps of derated setup at SS. The cases above set the
+       classes: the bank inputs (C2), the eastern partitions' row inputs
+       (C3), the crossings of ``clk_lite`` (C5) and the scan links between a
+       gate's registers and a free leaf. Such a link has about 13 ps of hold
+       room at FF (24 ps of early clock-to-output, 2 of wire, 5 of SI hold, 8
+       of uncertainty) against about 25 ps of spread, so each of the more
+       than a thousand links between groups needs a hold cell.
+     - minor
+     - Give a hold-cell budget for each class in section 9.2, from the
+       figures above, and take it into the top's cell count.
+     - In the next tree-stage run, the hold repair's cells by master and by
+       endpoint class.
+
+The following were worked through and hold as planned:
+
+- A BUFx12 in series is 23 to 27 ps at SS, as the balance's 25 ps step
+  assumes, and a trunk stage into 60 um of M6 is 32 to 35 ps before the
+  grade, inside the table's 25 to 60 ps.
+- Bank and partition clock nets are leaf nets for the router and the check
+  alike, because the SRAM's and the view's clock pins have rising-edge arcs.
+- No repair adds a clock buffer after the tree, since neither
+  ``repair_design`` nor the hold repair touches clock nets and the tree is
+  built without ``-repair_clock_nets``.
+- Cutting a gate's group at a bank or partition between its registers keeps
+  its net off the lower layers round the macro (run 17's 118 um on M3).
+- Scan shift is timed through the gates. The flow leaves ``scan_en`` free,
+  so shift paths behind every gate get hold repair, sign-off times the gates
+  with ``SE`` held at 1, each chain stays in one clock domain, and the path
+  from ``scan_en`` to the gates' ``SE`` (setup 69 ps at SS) is bounded by
+  the flow's 3,350 ps. The hold of the links between groups is counted in
+  C13.
+- The resets need no tree. Control registers take a synchronous reset timed
+  as data in their domain (the partitions' ``rst_core_n`` against 450 ps),
+  the reset inputs reach only the synchronizers' first stages under a
+  bounded delay without hold, and the test bypass is bounded by the shift
+  window in the flow.

@@ -185,6 +185,16 @@ if {$repair_limits eq ""} {
     repair_timing_helper -setup {*}$repair_limits
     wrf_repair_hold
 }
+
+# Slew after the timing repair
+#
+# The setup repair removes buffers on paths that it speeds up. In run 17 it
+# took out the buffer beside u_filter3's scan input, and its upstream buffer
+# then drove 275 um (0.70 ns of slew once routed), so the design is repaired
+# for slew and capacitance once more.
+if {![info exists ::env(WRF_CTS_REPAIR_DESIGN)] || $::env(WRF_CTS_REPAIR_DESIGN)} {
+    repair_design_helper
+}
 detailed_placement
 
 # Clock port buffer

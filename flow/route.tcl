@@ -18,6 +18,9 @@ puts "route.tcl: clock nets above the last buffer level on $clock_route_layers"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $clock_route_layers
 
+# Final buffers' nets to clock gates, as leaf nets
+source $::env(WRF_FLOW)/clock_leaves.tcl
+
 
 # Clock non-default rules
 #

@@ -41,16 +41,19 @@ proc is_tree_cell {master} {
     }
     return 0
 }
+proc is_gate {master} {
+    string match ICG* [$master getName]
+}
 
 # ----------------------------------------------------------------------------
 # Trunk nets
 # ----------------------------------------------------------------------------
 # The tree is traced from each clock port through buffers, inverters and
-# clock gates. A net whose loads are all such cells is a trunk net. A net
-# with a register, macro or partition clock pin among its loads is a leaf
-# net, which may use any layer. This is the global router's own split
-# (clock nets that clock no register get the clock layers), so a trunk net
-# here is exactly one that the router was asked to hold to the range.
+# clock gates. A net above the final buffer level, one that drives a buffer
+# or inverter and no register, macro or partition clock pin, is a trunk
+# net. Every other net is a leaf net and may use any layer: the final
+# buffers' nets, whether they clock registers or gates, and the gates' own
+# nets. The flow hands the router the same split (flow/route.tcl).
 set ports {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
@@ -76,11 +79,16 @@ while {[llength $queue]} {
 
     set next {}
     set sinks 0
+    set buffers 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {![is_tree_cell [[$iterm getInst] getMaster]]} {
+        set master [[$iterm getInst] getMaster]
+        if {![is_tree_cell $master]} {
             incr sinks
             continue
+        }
+        if {![is_gate $master]} {
+            incr buffers
         }
         foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -89,7 +97,7 @@ while {[llength $queue]} {
         }
     }
     lappend queue {*}$next
-    if {[llength $next] && !$sinks} {
+    if {$buffers && !$sinks} {
         lappend trunk $net
     } else {
         incr leaves

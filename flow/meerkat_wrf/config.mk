@@ -137,6 +137,14 @@ export WRF_CTS_BUFFERED       = $(BANK_RAM)
 # from -133.7 ps (bank u_bank7's address pins) to -76.1 ps (scan inputs in
 # the tag unit), and left setup at -54.5 ps.
 export WRF_CTS_BANK_BUFFER   ?= BUFx12_ASAP7_75t_L
+# The bank's buffer is driven from WRF_CTS_BANK_LEVELS buffer levels above
+# its nearest register's leaf. With its 25 fF clock pin the bank's buffer is
+# as slow as a leaf, so one level left the banks' 50 ps input hold about
+# 35 ps short at FF; two put the bank one level ahead of its input
+# registers. Its output registers follow it by WRF_BANK_REGISTER_LAG ps
+# (meerkat_wrf/cts_balance.tcl).
+export WRF_CTS_BANK_LEVELS   ?= 2
+export WRF_BANK_REGISTER_LAG ?= 10
 # The hold repair after the tree may use the kit's delay cells, which the
 # platform keeps from use (flow/cts_repair.tcl frees them for that call
 # alone). RVT, the slowest flavour, gives the most delay for the area.
@@ -144,8 +152,8 @@ export WRF_HOLD_CELLS        ?= */HB*xp67_ASAP7_75t_R
 export WRF_HOLD_ROUNDS       ?= 4
 export PRE_CTS_TCL            = $(WRF_FLOW)/cts_setup.tcl
 export WRF_CTS_GATES          = $(WRF_FLOW)/meerkat_wrf/cts_gates.tcl
-export WRF_GATE_REGISTERS     = 24
-export WRF_GATE_SPAN          = 40
+export WRF_GATE_REGISTERS     = 16
+export WRF_GATE_SPAN          = 30
 export WRF_DPL_MAX_DISPLACEMENT = 2000 400
 export POST_CTS_TCL           = $(WRF_FLOW)/meerkat_wrf/cts.tcl
 
@@ -161,7 +169,8 @@ export POST_CTS_TCL           = $(WRF_FLOW)/meerkat_wrf/cts.tcl
 export WRF_CTS_TRUNK    = $(WRF_FLOW)/meerkat_wrf/cts_trunk.tcl
 export WRF_CLOCK_PORTS  = clk_core clk_lite clk_fabric
 export WRF_TRUNK_PORTS  = clk_core
-export WRF_TRUNK_PITCH  = 60
+export WRF_TRUNK_CELL   = BUFx24_ASAP7_75t_L
+export WRF_TRUNK_PITCH  = 100
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
     -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
     -dont_use_dummy_load -obstruction_aware -buf_list $(CTS_BUF_LIST)
@@ -173,14 +182,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(WRF_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/meerkat_wrf/grt_post.tcl
 
-# Held to M6 and M7, the upper clock nets overflowed global routing by
-# 421,381 tracks at its fifth extra iteration and by 429,683 at its tenth,
-# nearly all of it on edges crossed by the gated branches (tag lines, register
-# lanes) in the band's dense west; on M2 to M7 the same database overflowed by
-# 18,471, 1 or 2 tracks an edge over the west bank group (run 14). The top
-# therefore routes them on M2 to M7 and misses its clock-layer rule
-# (WRF_CLOCK_LAYERS, M6-M7), which stays the one that the check applies.
-export WRF_CLOCK_ROUTE_LAYERS ?= M2-M7
+# Clock nets above the last buffer level are held to the clock layers. Held
+# so in run 14, when every gate had a tree of its own, they overflowed global
+# routing by over 420,000 tracks; with the gates driving their registers
+# directly, the overflow stayed at 1,278 tracks (run 18), as on M2 to M7.
+export WRF_CLOCK_ROUTE_LAYERS ?= $(WRF_CLOCK_LAYERS)
 export WRF_CLOCK_NDR          = 0
 
 # A residue of overflow is left to the detailed router rather than stopping

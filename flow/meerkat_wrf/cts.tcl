@@ -65,6 +65,11 @@ foreach entry $::wrf_detached {
             error "cts.tcl: [$net getName] has no buffer driver for [[$iterm getInst] getName]"
         }
         set parent [[[$leaf getInst] findITerm A] getNet]
+        for {set level 1} {$level < $::env(WRF_CTS_BANK_LEVELS)} {incr level} {
+            set above [$parent getFirstOutput]
+            if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} break
+            set parent [[[$above getInst] findITerm A] getNet]
+        }
         set cell [[ord::get_db] findMaster $::env(WRF_CTS_BANK_BUFFER)]
         if {$cell eq "NULL"} {
             error "cts.tcl: no master $::env(WRF_CTS_BANK_BUFFER)"
@@ -86,6 +91,7 @@ foreach entry $::wrf_detached {
 global_connect
 set ::wrf_detached {}
 
+source $::env(WRF_FLOW)/clock_leaves.tcl
 source $::env(WRF_FLOW)/meerkat_wrf/cts_balance.tcl
 source $::env(WRF_FLOW)/cts_repair.tcl
 

@@ -60,11 +60,39 @@ proc clocked_registers {net} {
     return $found
 }
 
-# Clock gates to balance
+# Clock gates behind a clock net, through buffers and other gates
+proc clocked_gates {net} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+            if {[string match ICG* [$master getName]]} {
+                dict set found [$inst getName] 1
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Clock gates to balance, those of clk_core alone
+set core_gates [clocked_gates [$block findNet clk_core]]
 set movers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match ICG* [$master getName]]} {
+    if {[string match ICG* [$master getName]] && [dict exists $core_gates [$inst getName]]} {
         set clk [$inst findITerm CLK]
         set gclk [$inst findITerm GCLK]
         if {[$clk getNet] eq "NULL" || [$gclk getNet] eq "NULL"} continue
@@ -121,10 +149,10 @@ if {$regs_net ne "NULL"} {
 foreach round {1 2} {
     estimate_parasitics -placement
 
-    # Reference: the mean arrival of every register of each clock that no
-    # gate reaches
+    # Reference: the mean arrival of every register of clk_core that no gate
+    # reaches
     set free {}
-    foreach net_name {clk_core clk_fabric} {
+    foreach net_name {clk_core} {
         foreach pin [clocked_registers [$block findNet $net_name]] {
             lappend free $pin
         }
@@ -160,6 +188,16 @@ foreach round {1 2} {
         if {![llength $registers]} continue
         set late [mean [lmap register $registers {arrival [get_pins $register]}]]
         set excess [expr {$late - $target}]
+
+        # A bank's output registers are clocked WRF_BANK_REGISTER_LAG after
+        # the bank itself rather than with the free registers, because each
+        # ps that they lag comes off the hold margin of the bank's
+        # clock-to-output and off the setup of the gather's rotation stage
+        # (u_gather/rrow_data).
+        if {[regexp {g_bank_out\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
+            set bank_pin [get_pins u_gather/u_bank$bank/u_ram/clk]
+            set excess [expr {$late - [arrival $bank_pin] - $::env(WRF_BANK_REGISTER_LAG)}]
+        }
 
         # Climb through buffers while the driver's output stays later than
         # the arrival wanted at the pin
@@ -248,12 +286,13 @@ detailed_placement
 
 # A partition that is late even from its nearest trunk net holds the whole
 # tree back: buffers in series ahead of the tree's root delay the top's
-# registers by the least lateness of the partitions.
+# registers by the largest lateness of the partitions, and the others get
+# buffers ahead of their feeds.
 estimate_parasitics -placement
 set lateness [lmap entry $feeds {
     expr {[arrival [get_pins [[lindex $entry 0] getName]/clk_core]] + $partition_arrival - $target}
 }]
-set count [expr {max(0, int(round([tcl::mathfunc::min {*}$lateness] / 25.0)))}]
+set count [expr {max(0, int(round([tcl::mathfunc::max {*}$lateness] / 25.0)))}]
 set root_net [$block findNet $::wrf_tree_root]
 set tree_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 lassign [[[lindex $tree_loads 0] getInst] getLocation] x y

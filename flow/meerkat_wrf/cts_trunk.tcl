@@ -5,15 +5,18 @@
 # Trunk
 #
 # clk_core enters at the west edge and its sinks' centre lies near the
-# middle of the band, about 200 um away. The tree builder's own repair of
+# middle of the band, about 130 um away. The tree builder's own repair of
 # that wire put 14 small buffers on it (290 ps at SS, run 17). A chain of
-# the tree's buffer, one every WRF_TRUNK_PITCH um along the band's
-# mid-height, carries the clock to the centre instead, and the tree is
-# built below its last net. The partitions are fed from this chain
-# (cts_balance.tcl).
+# WRF_TRUNK_CELL buffers, one at the port and one every WRF_TRUNK_PITCH um
+# along the band's mid-height, carries the clock to the centre instead, and
+# the tree is built below its last net. The partitions are fed from this
+# chain and its branch (cts_balance.tcl).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set trunk_cell [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set trunk_cell [[ord::get_db] findMaster $::env(WRF_TRUNK_CELL)]
+if {$trunk_cell eq "NULL"} {
+    error "cts_trunk.tcl: no master $::env(WRF_TRUNK_CELL)"
+}
 set pitch [expr {round($::env(WRF_TRUNK_PITCH) * $dbu)}]
 
 proc pin_centre {object} {
@@ -83,9 +86,9 @@ foreach name $::env(WRF_CLOCK_PORTS) {
     # Partition branch
     #
     # The partitions' clock pins were taken off before the tree. A branch of
-    # the same pitch leaves the trunk ahead of its last buffer for the
-    # partition pin farthest along the band, and cts_balance.tcl feeds each
-    # partition from the trunk or branch net nearest its pin.
+    # the same pitch leaves the port's buffer for the partition pin farthest
+    # along the band, and cts_balance.tcl feeds each partition from the trunk
+    # or branch net nearest its pin.
     set branch_x $cx
     foreach entry $::wrf_detached {
         set iterm [lindex $entry 0]
@@ -96,7 +99,7 @@ foreach name $::env(WRF_CLOCK_PORTS) {
         }
     }
     set direction [expr {$branch_x > $cx ? 1 : -1}]
-    set from [lindex $::wrf_trunk end]
+    set from [lindex $::wrf_trunk 1]
     if {[$from getFirstOutput] eq "NULL"} {
         lassign [list $px $py] bx by
     } else {
