@@ -65,9 +65,9 @@ set_clock_uncertainty -hold  8 [get_clocks clk_fabric]
 # input logic, on top of the clock's own uncertainty.
 #              setup extra  hold extra
 set partition_clock {
-    SS         19           31
-    TT         14           14
-    FF         11           17
+    SS         {19           31}
+    TT         {14           14}
+    FF         {11           17}
 }
 lassign [dict get $partition_clock $wrf_corner] setup_extra hold_extra
 set partition_pins [get_pins -quiet u_filter*/clk_core]

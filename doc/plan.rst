@@ -460,39 +460,42 @@ have no reset.
 --------------------------
 
 ``clk_core`` enters the top at the band's mid-height on the west edge, and
-its sinks' centre lies near (133, 137) um, so the distribution is a trunk
+its sinks' centre lies near (134, 137) um, so the distribution is a trunk
 along the band with a tree below it. The levels are given in the following
-table, with the figures of the tree stage on run 17's placement (run 18).
+table.
 
-============== ======================================= ========== =========
+============== ======================================= ========== ==========
 Level          Cells and reach                         Layers     Delay, SS
-============== ======================================= ========== =========
-Trunk          BUFx12 at the port, then one every      M6, M7     25 to 60
-               60 um along the band's mid-height                  ps a stage
-Branch         BUFx12 every 60 um from the trunk to    M6, M7     as trunk
-               the eastern partitions' pins (x 287 um)
+============== ======================================= ========== ==========
+Trunk          BUFx24 at the port, then one every      M6, M7     about 35
+               100 um along the band's mid-height                 ps a stage
+Branch         BUFx24 every 100 um from the port's     M6, M7     as trunk
+               buffer to the eastern partitions' pins
 Tree           H-tree of BUFx12 from the trunk's last  M6, M7     30 to 40
                net, one for registers, one for gates              ps a level
-Leaf           BUFx12 driving at most 20 registers     M2 to M7   40 to 90
-               within 30 um, or 8 gates within 25 um              ps
-Gate           ICGx2 to ICGx5 among at most 24         M2 to M7   60 to 100
-               registers within 40 um, no macro between           ps
-============== ======================================= ========== =========
+Leaf           BUFx12 driving at most 20 registers     M2 to M7   40 to 90 ps
+               within 30 um, or 8 gates within 25 um
+Gate           ICGx2 to ICGx5 among at most 16         M2 to M7   60 to 100
+               registers within 30 um, no macro between           ps
+============== ======================================= ========== ==========
 
-A net that clocks no register, bank or partition directly takes the clock
-layers, M6 and M7, in global routing, and its wire is estimated on M6
-before routing. Every other clock net is a leaf net and takes any layer.
-The router decides this per net in the same way, so the clock-layer check
-holds exactly the nets that the router was asked to hold.
+A net above the final buffer level, one that drives a buffer and no
+register, bank or partition, is held to M6 and M7 in global routing, and
+its wire is estimated on M6 before routing. Every other clock net is a leaf
+net and takes any layer: the final buffers' nets, whether they clock
+registers or gates, and the gates' own nets. The router holds to the clock
+layers every clock net that clocks no register, and a gate's clock pin is
+no register's, so the final buffers' nets that drive only gates are marked
+as signal nets before the tree is balanced and before routing.
 
 The tree is built for the clock ports' nets alone. A gate's own net gets no
-tree, so each gate drives its registers directly and its net is a leaf net.
-Before the tree, each gate is cloned until no group has more than 24
-registers, spans more than 40 um or lies on both sides of a bank or
-partition, and then placed at the centre of its registers and sized for
-their number. A group split by a bank would send the gate's net round the
-bank on the lower layers, as run 17 did for the banks' output registers.
-No buffer is added to a clock net by any repair after the tree.
+tree, so each gate drives its registers directly. Before the tree, each
+gate is cloned until no group has more than 16 registers, spans more than
+30 um or lies on both sides of a bank or partition, and then placed at the
+centre of its registers and sized for their number. A group split by a bank
+would send the gate's net round the bank on the lower layers, as run 17 did
+for the banks' output registers. No buffer is added to a clock net by any
+repair after the tree.
 
 9.2 Skew Budget
 ---------------
@@ -500,41 +503,45 @@ No buffer is added to a clock net by any repair after the tree.
 The tree builder gives the gates their own tree, which reaches the gates
 when the register tree reaches the registers, so gated registers come one
 gate delay later. Buffers ahead of the register tree's root take that delay
-back, one buffer of about 25 ps at SS for each step. The budget that the
-tree stage must meet at SS, before routing, is given in the following table.
+back, one buffer of about 25 ps at SS for each step, and a gate that is
+still late is moved up its branch. The budget that the tree stage must meet
+at SS, before routing, is given in the following table.
 
 ================================================ =====================
 Pair                                             Budget at SS
 ================================================ =====================
-Registers of one leaf or one gate                5 ps
+Registers of one leaf or one gate                7 ps
 Gated against free registers, mean               13 ps (half a buffer)
-Bank against the registers of its leaf's parent  one leaf delay early
+Bank against its input registers                 one buffer level early
+Bank output registers against their bank         0 to +40 ps
 Partition registers against free registers, mean 13 ps
 clk_lite registers against clk_core's, mean      13 ps
 Any register, tree stage against global route    25 ps
 ================================================ =====================
 
-A bank is clocked by a buffer of its own, driven from the net above its
-nearest register's leaf, so it is clocked with that leaf and ahead of its
-output registers, which sit behind their gate. The bank's clock-to-output
-then has the gate's delay as extra hold margin into the output registers,
-and the bank's input hold time of 50 ps is met by the registers that feed
-it one leaf delay later. The fill unit's writes reach the banks from
-registers of the same tree, within the tree's balance.
+A bank is clocked by a buffer of its own, driven from two buffer levels
+above its nearest register's leaf, so it is clocked one level ahead of the
+registers that feed it. Its 50 ps input hold time then needs fewer hold
+buffers. The bank's output registers sit behind their gate clones, and each
+clone is balanced to its bank's own clock arrival plus 10 ps rather than to
+the free registers. A later output register costs hold margin on the bank's
+clock-to-output (at least 196 ps) and setup margin on the rotation stage
+into ``rrow_data``, the gather's critical path. The fill unit's writes reach
+the banks from registers of the same tree.
 
 9.3 Partitions and clk_lite
 ---------------------------
 
 Each partition's clock pin gets a buffer beside it, fed from the trunk or
 branch net whose buffer stands nearest the pin. The partition's registers
-are clocked the mean arrival of its slow view after the pin. Where even the
-nearest net is too late for the top's free registers, buffers ahead of the
-tree's root delay the whole top by the least lateness of the four, and the
-others get buffers ahead of their feeds. ``clk_lite`` reaches its port with
-``clk_core``'s edges aligned, so its tree of 96 registers gets buffers in
-series from the port until its registers' mean is within 13 ps of
-``clk_core``'s. The partition's own tree is driven by a buffer at its clock
-port.
+are clocked the mean arrival of its slow view after the pin. Buffers ahead
+of the tree's root delay the whole top by the largest lateness of the four
+partitions, and the others get buffers ahead of their feeds. ``clk_lite``
+reaches its port with ``clk_core``'s edges aligned, so its tree of 96
+registers gets buffers in series from the port until its registers' mean is
+within 13 ps of ``clk_core``'s. The two trees share no cell, so paths
+between them carry the derate spread of both whole trees. The partition's
+own tree is driven by a buffer at its clock port.
 
 9.4 Derates Between the Levels
 ------------------------------
@@ -542,10 +549,19 @@ port.
 The partition's timing views are written without the grade's derates. At
 the top, the constraints derate the partition's clock-to-output and clock
 tree path arcs as they derate the top's own cells, so those arcs carry the
-aging and OCV derates once. The setup and hold arcs of its inputs take no
-derate at the top, since a check arc has none, so the derated timing inside
-the partition from its inputs is held by the partition's own sign-off
-against its port budgets.
+aging and OCV derates once. A setup or hold arc takes no derate, and the
+partition's arcs hold its own clock insertion, so the top's constraints add
+the derate on that insertion as clock uncertainty at each partition's clock
+pin. The following table gives the extra uncertainty, from the largest
+insertion of the partition's views and 30 ps of input logic.
+
+====== ============= =========== ===========
+Corner Insertion     Setup extra Hold extra
+====== ============= =========== ===========
+SS     330 ps        19 ps       31 ps
+TT     245 ps        14 ps       14 ps
+FF     200 ps        11 ps       17 ps
+====== ============= =========== ===========
 
 10. Verification
 ================

@@ -319,34 +319,92 @@ if {$count} {
 puts [format "cts_balance: partitions %s ps late, %d buffers ahead of the tree, free registers' mean now %.1f ps" \
     [join [lmap late $lateness {format %.0f $late}] /] $count $target]
 
-foreach entry $feeds {
-    lassign $entry inst feed
-    set late [expr {[arrival [get_pins [$inst getName]/clk_core]] + $partition_arrival - $target}]
-    set count [expr {int(round(-$late / 25.0))}]
-    set input [$feed findITerm A]
-    for {set i 0} {$i < $count} {incr i} {
-        set delay [odb::dbInst_create $block $feed_master [$inst getName]_clock_delay_$i]
-        set delay_net [odb::dbNet_create $block [$inst getName]_clock_delay_${i}_net]
-        $delay_net setSigType CLOCK
-        set source [$input getNet]
-        $input disconnect
-        [$delay findITerm A] connect $source
-        [$delay findITerm Y] connect $delay_net
-        $input connect $delay_net
-        lassign [$feed getLocation] x y
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        set input [$delay findITerm A]
-    }
-    puts [format "cts_balance: %s %.0f ps from the free registers' mean, %d buffers ahead of its feed" \
-        [$inst getName] $late [expr {max($count, 0)}]]
+# Each partition's feed then gets buffers in series ahead of it for what it
+# is early. Legalizing moves them by different amounts in the crowded rows
+# by the pins, so their delay is measured and corrected over three passes,
+# a buffer taken out again where the partition ends late.
+proc feed_late {inst partition_arrival target} {
+    expr {[arrival [get_pins [$inst getName]/clk_core]] + $partition_arrival - $target}
 }
-detailed_placement
-estimate_parasitics -placement
+set delays [dict create]
+set stages [dict create]
+set counts [dict create]
+set pending [dict create]
+foreach pass {1 2 3} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach entry $feeds {
+        lassign $entry inst feed
+        set name [$inst getName]
+        set late [feed_late $inst $partition_arrival $target]
+        set chain [expr {[dict exists $delays $name] ? [dict get $delays $name] : {}}]
+        set stage [expr {[dict exists $stages $name] ? [dict get $stages $name] : 25.0}]
+        set change [expr {int(round(-$late / $stage))}]
+        set input [$feed findITerm A]
+        if {$change > 0} {
+            lassign [$feed getLocation] x y
+            for {set i 0} {$i < $change} {incr i} {
+                set index [llength $chain]
+                set delay [odb::dbInst_create $block $feed_master ${name}_clock_delay_$index]
+                set delay_net [odb::dbNet_create $block ${name}_clock_delay_${index}_net]
+                $delay_net setSigType CLOCK
+                set source [$input getNet]
+                $input disconnect
+                [$delay findITerm A] connect $source
+                [$delay findITerm Y] connect $delay_net
+                $input connect $delay_net
+                $delay setLocation $x $y
+                $delay setPlacementStatus PLACED
+                lappend chain $delay
+            }
+        } elseif {$change < 0} {
+            # The buffer nearest the feed comes out, its input net taking its
+            # load
+            for {set i 0} {$i < -$change && [llength $chain]} {incr i} {
+                set delay [lindex $chain end]
+                set chain [lrange $chain 0 end-1]
+                set source [[$delay findITerm A] getNet]
+                set output [[$delay findITerm Y] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $source
+                    }
+                }
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $output
+            }
+        }
+        if {$change} {
+            incr changed
+            dict set pending $name [list $late [llength $chain]]
+        }
+        dict set delays $name $chain
+        puts [format "cts_balance: pass %d, %s %.0f ps from the free registers' mean, %d buffers ahead of its feed" \
+            $pass $name $late [llength $chain]]
+    }
+    if {!$changed} break
+    detailed_placement
+
+    # Each partition's delay per buffer, from this pass's change
+    estimate_parasitics -placement
+    foreach entry $feeds {
+        lassign $entry inst feed
+        set name [$inst getName]
+        if {![dict exists $pending $name]} continue
+        lassign [dict get $pending $name] before count
+        set previous [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+        set after [feed_late $inst $partition_arrival $target]
+        if {$count != $previous && abs($after - $before) > 5.0} {
+            dict set stages $name [expr {abs(($after - $before) / ($count - $previous))}]
+        }
+        dict set counts $name $count
+    }
+    set pending [dict create]
+}
 foreach entry $feeds {
     lassign $entry inst feed
-    set late [expr {[arrival [get_pins [$inst getName]/clk_core]] + $partition_arrival - $target}]
-    puts [format "cts_balance: %s registers %.0f ps from the free registers' mean" [$inst getName] $late]
+    puts [format "cts_balance: %s registers %.0f ps from the free registers' mean" [$inst getName] [feed_late $inst $partition_arrival $target]]
 }
 
 # ----------------------------------------------------------------------------
