@@ -16,6 +16,7 @@ include tests/unit/front.mk
 include tests/unit/cache.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_OUT := build/signoff
 
