@@ -45,7 +45,7 @@ level_layer = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
 
 .PHONY: release release-checks-bad
 .PHONY: $(foreach step,release release-copy release-views release-sdc release-models release-checks \
-	lef-check gds-check model-check,$(addsuffix -$(step),$(FLOW_LEVELS)))
+	lef-check gds-check sdc-check model-check,$(addsuffix -$(step),$(FLOW_LEVELS)))
 
 release: $(addsuffix -release,$(FLOW_LEVELS))
 
@@ -93,7 +93,7 @@ $(addsuffix -release-models,$(FLOW_LEVELS)): %-release-models:
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-$(addsuffix -release-checks,$(FLOW_LEVELS)): %-release-checks: %-gds-check %-lef-check %-model-check
+$(addsuffix -release-checks,$(FLOW_LEVELS)): %-release-checks: %-gds-check %-lef-check %-sdc-check %-model-check
 
 gds_blocks = $(if $(filter meerkat_wrf,$(1)),wrf_filter:4)
 
@@ -111,6 +111,12 @@ $(addsuffix -lef-check,$(FLOW_LEVELS)): %-lef-check:
 		{ tail -n 30 $(RELEASE_WORK)/$*/lef_check.log; exit 1; }
 	grep "^PASS  lef_check" $(RELEASE_WORK)/$*/lef_check.log
 
+# Both modes' SDC files in one session, read over the netlist alone
+$(addsuffix -sdc-check,$(FLOW_LEVELS)): %-sdc-check:
+	$(call release_run,$*,sdc_check,sdc_check) CORNERS= CORNER=WC > $(RELEASE_WORK)/$*/sdc_check.out 2>&1 || \
+		{ grep -v "STA-1212" $(RELEASE_WORK)/$*/sdc_check.out | tail -n 20; exit 1; }
+	grep "^PASS  sdc_check" $(RELEASE_WORK)/$*/sdc_check.out
+
 model_corners = $(foreach corner,$(release_corners),--corner $(call view_field,$(corner),1) \
 	$(RELEASE)/$(1)/$(1)_$(call view_field,$(corner),1).lib \
 	$(RELEASE_WORK)/$(1)/$(1)_$(call view_field,$(corner),1)_reference.tsv \
@@ -121,7 +127,8 @@ $(addsuffix -model-check,$(FLOW_LEVELS)): %-model-check:
 		$(call model_corners,$*) --tolerance $(RELEASE_TOLERANCE)
 
 # Each check on a bad input must fail: the partition's abstract cut in half,
-# and each model compared with the next corner's timing.
+# its SDC naming a reference pin that the netlist lacks, and its FF model
+# compared with the SS timing.
 RELEASE_BAD := $(RELEASE_WORK)/bad
 
 release-checks-bad:
@@ -131,6 +138,12 @@ release-checks-bad:
 		> $(RELEASE_BAD)/wrf_filter.lef
 	! $(call lef_check,wrf_filter,$(RELEASE_BAD)/wrf_filter.lef) > $(RELEASE_BAD)/lef_check.log 2>&1
 	grep "^FAIL  lef_check" $(RELEASE_BAD)/lef_check.log
+	cp $(RELEASE)/wrf_filter/wrf_filter.v $(RELEASE)/wrf_filter/wrf_filter_shift.sdc $(RELEASE_BAD)/
+	sed '0,/-reference_pin \[get_pins {/s//&missing_/' $(RELEASE)/wrf_filter/wrf_filter_func.sdc \
+		> $(RELEASE_BAD)/wrf_filter_func.sdc
+	! $(call release_run,wrf_filter,sdc_check,sdc_check_bad) CORNERS= CORNER=WC \
+		WRF_RELEASE_DIR=$(abspath $(RELEASE_BAD)) > $(RELEASE_BAD)/sdc_check.log 2>&1
+	grep "^FAIL  sdc_check wrf_filter func" $(RELEASE_BAD)/sdc_check.log
 	! python3 flow/handoff/compare_models.py wrf_filter $(RELEASE_BAD)/models.txt \
 		--corner ss $(RELEASE)/wrf_filter/wrf_filter_ff.lib $(RELEASE_WORK)/wrf_filter/wrf_filter_ss_reference.tsv \
 		$(RELEASE_SIGNOFF_wrf_filter)/SS/sta.tsv > $(RELEASE_BAD)/models.log 2>&1
