@@ -53,11 +53,13 @@ proc picoseconds {seconds} {
 
 # Margins as write_timing_model defines them: setup is the data delay less
 # the clock latency plus the setup time, hold the clock latency less the
-# data delay plus the hold time, both against the clock port.
+# data delay plus the hold time, both against the clock port. A path that
+# ends without a clock (set_max_delay from a reset port) gets no arc there
+# and no figure here.
 proc input_figures {files port edge} {
     set name [get_full_name $port]
     foreach end [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1] {
-        if {[$end is_output_delay] || [$end is_unconstrained]} continue
+        if {[$end is_output_delay] || [$end is_unconstrained] || [$end target_clk] eq "NULL"} continue
         set points  [get_property $end points]
         set delay   [expr {[get_property [lindex $points end] arrival] \
             - [get_property [lindex $points 0] arrival]}]
@@ -81,7 +83,7 @@ proc input_figures {files port edge} {
 proc output_figures {file port edge side load} {
     set name [get_full_name $port]
     foreach end [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1] {
-        if {[$end is_unconstrained]} continue
+        if {[$end is_unconstrained] || [get_property $end startpoint_clock] in {"" NULL}} continue
         set check [expr {[$end min_max] eq "max" ? "clock_to_output" : "clock_to_output_min"}]
         set clock [dict get $::clock_ports [get_name [get_property $end startpoint_clock]]]
         puts $file [join [list $name $check $edge $clock [picoseconds [$end data_arrival_time]] \
