@@ -31,7 +31,9 @@ proc write_header {file name title} {
 # ----------------------------------------------------------------------------
 # Each rail has bumps on a 40 um pitch, VSS offset by half a pitch in both
 # directions. A bump sits on the rail's M9 strap nearest its grid position
-# and feeds the strap at three points under its 16 um pad.
+# and feeds the strap at three points under its 16 um pad. The M9 pitch must
+# put a strap under every bump whose pad lies on the die, so that the pitch
+# is kept; only a column whose pad would overhang the die's edge moves in.
 set die  [$block getDieArea]
 set top  [open $::env(WRF_POWER_TOP) w]
 write_header $top meerkat_wrf.bumps.toml "Bump feed points of the top"
@@ -56,6 +58,11 @@ foreach net {VDD VSS} shift {0.0 0.5} {
             if {$best eq {} || abs([lindex $strap 0] - $x) < abs([lindex $best 0] - $x)} {
                 set best $strap
             }
+        }
+        set moved [expr {abs([lindex $best 0] - $x) / double($dbu)}]
+        set inside [expr {$x - $pad / 2 * $dbu >= [$die xMin] && $x + $pad / 2 * $dbu <= [$die xMax]}]
+        if {$inside && $moved > 0.1} {
+            error "power_sources: no $net strap under the bump column at [um $x] um (nearest [format %.3f $moved] um away)"
         }
         for {set row 0} {1} {incr row} {
             set y [expr {(($row + $shift) * $pitch + $pitch / 2) * $dbu}]
