@@ -91,12 +91,15 @@ proc output_figures {file port edge side load} {
     }
 }
 
+# The port's net need not have the port's name (a tied output).
 proc total_load {port} {
+    set name [get_full_name $port]
+    set net  [[[ord::get_db_block] findBTerm $name] getNet]
     sta::redirect_string_begin
-    report_net [get_full_name $port]
+    report_net [$net getName]
     set text [sta::redirect_string_end]
     if {![regexp {Total capacitance: *([-0-9.eE+]+)} $text -> load]} {
-        error "model.tcl: no load reported for [get_full_name $port]"
+        error "model.tcl: no load reported for $name"
     }
     return $load
 }
