@@ -168,7 +168,8 @@ export POST_CTS_TCL           = $(WRF_FLOW)/meerkat_wrf/cts.tcl
 # were 2,826 cells in run 17.
 export WRF_CTS_TRUNK    = $(WRF_FLOW)/meerkat_wrf/cts_trunk.tcl
 export WRF_CLOCK_PORTS  = clk_core clk_lite clk_fabric
-export WRF_TRUNK_PORTS  = clk_core
+export WRF_TRUNK_PORTS  = clk_core clk_lite clk_fabric
+export WRF_BRANCH_PORT  = clk_core
 export WRF_TRUNK_CELL   = BUFx24_ASAP7_75t_L
 export WRF_TRUNK_PITCH  = 100
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \

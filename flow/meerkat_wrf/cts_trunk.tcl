@@ -54,7 +54,7 @@ foreach name $::env(WRF_CLOCK_PORTS) {
 
     # Along the port's row first, then across to the centre. The first
     # buffer stands at the port, so that the outside driver sees one load.
-    set ::wrf_trunk [list $net]
+    set chain [list $net]
     set previous $net
     for {set i 0} {$i <= $count} {incr i} {
         set step [expr {$i * $pitch}]
@@ -72,7 +72,7 @@ foreach name $::env(WRF_CLOCK_PORTS) {
         [$buffer findITerm Y] connect $trunk_net
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        lappend ::wrf_trunk $trunk_net
+        lappend chain $trunk_net
         set previous $trunk_net
     }
     foreach iterm $loads {
@@ -80,8 +80,12 @@ foreach name $::env(WRF_CLOCK_PORTS) {
         $iterm connect $previous
     }
     lappend tree_nets [$previous getName]
+    puts [format "cts_trunk: %s drives %d sinks through %d buffers over %.1f um, centre (%.1f, %.1f)" \
+        $name [llength $loads] [expr {$count + 1}] [expr {$length / double($dbu)}] \
+        [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+    if {$name ne $::env(WRF_BRANCH_PORT)} continue
     set ::wrf_tree_root [$previous getName]
-    set ::wrf_trunk [lrange $::wrf_trunk 0 end-1]
+    set ::wrf_trunk [lrange $chain 0 end-1]
 
     # Partition branch
     #
@@ -120,9 +124,6 @@ foreach name $::env(WRF_CLOCK_PORTS) {
         set from $branch_net
     }
     puts [format "cts_trunk: partition branch of %d buffers to x = %.1f um" $branch [expr {$branch_x / double($dbu)}]]
-    puts [format "cts_trunk: %s drives %d sinks through %d buffers over %.1f um, centre (%.1f, %.1f)" \
-        $name [llength $loads] $count [expr {$length / double($dbu)}] \
-        [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
 }
 detailed_placement
 
