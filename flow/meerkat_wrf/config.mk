@@ -174,7 +174,7 @@ export WRF_TRUNK_CELL   = BUFx24_ASAP7_75t_L
 export WRF_TRUNK_PITCH  = 100
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
     -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
-    -dont_use_dummy_load -obstruction_aware -buf_list $(CTS_BUF_LIST)
+    -distance_between_buffers 60 -dont_use_dummy_load -obstruction_aware -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # ----------------------------------------------------------------------------

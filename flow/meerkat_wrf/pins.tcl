@@ -25,8 +25,9 @@ set north_x1 [expr {$gap_center + 24.0}]
 # blocks M1 to M6. Beside the top's M7 straps that track is not free: in run
 # 17 a pin 0.24 um from a strap was routed across the partition's corner on
 # M6, a short. The pin placer therefore leaves out the north edge within
-# WRF_PIN_STRAP_CLEARANCE um of each M7 strap.
-set clearance [expr {round($::env(WRF_PIN_STRAP_CLEARANCE) * $dbu)}]
+# WRF_PIN_STRAP_CLEARANCE um of each M7 strap, and 0.1 um more for the
+# pin's own width and the placer's slot grid.
+set clearance [expr {round(($::env(WRF_PIN_STRAP_CLEARANCE) + 0.1) * $dbu)}]
 set excludes {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
@@ -65,6 +66,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 set_io_pin_constraint -pin_names $north -region top:$north_x0-$north_x1
-set_io_pin_constraint -pin_names $east  -region right:*
-set_io_pin_constraint -pin_names $west  -region left:*
+
+# East and west pins take the band's stretch of their edges, because beside a
+# partition a pin below M7 has only the 1 um die margin to reach the band.
+set_io_pin_constraint -pin_names $east  -region right:$band_y0-$band_y1
+set_io_pin_constraint -pin_names $west  -region left:$band_y0-$band_y1
 set_io_pin_constraint -pin_names clk_core -region left:[expr {$band_middle - 2.0}]-[expr {$band_middle + 2.0}]
