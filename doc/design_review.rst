@@ -70,10 +70,14 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
      - About 197 AXI4 pins need 61 nm each and do not fit the 12 um north gap
        on M5 with the ``clk_fabric`` trunk.
      - serious
-     - AXI4 pins and ``clk_fabric`` on M7 along about 40 um of the north edge,
-       centered on the gap, routed on M7 over ``u_filter0`` and ``u_filter1``.
-     - Pin-side check in CI on the placed top; top global route without
-       overflow at the north edge (pending, top not yet routed).
+     - AXI4 pins and ``clk_fabric`` on M7 along 48 um of the north edge,
+       centered on the gap, routed on M7 over ``u_filter0`` and ``u_filter1``
+       on tracks at least 0.3 um from the top's M7 straps.
+     - Floorplan check items ``axi_pins`` and ``pin_access``: the latter
+       failed on run 17's routed top (``axi_rdata[21]`` on M6 over
+       ``u_filter1``, 0.24 um from a strap) and passes on the pins placed
+       by the current script (run 18). Top global route without overflow at
+       the north edge and a routed top without the short (pending).
    * - R5
      - With a two-row output queue the in-order merge starves the vertical
        filter and the unit falls to 1.47 Gsamples/s.
@@ -121,15 +125,21 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
      - M5 straps over each bank's supply pins, stacked to M9, with a cut
        pitch on the M6 to M7 vias.
      - CI check for unconnected supplies at placement; ``signoff run`` grid
-       and ir at the top (pending, top not yet routed).
+       and ir at the top. Run 17's routed top passed grid, and its worst
+       VDD drop (3.17%) lay on a row rail beside banks 1 and 2 that the M5
+       straps missed by 14 nm, since the banks' halo equalled the rows'.
+       With the halo at 1.5 um above and below, the sign-off's ir check on
+       run 17's database with the new grid read 1.64% (record of run 17's
+       static drop); a routed top with that grid is pending.
    * - R11
      - The drop along a partition's M6 straps between the top's contacts was
        in neither share of the budget, about 0.7%.
      - minor
      - M8 and M9 straps at most 20 um apart over the partitions, and the
        partition's drop analysed with sources at the top's contact points.
-     - ``signoff run`` ir at both levels with those sources (pending, not yet
-       routed).
+     - ``signoff run`` ir at both levels with those sources: the partition
+       read 0.89% from 570 contacts of each net (run 17). At the top the M8
+       and M9 straps now stand on an 8 um pitch, with the bumps on them.
 
 2. Second Review
 ================
@@ -196,7 +206,11 @@ design, and S2 and S3 were fixed.
      - minor
      - None in the design. The sign-off command counts each partition copy
        at the top with the power of the partition's own run.
-     - ``signoff run`` ir at the top (pending until the top is routed).
+     - ``signoff run`` ir at the top: run 17's routed top, each partition at
+       28.36 mW, read 3.17% on VDD. With the grid fix on the same database
+       the worst points are the partitions' feed points, 1.64% on VDD at
+       ``u_filter3`` and 1.74% on VSS at ``u_filter2`` (record of run 17's
+       static drop).
 
 
 3. Clock Distribution Review
