@@ -167,7 +167,6 @@ export POST_CTS_TCL           = $(WRF_FLOW)/meerkat_wrf/cts.tcl
 # adds no wire buffers (no -repair_clock_nets) and no dummy loads, which
 # were 2,826 cells in run 17.
 export WRF_CTS_TRUNK    = $(WRF_FLOW)/meerkat_wrf/cts_trunk.tcl
-export WRF_CTS_GATES_HOOK ?= $(WRF_FLOW)/meerkat_wrf/cts_gates_hook.tcl
 export WRF_CLOCK_PORTS  = clk_core clk_lite clk_fabric
 export WRF_TRUNK_PORTS  = clk_core clk_lite clk_fabric
 export WRF_BRANCH_PORT  = clk_core

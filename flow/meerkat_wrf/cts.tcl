@@ -91,9 +91,6 @@ foreach entry $::wrf_detached {
 global_connect
 set ::wrf_detached {}
 
-if {[info exists ::env(WRF_CTS_GATES_HOOK)] && $::env(WRF_CTS_GATES_HOOK) ne ""} {
-    source $::env(WRF_CTS_GATES_HOOK)
-}
 source $::env(WRF_FLOW)/clock_leaves.tcl
 source $::env(WRF_FLOW)/meerkat_wrf/cts_balance.tcl
 source $::env(WRF_FLOW)/cts_repair.tcl
