@@ -53,13 +53,25 @@ proc picoseconds {seconds} {
 
 # Margins as write_timing_model defines them: setup is the data delay less
 # the clock latency plus the setup time, hold the clock latency less the
-# data delay plus the hold time, both against the clock port. A path that
-# ends without a clock (set_max_delay from a reset port) gets no arc there
-# and no figure here.
+# data delay plus the hold time, both against the clock port. A reset port's
+# paths are bounded by set_max_delay and end without a clock of their own,
+# while write_timing_model gives them a setup arc against the clock of each
+# register that they reach, so for those every endpoint is taken.
 proc input_figures {files port edge} {
     set name [get_full_name $port]
+    set count 1
     foreach end [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1] {
-        if {[$end is_output_delay] || [$end is_unconstrained] || [$end target_clk] eq "NULL"} continue
+        if {[$end target_clk] eq "NULL"} {
+            set count 100000
+        }
+    }
+    # A path end is freed by the next search, so each search is read before
+    # another starts.
+    set ends [find_timing_paths -${edge}_from $port -path_delay min_max \
+        -group_path_count $count -endpoint_path_count 1]
+    set figures {}
+    foreach end $ends {
+        if {[$end is_output_delay] || [$end is_unconstrained]} continue
         set points  [get_property $end points]
         set delay   [expr {[get_property [lindex $points end] arrival] \
             - [get_property [lindex $points 0] arrival]}]
@@ -72,12 +84,45 @@ proc input_figures {files port edge} {
             set check hold
             set value [expr {$latency - $delay + $margin}]
         }
-        set clock [dict get $::clock_ports [get_name [$end target_clk]]]
-        set line  [join [list $name $check $edge $clock [format %.3f $value] 0 [picoseconds [$end slack]]] \t]
+        set clock [$end target_clk]
+        set clock [expr {$clock eq "NULL" ? "" : [get_name $clock]}]
+        lappend figures [list $check $clock [get_full_name [get_property $end endpoint]] \
+            $value [picoseconds [$end slack]]]
+    }
+
+    # The path ends are read before the clocks are looked up, because a
+    # lookup may free them.
+    set found {}
+    foreach figure $figures {
+        lassign $figure check clock endpoint value slack
+        if {$clock eq ""} {
+            set clock [endpoint_clock $endpoint]
+            if {$clock eq ""} continue
+        }
+        set key [list $check [dict get $::clock_ports $clock]]
+        if {![dict exists $found $key] || [lindex [dict get $found $key] 0] < $value} {
+            dict set found $key [list $value $slack]
+        }
+    }
+    dict for {key figure} $found {
+        lassign $key check clock
+        lassign $figure value slack
+        set line [join [list $name $check $edge $clock [format %.3f $value] 0 $slack] \t]
         foreach file $files {
             puts $file $line
         }
     }
+}
+
+# The clock of the register whose pin ends a path, or nothing
+proc endpoint_clock {pin} {
+    foreach other [get_pins -of_objects [get_cells -of_objects [get_pins $pin]]] {
+        set clocks [get_property $other clocks]
+        if {[get_property $other is_register_clock] && [llength $clocks] == 1} {
+            return [get_name [lindex $clocks 0]]
+        }
+    }
+    return ""
 }
 
 proc output_figures {file port edge side load} {
