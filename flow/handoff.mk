@@ -25,10 +25,7 @@ RELEASE_FLOW_COMMIT_wrf_filter  ?= unrecorded
 RELEASE_FLOW_COMMIT_meerkat_wrf ?= unrecorded
 RELEASE_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- flow/handoff flow/handoff.mk constraints),-modified)
 
-# A model's clock-to-output table is a lumped load, which read up to 4.3 ps
-# below the routed output net at the SDC's 10 fF (partition, FF, release of
-# run 17's database).
-RELEASE_TOLERANCE ?= 5
+RELEASE_TOLERANCE ?= 1
 
 #                  name   libraries   derates
 release_corners := ss:WC:SS ff:BC:FF tt:TC:TT
@@ -120,6 +117,7 @@ $(addsuffix -sdc-check,$(FLOW_LEVELS)): %-sdc-check:
 model_corners = $(foreach corner,$(release_corners),--corner $(call view_field,$(corner),1) \
 	$(RELEASE)/$(1)/$(1)_$(call view_field,$(corner),1).lib \
 	$(RELEASE_WORK)/$(1)/$(1)_$(call view_field,$(corner),1)_reference.tsv \
+	$(RELEASE_WORK)/$(1)/$(1)_$(call view_field,$(corner),1)_unloaded.tsv \
 	$(RELEASE_SIGNOFF_$(1))/$(call view_field,$(corner),3)/sta.tsv)
 
 $(addsuffix -model-check,$(FLOW_LEVELS)): %-model-check:
@@ -146,5 +144,6 @@ release-checks-bad:
 	grep "^FAIL  sdc_check wrf_filter func" $(RELEASE_BAD)/sdc_check.log
 	! python3 flow/handoff/compare_models.py wrf_filter $(RELEASE_BAD)/models.txt \
 		--corner ss $(RELEASE)/wrf_filter/wrf_filter_ff.lib $(RELEASE_WORK)/wrf_filter/wrf_filter_ss_reference.tsv \
-		$(RELEASE_SIGNOFF_wrf_filter)/SS/sta.tsv > $(RELEASE_BAD)/models.log 2>&1
+		$(RELEASE_WORK)/wrf_filter/wrf_filter_ss_unloaded.tsv $(RELEASE_SIGNOFF_wrf_filter)/SS/sta.tsv \
+		> $(RELEASE_BAD)/models.log 2>&1
 	grep "^FAIL  ss row_data setup" $(RELEASE_BAD)/models.log

@@ -4,18 +4,20 @@
 # ----------------------------------------------------------------------------
 """Compare each corner's model with the figures timed on its database.
 
-    compare_models.py LEVEL REPORT --corner NAME MODEL REFERENCE SIGNOFF ...
+    compare_models.py LEVEL REPORT --corner NAME MODEL REFERENCE UNLOADED SIGNOFF ...
         [--tolerance PS]
 
 REFERENCE is the table that model.tcl measures at the SDC's loads with the
-grade's derate script, SIGNOFF the sign-off's sta.tsv of the same corner in
-the functional mode. Ports are grouped by bus, check and clock port. For
-each group the model's worst value (setup or hold margin of an input,
+grade's derate script, UNLOADED the clock-to-output that it measures with
+no external load, SIGNOFF the sign-off's sta.tsv of the same corner in the
+functional mode. Ports are grouped by bus, check and clock port. For each
+group the model's worst value (setup or hold margin of an input,
 clock-to-output of an output at the load that the reference timed) is set
 against the reference's worst, and the difference may not exceed the
-tolerance. The reference's least clock-to-output and both worst slacks are
-listed beside them. A missing file, an unread line or a group on one side
-only fails the comparison.
+tolerance. The same difference without the external load, the reference's
+least clock-to-output and both worst slacks are listed beside them. A
+missing file, an unread line or a group on one side only fails the
+comparison.
 """
 
 import argparse
@@ -100,11 +102,30 @@ def read_signoff(path):
     return worst
 
 
-def compare(corner, model_path, reference_path, signoff_path, tolerance):
-    for path in (model_path, reference_path):
+def worst_by_group(path, model):
+    """{(group, clock): (model's worst, timed worst)} of the clock-to-output
+    lines of a table."""
+    worst = {}
+    with open(path) as file:
+        for row in csv.DictReader(file, delimiter="\t"):
+            if row["check"] != "clock_to_output":
+                continue
+            arc = model.get((row["port"], "clock_to_output", row["edge"], row["clock"]))
+            if arc is None:
+                sys.exit(f"compare_models.py: {path}: no model arc for {row['port']}")
+            key = (group_of(row["port"]), row["clock"])
+            pair = (interpolate(arc[0], arc[1], float(row["load_ff"])), float(row["value_ps"]))
+            old = worst.get(key, pair)
+            worst[key] = (max(old[0], pair[0]), max(old[1], pair[1]))
+    return worst
+
+
+def compare(corner, model_path, reference_path, unloaded_path, signoff_path, tolerance):
+    for path in (model_path, reference_path, unloaded_path):
         if not os.path.isfile(path):
             sys.exit(f"compare_models.py: {path} is missing")
     model = read_model(model_path)
+    unloaded = worst_by_group(unloaded_path, model)
     signoff = read_signoff(signoff_path) if os.path.isfile(signoff_path) else None
 
     groups = {}
@@ -148,8 +169,13 @@ def compare(corner, model_path, reference_path, signoff_path, tolerance):
             side = "hold" if check == "hold" else "setup"
             found = [signoff[(port, side)] for port in entry["ports"] if (port, side) in signoff]
             signoff_slack = min(found) if found else None
+        no_load = None
+        if check == "clock_to_output" and (group, clock) in unloaded:
+            pair = unloaded[(group, clock)]
+            no_load = pair[0] - pair[1]
         rows.append((group, check, clock, len(entry["ports"]), model_value, reference, difference,
-                     min(entry["least"]) if entry["least"] else None, min(entry["slack"]), signoff_slack))
+                     no_load, min(entry["least"]) if entry["least"] else None, min(entry["slack"]),
+                     signoff_slack))
     return rows, failures, signoff is not None
 
 
@@ -161,8 +187,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("report")
-    parser.add_argument("--corner", nargs=4, action="append", required=True,
-                        metavar=("NAME", "MODEL", "REFERENCE", "SIGNOFF"))
+    parser.add_argument("--corner", nargs=5, action="append", required=True,
+                        metavar=("NAME", "MODEL", "REFERENCE", "UNLOADED", "SIGNOFF"))
     parser.add_argument("--tolerance", type=float, default=1.0)
     options = parser.parse_args()
 
@@ -171,7 +197,9 @@ def main():
              "Model: the hand-off Liberty model's worst value of the group (setup or hold",
              "margin against the clock port, or clock-to-output at the reference's load).",
              "Reference: the same figure timed on the routed database with the grade's",
-             "derate script at the SDC's loads and without driving cells. Least: the least",
+             "derate script at the SDC's loads and without driving cells. No load: the",
+             "difference of the two clock-to-output figures without the external load,",
+             "which shows the model's lumped load against the routed net. Least: the least",
              "clock-to-output (the model gives the greatest only). Slack: the reference's",
              "worst slack against the SDC's budgets. Sign-off: the worst slack that the",
              "sign-off's listing gives to a path from or to a port of the group (it lists",
@@ -180,18 +208,18 @@ def main():
              f"functional mode. Tolerance {options.tolerance:.1f} ps on the difference.",
              ""]
     failures = []
-    for name, model_path, reference_path, signoff_path in options.corner:
-        rows, failed, with_signoff = compare(name, model_path, reference_path, signoff_path,
-                                             options.tolerance)
+    for name, model_path, reference_path, unloaded_path, signoff_path in options.corner:
+        rows, failed, with_signoff = compare(name, model_path, reference_path, unloaded_path,
+                                             signoff_path, options.tolerance)
         failures += failed
         lines.append(f"Corner {name}: {os.path.basename(model_path)}, sign-off listing "
                      f"{signoff_path if with_signoff else 'not found'}")
         lines.append("")
         lines.append(f"{'Group':<14}{'Check':<17}{'Clock':<12}{'Ports':>6}{'Model':>10}{'Reference':>10}"
-                     f"{'Diff':>10}{'Least':>10}{'Slack':>10}{'Sign-off':>10}")
-        for group, check, clock, ports, model, reference, difference, least, slack, signoff in rows:
+                     f"{'Diff':>10}{'No load':>10}{'Least':>10}{'Slack':>10}{'Sign-off':>10}")
+        for group, check, clock, ports, model, reference, difference, no_load, least, slack, signoff in rows:
             lines.append(f"{group:<14}{check:<17}{clock:<12}{ports:>6}{cell(model)}{cell(reference)}"
-                         f"{cell(difference)}{cell(least)}{cell(slack)}{cell(signoff)}")
+                         f"{cell(difference)}{cell(no_load)}{cell(least)}{cell(slack)}{cell(signoff)}")
         lines.append("")
     lines.append(f"FAIL  {len(failures)} groups" if failures else "PASS  every group within the tolerance")
     lines += [f"FAIL  {failure}" for failure in failures]

@@ -7,11 +7,11 @@
     derate_model.py MODEL FIGURES OUT --load-derate FACTOR
 
 FIGURES is the table that model.tcl measures with the grade's derate script
-and no external load: one line for each port, check, edge and clock port.
+at the SDC's loads: one line for each port, check, edge and clock port.
 Setup and hold constraints and clock tree paths take the figure. A
-clock-to-output table is moved so that it gives the figure at the pin's own
-load, and the delay that a load adds beyond it is scaled by FACTOR, the
-late cell derate of the output driver. Every arc of the model needs its
+clock-to-output table is moved so that it gives the figure at the load that
+the figure was timed with, and the delay that another load adds or takes
+away is scaled by FACTOR, the late cell derate of the output driver. Every arc of the model needs its
 figure and every figure its arc, or nothing is written.
 """
 
@@ -52,7 +52,8 @@ def main():
     with open(options.figures) as file:
         for row in csv.DictReader(file, delimiter="\t"):
             key = (row["port"], row["check"], row["edge"], row["clock"])
-            figures[key] = max(figures.get(key, float("-inf")), float(row["value_ps"]))
+            figure = (float(row["value_ps"]), float(row["load_ff"]))
+            figures[key] = max(figures.get(key, figure), figure)
 
     used = set()
     errors = []
@@ -91,11 +92,11 @@ def main():
                     errors.append(f"{pin}: no derated figure for {check} {edge} against {related_port}")
                 else:
                     used.add(key)
-                    figure = figures[key]
+                    figure, figure_load = figures[key]
                     values = numbers(text.split('"')[1])
                     if check == "clock_to_output":
-                        own = interpolate(index, values, load)
-                        values = [figure + (value - own) * options.load_derate for value in values]
+                        anchor = interpolate(index, values, figure_load if figure_load > 0 else load)
+                        values = [figure + (value - anchor) * options.load_derate for value in values]
                     else:
                         values = [figure]
                     written = ",".join(f"{value:.5f}" for value in values)

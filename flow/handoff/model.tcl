@@ -125,14 +125,23 @@ proc endpoint_clock {pin} {
     return ""
 }
 
-proc output_figures {file port edge side load} {
+# The greatest clock-to-output goes to every file, the least to the first.
+proc output_figures {files port edge load} {
     set name [get_full_name $port]
-    foreach end [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1] {
+    foreach end [find_timing_paths -${edge}_to $port -path_delay min_max -group_path_count 1] {
         if {[$end is_unconstrained] || [get_property $end startpoint_clock] in {"" NULL}} continue
-        set check [expr {[$end min_max] eq "max" ? "clock_to_output" : "clock_to_output_min"}]
         set clock [dict get $::clock_ports [get_name [get_property $end startpoint_clock]]]
-        puts $file [join [list $name $check $edge $clock [picoseconds [$end data_arrival_time]] \
+        set check clock_to_output
+        set to    $files
+        if {[$end min_max] eq "min"} {
+            set check clock_to_output_min
+            set to    [lindex $files 0]
+        }
+        set line [join [list $name $check $edge $clock [picoseconds [$end data_arrival_time]] \
             $load [picoseconds [$end slack]]] \t]
+        foreach file $to {
+            puts $file $line
+        }
     }
 }
 
@@ -170,15 +179,14 @@ proc clock_insertion {clock} {
 # ----------------------------------------------------------------------------
 # Figures with the grade's derate script
 # ----------------------------------------------------------------------------
-# The reference, against which the model is compared, is timed at the SDC's
-# loads. write_timing_model sets the SDC's derates aside, so the model is
-# written without them and its values are then replaced by the derated
-# figures (derate_model.py). Those are timed with no external load on the
-# outputs, because the model's clock-to-output tables add the chip's load.
-# Input margins don't depend on the output loads and serve both.
+# write_timing_model sets the SDC's derates aside, so the model is written
+# without them and its values are then replaced by these (derate_model.py),
+# timed at the SDC's loads. The same figures at no external load show how
+# far the model's clock-to-output tables stray from the routed nets.
 set reference [open $work/${design}_${corner}_reference.tsv w]
 set derated   [open $work/${design}_${corner}_derated.tsv w]
-foreach file [list $reference $derated] {
+set unloaded  [open $work/${design}_${corner}_unloaded.tsv w]
+foreach file [list $reference $derated $unloaded] {
     puts $file [join {port check edge clock value_ps load_ff slack_ps} \t]
 }
 
@@ -190,7 +198,7 @@ foreach port $data_inputs {
 foreach port [all_outputs] {
     set load [total_load $port]
     foreach edge {rise fall} {
-        output_figures $reference $port $edge min_max $load
+        output_figures [list $reference $derated] $port $edge $load
     }
 }
 puts "model: worst slack with the derate script, setup [worst_slack -max] hold [worst_slack -min]"
@@ -199,10 +207,13 @@ close $reference
 set_load 0 [all_outputs]
 read_spef $spef
 foreach port [all_outputs] {
+    set load [total_load $port]
     foreach edge {rise fall} {
-        output_figures $derated $port $edge max 0
+        output_figures [list $unloaded] $port $edge $load
     }
 }
+close $unloaded
+
 foreach {clock port} $clock_ports {
     dict for {edge latency} [clock_insertion $clock] {
         lassign $latency least greatest
