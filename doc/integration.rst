@@ -314,11 +314,13 @@ signal and supply connections need a path that is not part of this release
 8. Power
 ========
 
-The top's supply pins are its M9 straps, 2 um wide on a 9.6 um pitch. The
-chip feeds each rail at bump pads on a 40 um pitch, VSS offset by half a
-pitch in both directions, which gives 77 VDD and 60 VSS bumps over the
-block, each feeding its M9 strap at three points under its 16 um pad
-(``signoff/meerkat_wrf.bumps.toml``, written by ``make power-sources``).
+The top's supply pins are its M9 straps, 2 um wide on a 9.6 um pitch in
+run 17's database. The chip feeds each rail at bump pads on a 40 um pitch,
+VSS offset by half a pitch in both directions. On that grid this gives 77
+VDD and 60 VSS bumps over the block, each feeding its M9 strap at three
+points under its 16 um pad (``signoff/meerkat_wrf.bumps.toml``, written by
+``make power-sources``). The grid has since been changed, so these counts
+hold for run 17 only.
 
 The specification's static IR-drop limit of 3% is shared between the
 levels, because their drops add: 1.0% inside a partition and 2.0% in the
