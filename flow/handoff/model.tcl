@@ -53,13 +53,25 @@ proc picoseconds {seconds} {
 
 # Margins as write_timing_model defines them: setup is the data delay less
 # the clock latency plus the setup time, hold the clock latency less the
-# data delay plus the hold time, both against the clock port. A path that
-# ends without a clock (set_max_delay from a reset port) gets no arc there
-# and no figure here.
+# data delay plus the hold time, both against the clock port. A reset port's
+# paths are bounded by set_max_delay and end without a clock of their own,
+# while write_timing_model gives them a setup arc against the clock of each
+# register that they reach, so for those every endpoint is taken.
 proc input_figures {files port edge} {
     set name [get_full_name $port]
+    set count 1
     foreach end [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1] {
-        if {[$end is_output_delay] || [$end is_unconstrained] || [$end target_clk] eq "NULL"} continue
+        if {[$end target_clk] eq "NULL"} {
+            set count 100000
+        }
+    }
+    # A path end is freed by the next search, so each search is read before
+    # another starts.
+    set ends [find_timing_paths -${edge}_from $port -path_delay min_max \
+        -group_path_count $count -endpoint_path_count 1]
+    set figures {}
+    foreach end $ends {
+        if {[$end is_output_delay] || [$end is_unconstrained]} continue
         set points  [get_property $end points]
         set delay   [expr {[get_property [lindex $points end] arrival] \
             - [get_property [lindex $points 0] arrival]}]
@@ -72,22 +84,64 @@ proc input_figures {files port edge} {
             set check hold
             set value [expr {$latency - $delay + $margin}]
         }
-        set clock [dict get $::clock_ports [get_name [$end target_clk]]]
-        set line  [join [list $name $check $edge $clock [format %.3f $value] 0 [picoseconds [$end slack]]] \t]
+        set clock [$end target_clk]
+        set clock [expr {$clock eq "NULL" ? "" : [get_name $clock]}]
+        lappend figures [list $check $clock [get_full_name [get_property $end endpoint]] \
+            $value [picoseconds [$end slack]]]
+    }
+
+    # The path ends are read before the clocks are looked up, because a
+    # lookup may free them.
+    set found {}
+    foreach figure $figures {
+        lassign $figure check clock endpoint value slack
+        if {$clock eq ""} {
+            set clock [endpoint_clock $endpoint]
+            if {$clock eq ""} continue
+        }
+        set key [list $check [dict get $::clock_ports $clock]]
+        if {![dict exists $found $key] || [lindex [dict get $found $key] 0] < $value} {
+            dict set found $key [list $value $slack]
+        }
+    }
+    dict for {key figure} $found {
+        lassign $key check clock
+        lassign $figure value slack
+        set line [join [list $name $check $edge $clock [format %.3f $value] 0 $slack] \t]
         foreach file $files {
             puts $file $line
         }
     }
 }
 
-proc output_figures {file port edge side load} {
+# The clock of the register whose pin ends a path, or nothing
+proc endpoint_clock {pin} {
+    foreach other [get_pins -of_objects [get_cells -of_objects [get_pins $pin]]] {
+        set clocks [get_property $other clocks]
+        if {[get_property $other is_register_clock] && [llength $clocks] == 1} {
+            return [get_name [lindex $clocks 0]]
+        }
+    }
+    return ""
+}
+
+# The greatest clock-to-output goes to every file, the least to the first.
+proc output_figures {files port edge load} {
     set name [get_full_name $port]
-    foreach end [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1] {
+    foreach end [find_timing_paths -${edge}_to $port -path_delay min_max -group_path_count 1] {
         if {[$end is_unconstrained] || [get_property $end startpoint_clock] in {"" NULL}} continue
-        set check [expr {[$end min_max] eq "max" ? "clock_to_output" : "clock_to_output_min"}]
         set clock [dict get $::clock_ports [get_name [get_property $end startpoint_clock]]]
-        puts $file [join [list $name $check $edge $clock [picoseconds [$end data_arrival_time]] \
+        set check clock_to_output
+        set to    $files
+        if {[$end min_max] eq "min"} {
+            set check clock_to_output_min
+            set to    [lindex $files 0]
+        }
+        set line [join [list $name $check $edge $clock [picoseconds [$end data_arrival_time]] \
             $load [picoseconds [$end slack]]] \t]
+        foreach file $to {
+            puts $file $line
+        }
     }
 }
 
@@ -125,15 +179,14 @@ proc clock_insertion {clock} {
 # ----------------------------------------------------------------------------
 # Figures with the grade's derate script
 # ----------------------------------------------------------------------------
-# The reference, against which the model is compared, is timed at the SDC's
-# loads. write_timing_model sets the SDC's derates aside, so the model is
-# written without them and its values are then replaced by the derated
-# figures (derate_model.py). Those are timed with no external load on the
-# outputs, because the model's clock-to-output tables add the chip's load.
-# Input margins don't depend on the output loads and serve both.
+# write_timing_model sets the SDC's derates aside, so the model is written
+# without them and its values are then replaced by these (derate_model.py),
+# timed at the SDC's loads. The same figures at no external load show how
+# far the model's clock-to-output tables stray from the routed nets.
 set reference [open $work/${design}_${corner}_reference.tsv w]
 set derated   [open $work/${design}_${corner}_derated.tsv w]
-foreach file [list $reference $derated] {
+set unloaded  [open $work/${design}_${corner}_unloaded.tsv w]
+foreach file [list $reference $derated $unloaded] {
     puts $file [join {port check edge clock value_ps load_ff slack_ps} \t]
 }
 
@@ -145,7 +198,7 @@ foreach port $data_inputs {
 foreach port [all_outputs] {
     set load [total_load $port]
     foreach edge {rise fall} {
-        output_figures $reference $port $edge min_max $load
+        output_figures [list $reference $derated] $port $edge $load
     }
 }
 puts "model: worst slack with the derate script, setup [worst_slack -max] hold [worst_slack -min]"
@@ -154,10 +207,13 @@ close $reference
 set_load 0 [all_outputs]
 read_spef $spef
 foreach port [all_outputs] {
+    set load [total_load $port]
     foreach edge {rise fall} {
-        output_figures $derated $port $edge max 0
+        output_figures [list $unloaded] $port $edge $load
     }
 }
+close $unloaded
+
 foreach {clock port} $clock_ports {
     dict for {edge latency} [clock_insertion $clock] {
         lassign $latency least greatest
