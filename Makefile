@@ -32,6 +32,7 @@ all:
 	$(MAKE) -f flow/flow.mk wrf_filter-handoff
 	$(MAKE) -f flow/flow.mk meerkat_wrf-stages
 	$(MAKE) -f flow/flow.mk meerkat_wrf-handoff
+	$(MAKE) release
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -11,12 +11,12 @@ Run 18: Top Clock Distribution, Judged at the Tree and Global Route
 
 Run 18 redesigns the top's clock distribution (design plan, section 9) and
 judges it at the tree and global-route stages on run 17's placed top
-(``3_place.odb``), with run 15's partition views. Five tree-stage trials
-(t18a to t18e) ran in ``build/exp``, each a whole ``meerkat_wrf-cts`` stage
-of ``flow/flow.mk`` on 4 to 8 threads; t18b and t18e were then globally
-routed. Beside them the partition was rebuilt from synthesis in its own
-build folder with the changes of section 6. No top was routed in detail in
-this run.
+(``3_place.odb``), with run 15's partition views. Seven tree-stage trials
+(t18a to t18g) ran in ``build/exp``, each a whole ``meerkat_wrf-cts`` stage
+of ``flow/flow.mk`` on 4 to 8 threads, and t18b, t18e and t18f were then
+globally routed. Trial t18f went on to detailed routing and the ECO
+(section 6). Beside them the partition was rebuilt from synthesis with the
+changes of section 7 and signed off.
 
 2. The Estimate-to-Route Gap of Run 17
 ======================================
@@ -102,12 +102,15 @@ The table below gives each trial's tree stage at the flow's slow corner.
 Trial Change                                       Before   WNS (ps) TNS (ps) Hold (ps) Hold buffers
 ===== ============================================ ======== ======== ======== ========= ============
 17    run 17's tree, for comparison                n/a      -19.7    -72.5    +12.9     5,202
-t18a  trunk of BUFx12 every 60 um, tree for the     -319.2  stopped  n/a      n/a       n/a
+t18a  trunk of BUFx12 every 60 um, tree for the    -319.2   stopped  n/a      n/a       n/a
       port nets alone
-t18b  partition branch, register tree delayed       -136.1  -15.95   -39.5    +5.0      3,102
+t18b  partition branch, register tree delayed      -136.1   -15.95   -39.5    +5.0      3,102
       by the gates' delay, gate leaves of 20
-t18d  BUFx24 trunk every 100 um, gate leaves of 8   -101.8  stopped  n/a      n/a       n/a
-t18e  review fixes, gates of 16 within 30 um        -160.2  -7.73    -10.2    +14.0     2,719
+t18d  BUFx24 trunk every 100 um, gate leaves of 8  -101.8   stopped  n/a      n/a       n/a
+t18e  review fixes, gates of 16 within 30 um       -160.2   -7.73    -10.2    +14.0     2,719
+t18f  t18e with tree buffers every 60 um at most   n/a      -13.59   -34.2    +14.0     3,435
+t18g  t18f with each gate moved onto the register  -520.5   stopped  n/a      n/a       n/a
+      tree's nearest leaf input
 ===== ============================================ ======== ======== ======== ========= ============
 
 In t18a the tree builder clustered the gates, which it treats as macros,
@@ -118,17 +121,80 @@ ended 9, 2, 10 and 27 ps after the free registers' mean (465 ps at SS
 before the tree's delay), and ``clk_lite`` 4 ps. Its worst path before the
 repair was a gate's enable (``u_tags/u_commit_gate/u_icg_clone1/ENA``),
 whose clock now comes 60 ps ahead of the registers that launch it
-(review row C11).
+(review row C11). Trial t18g moved every gate from the gate tree onto the
+input net of the register tree's nearest leaf (commit ``5bee9d9``), which
+removed the gate tree's long nets but clocked each gate a level ahead of
+the registers that drive its enable: 780 endpoints missed, the gates'
+enables by up to 520 ps, and the trial was stopped and taken out.
 
 5. Global Route
 ===============
 
-GLOBAL_ROUTE_PLACEHOLDER
+The table below gives global routing of the trials, ten extra iterations
+on 8 threads, with every net above the last buffer level held to M6-M7,
+and the register clock arrivals with the route's parasitics against the
+tree stage's (``scripts/compare_arrivals.py``, at SS). For run 17 the
+comparison is with its routed extraction, and for t18b the tree stage's
+arrivals were taken by a probe in a session of the slow corner alone.
 
-6. The Partition
+===== ========= ======= ======= ====================== ============ ==================
+Trial Overflow  M6      M7      Later by, mean/median  Worst (ps)   Pins beyond 25 ps
+===== ========= ======= ======= ====================== ============ ==================
+17    1,339     644     3       10.8 / 6.8 (routed)    416.2        1,500
+t18b  1,278     610     100     46.6 / 28.2            332.6        8,333
+t18e  1,547     711     218     23.4 / 18.1            181.8        2,933
+t18f  1,490     779     163     18.0 / 11.3            187.3        1,243
+===== ========= ======= ======= ====================== ============ ==================
+
+Holding the nets above the last buffer level to M6 and M7 no longer blows
+up the overflow, which stays in the east bank group as in runs 15 to 17.
+The arrivals still miss the 25 ps agreement in one place: the 960 bank
+output registers come 94 ps later at the route (t18f), because the gate
+tree's last nets run from the band's middle to the banks (``clkbuf_4_11_0``,
+7 loads over 270 um of half-perimeter, globally routed 327 um on M6 and
+299 um on M7). The global router zig-zags them round the crowded M6 over
+the banks. Buffers every 60 um at most (t18f) did not shorten that net,
+and the register tree has no such net. Clock slew at SS is over 85 ps (60
+ps at TT) on 8 register clock pins in t18f (run 17: 202.4 ps at TT on 8
+pins), the worst on ``u_gather/bank_read[5]`` at 326 ps at SS.
+
+7. The Partition
 ================
 
-PARTITION_PLACEHOLDER
+The partition was rebuilt from synthesis (``make -f flow/flow.mk
+FLOW_BUILD=build/flow-p18 FLOW_CORES=6 wrf_filter-handoff``, on the
+scripts of ``187cd8d``), then moved into ``build/flow`` and signed off
+whole (``signoff run signoff/wrf_filter.toml -j 4``). Three changes went
+in: a slew margin of 15% instead of 25% in the repairs before routing, no
+dummy loads in its tree, and timing views written without the grade's
+derates (plan section 9.4). Its detailed routing ended at 0 violations
+after 4 iterations (107 minutes on 6 threads, beside the top's trials).
+The ECO took setup from -54.1 to +15.3 ps with 740 swaps at its own
+extraction, and its hold check passed. The table below compares it with
+run 15's partition, which run 17 signed off.
+
+==================================== ================ ================
+Figure                               Run 15/17        Run 18
+==================================== ================ ================
+Sign-off                             PASS, 28 checks  PASS, 29 checks
+Setup at SS                          +4.6 ps          +16.6 ps
+Hold at FF                           +6.0 ps          +6.9 ps
+Static drop, VDD                     0.89%            0.88% (6.13 mV)
+Power, workload at TT                28.36 mW         28.07 mW
+Clock slew                           n/a              33.5 ps
+Tree hold buffers                    n/a              1,729
+Utilization (project check)          53.5%            53.1%
+Clock-layer check (trunk nets)       131 shapes, 71   124 shapes, 51
+==================================== ================ ================
+
+Utilization still misses 53% by 0.1 point, about 16 um2 of cells. The
+clock-layer check now counts a net with a register among its loads as a
+leaf net, as the router does, and 124 shapes of 51 trunk nets still lie
+outside M5-M6. They are the router's own: global routing put M4 guides on
+trunk nets that it was asked to hold to M5-M6 (``clknet_2_2__leaf_clk_core``
+has 45 um of M4 guide, including one piece of 35 um), and the detailed
+router followed them. Why the global router leaves the clock range there
+is not known yet.
 
 7. Open
 =======

@@ -25,6 +25,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 14    wrf_filter  routed       +5.0      0         +0.4      0        0       n/a        ``14_eco_and_top_band.rst``
 15    wrf_filter  routed       +4.6      0         +6.0      0        0       8,767      ``15_full_pass.rst``
 17    wrf_filter  routed       +4.6      0         +6.0      0        0       8,767      ``17_make_signoff.rst``
+18    wrf_filter  routed       +16.6     0         +6.9      0        0       8,705      ``18_top_clock_distribution.rst``
 05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
 09    meerkat_wrf placement    -29       -163      (8.0)     n/a      n/a     94,803     ``09_top_placement.rst``
 10    meerkat_wrf placement    -18.6     -80       (9.0)     n/a      n/a     94,803     ``10_top_clock_tree.rst``
@@ -40,6 +41,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 16    meerkat_wrf routed       -363.0    -54,080   -90.6     1,033    2       90,348     ``16_top_hold.rst``
 17    meerkat_wrf clock tree   -19.7     -73       +12.9     1,339    n/a     n/a        ``17_make_signoff.rst``
 17    meerkat_wrf routed       -346.5    -23,740   -256.7    1,339    1 short 90,656     ``17_make_signoff.rst``
+18    meerkat_wrf clock tree   -13.6     -34       +14.0     1,490    n/a     n/a        ``18_top_clock_distribution.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -71,6 +73,11 @@ outlines. The pictures below show, with cells colored by threshold voltage
 (LVT blue, RVT green, SLVT orange), the placed partition and top at the
 first outline, the top after its tree in run 12 and the
 routed partition of run 13 at the frozen outline.
+
+Run 18's partition row comes from its whole sign-off run (setup at SS,
+hold at FF) and its area is the routed design area that the flow reports.
+Its top row is trial t18f's tree stage on run 17's placement, with the
+overflow of its global route; the top was not signed off in run 18.
 
 Run 17 is one ``make signoff``: the top rebuilt from synthesis on the
 routed partition's views, the partition's stages kept from run 15 and its

@@ -311,4 +311,4 @@ check-flat-timing-bad:
 # ----------------------------------------------------------------------------
 checks: check-reset-sim check-scan-sim check-flat-timing check-targets check-clock-layers
 
-checks-bad: check-reset-sim-bad check-scan-sim-bad check-flat-timing-bad check-targets-bad check-clock-layers-bad
+checks-bad: check-reset-sim-bad check-scan-sim-bad check-flat-timing-bad check-targets-bad check-clock-layers-bad release-checks-bad

@@ -21,50 +21,45 @@ measured areas; from run 15 the top's band is 103.68 um, which makes the die
 mutants and its coverage on both levels, and the second plan review's five
 cases are in the review table with their tests.
 
-The first full pass is under way. **`make signoff` has now run end to end
-in one command** (run 17, `runs/17_make_signoff.rst`): it rebuilt the top
-from synthesis on the routed partition's views, through its tree, routing,
-ECO, GDS and hand-off views, signed off both levels and ran the project's
-checks. The partition's stages were those of run 15, which were in place,
-so that command did not rebuild the partition.
+Closure is under way. **The partition is signed off** on its rebuilt
+database (run 18, `runs/18_top_clock_distribution.rst`, section 7): its
+whole `signoff run` ended in SIGNOFF PASS (29 checks: setup +16.6 ps at SS,
+hold +6.9 ps at FF, IR drop 0.88% from the top's contacts, DRC and LVS
+clean). Two of the project's own targets still miss on it: utilization
+(53.1% against 53%) and the clock-layer rule (124 shapes of 51 trunk nets
+on M4, where the global router itself put them).
 
-**The partition is signed off**: its whole `signoff run` in run 17 ended in
-SIGNOFF PASS (28 checks: setup +4.6 ps at SS, hold +6.0 ps at FF, IR drop
-0.89% from the top's contacts, DRC and LVS clean). Two of the project's
-own targets still miss on it: utilization (53.5% against 53%) and the
-clock-layer rule.
+**The top is not signed off.** Its last whole `signoff run` is run 17's
+(`runs/17_make_signoff.rst`), which ended in SIGNOFF OPEN with 23 checks
+passing. The misses there were setup -346.5 ps and hold -256.7 ps at SS,
+clock slew, 3,704 data slew pins, VDD drop 3.17% and one short. Run 18
+worked on their causes, and no top has yet been signed off with the
+fixes:
 
-**The top is not signed off.** Its whole `signoff run` within `make
-signoff` ended in SIGNOFF FAIL: two checks (macros, DRC) failed only on
-pending rows that run 17 no longer needed, the record check on figures
-that moved from run 16, and LVS on one short that had no pending row.
-With the pending file corrected, a second whole run of the same database
-ended in **SIGNOFF OPEN**: 23 checks pass. The misses, each in `signoff/pending` with its figure:
-
-- setup -346.5 ps at SS and hold -256.7 ps at SS (-163.0 ps at FF). The
-  gather's bank-output registers are clocked 450 ps after bank 6: their
-  gated branch has long routed clock wires (repair buffers of 48 and 113
-  ps, a 243 ps slew at the gate's output), where the tree stage had
-  estimated -19.7 ps and +12.9 ps.
-- clock slew 202.4 ps at TT on 8 pins (limit 60 ps). The port skew now
-  passes (89.9 ps in run 16).
-- 3,704 pins over the slew limit at SS (5,803 in run 16).
-- static drop 3.17% on VDD (limit 2%; 3.50% in run 16); VSS passes.
-- one short on M6 between `axi_rdata[21]` and VDD over `u_filter1`'s
-  corner, from a pin that stands over the partition (routing and LVS).
-
-Against run 16, run 17 no longer has the placed partition's LEF in the
-top's database, the unbuffered `test_mode` net, the M4 spacing (its
-routing is new), the clock port skew miss or the ECO's hold failure (the
-swaps are now taken back where they lower hold), and the project's flat
-timing check counts drivers without parasitics by their load. After the
-run, the flow got content stamps for its stages, so the next `make
-signoff` rebuilds both levels.
+- The top's clock distribution is redesigned (plan, section 9): a trunk
+  and partition branch of BUFx24 from the ports on M6-M7, a tree for the
+  port nets alone, gates that drive their registers directly, bank output
+  registers balanced to their bank, and no buffers on clock nets from
+  repairs after the tree. On run 17's placement the tree stage reached
+  -13.6 ps setup and +14.0 ps hold with 3,435 hold buffers (run 17: -19.7,
+  +12.9, 5,202), and global routing held every net above the last buffer
+  level to M6-M7 at about run 17's overflow (1,490 tracks).
+- Run 17's 416 ps gap between the tree stage's clock arrivals and the
+  routed ones is traced to clock nets that the router took round the banks
+  on M3. At global route the new tree still differs from its estimate by
+  more than 25 ps on 1,243 registers, the banks' output registers by 94 ps
+  on average, through the gate tree's longest nets.
+- The top grid's drop is fixed at its cause, a row rail that the M5 straps
+  missed beside the banks: the sign-off's own ir check on run 17's database
+  with the new grid reads 1.64% on VDD and 1.74% on VSS (`runs/17_top_ir_drop.rst`).
+- The AXI4 pins stay clear of the top's M7 straps, east and west pins stay
+  on the band, and the floorplan check's new `pin_access` item fails on run
+  17's short and passes on the new pin placement.
 
 The function figures were measured on the frozen RTL (CI on commit
 `a7c88f9`, and the bench again in runs 13 and 15), the partition's figures
-on its whole `signoff run` of run 17 (the same database as run 15) and the
-top's on its whole `signoff run` of run 17. Slack is at SS (setup) and at
+on its whole `signoff run` of run 18 and the top's on its whole `signoff
+run` of run 17, with run 18's tree-stage figures where named. Slack is at SS (setup) and at
 the corner named (hold), with every derate and the setup uncertainty.
 
 | Target | Limit | Measured | Source |
@@ -76,21 +71,21 @@ the corner named (hold), with every derate and the setup uncertainty.
 | Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
 | Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
-| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +4.6 ps routed at SS, hold +6.0 ps at FF | runs 04, 15 and 17 (`signoff run`) |
-| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); -19.7 ps after its tree, hold +12.9 ps (placement parasitics); routed -346.5 ps at SS, hold -256.7 ps at SS and -163.0 ps at FF (missed) | runs 15 and 17 (`signoff run`) |
-| Partition utilization | 53% on the final database | 53.5% (missed) | runs 15 and 17 |
+| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +16.6 ps routed at SS, hold +6.9 ps at FF | runs 04 and 18 (`signoff run`) |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); -13.6 ps after the new tree, hold +14.0 ps (run 18, placement parasitics); routed -346.5 ps at SS, hold -256.7 ps at SS and -163.0 ps at FF (run 17, missed) | runs 15, 17 (`signoff run`) and 18 |
+| Partition utilization | 53% on the final database | 53.1% (missed) | run 18 |
 | Floorplan and scan check | every item passes | passes on both placed levels; the routed partition fails utilization only | runs 12, 15 and 17 |
 | Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 17 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 131 shapes of 71 nets on M4 (missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (missed) | `make check-clock-layers`, run 17 |
-| Top global routing | no overflow | 1,339 tracks over, clock nets on M2-M7 (missed); detailed routing ended at 2 violations, one short on M6 (missed) | run 17 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 124 shapes of 51 nets on M4 (run 18, missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (run 17, missed); the top's trunk nets are now held to M6-M7 in routing (run 18, not yet routed to the check) | `make check-clock-layers` |
+| Top global routing | no overflow | 1,490 tracks over with clock nets held to M6-M7 (run 18, missed; run 17: 1,339 on M2-M7); run 17's detailed routing ended at 2 violations, one short on M6 (missed) | runs 17 and 18 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+4.6 ps setup, +6.0 ps hold, run 17); top missed (-346.5 ps setup at SS, -256.7 ps hold at SS, run 17) | `signoff run` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.89% (VDD) from the top's 570 contacts of each net (run 17); top 3.17% VDD (missed), 1.90% VSS (run 17) | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+16.6 ps setup, +6.9 ps hold, run 18); top missed (-346.5 ps setup at SS, -256.7 ps hold at SS, run 17) | `signoff run` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.88% (VDD) from the top's contacts (run 18); top 3.17% VDD (missed), 1.90% VSS (run 17); 1.64% and 1.74% with the new grid on run 17's database | `signoff run` |
 | SLVT share | at most 32% of cells | 20.7% partition routed, 13.5% top routed (run 17) | `make check-slvt` |
-| DRC and LVS | clean | partition: both pass (run 17); top: DRC passes on its 241 sampled windows, LVS finds one short, VDD to `axi_rdata[21]` (missed, run 17) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 28.36 mW; top 225.77 mW with each partition at 28.36 mW (run 17) | `signoff run` |
+| DRC and LVS | clean | partition: both pass (run 18); top: DRC passes on its 241 sampled windows, LVS finds one short, VDD to `axi_rdata[21]` (missed, run 17) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 28.07 mW (run 18); top 225.77 mW with each partition at 28.36 mW (run 17) | `signoff run` |
 
 ## Layout of the repository
 
@@ -128,10 +123,11 @@ check on a bad input, and `signoff run --early` on both levels.
 | Command | Effect |
 |---|---|
 | `make test` | The CI checks above |
-| `make` | Both levels to GDS and their hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make` | Both levels to GDS and their hand-off views, then the release set of each level (`make release`) |
+| `make release` | For each level, into `build/release/LEVEL`: GDS, LVS netlist, netlist, SPEF, SDC for `func` and `shift`, LEF abstract and Liberty models at SS, FF and TT with the grade's derates, a manifest, and the checks of each view (`flow/handoff.mk`, integration notes in `doc/integration.rst`) |
 | `make signoff` | `make`, with `signoff run` on the partition beside the top's build, then on the top, each in its own folder, then the project's own checks (`make -k checks`) |
 | `make checks` | The project's own checks: reset and scan simulations, flat timing, floorplan, layers, SLVT share, derates, latency, clock layers |
-| `make checks-bad` | The same checks on bad inputs, each of which must fail |
+| `make checks-bad` | The same checks on bad inputs, each of which must fail, with the release checks' (`make release-checks-bad`) |
 | `make -f flow/flow.mk eco-hold-bad` | The ECO's hold check on a copy of the routed partition with its worst hold paths sped up, which must fail |
 | `make cases` | Writes the test cases again from the reference model |
 | `make model` | Runs the Murphi models of the tile cache protocol (outside CI) |
