@@ -437,9 +437,11 @@ partitions' pins, the fabric interface below the north gap, the row bus and
 the partitions' outputs meet, and all of these crossed the banks on M6;
 global routing overflowed there (run 12). From run 14 the band's middle is
 free of banks. The AXI4 pins and ``clk_fabric`` are on M7
-along about 40 um of the north edge, centered on the gap between
-``u_filter0`` and ``u_filter1`` (review finding R4). The ``pred_`` pins are
-on the east edge, the ``desc_``, ``lite_`` and test pins on the west edge.
+along 48 um of the north edge, centered on the gap between ``u_filter0``
+and ``u_filter1`` (review finding R4), on tracks at least 0.3 um from the
+top's M7 straps, so that a pin over a partition runs down M7 to the band.
+The ``pred_`` pins are on the east edge, the ``desc_``, ``lite_`` and test
+pins on the west edge, each within the band's stretch of its edge.
 
 The top grid reaches each bank's M4 supply pins with M5 straps stacked to M9
 (R10). Over the partitions the M8 and M9 straps are at most 20 um apart
