@@ -71,8 +71,11 @@ set partition_clock {
 }
 lassign [dict get $partition_clock $wrf_corner] setup_extra hold_extra
 set partition_pins [get_pins -quiet u_filter*/clk_core]
+# A pin's uncertainty stands for every clock at that pin, so it is at least
+# each clock's own (clk_lite's 54.6 ps is the largest in func).
 if {[llength $partition_pins]} {
-    set_clock_uncertainty -setup [expr {$core_setup_uncertainty + $setup_extra}] $partition_pins
+    set_clock_uncertainty -setup [expr {max($core_setup_uncertainty + $setup_extra, \
+        [expr {$shift ? 150 : 54.6}])}] $partition_pins
     set_clock_uncertainty -hold  [expr {8 + $hold_extra}] $partition_pins
 }
 
