@@ -314,13 +314,15 @@ signal and supply connections need a path that is not part of this release
 8. Power
 ========
 
-The top's supply pins are its M9 straps, 2 um wide on a 9.6 um pitch in
-run 17's database. The chip feeds each rail at bump pads on a 40 um pitch,
-VSS offset by half a pitch in both directions. On that grid this gives 77
-VDD and 60 VSS bumps over the block, each feeding its M9 strap at three
-points under its 16 um pad (``signoff/meerkat_wrf.bumps.toml``, written by
-``make power-sources``). The grid has since been changed, so these counts
-hold for run 17 only.
+The top's supply pins are its M9 straps, 2 um wide on an 8 um pitch, laid
+so that a VDD strap runs under every VDD bump column (x = 20 + 40k um) and
+a VSS strap under every VSS column (x = 40k um). The chip feeds each rail
+at bump pads on a 40 um pitch, VSS offset by half a pitch in both
+directions, which gives 77 VDD and 60 VSS bumps over the block, each
+feeding its M9 strap at three points under its 16 um pad
+(``signoff/meerkat_wrf.bumps.toml``, written by ``make power-sources``).
+Run 17's database had the M9 straps on a 9.6 um pitch, with some bumps
+moved up to 5 um to reach a strap.
 
 The specification's static IR-drop limit of 3% is shared between the
 levels, because their drops add: 1.0% inside a partition and 2.0% in the
@@ -338,6 +340,10 @@ meerkat_wrf      225.77 mW        3.17% (VDD),   2.0% (missed on VDD)
                  (each partition  1.90% (VSS)
                  at 28.36 mW)
 ================ ================ ============== ==============================
+
+On run 17's routed top rebuilt with the current grid, the sign-off's own
+drop analysis read 1.64% on VDD and 1.74% on VSS, both at the partitions'
+feed points. The partition rebuilt in run 18 drew 28.07 mW and read 0.88%.
 
 9. Derates
 ==========

@@ -196,7 +196,34 @@ has 45 um of M4 guide, including one piece of 35 um), and the detailed
 router followed them. Why the global router leaves the clock range there
 is not known yet.
 
-7. Open
+8. Build Folder
+===============
+
+The partition's results were removed twice in this run by
+``flow/stages.py check`` called by hand with the wrong list of RTL files
+(the whole ``rtl/`` folder instead of the partition's modules), which made
+the synthesis stamp stale and removed every later stage: first run 15's
+results, then run 18's, after its sign-off. The sign-off outputs and the
+partition's hand-off folder were kept, and the top's build reads the views
+restored from that folder. The partition has no stamps now, so the next
+``make`` rebuilds it from synthesis. The check takes its file list on
+trust; flow.mk always passes the right one.
+
+9. Open
 =======
 
-OPEN_PLACEHOLDER
+- The 25 ps agreement between the tree stage and global route: the bank
+  output registers (94 ps on average in t18f) through the gate tree's long
+  nets. The register tree meets it.
+- The gates' enables (review row C11): in t18e the worst path before repair
+  was a gate's enable, whose clock comes one gate-tree delay ahead of the
+  registers that launch it.
+- The top's global-route overflow, 1,490 tracks in the east bank group.
+  About 900 nets cross each of banks 0 to 4 (``pred_data`` and the
+  partitions' ``out_data`` to the east edge, and the gather's own nets),
+  against about 890 usable M6 tracks over a bank, so the cure lies in the
+  floorplan (bank arrangement, the output merge's place) and was not tried.
+- The partition's utilization (53.1%) and clock-layer rule (124 shapes).
+- A top built from synthesis with all of run 18's changes and the rebuilt
+  partition's views: started at the end of the run in ``build/flow``, not
+  finished within it.
