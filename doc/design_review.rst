@@ -518,7 +518,8 @@ The following were worked through and hold as planned:
 
 Rows C1, C2, C3, C6, C7 and C12 were taken into the plan's section 9 and
 the flow before run 18's trials t18e and t18f (run 18 record, section 3).
-Rows C4 and C5 are met by the clock uncertainty at the partitions' clock
-pins (plan section 9.4) and by the hold repair across the two trees. Rows
-C8 to C11 and C13 are open: in t18e the worst path before the tree's repair
-was a gate's enable (C11).
+Row C4 is met by the clock uncertainty at the partitions' clock pins (plan
+section 9.4), its flat-timing comparison still to be run on a routed top.
+Rows C5, C8 to C11 and C13 are open: the ports' alignment tolerance of
+``clk_lite`` is not yet in the interface specification, and in t18e the
+worst path before the tree's repair was a gate's enable (C11).
