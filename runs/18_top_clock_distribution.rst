@@ -14,7 +14,7 @@ judges it at the tree and global-route stages on run 17's placed top
 (``3_place.odb``), with run 15's partition views. Seven tree-stage trials
 (t18a to t18g) ran in ``build/exp``, each a whole ``meerkat_wrf-cts`` stage
 of ``flow/flow.mk`` on 4 to 8 threads, and t18b, t18e and t18f were then
-globally routed. Trial t18f went on to detailed routing and the ECO
+globally routed. Trial t18f went on to detailed routing and the flow's extraction
 (section 6). Beside them the partition was rebuilt from synthesis with the
 changes of section 7 and signed off.
 
@@ -158,6 +158,39 @@ and the register tree has no such net. Clock slew at SS is over 85 ps (60
 ps at TT) on 8 register clock pins in t18f (run 17: 202.4 ps at TT on 8
 pins), the worst on ``u_gather/bank_read[5]`` at 326 ps at SS.
 
+6. Detailed Routing of Trial t18f
+=================================
+
+Trial t18f was routed in detail from its global route (``meerkat_wrf-route``
+on 8 threads, 109 minutes beside the other runs). The router's violations
+by iteration were 34,264, 8,306, 6,630, 600, 166 and then fell to 2 by the
+17th iteration, where they stayed to the 64th: one short on M6 between
+``axi_rdata[108]`` and VDD over ``u_filter1``, from run 17's pin placement,
+which this trial kept (section 3's pin change is not in it). The flow
+reports a design area of 89,856 um2 at 80%. The flow's extraction of the
+routed database (``flow/eco_extract.tcl``) then gave the clock arrivals of
+every register, compared below with the global route's and the tree
+stage's::
+
+    global route to routed:  mean -7.4 ps, median -7.2 ps, from -25.9 to 8.1 ps
+    FAIL  arrivals  1 of 13890 clock pins differ by more than 25 ps
+    tree stage to routed:    mean 10.6 ps, median 4.4 ps, from -11.6 to 170.5 ps
+    FAIL  arrivals  1136 of 13890 clock pins differ by more than 25 ps
+
+With the trunk nets held to the clock layers, the global route predicts
+the routed clock within 25 ps on 13,889 of 13,890 registers (the one left,
+``u_gather/bank_read[5]``, 25.9 ps early). The tree stage's estimate does
+not: it still misses the gate tree's long nets by up to 170 ps. The
+routed timing at SS with the flow's constraints, before any ECO, is setup
+-361.4 ps (TNS -47.4 ns) and hold -73.0 ps at SS. The worst path runs from a
+gated register of the gather's bank select (``bank_hot[3]``, clocked at 717
+ps, 201 ps of it in one gate-tree net and its leaf) to ``rrow_data[88]``
+on the register tree (472 ps), so the skew between the two trees is what
+the tree stage failed to see. The clock-layer check on this database finds
+177 shapes of 49 trunk nets outside M6-M7 (run 17: 9,864 of 1,667), the
+clock ports' own pins on M4 and pin-access stubs of the port buffers over
+1 um long.
+
 7. The Partition
 ================
 
@@ -212,9 +245,13 @@ trust; flow.mk always passes the right one.
 9. Open
 =======
 
-- The 25 ps agreement between the tree stage and global route: the bank
-  output registers (94 ps on average in t18f) through the gate tree's long
-  nets. The register tree meets it.
+- The gate tree. Its last nets run up to 270 um and its arrivals are 94
+  to 245 ps later once routed than the tree stage estimates, which the tree
+  stage's repair cannot see (t18f routed: setup -361.4 ps from a gated bank
+  select register to the gather's rotation stage). The global route does
+  see it, within 25 ps of the routed clock, so the next step is a tree with
+  short gate-tree nets (the gate clusters hung at their level on the
+  register tree) and timing repair at the global route.
 - The gates' enables (review row C11): in t18e the worst path before repair
   was a gate's enable, whose clock comes one gate-tree delay ahead of the
   registers that launch it.
@@ -225,5 +262,9 @@ trust; flow.mk always passes the right one.
   floorplan (bank arrangement, the output merge's place) and was not tried.
 - The partition's utilization (53.1%) and clock-layer rule (124 shapes).
 - A top built from synthesis with all of run 18's changes and the rebuilt
-  partition's views: started at the end of the run in ``build/flow``, not
-  finished within it.
+  partition's views, started at the end of the run in ``build/flow``: its
+  tree stage ended at -55.6 ps setup and +13.1 ps hold (the worst before
+  repair a gate's enable, -193 ps). Its global route overflowed by 1,207
+  tracks (M6 587, M4 361, M7 120), and 1,229 registers' arrivals there
+  differ from the tree stage's by more than 25 ps (up to 151.7 ps). It was
+  stopped at the start of detailed routing.

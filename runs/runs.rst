@@ -42,6 +42,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 17    meerkat_wrf clock tree   -19.7     -73       +12.9     1,339    n/a     n/a        ``17_make_signoff.rst``
 17    meerkat_wrf routed       -346.5    -23,740   -256.7    1,339    1 short 90,656     ``17_make_signoff.rst``
 18    meerkat_wrf clock tree   -13.6     -34       +14.0     1,490    n/a     n/a        ``18_top_clock_distribution.rst``
+18    meerkat_wrf routed       -361.4    -47,386   -73.0     1,490    2       89,856     ``18_top_clock_distribution.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -76,8 +77,10 @@ routed partition of run 13 at the frozen outline.
 
 Run 18's partition row comes from its whole sign-off run (setup at SS,
 hold at FF) and its area is the routed design area that the flow reports.
-Its top row is trial t18f's tree stage on run 17's placement, with the
-overflow of its global route; the top was not signed off in run 18.
+Its top rows are trial t18f on run 17's placement: the tree stage with the
+overflow of its global route, and the routed database before any ECO with
+the flow's extraction (setup and hold at SS, the router's last violations);
+the top was not signed off in run 18.
 
 Run 17 is one ``make signoff``: the top rebuilt from synthesis on the
 routed partition's views, the partition's stages kept from run 15 and its

@@ -46,9 +46,12 @@ fixes:
   level to M6-M7 at about run 17's overflow (1,490 tracks).
 - Run 17's 416 ps gap between the tree stage's clock arrivals and the
   routed ones is traced to clock nets that the router took round the banks
-  on M3. At global route the new tree still differs from its estimate by
-  more than 25 ps on 1,243 registers, the banks' output registers by 94 ps
-  on average, through the gate tree's longest nets.
+  on M3. With the new tree routed in detail (trial t18f), the global route
+  predicts every register's routed clock arrival within 25 ps but one
+  (25.9 ps). The tree stage's own estimate still misses the gate tree's
+  long nets by up to 170 ps, so the routed trial read setup -361.4 ps
+  before any ECO: the next step is a gate tree without long nets and
+  timing repair at the global route.
 - The top grid's drop is fixed at its cause, a row rail that the M5 straps
   missed beside the banks: the sign-off's own ir check on run 17's database
   with the new grid reads 1.64% on VDD and 1.74% on VSS (`runs/17_top_ir_drop.rst`).
