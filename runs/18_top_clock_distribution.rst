@@ -127,6 +127,12 @@ removed the gate tree's long nets but clocked each gate a level ahead of
 the registers that drive its enable: 780 endpoints missed, the gates'
 enables by up to 520 ps, and the trial was stopped and taken out.
 
+The picture shows t18f's tree stage (``make -f flow/flow.mk meerkat_wrf-image
+TIMING_STAGE=4_cts`` on its build folder, which draws the partitions only
+where their LEF is in that folder, so they are left blank here).
+
+.. image:: img/meerkat_wrf_cts_run18.png
+
 5. Global Route
 ===============
 
@@ -156,7 +162,11 @@ tree's last nets run from the band's middle to the banks (``clkbuf_4_11_0``,
 the banks. Buffers every 60 um at most (t18f) did not shorten that net,
 and the register tree has no such net. Clock slew at SS is over 85 ps (60
 ps at TT) on 8 register clock pins in t18f (run 17: 202.4 ps at TT on 8
-pins), the worst on ``u_gather/bank_read[5]`` at 326 ps at SS.
+pins), the worst on ``u_gather/bank_read[5]`` at 326 ps at SS. The map of
+t18f's overflow (``scripts/congestion_map.py``, 1,090 tracks on 887 edges
+in its final report's listing, peak 46 in one 2 um bin) is below.
+
+.. image:: img/meerkat_wrf_congestion_run18.png
 
 6. Detailed Routing of Trial t18f
 =================================
