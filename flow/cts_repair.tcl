@@ -174,7 +174,8 @@ if {[info exists ::env(WRF_REPAIR_MAX_PASSES)]} {
 if {![info exists ::env(WRF_CTS_REPAIR_DESIGN)] || $::env(WRF_CTS_REPAIR_DESIGN)} {
     repair_design_helper
 }
-if {$repair_limits eq ""} {
+set hold_cells [expr {[info exists ::env(WRF_HOLD_CELLS)] && $::env(WRF_HOLD_CELLS) ne ""}]
+if {$repair_limits eq "" && !$hold_cells} {
     repair_timing_helper
 } else {
     # repair_timing counts -max_passes per endpoint in its hold loop, so a

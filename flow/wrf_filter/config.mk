@@ -83,21 +83,29 @@ export IO_PLACER_V                    = M5
 export WRF_SCAN_CHAINS                = clk_core {0 1 2 3 4 5}
 export WRF_SCAN_EDGE                  = south
 
+# Slew margin of every repair_design from placement on. At 25% the final
+# database was at 53.5% (runs 15 and 17), at 15% at 53.1% (run 18). At 10%
+# the global route's repair added 361 buffers where 15% had added 457 (run
+# 19). The ECO on the routed database repairs slew to the 90 ps limit less
+# 8% (WRF_ECO_SLEW_MARGIN).
+export SLEW_MARGIN                    = 10
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 # Routed wires came out longer than the global router's estimate, mostly
 # on scan links, and sign-off read setup 11 ps and hold 6 ps worse than the
 # flow (run 08). The repairs before detailed routing keep those margins.
-# A slew margin of 15% left 7 pins up to 98 ps at sign-off (run 11), before
-# the ECO stage repaired slew on the routed database; 25% cost the area that
-# put the final database at 53.5% (runs 15 and 17), so the margin is 15% and
-# the ECO takes the rest.
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 12
-export SLEW_MARGIN        = 15
 
 export WRF_CTS_REPAIR_DESIGN = 0
+
+# Hold repair may use the kit's delay cells (flow/cts_repair.tcl). With
+# BUFx2 alone the tree stage's hold repair added 1,729 buffers (126 um2, run
+# 18); with the delay cells 970 HB4xp67 and 33 BUFx2 (run 19). On one
+# placement the global route's database was then 34 um2 smaller.
+export WRF_HOLD_CELLS        ?= */HB*xp67_ASAP7_75t_R
 
 # The SDC is read again after the tree, when the flow has unset SDC_FILE.
 # The window buffers stay on the tree (WRF_CTS_DETACH empty), because the
