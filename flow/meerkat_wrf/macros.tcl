@@ -60,16 +60,25 @@ foreach {name x y orient} $partition_sites {
 # ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------
-# The eight banks stand at the band's east end in two groups of four, with
-# the gather between the groups. Within a group the banks are paired, each
-# pair facing its left-edge pins across a shared channel (MY then R0).
+# The eight banks stand at the band's east end, three west of the gather
+# and five east of it. Each bank but the two beside the gather is paired
+# with a neighbour, the pair facing its left-edge pins across a shared
+# channel (MY then R0); the two beside the gather face it with their pins.
 #
 # Over a bank only M6 runs east to west (its view blocks M1 to M4 and M8 is
-# power), so the banks are kept off the band's middle, where the partitions'
-# pins, the fabric interface below the north gap and the row bus meet. With
-# the banks just east of the keep-out, the bank data, the row bus, the
-# partitions' outputs and the fill unit all crossed the banks on M6, and
-# global routing overflowed (run 12).
+# power), so every bank's read data, the row bus, the write data and the
+# prediction port cross the banks between their source and the gather on
+# about 880 M6 tracks. With four banks west of the gather, all of them
+# paired, the westernmost bank's cut carried the read data of four banks
+# besides the row bus and the partitions' outputs, about 1,100 nets, and
+# global routing overflowed there by about 1,200 tracks (runs 15 to 18).
+# With three, the worst cut carries about 800 on either side.
+#
+# The banks are kept off the band's middle, where the partitions' pins, the
+# fabric interface below the north gap and the row bus meet. With the banks
+# just east of the keep-out, the bank data, the row bus, the partitions'
+# outputs and the fill unit all crossed the banks on M6, and global routing
+# overflowed (run 12).
 set band_y0   [expr {$core_y0 + $filter_height}]
 set band_y1   [expr {$core_y1 - $filter_height}]
 set keep_east [expr {[um [$die xMin]] + [um [$die dx]] / 3.0 + 12.0}]
@@ -83,26 +92,46 @@ set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
 
 set east_gap     4.0
 set pin_channel  8.0
-set gather_width 24.0
-set pair_width   [expr {2 * $bank_width + $pin_channel}]
+set gather_width 30.0
 set bank_y       [expr {floor((($band_y0 + $band_y1 - $bank_height) / 2.0) / 0.048) * 0.048}]
-set banks_width  [expr {4 * $pair_width + $gather_width}]
-set bank_x0      [expr {floor(($core_x1 - $east_gap - $banks_width) / 0.054) * 0.054}]
+
+# West to east: a bank with its orientation, or the space before the next
+#          bank   orient  space after
+set layout {
+    0      MY      channel
+    1      R0      none
+    2      MY      gather
+    3      R0      none
+    4      MY      channel
+    5      R0      none
+    6      MY      channel
+    7      R0      none
+}
+set banks_width 0.0
+foreach {index orient space} $layout {
+    set banks_width [expr {$banks_width + $bank_width}]
+    if {$space eq "channel"} {
+        set banks_width [expr {$banks_width + $pin_channel}]
+    } elseif {$space eq "gather"} {
+        set banks_width [expr {$banks_width + $gather_width}]
+    }
+}
+set bank_x0 [expr {floor(($core_x1 - $east_gap - $banks_width) / 0.054) * 0.054}]
 if {$bank_x0 < $keep_east} {
     error "macros.tcl: the banks would start at $bank_x0 um, west of the keep-out's east edge"
 }
 
 set x $bank_x0
-foreach pair {0 1 2 3} {
-    set west_bank [lindex $banks [expr {2 * $pair}]]
-    set east_bank [lindex $banks [expr {2 * $pair + 1}]]
-    place_macro -macro_name [$west_bank getName] -location [list $x $bank_y] -orientation MY
-    place_macro -macro_name [$east_bank getName] \
-        -location [list [expr {$x + $bank_width + $pin_channel}] $bank_y] -orientation R0
-    set x [expr {$x + $pair_width}]
-    if {$pair == 1} {
+foreach {index orient space} $layout {
+    set bank [lindex $banks $index]
+    place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation $orient
+    set x [expr {$x + $bank_width}]
+    if {$space eq "channel"} {
+        set x [expr {$x + $pin_channel}]
+    } elseif {$space eq "gather"} {
         set x [expr {$x + $gather_width}]
     }
+    set x [expr {ceil($x / 0.054 - 1e-6) * 0.054}]
 }
 
 foreach inst [concat $filters $banks] {
