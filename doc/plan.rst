@@ -428,15 +428,34 @@ flow order. The descriptor input, footprint unit, tags and registers are at
 the west end. The keep-out for the process and aging monitor (24 x 24 um,
 centered a third of the way in from the west edge at mid-height) has no
 rows, no cells and no M1 to M4 shapes. The banks stand at the band's east
-end, 4 um from the core edge, as four pairs, each pair facing an 8 um pin
-channel, with 24 um for the gather between the two groups of four. Over a
-bank only M6 runs east to west, because the bank's view blocks M1 to M4 and
-M8 carries power. With the banks just east of the keep-out (6 um), as the
-builds up to run 12 had them, they covered the band's middle, where the
-partitions' pins, the fabric interface below the north gap, the row bus and
-the partitions' outputs meet, and all of these crossed the banks on M6;
-global routing overflowed there (run 12). From run 14 the band's middle is
-free of banks. The AXI4 pins and ``clk_fabric`` are on M7
+end, 4 um from the core edge, three west of the gather and five east of it,
+with 30 um for the gather. The two banks beside the gather face it with
+their pins, and the other six form pairs that face an 8 um pin channel.
+Over a bank only M6 runs east to west, because the bank's view blocks M1 to
+M4 and M8 carries power, which leaves about 880 tracks across a bank. Every
+bank's read data runs to the gather, and the row bus, the write data and
+the prediction port cross the western group as well, so the worst cut
+through a bank lies in that group. The following table gives the nets
+across it.
+
+======================================== ============ ============
+Nets across the worst western cut        Four banks   Three banks
+======================================== ============ ============
+Read data of the banks                   512          256
+Row bus                                  240          240
+Write data and bank control              about 150    about 150
+Prediction port                          140          140
+Total                                    about 1,040  about 790
+======================================== ============ ============
+
+With four banks in each group (runs 14 to 18) global routing overflowed by
+about 1,200 tracks, nearly all of it horizontal over the western group. With
+three (run 19) the overflow was 195 tracks. With the banks just east of the
+keep-out (6 um), as the builds up to run 12 had them, they covered the
+band's middle, where the partitions' pins, the fabric interface below the
+north gap, the row bus and the partitions' outputs meet, and all of these
+crossed the banks on M6; global routing overflowed there (run 12). From run
+14 the band's middle is free of banks. The AXI4 pins and ``clk_fabric`` are on M7
 along 48 um of the north edge, centered on the gap between ``u_filter0``
 and ``u_filter1`` (review finding R4), on tracks at least 0.3 um from the
 top's M7 straps, so that a pin over a partition runs down M7 to the band.

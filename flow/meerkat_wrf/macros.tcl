@@ -68,11 +68,11 @@ foreach {name x y orient} $partition_sites {
 # Over a bank only M6 runs east to west (its view blocks M1 to M4 and M8 is
 # power), so every bank's read data, the row bus, the write data and the
 # prediction port cross the banks between their source and the gather on
-# about 880 M6 tracks. With four banks west of the gather, all of them
-# paired, the westernmost bank's cut carried the read data of four banks
-# besides the row bus and the partitions' outputs, about 1,100 nets, and
-# global routing overflowed there by about 1,200 tracks (runs 15 to 18).
-# With three, the worst cut carries about 800 on either side.
+# about 880 M6 tracks. With four paired banks west of the gather, the cut
+# through the one beside it carried the read data of all four besides the
+# row bus, about 1,040 nets, and global routing overflowed there by about
+# 1,200 tracks (runs 15 to 18). With three, the worst cut on either side
+# carries about 800.
 #
 # The banks are kept off the band's middle, where the partitions' pins, the
 # fabric interface below the north gap and the row bus meet. With the banks
