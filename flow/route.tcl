@@ -21,6 +21,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Final buffers' nets to clock gates, as leaf nets
 source $::env(WRF_FLOW)/clock_leaves.tcl
 
+# Slew margin of the stage's repair, where the level gives one of its own
+if {[info exists ::env(WRF_GRT_SLEW_MARGIN)] && $::env(WRF_GRT_SLEW_MARGIN) ne ""} {
+    set ::env(SLEW_MARGIN) $::env(WRF_GRT_SLEW_MARGIN)
+    puts "route.tcl: slew margin $::env(SLEW_MARGIN)% in the global route's repair"
+}
+
 
 # Clock non-default rules
 #

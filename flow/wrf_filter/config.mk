@@ -83,11 +83,9 @@ export IO_PLACER_V                    = M5
 export WRF_SCAN_CHAINS                = clk_core {0 1 2 3 4 5}
 export WRF_SCAN_EDGE                  = south
 
-# Slew margin of every repair_design from placement on. At 25% the final
-# database was at 53.5% (runs 15 and 17), at 15% at 53.1% (run 18). At 10%
-# the global route's repair added 361 buffers where 15% had added 457 (run
-# 19). The ECO on the routed database repairs slew to the 90 ps limit less
-# 8% (WRF_ECO_SLEW_MARGIN).
+# Slew margin of the repairs before global routing. At 25% the final
+# database was at 53.5% (runs 15 and 17), at 15% at 53.1% (run 18). The
+# global route's repair has a margin of its own (WRF_GRT_SLEW_MARGIN).
 export SLEW_MARGIN                    = 10
 
 # ----------------------------------------------------------------------------
@@ -127,6 +125,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(WRF_FLOW)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/wrf_filter/grt_post.tcl
+
+# The global route's repair keeps a 15% slew margin. At 10% three scan
+# enable pins of the row buffer came out at 90.1 ps in sign-off's routed
+# extraction (run 19), which the ECO's swaps do not reach.
+export WRF_GRT_SLEW_MARGIN   = 15
 
 # ----------------------------------------------------------------------------
 # ECO

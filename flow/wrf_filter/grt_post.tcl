@@ -1,0 +1,5 @@
+# ----------------------------------------------------------------------------
+# grt_post.tcl  Clock guides after the partition's global routing
+# ----------------------------------------------------------------------------
+
+source $::env(WRF_FLOW)/clock_guides.tcl
