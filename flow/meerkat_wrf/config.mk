@@ -141,10 +141,19 @@ export WRF_CTS_BANK_BUFFER   ?= BUFx12_ASAP7_75t_L
 # its nearest register's leaf. With its 25 fF clock pin the bank's buffer is
 # as slow as a leaf, so one level left the banks' 50 ps input hold about
 # 35 ps short at FF; two put the bank one level ahead of its input
-# registers. Its output registers follow it by WRF_BANK_REGISTER_LAG ps
-# (meerkat_wrf/cts_balance.tcl).
-export WRF_CTS_BANK_LEVELS   ?= 2
+# registers.
+#
+# The bank's output gates hang on the bank's own buffer
+# (WRF_CTS_BANK_GATES, meerkat_wrf/cts.tcl), so that its output registers
+# follow it by the gate's delay. With the buffer two levels up they then
+# launched the rotation stage's worst path 40 ps later than with the gates
+# on their own tree, and three levels took that back: at the global route
+# setup -118.8 ps and hold -12.7 ps, against -152.2 and -27.3 with two
+# (run 19). Otherwise the output registers are balanced to follow the bank
+# by WRF_BANK_REGISTER_LAG ps (meerkat_wrf/cts_balance.tcl).
+export WRF_CTS_BANK_LEVELS   ?= 3
 export WRF_BANK_REGISTER_LAG ?= 10
+export WRF_CTS_BANK_GATES    ?= 1
 # The hold repair after the tree may use the kit's delay cells, which the
 # platform keeps from use (flow/cts_repair.tcl frees them for that call
 # alone). RVT, the slowest flavour, gives the most delay for the area.

@@ -11,6 +11,7 @@
 # partitions are placed again by cts_balance.tcl. The list is emptied, so
 # cts_repair.tcl only repairs.
 set block [ord::get_db_block]
+set ::wrf_bank_gate_nets {}
 foreach entry $::wrf_detached {
     lassign $entry iterm registers
     set box [$iterm getBBox]
@@ -86,10 +87,52 @@ foreach entry $::wrf_detached {
         $buffer setPlacementStatus PLACED
         puts [format "cts: %s drives %s/%s from %s, above %s" $name [[$iterm getInst] getName] \
             [[$iterm getMTerm] getName] [$parent getName] [[$leaf getInst] getName]]
+
+        # The bank's output gates hang on the bank's own buffer, so that the
+        # bank and its output registers share their clock path up to it and
+        # the registers follow the bank by the gate's delay. On the gates'
+        # tree they were reached over nets of up to 250 um from the band's
+        # middle, which the global route clocked 55 to 100 ps later than the
+        # tree stage's estimate (run 19).
+        if {$::env(WRF_CTS_BANK_GATES) && [regexp {u_bank([0-9]+)/} [[$iterm getInst] getName] -> bank]} {
+            set moved 0
+            foreach gate [$block getInsts] {
+                if {![string match ICG* [[$gate getMaster] getName]]} continue
+                if {![regexp "^u_gather/g_bank_out\\\\?\\\[$bank\\\\?\\\]\\.u_out_gate/" [$gate getName]]} continue
+                set clock [$gate findITerm CLK]
+                lappend ::wrf_bank_gate_nets [[$clock getNet] getName]
+                $clock disconnect
+                $clock connect $bank_net
+                incr moved
+            }
+            puts [format "cts: %d output gates of bank %s on %s" $moved $bank [$bank_net getName]]
+        }
     }
 }
 global_connect
 set ::wrf_detached {}
+
+# Gate-tree buffers left without loads by the moves above come out, up to
+# the first net that still has a load
+set count 0
+set nets [lsort -unique $::wrf_bank_gate_nets]
+while {[llength $nets]} {
+    set nets [lassign $nets name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr count
+    if {$input ne "NULL"} {
+        lappend nets [$input getName]
+    }
+}
+puts "cts: $count gate-tree buffers without loads removed"
 
 source $::env(WRF_FLOW)/clock_leaves.tcl
 source $::env(WRF_FLOW)/meerkat_wrf/cts_balance.tcl

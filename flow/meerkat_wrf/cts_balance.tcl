@@ -93,6 +93,8 @@ set movers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match ICG* [$master getName]] && [dict exists $core_gates [$inst getName]]} {
+        # A bank's output gates stay on the bank's own buffer (cts.tcl)
+        if {$::env(WRF_CTS_BANK_GATES) && [regexp {g_bank_out\\?\[[0-9]+\\?\]} [$inst getName]]} continue
         set clk [$inst findITerm CLK]
         set gclk [$inst findITerm GCLK]
         if {[$clk getNet] eq "NULL" || [$gclk getNet] eq "NULL"} continue
