@@ -147,7 +147,7 @@ export WRF_CTS_BANK_BUFFER   ?= BUFx12_ASAP7_75t_L
 # (WRF_CTS_BANK_GATES, meerkat_wrf/cts.tcl), so that its output registers
 # follow it by the gate's delay. With the buffer two levels up that left
 # the rotation stage's worst setup 40 ps below the gates on their own
-# tree, and three levels took that back: at the global route
+# tree, and three levels took most of it back: at the global route
 # setup -118.8 ps and hold -12.7 ps, against -152.2 and -27.3 with two
 # (run 19). Otherwise the output registers are balanced to follow the bank
 # by WRF_BANK_REGISTER_LAG ps (meerkat_wrf/cts_balance.tcl).
