@@ -15,6 +15,10 @@ set range_layers {}
 for {set level $low} {$level <= $high} {incr level} {
     lappend range_layers [$tech findRoutingLayer $level]
 }
+set ::tech $tech
+set ::low $low
+set ::high $high
+set ::range_layers $range_layers
 proc range_layer {direction} {
     foreach layer $::range_layers {
         if {[$layer getDirection] eq $direction} {

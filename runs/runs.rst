@@ -43,6 +43,8 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 17    meerkat_wrf routed       -346.5    -23,740   -256.7    1,339    1 short 90,656     ``17_make_signoff.rst``
 18    meerkat_wrf clock tree   -13.6     -34       +14.0     1,490    n/a     n/a        ``18_top_clock_distribution.rst``
 18    meerkat_wrf routed       -361.4    -47,386   -73.0     1,490    2       89,856     ``18_top_clock_distribution.rst``
+19    meerkat_wrf clock tree   -66.6     -858      +10.6     200      n/a     n/a        ``19_bank_arrangement.rst``
+19    meerkat_wrf global route -118.8    -9,151    -12.7     200      n/a     n/a        ``19_bank_arrangement.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -74,6 +76,12 @@ outlines. The pictures below show, with cells colored by threshold voltage
 (LVT blue, RVT green, SLVT orange), the placed partition and top at the
 first outline, the top after its tree in run 12 and the
 routed partition of run 13 at the frozen outline.
+
+Run 19's top rows are trial t19h, on a placement of its own with run 18's
+partition views: the tree stage's report (setup and TNS at SS with
+placement parasitics, hold after the repair) and the global route's, with
+its parasitics (setup, TNS and hold at SS), both with the overflow of the
+global route.
 
 Run 18's partition row comes from its whole sign-off run (setup at SS,
 hold at FF) and its area is the routed design area that the flow reports.
