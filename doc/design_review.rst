@@ -522,4 +522,10 @@ Row C4 is met by the clock uncertainty at the partitions' clock pins (plan
 section 9.4), its flat-timing comparison still to be run on a routed top.
 Rows C5, C8 to C11 and C13 are open: the ports' alignment tolerance of
 ``clk_lite`` is not yet in the interface specification, and in t18e the
-worst path before the tree's repair was a gate's enable (C11).
+worst path before the tree's repair was a gate's enable (C11). Run 19 took
+part of C9 for the banks alone: each bank's output gates hang on the bank's
+own buffer, so that the bank and its output registers share their clock
+path to it. At the global route of trial t19h the worst hold slack of
+``clk_core``, from bank 1 to its output registers, read -10.2 ps, against
+-50.9 ps from bank 0 in t19e with the gates on their own tree. The derated
+skew report that C9 asks for has not been run.

@@ -173,6 +173,21 @@ estimate and the bank output registers 45.4 ps later on average (66.3 at
 most). Its tree stage read -66.6 ps and +10.6 ps with 3,450 HB4xp67 and 152
 BUFx2 for hold. The flow takes t19h's settings.
 
+On t19h the worst hold path of ``clk_core`` at the global route runs from
+bank 1 to its output registers (-10.2 ps). The worst setup path still runs
+from a bank's output register to the rotation stage
+(``g_bank_out[6].out_q[66]`` to ``rrow_data[26]``). The late clock
+arrivals of the global route's report are 762.0 ps for the output register
+and 572.1 ps for the rotation register, against a mean of 570.1 ps over all
+register clock pins, so the output registers come about 190 ps after the
+others. Bank 6's clock pin is at 597.7 ps, and its gates, on the same net
+with the bank and each driving up to 16 registers, add 164 ps. The setup
+check takes the rotation register's clock early, 486.7 ps,
+with the grade's early derate on a path that parts from the other at the
+trunk (review row C9). Closing it needs the rotation stage clocked after
+the output registers, or the two on one branch, which the balance does not
+do yet.
+
 .. image:: img/meerkat_wrf_grt_run19.png
 
 The picture shows t19e's global route database (LVT blue, RVT green, SLVT
