@@ -57,75 +57,48 @@ foreach net [$block getNets] {
 
 # Guides
 #
-# A guide below the range stays where it touches a gcell of one of the net's
-# pins, since those are the pins' access stacks. Any other one moves: a
-# guide along several gcells to the range's layer of its direction, with a
-# stack of the range's layers at both ends, and a single-gcell one, where
-# the router had put a via, to a stack of the range's layers.
-proc pin_boxes {net reach} {
-    set boxes {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    return $boxes
-}
-proc touches {boxes x0 y0 x1 y1} {
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-            return 1
-        }
-    }
-    return 0
-}
-proc range_stack {net x0 y0 x1 y1} {
-    for {set level $::low} {$level <= $::high} {incr level} {
-        set layer [$::tech findRoutingLayer $level]
+# A guide below the range that runs along more than one gcell moves to the
+# range's layer of its direction, with a stack from its own layer to the
+# range's top at both of its ends. Single-gcell guides stay, since they hold
+# the pins' access stacks: taking those that touch no pin away as well left
+# nets unconnected in detailed routing (DRT-0218, run 19).
+proc end_stack {net layer x0 y0 x1 y1} {
+    for {set level [$layer getRoutingLevel]} {$level <= $::high} {incr level} {
+        set here [$::tech findRoutingLayer $level]
         set above [$::tech findRoutingLayer [expr {min($level + 1, $::high)}]]
-        odb::dbGuide_create $net $layer $above [odb::new_Rect $x0 $y0 $x1 $y1] false
+        odb::dbGuide_create $net $here $above [odb::new_Rect $x0 $y0 $x1 $y1] false
     }
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set moved 0
 set nets 0
 foreach net $trunk {
-    set pins [pin_boxes $net [expr {round(0.3 * $dbu)}]]
     set changes {}
     foreach guide [$net getGuides] {
         set layer [$guide getLayer]
         if {[$layer getRoutingLevel] >= $low} continue
         set box [$guide getBox]
-        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
         set along [expr {$horizontal ? [$box dx] : [$box dy]}]
         set across [expr {$horizontal ? [$box dy] : [$box dx]}]
-        set long [expr {$along > $across * 3 / 2}]
-        if {!$long && [touches $pins {*}$corners]} continue
-        lappend changes [list $guide $layer $corners $horizontal $across $long]
+        if {$along <= $across * 3 / 2} continue
+        lappend changes [list $guide $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $horizontal $across]
     }
     if {![llength $changes]} continue
     incr nets
     foreach change $changes {
-        lassign $change guide layer corners horizontal size long
-        lassign $corners x0 y0 x1 y1
+        lassign $change guide layer x0 y0 x1 y1 horizontal size
         odb::dbGuide_destroy $guide
-        incr moved
-        if {!$long} {
-            range_stack $net $x0 $y0 $x1 $y1
-            continue
-        }
         set target [range_layer [expr {$horizontal ? "HORIZONTAL" : "VERTICAL"}]]
         odb::dbGuide_create $net $target $target [odb::new_Rect $x0 $y0 $x1 $y1] false
         if {$horizontal} {
-            range_stack $net $x0 $y0 [expr {$x0 + $size}] $y1
-            range_stack $net [expr {$x1 - $size}] $y0 $x1 $y1
+            end_stack $net $layer $x0 $y0 [expr {$x0 + $size}] $y1
+            end_stack $net $layer [expr {$x1 - $size}] $y0 $x1 $y1
         } else {
-            range_stack $net $x0 $y0 $x1 [expr {$y0 + $size}]
-            range_stack $net $x0 [expr {$y1 - $size}] $x1 $y1
+            end_stack $net $layer $x0 $y0 $x1 [expr {$y0 + $size}]
+            end_stack $net $layer $x0 [expr {$y1 - $size}] $x1 $y1
         }
+        incr moved
     }
 }
 puts "clock_guides: $moved guides of $nets trunk nets moved to $::env(WRF_CLOCK_LAYERS)"
