@@ -507,7 +507,16 @@ net and takes any layer: the final buffers' nets, whether they clock
 registers or gates, and the gates' own nets. The router holds to the clock
 layers every clock net that clocks no register, and a gate's clock pin is
 no register's, so the final buffers' nets that drive only gates are marked
-as signal nets before the tree is balanced and before routing.
+as signal nets before the tree is balanced and before routing. The global
+router still lays pieces of some such nets below the range (in the
+partition up to 43 um on M4, run 19), so before detailed routing each
+guide of a net above the final buffer level that runs along more than one
+gcell below the range is moved to the range's layer of its direction; the
+pins' single-gcell access stacks stay. The partition does this; what
+remains below its range are the detailed router's pin-access jogs beside
+the pins. At the top the global route kept the trunk nets on M6 and M7,
+and trial t18f, routed so, left 177 shapes below the range, the clock
+ports' own pins on M4 and pin-access stubs (run 18).
 
 The tree is built for the clock ports' nets alone. A gate's own net gets no
 tree, so each gate drives its registers directly. Before the tree, each
