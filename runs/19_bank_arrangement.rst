@@ -75,7 +75,18 @@ Trial p19e lifted them before detailed routing (``flow/clock_guides.tcl``):
 each guide of a trunk net below the clock range that spans more than one
 gcell moves to the range's layer of its direction, with a stack of the
 range's layers at its ends, while single-gcell guides, the pins' access
-stacks, stay. On p19c's global route it moved 27 guides of 7 nets.
+stacks, stay. On p19c's global route it moved 27 guides of 7 nets, and
+the detailed router ended with no violations. The
+clock-layer check on that routing found 75 shapes of 50 trunk nets (106 of
+49 without the lift), the longest 2.7 um instead of 43 um, all of them the
+router's own pin-access jogs on M2 to M4 beside the pins: 45 lie beyond
+1.5 um of a pin and 23 beyond 2.5 um. A second form that also moved the
+single-gcell guides touching no pin stopped the detailed router at once::
+
+    [ERROR DRT-0218] Guide is not connected to design for net clknet_2_0__leaf_clk_core
+
+and was taken back. The partition was routed again from its global route
+with the first form (section 6).
 
 4. Top Congestion and the Bank Arrangement
 ==========================================
@@ -196,3 +207,78 @@ eastern banks. The overflow that is left (``scripts/congestion_map.py`` on
 the final report's listing, 68 tracks on 63 edges) is below.
 
 .. image:: img/meerkat_wrf_congestion_run19.png
+
+Trial t19h was started in detailed routing on 6 threads beside the
+partition's rebuild and stopped in its third iteration (30,965, 6,499 and
+4,970 violations), to give the partition's routing the cores; its routed
+timing is not measured.
+
+6. The Partition Rebuilt
+========================
+
+The partition was rebuilt twice in ``build/flow`` with ``make -f
+flow/flow.mk wrf_filter-stages wrf_filter-handoff`` on 8 threads, beside
+the trials. The first build had p19c's settings and no guide lift. Its
+whole sign-off run (``signoff run signoff/wrf_filter.toml -j 4``) ended in
+SIGNOFF FAIL with 27 checks passing::
+
+    fail slew/func/SS: 3 pins over; worst u_rowbuf/entry_g[0].bank_g[4].group_g[0].u_gate/u_icg/SE 0.09012 ns (at most 0.09)
+    fail cell_area_um2: 5476.9, recorded as 5591.5 (within 112)
+
+Setup was +14.9 ps at SS, hold +7.2 ps at FF, IR drop 0.90%, power 27.85
+mW at TT, clock slew 46.3 ps and utilization 52.82%. The three slew misses
+are scan-enable pins that the global route's repair, at 10%, had left near
+the limit and that the ECO's swaps do not reach; its repair margin went
+back to 15% (``WRF_GRT_SLEW_MARGIN``). The record item failed because the
+cell area fell by 2.0%, which is this run's change, so the second build's
+sign-off records its figures (``--record``).
+
+The second build redid placement, since the placement section of its
+configuration changed, and its global route lifted 40 guides of 9 trunk
+nets. Detailed routing ended at 0 violations after 4 iterations, the ECO
+took setup in its own extraction from 4.7 to 15.1 ps with 20 swaps, and its
+hold check passed. The table below compares the final databases.
+
+==================================== ================ ================
+Figure                               Run 18           Run 19
+==================================== ================ ================
+Utilization (check-floorplan)        53.1% (missed)   52.9%
+Design area after global routing     8,705 um2        8,660 um2
+Clock-layer check (trunk nets)       124 shapes, 51   76 shapes, 49
+Clock tree path at SS (view)         n/a              218.2 to 331.3 ps
+Mean register arrival at SS (view)   n/a              288.4 ps
+==================================== ================ ================
+
+The second build's whole sign-off run (``signoff run
+signoff/wrf_filter.toml -j 12 --record``, which renewed its figures in
+``runs/signoff.csv``) ended in SIGNOFF FAIL with 27 checks passing and one
+failing::
+
+    fail slew/func/SS: 8 pins over; worst u_rowbuf/entry_g[0].bank_g[4].group_g[0].u_gate/u_icg/SE 0.09214 ns (at most 0.09)
+
+Setup was +14.9 ps at SS, hold +8.3 ps at FF, IR drop 0.90%, power 27.86
+mW at TT, clock slew 46.3 ps, utilization 52.87%, and DRC and LVS passed.
+The 15% margin in the global route's repair did not reach the row buffer's
+scan-enable pins, whose slew at the global route was not looked at, and
+the ECO only swaps thresholds. Run 18's
+partition, with 15% before global routing as well, had passed them, so the
+partition is no longer signed off. The fix is a slew repair with buffers in
+the ECO on the routed database (``flow/eco_repair.tcl`` repairs timing
+only), not yet written.
+
+7. Open
+=======
+
+- The top's worst setup path, from a bank's output register to the
+  rotation stage: the output registers are clocked about 190 ps after the
+  register mean, and the grade's derates widen that on clock paths that
+  part at the trunk (review row C9). The next step is to clock the rotation
+  stage after the output registers, or to put both on one branch.
+- The gates' tree still reaches the bank group over 206 and 247 um nets
+  from two branch points at x = 200 um.
+- The partition's clock-layer rule: the router's pin-access jogs on M2 to
+  M4 beyond 1 um of the pins.
+- No top has been routed in detail with run 19's floorplan.
+- The partition's slew on 8 scan-enable pins of the row buffer (up to
+  92.1 ps against 90 ps), which needs a slew repair with buffers in the
+  ECO.

@@ -21,48 +21,57 @@ measured areas; from run 15 the top's band is 103.68 um, which makes the die
 mutants and its coverage on both levels, and the second plan review's five
 cases are in the review table with their tests.
 
-Closure is under way. **The partition is signed off** on its rebuilt
-database (run 18, `runs/18_top_clock_distribution.rst`, section 7): its
-whole `signoff run` ended in SIGNOFF PASS (29 checks: setup +16.6 ps at SS,
-hold +6.9 ps at FF, IR drop 0.88% from the top's contacts, DRC and LVS
-clean). Two of the project's own targets still miss on it: utilization
-(53.1% against 53%) and the clock-layer rule (124 shapes of 51 trunk nets
-on M4, where the global router itself put them).
+Closure is under way. **The partition is not signed off.** It was rebuilt
+in run 19
+(`runs/19_bank_arrangement.rst`) with the kit's delay cells for hold, a
+10% slew margin before global routing and 15% in its repair, and its
+trunk nets' global-route guides lifted to M5-M6. Its final database is at
+52.9% (the floorplan check passes); the clock-layer rule still misses on
+76 shapes of 49 trunk nets, the router's pin-access jogs on M2 to M4. The
+first build of run 19 ended its whole `signoff run` in SIGNOFF FAIL on
+three scan-enable pins at 90.12 ps against 90 ps and on its recorded cell
+area. **The second build is not signed off either**: its whole `signoff
+run` ended in SIGNOFF FAIL on slew alone, 8 scan-enable pins of the row
+buffer up to 92.1 ps against 90 ps, with setup +14.9 ps at SS, hold +8.3
+ps at FF, IR drop 0.90% and DRC and LVS clean. Run 18's partition passed
+those pins with a 15% slew margin before global routing; the fix planned
+is a slew repair with buffers in the ECO.
 
 **The top is not signed off.** Its last whole `signoff run` is run 17's
 (`runs/17_make_signoff.rst`), which ended in SIGNOFF OPEN with 23 checks
 passing. The misses there were setup -346.5 ps and hold -256.7 ps at SS,
-clock slew, 3,704 data slew pins, VDD drop 3.17% and one short. Run 18
-worked on their causes, and no top has yet been signed off with the
+clock slew, 3,704 data slew pins, VDD drop 3.17% and one short. Runs 18
+and 19 worked on their causes, and no top has yet been signed off with the
 fixes:
 
 - The top's clock distribution is redesigned (plan, section 9): a trunk
   and partition branch of BUFx24 from the ports on M6-M7, a tree for the
-  port nets alone, gates that drive their registers directly, bank output
-  registers balanced to their bank, and no buffers on clock nets from
-  repairs after the tree. On run 17's placement the tree stage reached
-  -13.6 ps setup and +14.0 ps hold with 3,435 hold buffers (run 17: -19.7,
-  +12.9, 5,202), and global routing held every net above the last buffer
-  level to M6-M7 at about run 17's overflow (1,490 tracks).
-- Run 17's 416 ps gap between the tree stage's clock arrivals and the
-  routed ones is traced to clock nets that the router took round the banks
-  on M3. With the new tree routed in detail (trial t18f), the global route
-  predicts every register's routed clock arrival within 25 ps but one
-  (25.9 ps). The tree stage's own estimate still misses the gate tree's
-  long nets by up to 170 ps, so the routed trial read setup -361.4 ps
-  before any ECO: the next step is a gate tree without long nets and
-  timing repair at the global route.
+  port nets alone, gates that drive their registers directly, and no
+  buffers on clock nets from repairs after the tree. Each bank's output
+  gates hang on the bank's own buffer (run 19).
+- The banks stand three west of the gather and five east of it, the two
+  beside it facing it (plan, section 8.2). Global routing then overflowed
+  by 200 tracks instead of about 1,200, and its timing read setup -118.8
+  ps and hold -12.7 ps at SS (trial t19h on run 18's partition views;
+  -292.1 and -61.5 ps on run 18's floorplan). The worst setup path runs
+  from a bank's output register to the rotation stage, whose clocks part
+  at the trunk and differ by 190 ps.
 - The top grid's drop is fixed at its cause, a row rail that the M5 straps
   missed beside the banks: the sign-off's own ir check on run 17's database
   with the new grid reads 1.64% on VDD and 1.74% on VSS (`runs/17_top_ir_drop.rst`).
 - The AXI4 pins stay clear of the top's M7 straps, east and west pins stay
-  on the band, and the floorplan check's new `pin_access` item fails on run
+  on the band, and the floorplan check's `pin_access` item fails on run
   17's short and passes on the new pin placement.
+- A top built from synthesis on the rebuilt partition's views was started
+  at the end of run 19 (`make -f flow/flow.mk meerkat_wrf-stages
+  meerkat_wrf-handoff` in `build/flow`) and had not reached routing when
+  the run was recorded.
 
 The function figures were measured on the frozen RTL (CI on commit
 `a7c88f9`, and the bench again in runs 13 and 15), the partition's figures
-on its whole `signoff run` of run 18 and the top's on its whole `signoff
-run` of run 17, with run 18's tree-stage figures where named. Slack is at SS (setup) and at
+on the whole `signoff run` of run 19's second build and the top's on its
+whole `signoff run` of run 17, with run 19's global-route figures where
+named. Slack is at SS (setup) and at
 the corner named (hold), with every derate and the setup uncertainty.
 
 | Target | Limit | Measured | Source |
@@ -74,21 +83,22 @@ the corner named (hold), with every derate and the setup uncertainty.
 | Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
 | Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
-| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +16.6 ps routed at SS, hold +6.9 ps at FF | runs 04 and 18 (`signoff run`) |
-| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); -13.6 ps after the new tree, hold +14.0 ps (run 18, placement parasitics); routed -346.5 ps at SS, hold -256.7 ps at SS and -163.0 ps at FF (run 17, missed) | runs 15, 17 (`signoff run`) and 18 |
-| Partition utilization | 53% on the final database | 53.1% (missed) | run 18 |
-| Floorplan and scan check | every item passes | passes on both placed levels; the routed partition fails utilization only | runs 12, 15 and 17 |
+| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +14.9 ps routed at SS, hold +8.3 ps at FF (run 19) | runs 04 and 19 (`signoff run`) |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); -118.8 ps at the global route, hold -12.7 ps at SS (run 19, trial t19h); routed -346.5 ps at SS, hold -256.7 ps at SS and -163.0 ps at FF (run 17, missed) | runs 15, 17 (`signoff run`) and 19 |
+| Partition utilization | 53% on the final database | 52.9% | run 19 |
+| Floorplan and scan check | every item passes | passes on both placed levels and on the routed partition | runs 12, 15, 17 and 19 |
 | Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 17 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 124 shapes of 51 nets on M4 (run 18, missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (run 17, missed); the top's trunk nets are now held to M6-M7 in routing (run 18, not yet routed to the check) | `make check-clock-layers` |
-| Top global routing | no overflow | 1,490 tracks over with clock nets held to M6-M7 (run 18, missed; run 17: 1,339 on M2-M7); run 17's detailed routing ended at 2 violations, one short on M6 (missed) | runs 17 and 18 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 76 shapes of 49 nets, the router's pin-access jogs on M2 to M4 (run 19, missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (run 17, missed); the top's trunk nets are held to M6-M7 in routing (runs 18 and 19, not yet routed to the check) | `make check-clock-layers` |
+| Top global routing | no overflow | 200 tracks over with the bank arrangement of run 19 (trial t19h, missed; 1,207 on run 18's floorplan); run 17's detailed routing ended at 2 violations, one short on M6 (missed) | runs 17 and 19 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+16.6 ps setup, +6.9 ps hold, run 18); top missed (-346.5 ps setup at SS, -256.7 ps hold at SS, run 17) | `signoff run` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.88% (VDD) from the top's contacts (run 18); top 3.17% VDD (missed), 1.90% VSS (run 17); 1.64% and 1.74% with the new grid on run 17's database | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+14.9 ps setup, +8.3 ps hold, run 19); top missed (-346.5 ps setup at SS, -256.7 ps hold at SS, run 17) | `signoff run` |
+| Data slew at every corner, routed | 90 ps | partition 8 scan-enable pins over, up to 92.1 ps at SS (run 19, missed; run 18 passed); top 3,704 pins over (run 17, missed) | `signoff run` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% (VDD) from the top's contacts (run 19); top 3.17% VDD (missed), 1.90% VSS (run 17); 1.64% and 1.74% with the new grid on run 17's database | `signoff run` |
 | SLVT share | at most 32% of cells | 20.7% partition routed, 13.5% top routed (run 17) | `make check-slvt` |
-| DRC and LVS | clean | partition: both pass (run 18); top: DRC passes on its 241 sampled windows, LVS finds one short, VDD to `axi_rdata[21]` (missed, run 17) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 28.07 mW (run 18); top 225.77 mW with each partition at 28.36 mW (run 17) | `signoff run` |
+| DRC and LVS | clean | partition: both pass (run 19); top: DRC passes on its 241 sampled windows, LVS finds one short, VDD to `axi_rdata[21]` (missed, run 17) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 27.86 mW (run 19); top 225.77 mW with each partition at 28.36 mW (run 17) | `signoff run` |
 
 ## Layout of the repository
 
