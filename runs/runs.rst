@@ -26,6 +26,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 15    wrf_filter  routed       +4.6      0         +6.0      0        0       8,767      ``15_full_pass.rst``
 17    wrf_filter  routed       +4.6      0         +6.0      0        0       8,767      ``17_make_signoff.rst``
 18    wrf_filter  routed       +16.6     0         +6.9      0        0       8,705      ``18_top_clock_distribution.rst``
+19    wrf_filter  routed       +14.9     0         +8.3      0        0       8,660      ``19_bank_arrangement.rst``
 05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
 09    meerkat_wrf placement    -29       -163      (8.0)     n/a      n/a     94,803     ``09_top_placement.rst``
 10    meerkat_wrf placement    -18.6     -80       (9.0)     n/a      n/a     94,803     ``10_top_clock_tree.rst``
@@ -77,7 +78,9 @@ outlines. The pictures below show, with cells colored by threshold voltage
 first outline, the top after its tree in run 12 and the
 routed partition of run 13 at the frozen outline.
 
-Run 19's top rows are trial t19h, on a placement of its own with run 18's
+Run 19's partition row comes from the whole sign-off run of its second
+build (setup at SS, hold at FF), which failed on slew alone (8 pins up to
+92.1 ps). Run 19's top rows are trial t19h, on a placement of its own with run 18's
 partition views: the tree stage's report (setup and TNS at SS with
 placement parasitics, hold after the repair) and the global route's, with
 its parasitics (setup, TNS and hold at SS), both with the overflow of the
