@@ -266,6 +266,13 @@ partition is no longer signed off. The fix is a slew repair with buffers in
 the ECO on the routed database (``flow/eco_repair.tcl`` repairs timing
 only), not yet written.
 
+The partition's hand-off set was then built from this database (``make -f
+flow/handoff.mk wrf_filter-release``): 14 files with their manifest, the
+GDS, LEF and SDC checks passing, and every timing model group within the
+1.0 ps tolerance of the level's own timing at SS, FF and TT
+(``wrf_filter_models.txt``; out_data's clock-to-output 526.3 ps in both at
+SS).
+
 7. Open
 =======
 
