@@ -513,8 +513,8 @@ partition up to 43 um on M4, run 19), so before detailed routing each
 guide of a net above the final buffer level that runs along more than one
 gcell below the range is moved to the range's layer of its direction; the
 pins' single-gcell access stacks stay. The partition does this; what
-remains below its range are the detailed router's pin-access jogs beside
-the pins. At the top the global route kept the trunk nets on M6 and M7,
+remains below its range are the detailed router's short pieces beside the
+pins, up to 8 um in run 19. At the top the global route kept the trunk nets on M6 and M7,
 and trial t18f, routed so, left 177 shapes below the range, the clock
 ports' own pins on M4 and pin-access stubs (run 18).
 

@@ -245,6 +245,7 @@ Figure                               Run 18           Run 19
 Utilization (check-floorplan)        53.1% (missed)   52.9%
 Design area after global routing     8,705 um2        8,660 um2
 Clock-layer check (trunk nets)       124 shapes, 51   76 shapes, 49
+Longest such shape                   n/a              8.0 um on M4
 Clock tree path at SS (view)         n/a              218.2 to 331.3 ps
 Mean register arrival at SS (view)   n/a              288.4 ps
 ==================================== ================ ================
@@ -283,8 +284,9 @@ SS).
   stage after the output registers, or to put both on one branch.
 - The gates' tree still reaches the bank group over 206 and 247 um nets
   from two branch points at x = 200 um.
-- The partition's clock-layer rule: the router's pin-access jogs on M2 to
-  M4 beyond 1 um of the pins.
+- The partition's clock-layer rule: the detailed router's short pieces on
+  M2 to M4 beside the pins, all but two of the 76 under 3 um and the
+  longest 8.0 um on M4.
 - No top has been routed in detail with run 19's floorplan.
 - The partition's slew on 8 scan-enable pins of the row buffer (up to
   92.1 ps against 90 ps), which needs a slew repair with buffers in the

@@ -27,7 +27,8 @@ in run 19
 10% slew margin before global routing and 15% in its repair, and its
 trunk nets' global-route guides lifted to M5-M6. Its final database is at
 52.9% (the floorplan check passes); the clock-layer rule still misses on
-76 shapes of 49 trunk nets, the router's pin-access jogs on M2 to M4. The
+76 shapes of 49 trunk nets, short pieces on M2 to M4 beside the pins (all
+but two under 3 um, the longest 8.0 um). The
 first build of run 19 ended its whole `signoff run` in SIGNOFF FAIL on
 three scan-enable pins at 90.12 ps against 90 ps and on its recorded cell
 area. **The second build is not signed off either**: its whole `signoff
@@ -90,7 +91,7 @@ the corner named (hold), with every derate and the setup uncertainty.
 | Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 17 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 76 shapes of 49 nets, the router's pin-access jogs on M2 to M4 (run 19, missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (run 17, missed); the top's trunk nets are held to M6-M7 in routing (runs 18 and 19, not yet routed to the check) | `make check-clock-layers` |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 76 shapes of 49 nets, short pieces on M2 to M4 beside the pins, the longest 8.0 um (run 19, missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (run 17, missed); the top's trunk nets are held to M6-M7 in routing (runs 18 and 19, not yet routed to the check) | `make check-clock-layers` |
 | Top global routing | no overflow | 200 tracks over with the bank arrangement of run 19 (trial t19h, missed; 1,207 on run 18's floorplan); run 17's detailed routing ended at 2 violations, one short on M6 (missed) | runs 17 and 19 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
 | Setup and hold at every corner, routed | met | partition met (+14.9 ps setup, +8.3 ps hold, run 19); top missed (-346.5 ps setup at SS, -256.7 ps hold at SS, run 17) | `signoff run` |
