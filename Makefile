@@ -14,6 +14,7 @@ include tests/unit/gather.mk
 include tests/unit/part.mk
 include tests/unit/front.mk
 include tests/unit/cache.mk
+include tests/unit/closure.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
@@ -56,7 +57,7 @@ test-function: model-test unit function
 
 test-flow: ci-flow ci-check-bad check-floorplan-bad early
 
-unit: unit-arith gather-lint gather-unit part-unit unit-front cache-unit stages-unit
+unit: unit-arith gather-lint gather-unit part-unit unit-front cache-unit stages-unit closure-unit
 
 # Content stamps of the flow's stages
 .PHONY: stages-unit
