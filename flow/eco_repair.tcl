@@ -25,8 +25,8 @@ load_design 5_3_route_pre_eco.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(WRF_SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 puts "eco_repair: before the repair"
 report_worst_slack -max
