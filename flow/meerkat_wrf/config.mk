@@ -154,6 +154,19 @@ export WRF_CTS_BANK_BUFFER   ?= BUFx12_ASAP7_75t_L
 export WRF_CTS_BANK_LEVELS   ?= 3
 export WRF_BANK_REGISTER_LAG ?= 10
 export WRF_CTS_BANK_GATES    ?= 1
+# The gather's rotation stage, and the header register that only it reads,
+# are clocked with the banks' output registers, from which it captures, less
+# WRF_ROTATION_LEAD ps, through a chain of buffers on each of their leaf nets
+# (meerkat_wrf/cts_balance.tcl). Its paths onward had 477 ps of setup slack
+# at the global route, where the paths into it missed by 118.8 ps (trial
+# t19h, run 19). With the stage alone 20 ps ahead of the registers' mean the
+# global route read -84.0 ps, on a path where the hold repair had put a
+# delay cell (115 ps) at the stage's data pin for the header register's path
+# (trial t20a).
+export WRF_ROTATION_REGS     ?= u_gather/rrow_data* u_gather/act_header*
+export WRF_ROTATION_SOURCES  ?= u_gather/g_bank_out*out_q*
+export WRF_ROTATION_LEAD     ?= 0
+export WRF_ROTATION_CELL     ?= BUFx12_ASAP7_75t_L
 # The hold repair after the tree may use the kit's delay cells, which the
 # platform keeps from use (flow/cts_repair.tcl frees them for that call
 # alone). RVT, the slowest flavour, gives the most delay for the area.

@@ -491,3 +491,129 @@ puts [format "cts_balance: clk_lite registers %.0f ps from clk_core's mean, %d d
 # gates had moved, and two of them drove nets of 53 and 67 um that were
 # routed round the banks (113 and 48 ps).
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Rotation stage
+# ----------------------------------------------------------------------------
+# The gather's rotation stage (WRF_ROTATION_REGS) captures from the banks'
+# output registers (WRF_ROTATION_SOURCES), which follow their bank's clock
+# by the output gate's delay and net and so come about 190 ps after the free
+# registers' mean. Its own paths onward, to the repeater, had 477 ps of
+# setup slack at the global route, where the paths into it missed by 118.8
+# ps (trial t19h, run 19). The stage is therefore clocked with the output
+# registers' mean less WRF_ROTATION_LEAD ps, and so is the header register
+# whose only load it is, which the hold repair otherwise met with a delay
+# cell at the stage's data pins (trial t20a): each leaf net that clocks some
+# of its registers drives them through a chain of buffers of its own,
+# placed at their centroid, whose length is set in two passes from the
+# measured arrivals (about 25 ps a buffer at SS).
+if {[info exists ::env(WRF_ROTATION_REGS)] && [string trim $::env(WRF_ROTATION_REGS)] ne ""} {
+    set rotation_master [[ord::get_db] findMaster $::env(WRF_ROTATION_CELL)]
+    if {$rotation_master eq "NULL"} {
+        error "cts_balance.tcl: no master $::env(WRF_ROTATION_CELL)"
+    }
+    estimate_parasitics -placement
+    set source_arrivals {}
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+        set name [$inst getName]
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        if {[string match $::env(WRF_ROTATION_SOURCES) $name]} {
+            lappend source_arrivals [arrival [get_pins $name/CLK]]
+        }
+        foreach pattern $::env(WRF_ROTATION_REGS) {
+            if {[string match $pattern $name]} {
+                dict lappend groups [[$clock getNet] getName] $clock
+                break
+            }
+        }
+    }
+    if {![llength $source_arrivals] || ![dict size $groups]} {
+        error "cts_balance.tcl: no rotation registers or no output registers found"
+    }
+    set rotation_target [expr {[mean $source_arrivals] - $::env(WRF_ROTATION_LEAD)}]
+    puts [format "cts_balance: output registers' mean arrival %.1f ps (%d registers), rotation stage target %.1f ps" \
+        [mean $source_arrivals] [llength $source_arrivals] $rotation_target]
+
+    # Each group's chain: its buffers, its last net and the measured delay
+    # of one buffer
+    set chains [dict create]
+    dict for {net_name clocks} $groups {
+        set xs {}
+        set ys {}
+        foreach clock $clocks {
+            lassign [[$clock getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set cx [expr {int([mean $xs])}]
+        set cy [expr {int([mean $ys])}]
+        dict set chains $net_name [list {} [$block findNet $net_name] $cx $cy 25.0]
+    }
+    proc rotation_mean {clocks} {
+        mean [lmap clock $clocks {arrival [get_pins [[$clock getInst] getName]/CLK]}]
+    }
+    set first [dict create]
+    foreach pass {1 2} {
+        estimate_parasitics -placement
+        set changed 0
+        dict for {net_name clocks} $groups {
+            lassign [dict get $chains $net_name] buffers last cx cy stage
+            set now [rotation_mean $clocks]
+            if {$pass == 1} {
+                dict set first $net_name $now
+            } elseif {[llength $buffers]} {
+                set stage [expr {max(5.0, ($now - [dict get $first $net_name]) / [llength $buffers])}]
+            }
+            set change [expr {int(round(($rotation_target - $now) / $stage))}]
+            if {$change < 0 && [llength $buffers] + $change < 0} {
+                set change [expr {-[llength $buffers]}]
+            }
+            if {$change > 0} {
+                # New buffers go at the end of the chain, next to the loads
+                for {set i 0} {$i < $change} {incr i} {
+                    set index [llength $buffers]
+                    set cell_name [string map {/ _} $net_name]_rotation_delay_$index
+                    set buffer [odb::dbInst_create $block $rotation_master $cell_name]
+                    set out [odb::dbNet_create $block ${cell_name}_net]
+                    $out setSigType CLOCK
+                    [$buffer findITerm A] connect $last
+                    [$buffer findITerm Y] connect $out
+                    $buffer setLocation $cx $cy
+                    $buffer setPlacementStatus PLACED
+                    lappend buffers $buffer
+                    set last $out
+                }
+            } elseif {$change < 0} {
+                for {set i 0} {$i < -$change} {incr i} {
+                    set buffer [lindex $buffers end]
+                    set buffers [lrange $buffers 0 end-1]
+                    set source [[$buffer findITerm A] getNet]
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $last
+                    set last $source
+                }
+            }
+            if {$change} {
+                incr changed
+                foreach clock $clocks {
+                    $clock disconnect
+                    $clock connect $last
+                }
+            }
+            dict set chains $net_name [list $buffers $last $cx $cy $stage]
+            puts [format "cts_balance: pass %d, rotation registers of %s (%d) at %.1f ps, %d buffers (%.1f ps each)" \
+                $pass $net_name [llength $clocks] $now [llength $buffers] $stage]
+        }
+        if {!$changed} break
+        detailed_placement
+    }
+    estimate_parasitics -placement
+    set all_clocks [concat {*}[dict values $groups]]
+    set count [tcl::mathop::+ {*}[lmap entry [dict values $chains] {llength [lindex $entry 0]}]]
+    puts [format "cts_balance: rotation stage at %.1f ps (target %.1f ps), %d buffers in %d chains" \
+        [rotation_mean $all_clocks] $rotation_target $count [dict size $chains]]
+}
