@@ -543,21 +543,35 @@ Pair                                             Budget at SS
 Registers of one leaf or one gate                7 ps
 Gated against free registers, mean               13 ps (half a buffer)
 Bank against its input registers                 one buffer level early
-Bank output registers against their bank         0 to +40 ps
+Bank output registers against their bank         gate and its net, below
+                                                 the bank's clock-to-output
+Rotation stage against output registers, mean    13 ps
 Partition registers against free registers, mean 13 ps
 clk_lite registers against clk_core's, mean      13 ps
 Any register, tree stage against global route    25 ps
 ================================================ =====================
 
-A bank is clocked by a buffer of its own, driven from two buffer levels
-above its nearest register's leaf, so it is clocked one level ahead of the
-registers that feed it. Its 50 ps input hold time then needs fewer hold
-buffers. The bank's output registers sit behind their gate clones, and each
-clone is balanced to its bank's own clock arrival plus 10 ps rather than to
-the free registers. A later output register costs hold margin on the bank's
-clock-to-output (at least 196 ps) and setup margin on the rotation stage
-into ``rrow_data``, the gather's critical path. The fill unit's writes reach
-the banks from registers of the same tree.
+A bank is clocked by a buffer of its own, driven from three buffer levels
+above its nearest register's leaf, so it is clocked ahead of the registers
+that feed it. Its 50 ps input hold time then needs fewer hold buffers. The
+bank's output gates hang on the bank's own buffer, so that the bank and its
+output registers share their clock path and the registers follow the bank
+by the gate's delay and net, 150 to 200 ps at SS at the global route. That
+lag must stay below the bank's clock-to-output (218 ps in its view) less
+the registers' hold time, and the output registers then come about 100 to
+170 ps after the free registers' mean.
+
+The rotation stage (``rrow_data``) captures from the output registers, and
+its paths onward to the repeater had 477 ps of setup slack at the global
+route, so it is clocked with the output registers' mean instead of the free
+registers'. Each leaf net that clocks some of its registers drives them
+through a chain of BUFx12 of its own, about 25 ps a buffer at SS, placed at
+their centroid; the chain's length is set in two passes from the measured
+arrivals. The header register ``act_header``, whose only load is the rotation
+stage, is clocked the same way, because its one-gate path into the stage
+otherwise drew a delay cell onto the stage's data pins from the hold
+repair, where the output registers' paths pass too. The fill unit's writes
+reach the banks from registers of the same tree.
 
 9.3 Partitions and clk_lite
 ---------------------------
