@@ -528,4 +528,9 @@ own buffer, so that the bank and its output registers share their clock
 path to it. At the global route of trial t19h the worst hold slack of
 ``clk_core``, from bank 1 to its output registers, read -10.2 ps, against
 -50.9 ps from bank 0 in t19e with the gates on their own tree. The derated
-skew report that C9 asks for has not been run.
+skew report that C9 asks for has not been run. Run 20 clocks the rotation
+stage and its header register with the output registers' mean, through
+buffer chains on the stage's own leaf nets, so that the bank-to-rotation
+paths no longer span the gates' 150 to 200 ps lag (plan, section 9.2). The
+launch and capture clock paths of those paths still part at the tree's
+root, so C9's derate spread applies to them in full.

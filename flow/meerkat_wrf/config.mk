@@ -145,7 +145,11 @@ export WRF_CTS_BANK_BUFFER   ?= BUFx12_ASAP7_75t_L
 #
 # The bank's output gates hang on the bank's own buffer
 # (WRF_CTS_BANK_GATES, meerkat_wrf/cts.tcl), so that its output registers
-# follow it by the gate's delay. With the buffer two levels up that left
+# follow it by the gate's delay. That net runs from the bank's pin to the
+# gates by the gather, at 250 to 370 ps of slew at the global route (trial
+# t20b). A buffer of the gates' own beside the bank's, on the same net,
+# clocked them later still there (778 ps against 748 for bank 7) and left
+# setup at -119.1 ps and hold at -78.7 ps (trial t20c). With the buffer two levels up that left
 # the rotation stage's worst setup 40 ps below the gates on their own
 # tree, and three levels took most of it back: at the global route
 # setup -118.8 ps and hold -12.7 ps, against -152.2 and -27.3 with two
@@ -154,6 +158,7 @@ export WRF_CTS_BANK_BUFFER   ?= BUFx12_ASAP7_75t_L
 export WRF_CTS_BANK_LEVELS   ?= 3
 export WRF_BANK_REGISTER_LAG ?= 10
 export WRF_CTS_BANK_GATES    ?= 1
+
 # The gather's rotation stage, and the header register that only it reads,
 # are clocked with the banks' output registers, from which it captures, less
 # WRF_ROTATION_LEAD ps, through a chain of buffers on each of their leaf nets
@@ -234,6 +239,15 @@ export SKIP_ANTENNA_REPAIR = 1
 # repair_timing, with no pass limit, had taken the global-route estimate from
 # -522 ps to -168 ps in 26 minutes and 1,560 passes when it was stopped.
 export SKIP_INCREMENTAL_REPAIR ?= 1
+
+# Slew, setup and hold repair on the global routes at the start of the
+# detailed-route stage (meerkat_wrf/grt_repair.tcl). Trial t20b's global
+# route had 1,803 pins over their slew limit, output ports and clock-gate
+# enables among them; on its database the slew and setup repairs took
+# setup from -68.5 ps to -28.6 ps, TNS from -3.5 ns to -68 ps and the pins
+# over their limit to 513 (trial t20e).
+export PRE_DETAIL_ROUTE_TCL  = $(WRF_FLOW)/meerkat_wrf/grt_repair.tcl
+export WRF_GRT_SLEW_MARGIN   ?= 10
 
 export PRE_FINAL_REPORT_TCL = $(WRF_FLOW)/meerkat_wrf/final_report.tcl
 
