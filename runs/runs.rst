@@ -27,6 +27,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 17    wrf_filter  routed       +4.6      0         +6.0      0        0       8,767      ``17_make_signoff.rst``
 18    wrf_filter  routed       +16.6     0         +6.9      0        0       8,705      ``18_top_clock_distribution.rst``
 19    wrf_filter  routed       +14.9     0         +8.3      0        0       8,660      ``19_bank_arrangement.rst``
+20    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``20_rotation_and_repairs.rst``
 05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
 09    meerkat_wrf placement    -29       -163      (8.0)     n/a      n/a     94,803     ``09_top_placement.rst``
 10    meerkat_wrf placement    -18.6     -80       (9.0)     n/a      n/a     94,803     ``10_top_clock_tree.rst``
@@ -46,6 +47,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 18    meerkat_wrf routed       -361.4    -47,386   -73.0     1,490    2       89,856     ``18_top_clock_distribution.rst``
 19    meerkat_wrf clock tree   -66.6     -858      +10.6     200      n/a     n/a        ``19_bank_arrangement.rst``
 19    meerkat_wrf global route -118.8    -9,151    -12.7     200      n/a     n/a        ``19_bank_arrangement.rst``
+20    meerkat_wrf global route -68.5     -3,510    -27.6     258      n/a     n/a        ``20_rotation_and_repairs.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -77,6 +79,10 @@ outlines. The pictures below show, with cells colored by threshold voltage
 (LVT blue, RVT green, SLVT orange), the placed partition and top at the
 first outline, the top after its tree in run 12 and the
 routed partition of run 13 at the frozen outline.
+
+Run 20's partition row comes from its whole sign-off run (SIGNOFF PASS;
+setup at SS, hold at the worst corner). Run 20's top row is trial t20b at
+the global route, on t19h's placement with run 18's partition views.
 
 Run 19's partition row comes from the whole sign-off run of its second
 build (setup at SS, hold at FF), which failed on slew alone (8 pins up to

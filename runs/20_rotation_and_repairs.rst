@@ -1,0 +1,138 @@
+.. ----------------------------------------------------------------------------
+.. 20_rotation_and_repairs.rst  Rotation-stage clocking and repairs on routes
+.. ----------------------------------------------------------------------------
+
+=================================================================
+Run 20: Rotation-Stage Clocking and Repairs on the Global Routes
+=================================================================
+
+1. What Ran
+===========
+
+Run 20 takes the partition's slew miss and the top's worst setup path at
+their causes. The partition was routed again in ``build/flow`` from its
+global route with a second slew repair (section 2) and signed off. Top
+trials t20a to t20f ran the tree and global-route stages in ``build/exp``
+on trial t19h's placement and run 18's partition views, and the top was
+then rebuilt from synthesis in ``build/flow`` on the new partition's views
+(section 5). Every run used 4 to 8 threads beside the others.
+
+2. Partition Slew
+=================
+
+Run 19's partition failed sign-off on eight scan-enable pins of the row
+buffer's clock gates, up to 92.1 ps against 90 ps. They share one net of
+34 loads, driven by a BUFx6f in SLVT, within a box of 6 by 13 um.
+
+The first fix tried was a slew repair with buffers on the routed database,
+in the ECO stage (``repair_design`` on the extracted parasitics, then
+incremental global and detailed routing). The repair itself took 8
+buffers on 13 nets, but the detailed router did not converge. Already in
+its first iterations it reported over 1,300 spacing markers on M1 and M2
+that the repair had not touched::
+
+    [INFO DRT-0199]   Number of violations = 1419.   (iteration 0)
+    Metal Spacing      683    636   (M1, M2)
+    [INFO DRT-0199]   Number of violations = 1327.   (iteration 1)
+
+A plain ``detailed_route`` on the unchanged routed database, fillers
+removed, gave the same markers (1,318 after its first iteration), so they
+come from routing again over the router's own finished wiring in a new
+session, not from the repair. The ECO's repair was stopped after two
+iterations and left out of the flow.
+
+The cause of the miss lies earlier. The global route's repair meets its
+15% margin on placement estimates for the nets that it buffers, and the
+incremental route then detours some of them: on run 19's global-route
+database 70 pins were over their limit with the global routes' own
+parasitics, the row buffer's scan-enable pins at 102.4 ps. The partition's
+post-route hook (``flow/wrf_filter/grt_post.tcl``) now runs
+``repair_design`` once more on the global routes, before the clock guides
+are lifted::
+
+    grt_post: 70 pins over their slew limit after the stage's repair
+    [INFO RSZ-0038] Inserted 7 buffers in 23 nets.
+    grt_post: 4 pins over their slew limit after the second repair
+
+3. Top Rotation Stage
+=====================
+
+On t19h the worst setup path ran from a bank's output register, clocked
+about 190 ps after the register mean, to the rotation stage
+(``rrow_data``). The rotation stage's own paths onward, to the repeater
+``row_data_n``, had 477 ps of setup slack at the global route, and its bank
+output registers had 697 ps on their paths from the banks. The rotation
+stage is therefore clocked with the output registers' mean
+(``WRF_ROTATION_*`` in the top's configuration, plan section 9.2): each
+leaf net that clocks some of its registers drives them through a chain of
+BUFx12 of its own at their centroid, set in two passes from the measured
+arrivals.
+
+In t20a the stage alone went 20 ps ahead of the output registers' mean
+(659 ps, 85 buffers in 27 chains). The hold repair after the tree then met
+the header register's one-gate path into the stage (``act_header`` through
+one OAI22) with delay cells on 21 of the stage's data pins, where the
+output registers' paths pass too: the worst path carried a 115 ps HB4xp67
+at ``rrow_data[43]/D``. ``act_header`` feeds nothing else, so t20b clocks it
+with the stage. The table gives the figures at the global route.
+
+===== ================================ ========== ========== ======== =========
+Trial Change                           Setup (ps) Hold (ps)  TNS (ns) Overflow
+===== ================================ ========== ========== ======== =========
+t19h  run 19's tree (reference)        -118.8     -12.7      -9.2     200
+t20a  rotation stage, 20 ps ahead      -84.0      -29.1      -5.7     269
+t20b  rotation stage and act_header    -68.5      -27.6      -3.5     258
+t20c  t20b, gates on their own buffer  -119.1     -78.7      -5.9     190
+===== ================================ ========== ========== ======== =========
+
+On t20b the rotation stage still leads the failing groups (19 endpoints),
+ahead of ``u_footprint/mat4`` (-63.8 ps), ``u_merge/pred_data_n`` (-43.5
+ps, 104 endpoints) and the partitions' scan inputs. Its worst path runs
+from bank 7's output register at 747.7 ps, through a chain of eight BUFx2
+wire repeaters (190 ps), to a rotation register whose early clock is 604.8
+ps.
+
+The gates' net from the bank's buffer, which runs from the bank's clock pin
+to the gates by the gather, read 250 to 370 ps of slew at the global route.
+Trial t20c gave the gates a buffer of their own beside the bank's, on the
+same net, at the gates' centroid. The tree stage placed the output
+registers 58 ps earlier (621.6 ps against 679.0), but the global route
+clocked bank 7's at 778 ps, later than before, and setup and hold fell to
+-119.1 and -78.7 ps. It was taken out.
+
+4. Top Repairs on the Global Routes
+===================================
+
+The top has had no repair after global routing since run 16, when the
+stage's own repair took over an hour. On t20b's global route 1,803 pins
+were over their slew limit: the gates' nets above, output ports such as
+``pred_data[47]`` (431.5 ps), and nets of the register file and the gather.
+
+A ``repair_design`` inside the global-route stage's hook had not finished
+its first pass after 10 minutes (t20c), since each buffered net was routed
+again at once. In a session of its own on the global route's database it
+took 97 s (1,443 buffers). Trial t20d repaired slew alone and routed
+globally again: 531 pins stayed over, but setup fell to -122.1 ps, the new
+buffers lengthening the prediction port's input path (``pred_ready`` to
+``pred_data_n``, -108.1 ps) and the fill unit's. Trial t20e added a setup
+repair with the tree stage's limits (10% of the failing endpoints, 200
+passes):
+
+===== ========================== ========== ========== ========= ============
+Trial Repair                     Setup (ps) Hold (ps)  TNS (ns)  Slew misses
+===== ========================== ========== ========== ========= ============
+t20b  none                       -68.5      -27.6      -3.5      1,803
+t20d  slew                       -122.1     -22.7      -12.6     531
+t20e  slew and setup             -28.6      -36.4      -0.07     513
+===== ========================== ========== ========== ========= ============
+
+The repair (``flow/meerkat_wrf/grt_repair.tcl``) now opens the top's
+detailed-route stage, which loads the global route's database in a session
+of its own, with a hold repair that uses the kit's delay cells after the
+setup repair, and then routes globally again before the detailed router
+starts.
+
+5. Full Build
+=============
+
+Section to follow with the full top's figures.

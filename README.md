@@ -21,22 +21,15 @@ measured areas; from run 15 the top's band is 103.68 um, which makes the die
 mutants and its coverage on both levels, and the second plan review's five
 cases are in the review table with their tests.
 
-Closure is under way. **The partition is not signed off.** It was rebuilt
-in run 19
-(`runs/19_bank_arrangement.rst`) with the kit's delay cells for hold, a
-10% slew margin before global routing and 15% in its repair, and its
-trunk nets' global-route guides lifted to M5-M6. Its final database is at
-52.9% (the floorplan check passes); the clock-layer rule still misses on
-76 shapes of 49 trunk nets, short pieces on M2 to M4 beside the pins (all
-but two under 3 um, the longest 8.0 um). The
-first build of run 19 ended its whole `signoff run` in SIGNOFF FAIL on
-three scan-enable pins at 90.12 ps against 90 ps and on its recorded cell
-area. **The second build is not signed off either**: its whole `signoff
-run` ended in SIGNOFF FAIL on slew alone, 8 scan-enable pins of the row
-buffer up to 92.1 ps against 90 ps, with setup +14.9 ps at SS, hold +8.3
-ps at FF, IR drop 0.90% and DRC and LVS clean. Run 18's partition passed
-those pins with a 15% slew margin before global routing; the fix planned
-is a slew repair with buffers in the ECO.
+Closure is under way. **The partition is signed off**: its whole `signoff
+run` on run 20's build ended in SIGNOFF PASS wrf_filter (28 checks), with
+setup +17.1 ps at SS, hold +9.6 ps, IR drop and DRC and LVS passing
+(`runs/20_rotation_and_repairs.rst`). Run 20 routed it again from its
+global route with a second slew repair on the global routes themselves,
+which cleared run 19's eight scan-enable pins at 92.1 ps. Its final
+database is at 52.9% (the floorplan check passes). The project's own
+clock-layer rule still misses on 85 shapes of 54 trunk nets, short pieces
+on M4 beside the pins.
 
 **The top is not signed off.** Its last whole `signoff run` is run 17's
 (`runs/17_make_signoff.rst`), which ended in SIGNOFF OPEN with 23 checks
@@ -84,22 +77,22 @@ the corner named (hold), with every derate and the setup uncertainty.
 | Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
 | Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
-| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +14.9 ps routed at SS, hold +8.3 ps at FF (run 19) | runs 04 and 19 (`signoff run`) |
+| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +17.1 ps routed at SS, hold +9.6 ps (run 20) | runs 04 and 20 (`signoff run`) |
 | Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); -118.8 ps at the global route, hold -12.7 ps at SS (run 19, trial t19h); routed -346.5 ps at SS, hold -256.7 ps at SS and -163.0 ps at FF (run 17, missed) | runs 15, 17 (`signoff run`) and 19 |
-| Partition utilization | 53% on the final database | 52.9% | run 19 |
+| Partition utilization | 53% on the final database | 52.9% | run 20 |
 | Floorplan and scan check | every item passes | passes on both placed levels and on the routed partition | runs 12, 15, 17 and 19 |
 | Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 17 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 76 shapes of 49 nets, short pieces on M2 to M4 beside the pins, the longest 8.0 um (run 19, missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (run 17, missed); the top's trunk nets are held to M6-M7 in routing (runs 18 and 19, not yet routed to the check) | `make check-clock-layers` |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, short pieces on M4 beside the pins (run 20, missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (run 17, missed); the top's trunk nets are held to M6-M7 in routing (runs 18 and 19, not yet routed to the check) | `make check-clock-layers` |
 | Top global routing | no overflow | 200 tracks over with the bank arrangement of run 19 (trial t19h, missed; 1,207 on run 18's floorplan); run 17's detailed routing ended at 2 violations, one short on M6 (missed) | runs 17 and 19 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+14.9 ps setup, +8.3 ps hold, run 19); top missed (-346.5 ps setup at SS, -256.7 ps hold at SS, run 17) | `signoff run` |
-| Data slew at every corner, routed | 90 ps | partition 8 scan-enable pins over, up to 92.1 ps at SS (run 19, missed; run 18 passed); top 3,704 pins over (run 17, missed) | `signoff run` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% (VDD) from the top's contacts (run 19); top 3.17% VDD (missed), 1.90% VSS (run 17); 1.64% and 1.74% with the new grid on run 17's database | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, run 20); top missed (-346.5 ps setup at SS, -256.7 ps hold at SS, run 17) | `signoff run` |
+| Data slew at every corner, routed | 90 ps | partition met (run 20); top 3,704 pins over (run 17, missed) | `signoff run` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts (run 20); top 3.17% VDD (missed), 1.90% VSS (run 17); 1.64% and 1.74% with the new grid on run 17's database | `signoff run` |
 | SLVT share | at most 32% of cells | 20.7% partition routed, 13.5% top routed (run 17) | `make check-slvt` |
-| DRC and LVS | clean | partition: both pass (run 19); top: DRC passes on its 241 sampled windows, LVS finds one short, VDD to `axi_rdata[21]` (missed, run 17) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 27.86 mW (run 19); top 225.77 mW with each partition at 28.36 mW (run 17) | `signoff run` |
+| DRC and LVS | clean | partition: both pass (run 20); top: DRC passes on its 241 sampled windows, LVS finds one short, VDD to `axi_rdata[21]` (missed, run 17) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 27.86 mW (run 20); top 225.77 mW with each partition at 28.36 mW (run 17) | `signoff run` |
 
 ## Layout of the repository
 
