@@ -84,7 +84,7 @@ the corner named (hold), with every derate and the setup uncertainty.
 | Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 17 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, short pieces on M4 beside the pins (run 20, missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (run 17, missed); the top's trunk nets are held to M6-M7 in routing (runs 18 and 19, not yet routed to the check) | `make check-clock-layers` |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, the ten listed 0.1 to 2.8 um (run 20, missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (run 17, missed); the top's trunk nets are held to M6-M7 in routing (runs 18 and 19, not yet routed to the check) | `make check-clock-layers` |
 | Top global routing | no overflow | 200 tracks over with the bank arrangement of run 19 (trial t19h, missed; 1,207 on run 18's floorplan); run 17's detailed routing ended at 2 violations, one short on M6 (missed) | runs 17 and 19 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
 | Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, run 20); top missed (-346.5 ps setup at SS, -256.7 ps hold at SS, run 17) | `signoff run` |
