@@ -20,11 +20,11 @@ The hand-off set of each level is built by ``make release`` (or
 ``make LEVEL-release``) from the level's routed database into
 ``build/release/LEVEL/``. Its ``MANIFEST`` lists every file with its size,
 SHA-256, the flow stage or database that it came from and the commit that
-made it. The figures below come from the databases of run 17 and from the
-release built from them, as each says.
+made it. The figures below come from the top's database of run 17, the
+partition's of run 20, and from the release built from them, as each says.
 
-The partition is signed off. The top is not, and section 10 lists what is
-open. Every figure that rests on the SRAM views is an estimate, because
+The partition is signed off (run 20). The top is not, and section 10 lists
+what is open. Every figure that rests on the SRAM views is an estimate, because
 those views are typical-only.
 
 2. Release Contents
@@ -273,9 +273,9 @@ the SDC's loads, and lists the worst slack of the group and the one in the
 sign-off's listing. The check fails when a difference exceeds 1 ps. The
 report also gives the difference without the external load, where a
 clock-to-output table, a lumped load, strays from the routed net. Without
-the load the tables read up to 4.3 ps above the routed nets in the
-partition and up to 33.4 ps in the top, both on ``scan_out`` at FF
-(release of run 17's databases). A model is therefore exact at 10 fF and
+the load the tables read up to 4.5 ps above the routed nets in the
+partition (release of run 20's database) and up to 33.4 ps in the top
+(run 17's), both on ``scan_out`` at FF. A model is therefore exact at 10 fF and
 pessimistic for a smaller load.
 
 6. Scan and Test Mode
@@ -330,12 +330,12 @@ top. A partition's drop is analysed with its sources at the top's 570 M6
 to M7 via contacts of each net over it (``signoff/wrf_filter.contacts.toml``),
 not over its whole M6 pins. The analysis counts 5 mW for each
 ``fakeram7_64x256`` and 8 mW for each ``fakeram_256x128``. The results of
-run 17 are listed below.
+run 20 (partition) and run 17 (top) are listed below.
 
 ================ ================ ============== ==============================
 Level            Power, TT        Drop           Limit
 ================ ================ ============== ==============================
-wrf_filter       28.36 mW         0.89% (VDD)    1.0%
+wrf_filter       27.86 mW         0.90%          1.0%
 meerkat_wrf      225.77 mW        3.17% (VDD),   2.0% (missed on VDD)
                  (each partition  1.90% (VSS)
                  at 28.36 mW)
@@ -366,24 +366,28 @@ for power. To use the models, set ``wrf_corner`` and source
 10. Open Items
 ==============
 
-The partition passed its whole sign-off in run 17, and two of the project's
-own targets still miss on it. The top's whole sign-off ended in SIGNOFF
-OPEN, with the items below in ``signoff/pending``. The top's models,
-budgets and abstract are those of this database and will change with its
-fixes.
+The partition passed its whole sign-off in run 20 (SIGNOFF PASS, setup
++17.1 ps at SS, hold +9.6 ps), and its hand-off set was built from that
+database with every view check passing. The project's own clock-layer rule
+still misses on it. The top has not been signed off since run 17, whose
+whole sign-off ended in SIGNOFF OPEN with the items below in
+``signoff/pending``. Runs 18 to 20 worked on their causes. The top's
+models, budgets and abstract are those of run 17's database and will change
+with its fixes.
 
 =============================== ==============================================================
-Item                            Figure (run 17)
+Item                            Figure
 =============================== ==============================================================
-Top setup and hold              Setup -346.5 ps at SS, hold -256.7 ps at SS and -163.0 ps at
-                                FF, in the gather's bank-output registers
-Top clock slew                  202.4 ps at TT on 8 clock pins (limit 60 ps)
-Top slew                        3,704 pins over 90 ps at SS
-Top static drop                 3.17% on VDD (limit 2.0%)
-Top routing and LVS             One short on M6 between ``axi_rdata[21]`` and VDD over
-                                ``u_filter1``
-Clock layers                    Partition: 131 shapes of 71 nets on M4; top: 9,864 shapes of
-                                1,667 nets outside M6-M7
-Partition utilization           53.5% (target 53%)
+Top setup and hold              Run 17: setup -346.5 ps at SS, hold -256.7 ps at SS and -163.0
+                                ps at FF, in the gather's bank-output registers. Run 20 at the
+                                global route, after its repairs: setup -75.9 ps, hold +2.5 ps
+Top clock slew                  Run 17: 202.4 ps at TT on 8 clock pins (limit 60 ps)
+Top slew                        Run 17: 3,704 pins over 90 ps at SS; run 20: 587 at the global
+                                route after its repairs
+Top static drop                 Run 17: 3.17% on VDD (limit 2.0%); 1.64% with the new grid
+Top routing and LVS             Run 17: one short on M6 between ``axi_rdata[21]`` and VDD over
+                                ``u_filter1``; run 20: 281 tracks of global-route overflow
+Clock layers                    Partition: 85 shapes of 54 nets on M4 (run 20); top: 9,864
+                                shapes of 1,667 nets outside M6-M7 (run 17)
 Monitor connections             No route into the keep-out in the abstract (section 7)
 =============================== ==============================================================

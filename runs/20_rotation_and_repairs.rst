@@ -135,4 +135,31 @@ starts.
 5. Full Build
 =============
 
-Section to follow with the full top's figures.
+The top was built from synthesis in ``build/flow`` on the signed-off
+partition's views, with every change above: 25 minutes to the global
+route on 8 threads, and the detailed-route stage on 14. The table gives its
+figures by stage, with the stage's own parasitics.
+
+================================= ========== ========= ========= ======== ==========
+Stage                             Setup (ps) TNS (ps)  Hold (ps) Overflow Slew misses
+================================= ========== ========= ========= ======== ==========
+Tree (placement estimate)         -16.4      -23       +14.4     n/a      n/a
+Global route                      -103.0     -5,891    -49.8     302      1,853
+After the repairs on the routes   -75.9      -591      +2.5      281      587
+================================= ========== ========= ========= ======== ==========
+
+The tree stage clocked the rotation stage at 663.4 ps, with the output
+registers' mean at 659.3 ps (193 buffers in 38 chains), and its hold
+repair added 3,755 cells (t20b: 778). The repairs on the global routes took
+30.6 minutes, most of it in the hold repair (674 endpoints, 449 cells), and
+setup repair ended at -75.9 ps.
+
+At the global route the failing groups were the rotation stage (23
+endpoints, -102.9 ps), ``scan_out`` (-83.0 ps), the prediction port's
+registers ``u_merge/pred_data_n`` (115 endpoints, -74.8 ps), the fill
+unit's ring and FIFO read side (-63.2 ps) and the partitions' scan inputs
+(-50.2 ps). The rotation stage's worst path is no longer a matter of its
+clock alone. From bank 7's output register, clocked at 719.7 ps, a BUFx3
+drives 37.5 fF at a 170 ps slew, and the path ends in seven BUFx2 wire
+repeaters (185 ps) before ``rrow_data[102]``, whose early clock is 581.1
+ps: about 400 ps of the path's 886 ps is wire.
