@@ -163,3 +163,56 @@ clock alone. From bank 7's output register, clocked at 719.7 ps, a BUFx3
 drives 37.5 fF at a 170 ps slew, and the path ends in seven BUFx2 wire
 repeaters (185 ps) before ``rrow_data[102]``, whose early clock is 581.1
 ps: about 400 ps of the path's 886 ps is wire.
+
+The detailed router took 29 minutes on 14 threads and ended with no
+violations (31,044 after its first iteration, 6,609 after its second, at a
+peak of 31 GB). The ECO's swaps took the flow's worst setup slack from
+-62.9 ps to +3.0 ps with 665 swaps, and its hold check found 13 endpoints
+below 5 ps that the swaps had not lowered, the worst -17.3 ps at FF.
+
+6. Top Sign-off
+===============
+
+The top's whole ``signoff run`` on the ECO's database ended in SIGNOFF
+FAIL: 23 checks passed, and three failed only because their pending rows
+had nothing left to hold (routing, IR drop and LVS, which now pass). The
+rows were taken out and the run repeated (section 7). The table sets the
+figures against run 17's.
+
+============================= ==================== ====================
+Figure                        Run 17               Run 20
+============================= ==================== ====================
+Setup at SS                   -346.5 ps            +4.1 ps
+Setup at TT / FF              -75.0 ps / n/a       +156.0 / +211.9 ps
+Hold at SS                    -256.7 ps            +9.9 ps
+Hold at TT / FF               -171.9 / -163.0 ps   -3.9 / -17.3 ps
+Clock slew at TT              202.4 ps, 8 pins     65.6 ps, 5 pins
+Data slew at SS               3,704 pins over      563 pins over
+Static IR drop                3.17% (VDD)          1.71%
+Routing and LVS               one short on M6      clean
+DRC (241 sampled windows)     passes               passes
+Power, workload at TT         225.8 mW             220.3 mW
+Port skew of clk_core         44.6 ps              58.6 ps
+Clock-layer check (project)   9,864 shapes         152 shapes
+============================= ==================== ====================
+
+Setup is met at every corner. Hold misses on 7 endpoints at FF and 2 at
+TT, all scan hops such as ``u_gather/row_data_n[125]`` to
+``u_fill/fw_data[14]/SI``; the repair on the global routes had held them to
+15 ps by the global route's parasitics. The slew misses are led by the
+partitions' scan inputs (``u_filter3/scan_in[0]``, 372.8 ps) and the
+prediction port's outputs (``pred_data[69]``, 328.2 ps). The clock-slew
+misses sit on the bank write-data registers (``u_gather/bank_wdata[36]``,
+65.6 ps at TT).
+
+The floorplan check's ``pin_access`` item fails on the routed top: 42 pins
+of the east edge, ``pred_data`` among them, run on M4 over bank
+``u_bank7``, which stands at the band's east end since run 19's bank
+arrangement. The clock-layer check finds 152 shapes of 80 trunk nets
+outside M6-M7, the clock ports' own pins on M4 and pin-access stacks of the
+trunk buffers on M3 to M5.
+
+.. image:: img/meerkat_wrf_routed_run20.png
+
+.. image:: img/meerkat_wrf_congestion_run20.png
+

@@ -48,6 +48,8 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 19    meerkat_wrf clock tree   -66.6     -858      +10.6     200      n/a     n/a        ``19_bank_arrangement.rst``
 19    meerkat_wrf global route -118.8    -9,151    -12.7     200      n/a     n/a        ``19_bank_arrangement.rst``
 20    meerkat_wrf global route -68.5     -3,510    -27.6     258      n/a     n/a        ``20_rotation_and_repairs.rst``
+20    meerkat_wrf clock tree   -16.4     -23       +14.4     302      n/a     n/a        ``20_rotation_and_repairs.rst``
+20    meerkat_wrf routed       +4.1      0         -17.3     281      0       90,065     ``20_rotation_and_repairs.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -81,8 +83,13 @@ first outline, the top after its tree in run 12 and the
 routed partition of run 13 at the frozen outline.
 
 Run 20's partition row comes from its whole sign-off run (SIGNOFF PASS;
-setup at SS, hold at the worst corner). Run 20's top row is trial t20b at
-the global route, on t19h's placement with run 18's partition views.
+setup at SS, hold at the worst corner). Run 20's first top row is trial
+t20b at the global route, on t19h's placement with run 18's partition
+views. The other two are the full top built from synthesis: the tree
+stage's own report with the overflow of its global route, and the routed
+database's whole sign-off run (setup at SS, hold at FF, the routing check's
+violations) with the overflow of the global route that the repairs before
+detailed routing left.
 
 Run 19's partition row comes from the whole sign-off run of its second
 build (setup at SS, hold at FF), which failed on slew alone (8 pins up to

@@ -31,42 +31,44 @@ database is at 52.9% (the floorplan check passes). The project's own
 clock-layer rule still misses on 85 shapes of 54 trunk nets, short pieces
 on M4 beside the pins.
 
-**The top is not signed off.** Its last whole `signoff run` is run 17's
-(`runs/17_make_signoff.rst`), which ended in SIGNOFF OPEN with 23 checks
-passing. The misses there were setup -346.5 ps and hold -256.7 ps at SS,
-clock slew, 3,704 data slew pins, VDD drop 3.17% and one short. Runs 18
-and 19 worked on their causes, and no top has yet been signed off with the
-fixes:
+**The top is not signed off.** Run 20 built it from synthesis on the
+signed-off partition's views and routed it with no violations. Its whole
+`signoff run` (`runs/20_rotation_and_repairs.rst`, section 6) passes
+setup at every corner (+4.1 ps at SS), routing, LVS, DRC on its sampled
+windows and static IR drop (1.71%, against 3.17% in run 17). It misses:
+
+- hold by -17.3 ps at FF and -3.9 ps at TT on 7 scan hops between units
+  (`u_gather/row_data_n[125]` to `u_fill/fw_data[14]/SI`);
+- clock slew, 65.6 ps at TT on 5 register clock pins (limit 60 ps);
+- data slew on 563 pins at SS, led by the partitions' scan inputs and the
+  prediction port's outputs (up to 372.8 ps);
+- the project's floorplan check, 42 east pins on M4 over bank 7, and its
+  clock-layer rule, 152 shapes of 80 trunk nets outside M6-M7 (run 17:
+  9,864).
+
+What changed since run 17:
 
 - The top's clock distribution is redesigned (plan, section 9): a trunk
   and partition branch of BUFx24 from the ports on M6-M7, a tree for the
   port nets alone, gates that drive their registers directly, and no
   buffers on clock nets from repairs after the tree. Each bank's output
-  gates hang on the bank's own buffer (run 19).
+  gates hang on the bank's own buffer (run 19), and the rotation stage
+  and its header register are clocked with the banks' output registers
+  (run 20, plan section 9.2).
 - The banks stand three west of the gather and five east of it, the two
   beside it facing it (plan, section 8.2). Global routing then overflowed
-  by 200 tracks instead of about 1,200, and its timing read setup -118.8
-  ps and hold -12.7 ps at SS (trial t19h on run 18's partition views;
-  -292.1 and -61.5 ps on run 18's floorplan). The worst setup path runs
-  from a bank's output register to the rotation stage, whose clocks part
-  at the trunk and differ by 190 ps.
+  by about 200 to 300 tracks instead of about 1,200.
+- The detailed-route stage opens with slew, setup and hold repairs on the
+  global routes (run 20), where the top had had no repair after global
+  routing since run 16.
 - The top grid's drop is fixed at its cause, a row rail that the M5 straps
-  missed beside the banks: the sign-off's own ir check on run 17's database
-  with the new grid reads 1.64% on VDD and 1.74% on VSS (`runs/17_top_ir_drop.rst`).
-- The AXI4 pins stay clear of the top's M7 straps, east and west pins stay
-  on the band, and the floorplan check's `pin_access` item fails on run
-  17's short and passes on the new pin placement.
-- A top built from synthesis on the rebuilt partition's views was started
-  at the end of run 19 (`make -f flow/flow.mk meerkat_wrf-stages
-  meerkat_wrf-handoff` in `build/flow`) and had not reached routing when
-  the run was recorded.
+  missed beside the banks (`runs/17_top_ir_drop.rst`).
 
 The function figures were measured on the frozen RTL (CI on commit
-`a7c88f9`, and the bench again in runs 13 and 15), the partition's figures
-on the whole `signoff run` of run 19's second build and the top's on its
-whole `signoff run` of run 17, with run 19's global-route figures where
-named. Slack is at SS (setup) and at
-the corner named (hold), with every derate and the setup uncertainty.
+`a7c88f9`, and the bench again in runs 13 and 15), and both levels'
+physical figures on their whole `signoff run` of run 20, with earlier runs
+where named. Slack is at SS (setup) and at the corner named (hold), with
+every derate and the setup uncertainty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -78,21 +80,21 @@ the corner named (hold), with every derate and the setup uncertainty.
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
 | Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
 | Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +17.1 ps routed at SS, hold +9.6 ps (run 20) | runs 04 and 20 (`signoff run`) |
-| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); -118.8 ps at the global route, hold -12.7 ps at SS (run 19, trial t19h); routed -346.5 ps at SS, hold -256.7 ps at SS and -163.0 ps at FF (run 17, missed) | runs 15, 17 (`signoff run`) and 19 |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +4.1 ps routed at SS (run 20, met) | runs 15 and 20 (`signoff run`) |
 | Partition utilization | 53% on the final database | 52.9% | run 20 |
-| Floorplan and scan check | every item passes | passes on both placed levels and on the routed partition | runs 12, 15, 17 and 19 |
+| Floorplan and scan check | every item passes | partition routed passes (run 20); top routed fails `pin_access`, 42 east pins on M4 over bank 7 (run 20, missed) | runs 12, 15, 17 and 20 |
 | Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 17 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, the ten listed 0.1 to 2.8 um (run 20, missed); top: 9,864 shapes of 1,667 nets outside M6-M7 (run 17, missed); the top's trunk nets are held to M6-M7 in routing (runs 18 and 19, not yet routed to the check) | `make check-clock-layers` |
-| Top global routing | no overflow | 200 tracks over with the bank arrangement of run 19 (trial t19h, missed; 1,207 on run 18's floorplan); run 17's detailed routing ended at 2 violations, one short on M6 (missed) | runs 17 and 19 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, the ten listed 0.1 to 2.8 um (run 20, missed); top: 152 shapes of 80 nets, the clock ports' pins on M4 and trunk buffers' pin-access stacks (run 20, missed; run 17: 9,864) | `make check-clock-layers` |
+| Top global routing | no overflow | 281 tracks over after the repairs before detailed routing (run 20, missed); detailed routing ended with no violations | run 20 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, run 20); top missed (-346.5 ps setup at SS, -256.7 ps hold at SS, run 17) | `signoff run` |
-| Data slew at every corner, routed | 90 ps | partition met (run 20); top 3,704 pins over (run 17, missed) | `signoff run` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts (run 20); top 3.17% VDD (missed), 1.90% VSS (run 17); 1.64% and 1.74% with the new grid on run 17's database | `signoff run` |
-| SLVT share | at most 32% of cells | 20.7% partition routed, 13.5% top routed (run 17) | `make check-slvt` |
-| DRC and LVS | clean | partition: both pass (run 20); top: DRC passes on its 241 sampled windows, LVS finds one short, VDD to `axi_rdata[21]` (missed, run 17) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 27.86 mW (run 20); top 225.77 mW with each partition at 28.36 mW (run 17) | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, run 20); top setup met (+4.1 ps at SS), hold missed (-17.3 ps at FF, -3.9 ps at TT, 7 endpoints; run 20) | `signoff run` |
+| Data slew at every corner, routed | 90 ps | partition met (run 20); top 563 pins over at SS, up to 372.8 ps (run 20, missed) | `signoff run` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts; top 1.71% (run 20) | `signoff run` |
+| SLVT share | at most 32% of cells | 20.8% partition routed, 10.5% top routed (run 20) | `make check-slvt` |
+| DRC and LVS | clean | both pass on both levels, the top's DRC on its 241 sampled windows (run 20) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 27.86 mW; top 220.31 mW (run 20) | `signoff run` |
 
 ## Layout of the repository
 
