@@ -33,18 +33,20 @@ on M4 beside the pins.
 
 **The top is not signed off.** Run 20 built it from synthesis on the
 signed-off partition's views and routed it with no violations. Its whole
-`signoff run` (`runs/20_rotation_and_repairs.rst`, section 6) passes
-setup at every corner (+4.1 ps at SS), routing, LVS, DRC on its sampled
-windows and static IR drop (1.71%, against 3.17% in run 17). It misses:
+`signoff run` (`runs/20_rotation_and_repairs.rst`, section 6) ended in
+SIGNOFF OPEN with 26 checks passing: setup at every corner (+4.1 ps at
+SS), routing, LVS, DRC on its sampled windows and static IR drop (1.71%,
+against 3.17% in run 17) among them. It misses:
 
 - hold by -17.3 ps at FF and -3.9 ps at TT on 7 scan hops between units
   (`u_gather/row_data_n[125]` to `u_fill/fw_data[14]/SI`);
 - clock slew, 65.6 ps at TT on 5 register clock pins (limit 60 ps);
 - data slew on 563 pins at SS, led by the partitions' scan inputs and the
   prediction port's outputs (up to 372.8 ps);
-- the project's floorplan check, 42 east pins on M4 over bank 7, and its
+- the project's floorplan check, 42 east pins on M4 over bank 7, its
   clock-layer rule, 152 shapes of 80 trunk nets outside M6-M7 (run 17:
-  9,864).
+  9,864), and its flat timing, which reads setup -114.2 ps at SS on a
+  partition's scan input behind one of the slew misses.
 
 What changed since run 17:
 
