@@ -44,11 +44,11 @@ iterations and left out of the flow.
 The cause of the miss lies earlier. The global route's repair meets its
 15% margin on placement estimates for the nets that it buffers, and the
 incremental route then detours some of them: on run 19's global-route
-database 70 pins were over their limit with the global routes' own
+database 64 pins were over their limit with the global routes' own
 parasitics, the row buffer's scan-enable pins at 102.4 ps. The partition's
 post-route hook (``flow/wrf_filter/grt_post.tcl``) now runs
 ``repair_design`` once more on the global routes, before the clock guides
-are lifted::
+are lifted. On run 20's global route it read::
 
     grt_post: 70 pins over their slew limit after the stage's repair
     [INFO RSZ-0038] Inserted 7 buffers in 23 nets.
