@@ -16,7 +16,8 @@ trials t20a to t20f ran the tree and global-route stages in ``build/exp``
 on trial t19h's placement and run 18's partition views, and the top was
 then rebuilt from synthesis in ``build/flow`` on the new partition's views
 (section 5). Trial t20g repeated the repairs before detailed routing on
-that build's global route (section 7). Every run used 4 to 8 threads beside the others.
+that build's global route (section 7). Every run used 4 to 14 threads
+beside the others.
 
 2. Partition Slew
 =================
