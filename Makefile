@@ -132,6 +132,30 @@ signoff:
 	-$(MAKE) -k checks > $(SIGNOFF_OUT)/checks.log 2>&1
 	$(MAKE) signoff-summary
 
+# ----------------------------------------------------------------------------
+# Closure record
+# ----------------------------------------------------------------------------
+# doc/closure.rst from both levels' sign-off reports in build/signoff, the
+# pending reasons and the project's clock-layer, SLVT and latency checks on
+# the routed levels, whose outputs are kept in build/closure. A failing
+# check is a figure of the record, so its status does not stop the record;
+# an output that scripts/closure_record.py can't read stops it.
+# CLOSURE_RUN names the run, as in "run 21".
+CLOSURE_DIR := build/closure
+.PHONY: closure-record
+closure-record:
+	test -n "$(CLOSURE_RUN)" || { echo "closure-record: CLOSURE_RUN names the run" >&2; exit 1; }
+	mkdir -p $(CLOSURE_DIR)
+	-$(MAKE) -s check-clock-layers CHECK_LEVELS=wrf_filter > $(CLOSURE_DIR)/clock_layers_wrf_filter.txt 2>&1
+	-$(MAKE) -s check-clock-layers CHECK_LEVELS=meerkat_wrf > $(CLOSURE_DIR)/clock_layers_meerkat_wrf.txt 2>&1
+	-$(MAKE) -s check-slvt > $(CLOSURE_DIR)/slvt.txt 2>&1
+	-$(MAKE) -s check-latency > $(CLOSURE_DIR)/latency.txt 2>&1
+	python3 scripts/closure_record.py --run "$(CLOSURE_RUN)" \
+	    $(if $(CLOSURE_COMMIT),--commit $(CLOSURE_COMMIT)) \
+	    --clock-layers wrf_filter=$(CLOSURE_DIR)/clock_layers_wrf_filter.txt \
+	    --clock-layers meerkat_wrf=$(CLOSURE_DIR)/clock_layers_meerkat_wrf.txt \
+	    --slvt $(CLOSURE_DIR)/slvt.txt --latency $(CLOSURE_DIR)/latency.txt --out doc/closure.rst
+
 signoff-summary:
 	grep -h "^PASS\|^FAIL\|^OPEN\|^SIGNOFF" $(SIGNOFF_OUT)/wrf_filter.log $(SIGNOFF_OUT)/meerkat_wrf.log
 	grep -h "^PASS\|^FAIL" $(SIGNOFF_OUT)/checks.log
