@@ -4,20 +4,31 @@
 
 # flow.mk runs this stage after the first extraction of the routed database
 # (5_3_route_pre_eco.odb, 5_4_eco.spef) and before the threshold-voltage swaps
-# of eco.tcl. Where the level's WRF_ECO_REPAIR names "hold", "setup" or both,
-# repair_timing works on those checks with the extracted parasitics at both
-# corners, the new and changed cells are legalised, the wires of every net
-# that touches them are taken off, and global and detailed routing route
-# those nets again. The result is 5_3_route_repaired.odb, which the swaps
-# start from after an extraction of their own. Where WRF_ECO_REPAIR is empty
-# the stage writes nothing.
+# of eco.tcl. Where the level's WRF_ECO_REPAIR names "slew", repair_design
+# buffers the nets whose slew or capacitance is over the limit less
+# WRF_ECO_REPAIR_SLEW_MARGIN (%); where it names "setup" or "hold",
+# repair_timing works on those checks, with the kit's delay cells
+# (WRF_HOLD_CELLS) freed for the hold repair alone and a margin of
+# WRF_ECO_REPAIR_HOLD_MARGIN ps. All of them read the extracted parasitics
+# at both corners. The new and changed cells are legalised, the wires of
+# every net that touches them are taken off, and global and detailed routing
+# route those nets again.
+#
+# Detailed routing over a finished route in a new session spends about a
+# first route's time on its first iteration (65 against 78 CPU minutes on
+# the partition in run 20) and leaves about a tenth of its markers (1,318
+# against 13,327), so this stage costs about one detailed route.
+#
+# The result is 5_3_route_repaired.odb, which the swaps start from after an
+# extraction of their own. Where WRF_ECO_REPAIR is empty the stage writes
+# nothing.
 if {![info exists ::env(WRF_ECO_REPAIR)] || [string trim $::env(WRF_ECO_REPAIR)] eq ""} {
     puts "eco_repair: WRF_ECO_REPAIR is empty, nothing repaired"
     exit
 }
 foreach kind $::env(WRF_ECO_REPAIR) {
-    if {$kind ni {hold setup}} {
-        error "eco_repair.tcl: WRF_ECO_REPAIR names $kind, not hold or setup"
+    if {$kind ni {slew hold setup}} {
+        error "eco_repair.tcl: WRF_ECO_REPAIR names $kind, not slew, hold or setup"
     }
 }
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -25,6 +36,7 @@ load_design 5_3_route_pre_eco.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(WRF_SDC_FILE)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
@@ -42,11 +54,24 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental -allow_congestion
 
+if {"slew" in $::env(WRF_ECO_REPAIR)} {
+    set margin $::env(WRF_ECO_REPAIR_SLEW_MARGIN)
+    puts "eco_repair: [sta::max_slew_violation_count] pins over their slew limit before the slew repair"
+    repair_design -slew_margin $margin -cap_margin $margin
+    puts "eco_repair: [sta::max_slew_violation_count] pins over their slew limit after it"
+}
 if {"setup" in $::env(WRF_ECO_REPAIR)} {
     repair_timing_helper -setup
 }
 if {"hold" in $::env(WRF_ECO_REPAIR)} {
-    repair_timing_helper -hold -max_passes 1000000
+    set hold_cells [get_lib_cells $::env(WRF_HOLD_CELLS)]
+    if {![llength $hold_cells]} {
+        error "eco_repair.tcl: WRF_HOLD_CELLS ($::env(WRF_HOLD_CELLS)) matches no lib cell"
+    }
+    unset_dont_use $hold_cells
+    repair_timing -hold -setup_margin 0 -hold_margin $::env(WRF_ECO_REPAIR_HOLD_MARGIN) \
+        -max_passes 1000000 -verbose
+    set_dont_use $hold_cells
 }
 detailed_placement
 check_placement -verbose
@@ -78,6 +103,22 @@ puts "eco_repair: $changed instances new, moved or resized; wires of $destroyed 
 
 global_route -end_incremental -allow_congestion
 set_propagated_clock [all_clocks]
+
+# Every other signal net loses its wires too, keeping its guides. With only
+# the touched nets taken off, the top's detailed route stopped two minutes
+# in with DRT-1231 on a register's data pin that the repair had not touched
+# (trial t21a), and a route over the kept wires costs about as much as one
+# from the guides.
+set others 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr others
+    }
+}
+puts "eco_repair: wires of $others further nets taken off, guides kept"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_repair_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }

@@ -90,7 +90,13 @@ if {[llength $banks] != 8} {
 set bank_width  [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
 
-set east_gap     4.0
+# The east gap keeps bank 7 more than 5 um from the die's edge, so that the
+# prediction port's M4 pins, which take the band's stretch of the east edge,
+# reach their nets in the gap rather than over the bank, and so that the
+# gap holds their buffers. With 4 um, 42 of them stood over the bank and
+# the longest of their nets ran 161 um from its last buffer to the pin, at
+# 328 ps of slew (run 20).
+set east_gap     10.0
 set pin_channel  8.0
 set gather_width 30.0
 set bank_y       [expr {floor((($band_y0 + $band_y1 - $bank_height) / 2.0) / 0.048) * 0.048}]
