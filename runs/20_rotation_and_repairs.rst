@@ -43,6 +43,18 @@ come from routing again over the router's own finished wiring in a new
 session, not from the repair. The ECO's repair was stopped after two
 iterations and left out of the flow.
 
+Correction (run 21): the conclusion that detailed routing over a finished
+route does not converge was drawn too early. A first route of the partition
+leaves 13,327 markers after its first iteration, and the later iterations
+of a first route clear that many; the 1,318 markers above are a tenth of
+it, and the run was stopped after two iterations, so they show only that a
+route over kept wires starts where a first route is after one iteration,
+not that it fails. The sign-off command's closing notes (``signoff help
+closing``) report an ECO's detailed route that stopped with DRT-1231 on
+untouched nets and routed clean once those nets' wires, or every wire with
+the guides kept, were taken off.
+The repair stage was taken up again in run 21 (``flow/eco_repair.tcl``).
+
 The cause of the miss lies earlier. The global route's repair meets its
 15% margin on placement estimates for the nets that it buffers, and the
 incremental route then detours some of them: on run 19's global-route
