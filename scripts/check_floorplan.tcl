@@ -209,7 +209,14 @@ proc pin_rule {level name} {
         pred_*      { return {east {}} }
         axi_*       { return {north M7} }
         clk_fabric  { return {north M7} }
-        default     { return {west {}} }
+        default     {
+            # Scan ports of the chains through the eastern partitions
+            if {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> dir bit]
+                && (($bit >= 6 && $bit <= 11) || ($bit >= 18 && $bit <= 23))} {
+                return {east {}}
+            }
+            return {west {}}
+        }
     }
 }
 

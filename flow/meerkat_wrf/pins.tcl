@@ -62,7 +62,18 @@ foreach bterm [$block getBTerms] {
         clk_fabric  { lappend north $name }
         pred_*      { lappend east $name }
         clk_core    { }
-        default     { lappend west $name }
+        default     {
+            # The scan ports of chains 6 to 11 and 18 to 23 run through the
+            # eastern partitions u_filter1 and u_filter3: they take the east
+            # edge, so that no scan hop crosses the band (run 21: scan_out[20]
+            # missed setup by 48 ps across it).
+            if {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> dir bit]
+                && (($bit >= 6 && $bit <= 11) || ($bit >= 18 && $bit <= 23))} {
+                lappend east $name
+            } else {
+                lappend west $name
+            }
+        }
     }
 }
 set_io_pin_constraint -pin_names $north -region top:$north_x0-$north_x1
