@@ -460,7 +460,11 @@ along 48 um of the north edge, centered on the gap between ``u_filter0``
 and ``u_filter1`` (review finding R4), on tracks at least 0.3 um from the
 top's M7 straps, so that a pin over a partition runs down M7 to the band.
 The ``pred_`` pins are on the east edge, the ``desc_``, ``lite_`` and test
-pins on the west edge, each within the band's stretch of its edge.
+pins on the west edge, each within the band's stretch of its edge. After
+release 1.0 the scan ports of chains 6 to 11 and 18 to 23, which run
+through the eastern partitions ``u_filter1`` and ``u_filter3``, move to the
+east edge, so that no scan path crosses the band (run 21: ``scan_out[20]``
+missed its output budget by 26.0 ps across it).
 
 The top grid reaches each bank's M4 supply pins with M5 straps stacked to M9
 (R10). Over the partitions the M8 and M9 straps are at most 20 um apart
