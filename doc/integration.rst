@@ -20,10 +20,11 @@ The hand-off set of each level is built by ``make release`` (or
 ``make LEVEL-release``) from the level's routed database into
 ``build/release/LEVEL/``. Its ``MANIFEST`` lists every file with its size,
 SHA-256, the flow stage or database that it came from and the commit that
-made it. The figures below come from the top's database of run 17, the
-partition's of run 20, and from the release built from them, as each says.
+made it. The figures below come from run 21, the build of release 1.0
+(commit 1692c6a), and from the hand-off set that ``make release`` built
+from its databases, except where a section names an earlier run.
 
-The partition is signed off (run 20). The top is not, and section 10 lists
+The partition is signed off (run 21). The top is not, and section 10 lists
 what is open. Every figure that rests on the SRAM views is an estimate, because
 those views are typical-only.
 
@@ -83,7 +84,10 @@ inputs, each of which must fail.
 3.1 Pin edges
 -------------
 
-The top's pins are placed as follows (run 17).
+The top's pins are placed as follows. The edges and layers are those of
+run 21's database, on which the floorplan check's ``pins`` and
+``pin_access`` items pass; the extents and counts were read on run 17's,
+and run 21 widened the east gap beside bank 7 from 4 to 10 um.
 
 ======= ================ ====== ===== ===============================================
 Edge    Extent (um)      Layer  Pins  Ports
@@ -246,17 +250,16 @@ The scan ports keep their arcs in the functional mode, where ``scan_en`` is
 
 The models give the following insertion delays from each clock port to
 the registers and memories of the level, for a rising edge (release of run
-17's databases). The greatest delay of the top's ``clk_core`` is that of the
-gather's gated bank-output branch, which holds the top's setup and hold
-misses (section 10).
+21's databases). The greatest delay of the top's ``clk_core`` is that of the
+gather's gated bank-output branch.
 
 ============== ========== ==================== ==================== ====================
 Level          Clock      SS (ps)              FF (ps)              TT (ps)
 ============== ========== ==================== ==================== ====================
-wrf_filter     clk_core   210.1 to 355.4       127.6 to 210.9       157.7 to 254.1
-meerkat_wrf    clk_core   344.7 to 1156.3      209.1 to 764.7       258.0 to 886.3
-meerkat_wrf    clk_lite   582.5 to 683.0       351.8 to 408.8       434.9 to 491.7
-meerkat_wrf    clk_fabric 176.8 to 234.3       109.5 to 149.3       134.1 to 173.4
+wrf_filter     clk_core   207.4 to 360.5       125.5 to 223.4       155.2 to 265.9
+meerkat_wrf    clk_core   413.0 to 760.4       264.8 to 537.6       319.9 to 607.9
+meerkat_wrf    clk_lite   473.7 to 558.2       286.7 to 334.3       354.1 to 402.0
+meerkat_wrf    clk_fabric 153.6 to 260.4       99.4 to 158.3        119.4 to 189.4
 ============== ========== ==================== ==================== ====================
 
 The models give only the greatest clock-to-output of each output. For a
@@ -274,8 +277,8 @@ sign-off's listing. The check fails when a difference exceeds 1 ps. The
 report also gives the difference without the external load, where a
 clock-to-output table, a lumped load, strays from the routed net. Without
 the load the tables read up to 4.5 ps above the routed nets in the
-partition (release of run 20's database) and up to 33.4 ps in the top
-(run 17's), both on ``scan_out`` at FF. A model is therefore exact at 10 fF and
+partition and up to 24.6 ps in the top, both on ``scan_out`` at FF (release
+of run 21's databases, where every group agreed within the tolerance). A model is therefore exact at 10 fF and
 pessimistic for a smaller load.
 
 6. Scan and Test Mode
@@ -330,20 +333,22 @@ top. A partition's drop is analysed with its sources at the top's 570 M6
 to M7 via contacts of each net over it (``signoff/wrf_filter.contacts.toml``),
 not over its whole M6 pins. The analysis counts 5 mW for each
 ``fakeram7_64x256`` and 8 mW for each ``fakeram_256x128``. The results of
-run 20 (partition) and run 17 (top) are listed below.
+run 21's sign-off runs are listed below.
 
 ================ ================ ============== ==============================
 Level            Power, TT        Drop           Limit
 ================ ================ ============== ==============================
-wrf_filter       27.86 mW         0.90%          1.0%
-meerkat_wrf      225.77 mW        3.17% (VDD),   2.0% (missed on VDD)
-                 (each partition  1.90% (VSS)
-                 at 28.36 mW)
+wrf_filter       27.86 mW         0.87% (VDD),   1.0% (met)
+                                  0.90% (VSS)
+meerkat_wrf      220.3 mW         1.79% (VDD),   2.0% (met)
+                 (each partition  1.77% (VSS)
+                 at 27.86 mW)
 ================ ================ ============== ==============================
 
-On run 17's routed top rebuilt with the current grid, the sign-off's own
-drop analysis read 1.64% on VDD and 1.74% on VSS, both at the partitions'
-feed points. The partition rebuilt in run 18 drew 28.07 mW and read 0.88%.
+The top's worst drop on both rails lies at bank 6's clock buffer, near the
+band's east end (run 21). Run 17's top read 3.17% on VDD, before the grid
+was mended at its cause (a row rail that the M5 straps missed beside the
+banks).
 
 9. Derates
 ==========
@@ -366,28 +371,38 @@ for power. To use the models, set ``wrf_corner`` and source
 10. Open Items
 ==============
 
-The partition passed its whole sign-off in run 20 (SIGNOFF PASS, setup
-+17.1 ps at SS, hold +9.6 ps), and its hand-off set was built from that
+The partition passed its whole sign-off in run 21 (SIGNOFF PASS, setup
++17.1 ps at SS, hold +9.6 ps at FF, and SIGNOFF PASS under
+``signoff run --release``), and its hand-off set was built from that
 database with every view check passing. The project's own clock-layer rule
-still misses on it. The top has not been signed off since run 17, whose
-whole sign-off ended in SIGNOFF OPEN with the items below in
-``signoff/pending``. Runs 18 to 20 worked on their causes. The top's
-models, budgets and abstract are those of run 17's database and will change
-with its fixes.
+still misses on it. The top is not signed off: its sign-off on run 21's
+database is open on the items below, which stand in ``signoff/pending``.
+Its hand-off set was built from that database with every view check
+passing, so its models, budgets and abstract describe the block as it is,
+misses included.
 
 =============================== ==============================================================
-Item                            Figure
+Item                            Figure (run 21)
 =============================== ==============================================================
-Top setup and hold              Run 17: setup -346.5 ps at SS, hold -256.7 ps at SS and -163.0
-                                ps at FF, in the gather's bank-output registers. Run 20 at the
-                                global route, after its repairs: setup -75.9 ps, hold +2.5 ps
-Top clock slew                  Run 17: 202.4 ps at TT on 8 clock pins (limit 60 ps)
-Top slew                        Run 17: 3,704 pins over 90 ps at SS; run 20: 587 at the global
-                                route after its repairs
-Top static drop                 Run 17: 3.17% on VDD (limit 2.0%); 1.64% with the new grid
-Top routing and LVS             Run 17: one short on M6 between ``axi_rdata[21]`` and VDD over
-                                ``u_filter1``; run 20: 281 tracks of global-route overflow
-Clock layers                    Partition: 85 shapes of 54 nets on M4 (run 20); top: 9,864
-                                shapes of 1,667 nets outside M6-M7 (run 17)
+Top output budget               ``scan_out[20]`` -26.0 ps at SS in the functional mode (2 of 252
+                                outputs), a scan path from ``u_filter3`` across the band to the
+                                west edge; register setup is met (+5.7 ps at SS)
+Top hold                        -18.4 ps at FF on 50 endpoints (``u_gather/edge_hot[16]``)
+Top clock slew and port skew    77.9 ps at TT on 6 register clock pins (limit 60 ps); port
+                                skew of ``clk_core`` 54.2 ps at SS (limit 45.45 ps) on 9
+                                prediction-port registers
+Top data slew                   609 pins over 90 ps at SS, up to 359 ps
+Top global routing              353 tracks of overflow before detailed routing, which ended
+                                clean
+Clock layers                    Partition: 85 shapes of 54 nets on M4; top: 177 shapes of 84
+                                nets outside M6-M7
+Flat timing                     Setup -53.8 ps at SS from ``scan_in[8]`` across the band into
+                                ``u_filter1``, where the sign-off, timing the partition by its
+                                view, passes
 Monitor connections             No route into the keep-out in the abstract (section 7)
 =============================== ==============================================================
+
+The output-budget and flat-timing items lie on scan paths timed at the
+functional clock. ``scan_out`` carries no functional data, so they bind a
+chip that samples ``scan_out`` or drives ``scan_in`` at that clock; in the
+shift mode (200 MHz) both pass.

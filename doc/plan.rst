@@ -498,10 +498,10 @@ Branch         BUFx24 every 100 um from the port's     M6, M7     as trunk
                buffer to the eastern partitions' pins
 Tree           H-tree of BUFx12 from the trunk's last  M6, M7     30 to 40
                net, one for registers, one for gates              ps a level
-Leaf           BUFx12 driving at most 20 registers     M2 to M7   40 to 90 ps
-               within 30 um, or 8 gates within 25 um
+Leaf           BUFx12 driving at most 20 registers     M2 to M7   40 to 90
+               within 30 um, or 8 gates within 25 um              ps
 Gate           ICGx2 to ICGx5 among at most 16         M2 to M7   60 to 100
-               registers within 30 um, no macro between           ps
+               registers in 30 um, no macro between               ps
 ============== ======================================= ========== ==========
 
 A net above the final buffer level, one that drives a buffer and no

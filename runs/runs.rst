@@ -28,6 +28,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 18    wrf_filter  routed       +16.6     0         +6.9      0        0       8,705      ``18_top_clock_distribution.rst``
 19    wrf_filter  routed       +14.9     0         +8.3      0        0       8,660      ``19_bank_arrangement.rst``
 20    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``20_rotation_and_repairs.rst``
+21    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``21_release.rst``
 05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
 09    meerkat_wrf placement    -29       -163      (8.0)     n/a      n/a     94,803     ``09_top_placement.rst``
 10    meerkat_wrf placement    -18.6     -80       (9.0)     n/a      n/a     94,803     ``10_top_clock_tree.rst``
@@ -50,6 +51,10 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 20    meerkat_wrf global route -68.5     -3,510    -27.6     258      n/a     n/a        ``20_rotation_and_repairs.rst``
 20    meerkat_wrf clock tree   -16.4     -23       +14.4     302      n/a     n/a        ``20_rotation_and_repairs.rst``
 20    meerkat_wrf routed       +4.1      0         -17.3     281      0       90,065     ``20_rotation_and_repairs.rst``
+21    meerkat_wrf clock tree   -26.6     -39       +12.2     n/a      n/a     n/a        ``21_release.rst``
+21    meerkat_wrf global route -156.0    -3,546    -40.6     332      n/a     n/a        ``21_release.rst``
+21    meerkat_wrf routed       -26.0     -29       -18.4     353      0       90,051     ``21_release.rst``
+t22a  meerkat_wrf global route -125.1    -8,958    -68.8     367      n/a     n/a        ``21_release.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -113,6 +118,15 @@ whole sign-off run on the ECO's database: setup and its TNS at SS, hold at
 SS (-256.7 ps; -163.0 ps at FF), the DRC column the routing check's one
 short (the deck's sampled windows found none). Its clock tree row is the
 tree stage's own report, as for run 16.
+
+Run 21 is the release build of 1.0: one ``make signoff`` from a clean clone
+of commit 1692c6a with both levels rebuilt from synthesis on 12 threads.
+Its routed rows come from the whole sign-off runs: the top's WNS is the
+output budget of ``scan_out[20]`` at SS (registers +5.7 ps), its TNS the
+sum over the two missing outputs, its hold that at FF, and its overflow
+that of the global route after its repairs. Trial t22a rebuilt the top from
+the floorplan to the global route on run 21's synthesis with the eastern
+partitions' scan ports on the east edge.
 
 .. image:: img/wrf_filter_placed.png
 
