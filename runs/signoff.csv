@@ -9,7 +9,7 @@ meerkat_wrf,exceptions,10
 meerkat_wrf,hold_slack_ns,-0.018404
 meerkat_wrf,max_delays_ns,5.909
 meerkat_wrf,period_ns,0.909
-meerkat_wrf,power_mw,108.837
+meerkat_wrf,power_mw,220.276
 meerkat_wrf,setup_slack_ns,-0.02597
 meerkat_wrf,synth_cells,46564
 meerkat_wrf,timed_endpoints,62697

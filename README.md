@@ -10,7 +10,7 @@ order. It is built on ASAP7 at 1.1 GHz under an automotive grade with a
 15-year powered-on mission profile, from Verilog RTL through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Top level routed, run 17 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run17.png)
+![Top level routed, run 21, release 1.0 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run21.png)
 
 ## Status
 
@@ -21,32 +21,44 @@ measured areas; from run 15 the top's band is 103.68 um, which makes the die
 mutants and its coverage on both levels, and the second plan review's five
 cases are in the review table with their tests.
 
-Closure is under way. **The partition is signed off**: its whole `signoff
-run` on run 20's build ended in SIGNOFF PASS wrf_filter (28 checks), with
-setup +17.1 ps at SS, hold +9.6 ps, IR drop and DRC and LVS passing
-(`runs/20_rotation_and_repairs.rst`). Run 20 routed it again from its
-global route with a second slew repair on the global routes themselves,
-which cleared run 19's eight scan-enable pins at 92.1 ps. Its final
-database is at 52.9% (the floorplan check passes). The project's own
-clock-layer rule still misses on 85 shapes of 54 trunk nets, short pieces
-on M4 beside the pins.
+**Release 1.0** (`doc/release_1.0.rst`) was built by run 21
+(`runs/21_release.rst`) from a clean clone of commit `1692c6a`: one `make
+signoff` with both levels rebuilt from synthesis, `signoff run --release`
+on each level, and `make release`, which wrote the hand-off set of each
+level (`doc/integration.rst`). Its closure record is `doc/closure.rst`.
 
-**The top is not signed off.** Run 20 built it from synthesis on the
-signed-off partition's views and routed it with no violations. Its whole
-`signoff run` (`runs/20_rotation_and_repairs.rst`, section 6) ended in
-SIGNOFF OPEN with 26 checks passing: setup at every corner (+4.1 ps at
-SS), routing, LVS, DRC on its sampled windows and static IR drop (1.71%,
-against 3.17% in run 17) among them. It misses:
+**The partition is signed off**: its whole `signoff run` on run 21's build
+ended in SIGNOFF PASS wrf_filter (29 checks), with setup +17.1 ps at SS,
+hold +9.6 ps at FF, IR drop 0.90%, DRC and LVS passing, at 52.9%
+utilization (the floorplan check passes), and `signoff run --release` on it
+also ended in SIGNOFF PASS. The project's own
+clock-layer rule still misses on it: 85 shapes of 54 trunk nets, short
+pieces on M4 beside the pins.
 
-- hold by -17.3 ps at FF and -3.9 ps at TT on 7 scan hops between units
-  (`u_gather/row_data_n[125]` to `u_fill/fw_data[14]/SI`);
-- clock slew, 65.6 ps at TT on 5 register clock pins (limit 60 ps);
-- data slew on 563 pins at SS, led by the partitions' scan inputs and the
-  prediction port's outputs (up to 372.8 ps);
-- the project's floorplan check, 42 east pins on M4 over bank 7, its
-  clock-layer rule, 152 shapes of 80 trunk nets outside M6-M7 (run 17:
-  9,864), and its flat timing, which reads setup -114.2 ps at SS on a
-  partition's scan input behind one of the slew misses.
+**The top is not signed off.** Run 21's whole `signoff run` of the top
+ended in SIGNOFF FAIL, because its `record` check compared the new figures
+with run 20's in `runs/signoff.csv`; repeated on the same database with
+run 21's pending rows and its figures recorded, it ended in **SIGNOFF OPEN
+meerkat_wrf** (26 passed; open: slack, clocks, electrical;
+`runs/21_release.rst`, section 5).
+`signoff run --release` on the top ended in SIGNOFF FAIL, as it must
+while items are open. Routing, LVS, DRC on the sampled windows, static IR drop
+(1.79%), register setup at every corner (+5.7 ps at SS) and the floorplan
+check, `pin_access` included, pass. It misses:
+
+- the output budget of `scan_out[20]` by -26.0 ps at SS: chains 18 to 23
+  run through the south-east partition while every scan port stands on the
+  west edge, so the path crosses the band (the next build moves those
+  ports east);
+- hold by -18.4 ps at FF on 50 endpoints (`u_gather/edge_hot[16]`);
+- clock slew, 77.9 ps at TT on 6 register clock pins (limit 60 ps), and
+  the port skew of `clk_core`, 54.2 ps at SS on 9 prediction-port
+  registers (limit 45.45 ps);
+- data slew on 609 pins at SS, led by the bank output gates' clock pins
+  and the gather's data pins (up to 359 ps);
+- the project's clock-layer rule, 177 shapes of 84 trunk nets outside
+  M6-M7, and its flat timing, which reads setup -53.8 ps at SS on the
+  crossing from `scan_in[8]` to `u_filter1`.
 
 What changed since run 17:
 
@@ -65,11 +77,13 @@ What changed since run 17:
   routing since run 16.
 - The top grid's drop is fixed at its cause, a row rail that the M5 straps
   missed beside the banks (`runs/17_top_ir_drop.rst`).
+- The top's east gap is 10 um (run 21), so that the east edge's pins
+  reach their nets beside bank 7 without crossing it.
 
 The function figures were measured on the frozen RTL (CI on commit
-`a7c88f9`, and the bench again in runs 13 and 15), and both levels'
-physical figures on their whole `signoff run` of run 20, with earlier runs
-where named. Slack is at SS (setup) and at the corner named (hold), with
+`a7c88f9`, and the bench again in runs 13, 15 and 21), and both levels'
+physical figures on their whole `signoff run` of run 21 (the release
+build of commit `1692c6a`), with earlier runs where named. Slack is at SS (setup) and at the corner named (hold), with
 every derate and the setup uncertainty.
 
 | Target | Limit | Measured | Source |
@@ -81,22 +95,22 @@ every derate and the setup uncertainty.
 | Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
 | Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
 | Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
-| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +17.1 ps routed at SS, hold +9.6 ps (run 20) | runs 04 and 20 (`signoff run`) |
-| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +4.1 ps routed at SS (run 20, met) | runs 15 and 20 (`signoff run`) |
-| Partition utilization | 53% on the final database | 52.9% | run 20 |
-| Floorplan and scan check | every item passes | partition routed passes (run 20); top routed fails `pin_access`, 42 east pins on M4 over bank 7 (run 20, missed) | runs 12, 15, 17 and 20 |
+| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +17.1 ps routed at SS, hold +9.6 ps (run 21) | runs 04 and 21 (`signoff run`) |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); registers +5.7 ps routed at SS, output `scan_out[20]` -26.0 ps (run 21, missed; run 20: +4.1 ps) | runs 15, 20 and 21 (`signoff run`) |
+| Partition utilization | 53% on the final database | 52.9% | run 21 |
+| Floorplan and scan check | every item passes | both routed levels pass, the top's `pin_access` among them (run 21; run 20 failed it on 42 east pins) | runs 12, 15, 17, 20 and 21 |
 | Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 17 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, the ten listed 0.1 to 2.8 um (run 20, missed); top: 152 shapes of 80 nets, the clock ports' pins on M4 and trunk buffers' pin-access stacks (run 20, missed; run 17: 9,864) | `make check-clock-layers` |
-| Top global routing | no overflow | 281 tracks over after the repairs before detailed routing (run 20, missed); detailed routing ended with no violations | run 20 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, the ten listed 0.1 to 2.8 um (run 21, missed); top: 177 shapes of 84 nets, the clock ports' pins on M4 and trunk buffers' pin-access stacks (run 21, missed; run 17: 9,864) | `make check-clock-layers` |
+| Top global routing | no overflow | 353 tracks over after the repairs before detailed routing (run 21, missed; run 20: 281); detailed routing ended with no violations | run 21 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, run 20); top setup met (+4.1 ps at SS), hold missed (-17.3 ps at FF, -3.9 ps at TT, 7 endpoints; run 20) | `signoff run` |
-| Data slew at every corner, routed | 90 ps | partition met (run 20); top 563 pins over at SS, up to 372.8 ps (run 20, missed) | `signoff run` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts; top 1.71% (run 20) | `signoff run` |
-| SLVT share | at most 32% of cells | 20.8% partition routed, 10.5% top routed (run 20) | `make check-slvt` |
-| DRC and LVS | clean | both pass on both levels, the top's DRC on its 241 sampled windows (run 20) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 27.86 mW; top 220.31 mW (run 20) | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, run 21); top: register setup met (+5.7 ps at SS), `scan_out[20]` -26.0 ps at SS, hold -18.4 ps at FF on 50 endpoints (run 21, missed) | `signoff run` |
+| Data slew at every corner, routed | 90 ps | partition met (run 21); top 609 pins over at SS, up to 359 ps (run 21, missed; run 20: 563) | `signoff run` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts; top 1.79% (run 21) | `signoff run` |
+| SLVT share | at most 32% of cells | 20.8% partition routed, 10.6% top routed (run 21) | `make check-slvt` |
+| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (run 21) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 27.86 mW; top 220.3 mW (run 21) | `signoff run` |
 
 ## Layout of the repository
 
