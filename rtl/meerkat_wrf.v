@@ -187,6 +187,7 @@ module meerkat_wrf (
 
     wire         fp_valid;
     wire         fp_ready;
+    wire         fp_occupied;
     wire [17:0]  fp_x0;
     wire [17:0]  fp_y0;
     wire [15:0]  fp_last_x;
@@ -212,6 +213,7 @@ module meerkat_wrf (
         .slot_size      (slot_size),
         .fp_valid       (fp_valid),
         .fp_ready       (fp_ready),
+        .fp_occupied    (fp_occupied),
         .fp_x0          (fp_x0),
         .fp_y0          (fp_y0),
         .fp_last_x      (fp_last_x),
@@ -265,6 +267,7 @@ module meerkat_wrf (
         .scan_en     (scan_en),
         .fp_valid    (fp_valid),
         .fp_ready    (fp_ready),
+        .fp_occupied (fp_occupied),
         .fp_x0       (fp_x0),
         .fp_y0       (fp_y0),
         .fp_last_x   (fp_last_x),

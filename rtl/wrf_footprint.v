@@ -19,6 +19,7 @@ module wrf_footprint (
 
     output wire         fp_valid,
     input  wire         fp_ready,
+    output wire         fp_occupied,
     output reg  [17:0]  fp_x0,
     output reg  [17:0]  fp_y0,
     output reg  [15:0]  fp_last_x,
@@ -90,8 +91,12 @@ module wrf_footprint (
             desc_ready_q <= ~accept & ~flush_active;
     end
 
-    assign desc_ready = desc_ready_q & rst_core_n & ~flush_active;
-    assign fp_valid   = record_valid;
+    assign desc_ready  = desc_ready_q & rst_core_n & ~flush_active;
+    assign fp_valid    = record_valid;
+
+    // An accepted block that the tag stage has not yet taken, for which the
+    // flush waits.
+    assign fp_occupied = busy | record_valid;
 
     // ------------------------------------------------------------------------
     // Descriptor register

@@ -66,7 +66,8 @@ module wrf_regs (
     localparam [2:0] LITE_BRESP = 3'd4;
     localparam [2:0] LITE_RRESP = 3'd5;
 
-    // Either reset clears both halves of the handshake.
+    // Either reset clears the request toggle. The core half follows it while
+    // either reset holds that half (below).
     wire lite_run = rst_lite_n & rst_core_in_lite_n;
 
     reg  [2:0]  lite_state;
@@ -80,6 +81,7 @@ module wrf_regs (
     reg         irq_level;
 
     reg         answer_toggle;
+    reg         answer_error;
     reg  [31:0] answer_data;
     wire        irq_pending;
 
@@ -88,6 +90,7 @@ module wrf_regs (
     wire write_taken = lite_awvalid & lite_wvalid & lite_awready;
     wire read_taken  = lite_arvalid & lite_arready;
     wire answered    = answer_toggle == request_toggle;
+    wire answer_okay = rst_core_in_lite_n & ~answer_error;
 
     always @(posedge clk_lite) begin
         if (!rst_lite_n) begin
@@ -151,14 +154,14 @@ module wrf_regs (
             request_address <= lite_araddr[11:2];
         end
         if (lite_state == LITE_WAIT)
-            read_data <= rst_core_in_lite_n ? answer_data : 32'd0;
+            read_data <= answer_okay ? answer_data : 32'd0;
     end
 
     always @(posedge clk_lite) begin
         if (!rst_lite_n)
             response_code <= OKAY;
         else if (lite_state == LITE_WAIT)
-            response_code <= rst_core_in_lite_n ? OKAY : SLVERR;
+            response_code <= answer_okay ? OKAY : SLVERR;
     end
 
     always @(posedge clk_lite) begin
@@ -202,13 +205,19 @@ module wrf_regs (
     wire [7:0] new_bits = request_data[7:0] & {8{request_strobe[0]}};
     wire [7:0] old_mask = {8{~request_strobe[0]}};
 
+    // While either reset holds the core half, it follows the request toggle
+    // and answers every access as an error, which the protocol side returns
+    // as SLVERR with zero data: an access that the register file did not
+    // make is never answered OKAY.
     always @(posedge clk_core) begin
         if (!core_run) begin
-            seen_toggle   <= 1'b0;
-            answer_toggle <= 1'b0;
+            seen_toggle   <= request_toggle;
+            answer_toggle <= request_toggle;
+            answer_error  <= 1'b1;
         end else if (access) begin
             seen_toggle   <= request_toggle;
             answer_toggle <= request_toggle;
+            answer_error  <= 1'b0;
         end
     end
 

@@ -9,6 +9,7 @@ module wrf_tags (
 
   input  wire         fp_valid,
   output wire         fp_ready,
+  input  wire         fp_occupied,
   input  wire [17:0]  fp_x0,
   input  wire [17:0]  fp_y0,
   input  wire [15:0]  fp_last_x,
@@ -138,7 +139,9 @@ module wrf_tags (
     end
   endgenerate
 
-  assign fp_ready = rst_core_n & ~prep_busy & (credits != QUEUE_BLOCKS) & ~flush_pending;
+  // A flush closes desc_ready, not fp_ready: a block accepted before the
+  // flush is taken and counted in credits, and the flush waits for it.
+  assign fp_ready = rst_core_n & ~prep_busy & (credits != QUEUE_BLOCKS);
   assign accept = fp_valid & fp_ready;
 
   genvar slot;
@@ -993,8 +996,10 @@ module wrf_tags (
   // --------------------------------------------------------------------------
 
   // Every pending line is referenced, so no fill is outstanding once no
-  // block holds a reference.
-  assign flush_do = flush_pending & (credits == 4'd0) & (held == 3'd0) & ~release_busy & ~drop_valid;
+  // block holds a reference. A block still in the footprint unit was
+  // accepted before the flush and is waited for too.
+  assign flush_do = flush_pending & ~fp_occupied & (credits == 4'd0) & (held == 3'd0) & ~release_busy &
+                    ~drop_valid;
   assign flush_busy = flush_pending;
 
   always @(posedge clk_core) begin
