@@ -1170,6 +1170,125 @@ module meerkat_wrf_tb;
     reg_expect(REG_ERR_AXI, 32'h0, "ERR_AXI after a write");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Register accesses cut by a reset
+  // --------------------------------------------------------------------------
+
+  real    cut_fall_time;
+  integer cut_rounds;
+  integer cut_errors;
+  integer cut_made;
+  integer cut_late;
+
+  // One read or write of IRQ_ENABLE, which holds 5, with the reset input
+  // falling delay core edges after the access's valid rose. The register
+  // file sees a request one core edge after its handshake and is in reset
+  // from the third core edge after the input fell, so an access taken on
+  // the second edge or later was never made and must be answered SLVERR.
+  // An access taken earlier may also be made, and a read then returns 5.
+  // Every reset clears the handshake, so extra sets its parity.
+  task automatic cut_access(input [1:0] kind, input integer extra, input integer delay);
+    integer handle;
+    integer edges;
+    integer index;
+    real    taken_time;
+    real    release_time;
+    reg [1:0]  response;
+    reg [31:0] data;
+    string  access;
+
+    reg_expect(REG_IRQ_ENABLE, shadow[REG_IRQ_ENABLE[11:2]], "IRQ_ENABLE");
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    for (index = 0; index < extra; index = index + 1)
+      reg_expect(REG_ID, ID_VALUE, "ID");
+    lite_sync();
+
+    access = $sformatf("of IRQ_ENABLE after %0d accesses, rst_core_n falling %0d core edges after its valid",
+                       3 + extra, delay);
+    access = {kind == LITE_READ ? "read " : "write ", access};
+    if (kind == LITE_READ)
+      lite_issue(lite_word(LITE_READ, 12'd0, 32'd0, 4'd0, REG_IRQ_ENABLE), {1'b0, 1'b0, 32'd0}, "IRQ_ENABLE",
+                 handle);
+    else
+      lite_issue(lite_word(LITE_WRITE, REG_IRQ_ENABLE, 32'h3, 4'hF, 12'd0), {1'b0, 1'b0, 32'd0}, "IRQ_ENABLE",
+                 handle);
+    do begin
+      @(posedge clk_core);
+      #0.05;
+    end while (!(kind == LITE_READ ? lite_arvalid : lite_awvalid));
+    if (delay == 0)
+      #0.05;
+    else begin
+      repeat (delay) @(posedge clk_core);
+      #0.1;
+    end
+    rst_core_n = 1'b0;
+    phase = access;
+    cut_fall_time = $realtime;
+    shadow_clear();
+    wait_lite_cycles(RESET_ENTRY);
+    #0.1;
+    core_reset_window = 1'b1;
+    repeat (6) @(posedge clk_core);
+    @(negedge clk_core);
+    #0.1;
+    rst_core_n        = 1'b1;
+    core_reset_window = 1'b0;
+    release_time      = $realtime;
+    lite_wait(handle);
+
+    // Answers by the core edge of the handshake
+    taken_time = kind == LITE_READ ? lite_ar_time[handle] : lite_aw_time[handle];
+    edges      = $rtoi((taken_time - cut_fall_time + 0.1) / period_ns + 0.5);
+    response   = kind == LITE_READ ? lite_rresp_seen[handle] : lite_bresp_seen[handle];
+    data       = lite_result[handle];
+    cut_rounds = cut_rounds + 1;
+    if (taken_time > release_time) begin
+      cut_late = cut_late + 1;
+      if (response != RESP_OKAY || (kind == LITE_READ && data != 32'h0))
+        fail($sformatf("%s, taken after the release, answered %0d with %h, expected OKAY with 0",
+                       access, response, data));
+      if (kind == LITE_WRITE)
+        shadow_write(REG_IRQ_ENABLE, 32'h3, 4'hF);
+    end
+    else if (response == RESP_SLVERR) begin
+      cut_errors = cut_errors + 1;
+    end
+    else if (response != RESP_OKAY) begin
+      fail($sformatf("%s answered %0d", access, response));
+    end
+    else if (edges >= 2) begin
+      fail($sformatf("%s, taken on core edge %0d after the fall, answered OKAY%s, expected SLVERR", access, edges,
+                     kind == LITE_READ ? $sformatf(" with %h", data) : ""));
+    end
+    else if (kind == LITE_READ && data != 32'h5) begin
+      fail($sformatf("%s, taken on core edge %0d after the fall, answered OKAY with %h, expected 5 or SLVERR",
+                     access, edges, data));
+    end
+    else begin
+      cut_made = cut_made + 1;
+    end
+  endtask
+
+  task automatic cut_accesses;
+    integer delay;
+    integer extra;
+    cut_rounds = 0;
+    cut_errors = 0;
+    cut_made   = 0;
+    cut_late   = 0;
+    for (delay = 0; delay <= 4; delay = delay + 1)
+      for (extra = 0; extra < 2; extra = extra + 1) begin
+        cut_access(LITE_READ, extra, delay);
+        cut_access(LITE_WRITE, extra, delay);
+      end
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the core resets");
+    lite_sync();
+    $display("%0d register accesses around a core reset: %0d SLVERR, %0d made before it, %0d taken after it",
+             cut_rounds, cut_errors, cut_made, cut_late);
+  endtask
+
   // Core reset with a register read accepted and not answered, then a
   // descriptor and a register write held through the release.
   task automatic run_reset_core;
@@ -1181,6 +1300,8 @@ module meerkat_wrf_tb;
     reg [255:0] probe;
     reg [39:0] held_address;
     integer    held_requests;
+
+    cut_accesses();
 
     configure_traffic(100, 10, 10, 0, 0, 0);
     phase = "configuration";
@@ -1742,6 +1863,9 @@ module meerkat_wrf_tb;
       fail("the two pictures of the cache case differ in size");
     for (index = 0; index < 3; index = index + 1)
       new_base_round(index == 0 ? 0 : index == 1 ? 3 : 9, base_old, base_new, bytes);
+    flush_behind_footprint(base_new, bytes);
+    for (index = 0; index < 2; index = index + 1)
+      flush_behind_accept(index, base_old, base_new, bytes);
 
     // New picture in the same buffer, then a flush
     phase = "new picture in the same buffer";
@@ -1758,6 +1882,101 @@ module meerkat_wrf_tb;
     region_check = 1'b0;
 
     final_checks(0, 0, 3'd0);
+  endtask
+
+  // A block still in the footprint unit when CTRL.FLUSH is written was
+  // accepted before the flush, which must wait for it. Memory answers 1500
+  // cycles after each request, so the lookups of group 0 wait for fills and
+  // the last block accepted, the luma block of picture 0, stays in the
+  // footprint unit. Slot 0 then takes slot 1's registers, and the same
+  // footprint sent after the flush must read only picture 1.
+  task automatic flush_behind_footprint(input [39:0] base_new, input [39:0] bytes);
+    integer    word;
+    integer    handle;
+    integer    last;
+    reg [11:0] addr;
+    phase = "flush with a block in the footprint unit";
+    flush_and_wait();
+    memory_latency = 16'd1500;
+    queue_group(0, 5);
+    queue_case_block(CACHE_STALLS);
+    queue_case_block(CACHE_PICTURES);
+    wait_all_accepted();
+    desc_ready_seen_time = -1.0;
+    flush_watch = 1'b1;
+
+    // Slot 1's registers into slot 0, then the flush
+    for (word = 0; word < 8; word = word + 1) begin
+      addr = REG_SLOT_BASE + 12'(4 * word);
+      reg_write(addr, config_value(addr + 12'h20));
+    end
+    lite_issue(lite_word(LITE_WRITE, REG_CTRL, 32'h1, 4'hF, 12'd0), {1'b1, 1'b0, 32'd0}, "CTRL", handle);
+    lite_wait(handle);
+    if (desc_ready_seen_time >= 0.0 && desc_ready_seen_time < lite_aw_time[handle])
+      fail("desc_ready rose before the flush, so the last block had left the footprint unit");
+    $display("CTRL.FLUSH taken %.1f ns after the last block was accepted, with it in the footprint unit",
+             lite_aw_time[handle] - last_accept_time);
+
+    // The same footprint in slot 0 reads only the new buffer
+    last = send_count;
+    queue_block({1'b0, in_slot_zero(CACHE_PICTURES + 1)}, CACHE_PICTURES + 1);
+    while (send_next <= last)
+      @(posedge clk_core);
+    set_region(base_new, bytes);
+    flush_watch = 1'b0;
+    $display("next block accepted %.1f ns after the flush was written", last_accept_time - lite_aw_time[handle]);
+    wait_stream_done();
+    region_check = 1'b0;
+    memory_latency = 16'd40;
+    for (word = 0; word < 8; word = word + 1) begin
+      addr = REG_SLOT_BASE + 12'(4 * word);
+      reg_write(addr, config_value(addr));
+    end
+    lite_sync();
+  endtask
+
+  // With the unit idle, the luma block of picture 0 is accepted one or two
+  // cycles before a write of BASE_Y_LO that points slot 0 at picture 1,
+  // and CTRL.FLUSH follows at once. The flush is requested while the block
+  // is still being built in the footprint unit, and must wait for it.
+  task automatic flush_behind_accept(input integer delay, input [39:0] base_old, input [39:0] base_new,
+                                     input [39:0] bytes);
+    integer base_handle;
+    integer flush_handle;
+    integer last;
+    phase = $sformatf("base write %0d cycles after an accept, then a flush", 2 - delay);
+    flush_and_wait();
+    lite_sync();
+    @(negedge clk_lite);
+    last = send_count;
+    lite_issue(lite_word(LITE_WRITE, REG_SLOT_BASE, base_new[31:0], 4'hF, 12'd0), {1'b1, 1'b0, 32'd0},
+               "BASE_Y_LO", base_handle);
+    shadow_write(REG_SLOT_BASE, base_new[31:0], 4'hF);
+    lite_issue(lite_word(LITE_WRITE, REG_CTRL, 32'h1, 4'hF, 12'd0), {1'b1, 1'b0, 32'd0}, "CTRL", flush_handle);
+
+    // The write is taken on the fourth core edge after its valid rises, and
+    // the block queued now on the second
+    do begin
+      @(posedge clk_core);
+      #0.05;
+    end while (!lite_awvalid);
+    repeat (delay) @(posedge clk_core);
+    #0.05;
+    queue_case_block(CACHE_PICTURES);
+    lite_wait(flush_handle);
+    if (send_next <= last || last_accept_time >= lite_aw_time[base_handle])
+      fail("the block was not accepted before the write of BASE_Y_LO");
+    $display("block accepted %.1f ns before BASE_Y_LO and %.1f ns before CTRL.FLUSH",
+             lite_aw_time[base_handle] - last_accept_time, lite_aw_time[flush_handle] - last_accept_time);
+
+    queue_block({1'b0, in_slot_zero(CACHE_PICTURES + 1)}, CACHE_PICTURES + 1);
+    while (send_next <= last + 1)
+      @(posedge clk_core);
+    set_region(base_new, bytes);
+    wait_stream_done();
+    region_check = 1'b0;
+    reg_write(REG_SLOT_BASE, base_old[31:0]);
+    lite_sync();
   endtask
 
   // Slot 0 luma frame buffer of the case

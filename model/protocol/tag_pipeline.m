@@ -9,6 +9,11 @@
 -- hold one block that it has taken and not yet released. One fill may wait
 -- in the request register and one in the fill unit.
 
+-- Outside a flush, a descriptor that waits in the footprint unit cannot be
+-- told apart from one offered later, so the tag stage takes blocks straight
+-- from desc_. A flush request may find one block in the footprint unit,
+-- which the tag stage then takes on fp_ in any later cycle with room.
+
 const
   SETS      : 2;
   WAYS      : 2;
@@ -37,6 +42,7 @@ type
     seq     : seq_t;
     map     : array [entry_t] of line_t;
     flag    : boolean;
+    early   : boolean;
   end;
 
   decision_t : record
@@ -47,6 +53,7 @@ type
     seq     : seq_t;
     entry   : entry_t;
     flag    : boolean;
+    early   : boolean;
   end;
 
   stage_t : record
@@ -55,6 +62,7 @@ type
     seq     : seq_t;
     entry   : entry_t;
     tags    : array [way_t] of key_t;
+    early   : boolean;
   end;
 
 var
@@ -62,6 +70,9 @@ var
   tag           : array [line_t] of key_t;
   state         : array [line_t] of lstate_t;
   refs          : array [line_t] of ref_t;
+
+  -- footprint unit
+  fp_occupied   : boolean;
 
   -- block counters
   credits       : 0..CREDITS;
@@ -102,6 +113,11 @@ var
   flush_pending : boolean;
   draining      : boolean;
   drain_time    : 0..DRAIN_LIMIT;
+
+  -- ghost: accepted before the pending flush, or filled for such a block
+  fp_early      : boolean;
+  job_early     : boolean;
+  filled_early  : array [line_t] of boolean;
 
 -- ----------------------------------------------------------------------------
 -- Block kinds
@@ -226,6 +242,76 @@ begin
   return n;
 end;
 
+-- ----------------------------------------------------------------------------
+-- Ghost epoch of the blocks and lines
+-- ----------------------------------------------------------------------------
+
+-- A flush request marks every block in the unit and every line that is not
+-- invalid as early. A block accepted later is not early, and a line takes
+-- the mark of the block that allocates it.
+procedure mark_early();
+begin
+  if fp_occupied then
+    fp_early := true;
+  end;
+  if job_valid then
+    job_early := true;
+  end;
+  if stage1.valid then
+    stage1.early := true;
+  end;
+  if stage2.valid then
+    stage2.early := true;
+  end;
+  if stage3.valid then
+    stage3.early := true;
+  end;
+  if building then
+    build.early := true;
+  end;
+  for i : 0..CREDITS-1 do
+    if i < queue_count then
+      queue[i].early := true;
+    end;
+  end;
+  for i : 0..HELD-1 do
+    if i < taken_count then
+      taken[i].early := true;
+    end;
+  end;
+  if release_valid then
+    release.early := true;
+  end;
+  for l : line_t do
+    filled_early[l] := state[l] != INVALID;
+  end;
+end;
+
+function early_present() : boolean;
+begin
+  if (fp_occupied & fp_early) | (job_valid & job_early)
+     | (stage1.valid & stage1.early) | (stage2.valid & stage2.early)
+     | (stage3.valid & stage3.early) | (building & build.early)
+     | (release_valid & release.early) then
+    return true;
+  end;
+  for i : 0..CREDITS-1 do
+    if i < queue_count then
+      if queue[i].early then
+        return true;
+      end;
+    end;
+  end;
+  for i : 0..HELD-1 do
+    if i < taken_count then
+      if taken[i].early then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure clear_stage(var s : stage_t);
 begin
   s.valid := false;
@@ -233,6 +319,7 @@ begin
   undefine s.seq;
   undefine s.entry;
   undefine s.tags;
+  undefine s.early;
 end;
 
 procedure clear_decision(var d : decision_t);
@@ -244,6 +331,7 @@ begin
   undefine d.seq;
   undefine d.entry;
   d.flag := false;
+  undefine d.early;
 end;
 
 procedure clear_all();
@@ -252,7 +340,10 @@ begin
     tag[l] := NOKEY;
     state[l] := INVALID;
     refs[l] := 0;
+    filled_early[l] := false;
   end;
+  fp_occupied := false;
+  undefine fp_early;
   credits := 0;
   held := 0;
   next_seq := 0;
@@ -261,6 +352,7 @@ begin
   undefine job_kind;
   undefine job_seq;
   undefine job_entry;
+  undefine job_early;
   clear_stage(stage1);
   clear_stage(stage2);
   clear_decision(stage3);
@@ -323,6 +415,12 @@ begin
   assert failed = b.flag "error flag differs from the failed fetches";
 end;
 
+-- The tag stage takes a record whenever it has room, also during a flush.
+function fp_ready() : boolean;
+begin
+  return !job_valid & credits < CREDITS;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Start state
 -- ----------------------------------------------------------------------------
@@ -341,6 +439,7 @@ end;
 procedure step(accept : 0..KINDS; take : boolean; give_back : boolean;
                complete : 0..2);
 var
+  enter         : boolean;
   decided       : boolean;
   decision      : decision_t;
   hit           : boolean;
@@ -378,6 +477,7 @@ begin
     delta_down[l] := false;
   end;
   request_moves := request_valid & fill_count < FILLS;
+  enter := accept != 0 & fp_ready() & (fp_occupied | !flush_pending);
 
   -- stage 3: the decision of the last cycle is applied
   push := false;
@@ -388,6 +488,7 @@ begin
       pushed.seq := stage3.seq;
       undefine pushed.map;
       pushed.flag := false;
+      pushed.early := stage3.early;
     else
       applied_line := stage3.line;
       applied_key := kind_key(stage3.kind, stage3.entry);
@@ -402,6 +503,8 @@ begin
         assert old_tag[applied_line] = applied_key & old_state[applied_line] != INVALID
                & !(old_state[applied_line] = FAILED & old_refs[applied_line] = 0)
                "hit applied to a line that was dropped";
+        assert stage3.early | !filled_early[applied_line]
+               "block accepted after a flush hits a line filled before it";
       end;
       delta_up[applied_line] := true;
       if stage3.entry = 0 then
@@ -410,6 +513,7 @@ begin
         build.seq := stage3.seq;
         undefine build.map;
         build.flag := false;
+        build.early := stage3.early;
       end;
       build.map[stage3.entry] := applied_line;
       build.flag := build.flag | stage3.flag;
@@ -428,6 +532,7 @@ begin
     decision.seq := stage2.seq;
     decision.entry := stage2.entry;
     decision.flag := false;
+    decision.early := stage2.early;
     decision.alloc := false;
     undefine decision.line;
     if kind_length(stage2.kind) = 0 then
@@ -503,6 +608,7 @@ begin
     stage1_next.seq := job_seq;
     stage1_next.entry := job_entry;
     undefine stage1_next.tags;
+    stage1_next.early := job_early;
   elsif move12 then
     clear_stage(stage1_next);
   else
@@ -535,10 +641,12 @@ begin
     end;
   end;
 
-  -- flush once nothing refers to a line and no fill is outstanding
-  flush_done := flush_pending & !job_valid & !stage1.valid & !stage2.valid
-                & !stage3.valid & credits = 0 & held = 0 & !release_valid
-                & !address_valid & !request_valid & fill_count = 0;
+  -- flush once the footprint unit is empty, nothing refers to a line and
+  -- no fill is outstanding
+  flush_done := flush_pending & !fp_occupied & !job_valid & !stage1.valid
+                & !stage2.valid & !stage3.valid & credits = 0 & held = 0
+                & !release_valid & !address_valid & !request_valid
+                & fill_count = 0;
 
   -- ----- registers -----
 
@@ -553,11 +661,13 @@ begin
     end;
     if old_state[l] = FAILED & old_refs[l] = 0 then
       state[l] := INVALID;
+      filled_early[l] := false;
     end;
   end;
   if stage3.valid & stage3.alloc then
     tag[stage3.line] := kind_key(stage3.kind, stage3.entry);
     state[stage3.line] := PENDING;
+    filled_early[stage3.line] := stage3.early;
   end;
   if fill_done then
     if complete = 1 then
@@ -572,6 +682,7 @@ begin
       assert state[l] != PENDING "flush under a fill";
       state[l] := INVALID;
       tag[l] := NOKEY;
+      filled_early[l] := false;
     end;
     flush_pending := false;
   end;
@@ -671,16 +782,23 @@ begin
     undefine job_kind;
     undefine job_seq;
     undefine job_entry;
+    undefine job_early;
   end;
 
-  -- descriptor accepted
-  if accept != 0 & !job_valid & credits < CREDITS & !flush_pending then
+  -- block taken, from the footprint unit while it holds one
+  if enter then
     job_valid := true;
     job_kind := accept;
     job_seq := next_seq;
     job_entry := 0;
+    job_early := false;
     next_seq := (next_seq + 1) % 2;
     credits := credits + 1;
+    if fp_occupied then
+      job_early := fp_early;
+      fp_occupied := false;
+      undefine fp_early;
+    end;
   end;
 
   -- ghost: blocks that refer to a failed fetch must be flagged, including
@@ -706,9 +824,12 @@ begin
   end;
 end;
 
--- Inputs of a cycle: a descriptor offered (kind, or 0 for none), the
--- gather taking the head, the gather returning a block, and a fill
--- completing (0 none, 1 without error, 2 with an error beat).
+-- Inputs of a cycle: a block taken by the tag stage (kind, or 0 for none),
+-- the gather taking the head, the gather returning a block, and a fill
+-- completing (0 none, 1 without error, 2 with an error beat). The block
+-- comes from the footprint unit while it holds one, else from desc_. The
+-- kind of a held block is chosen when it is taken, because nothing reads it
+-- before then.
 ruleset take : boolean do
 ruleset give_back : boolean do
 ruleset complete : 0..2 do
@@ -720,8 +841,8 @@ ruleset complete : 0..2 do
   end;
 
   ruleset accept : 1..KINDS do
-    rule "cycle with a descriptor offered"
-      !draining & !job_valid & credits < CREDITS & !flush_pending
+    rule "cycle with a block taken"
+      !draining & fp_ready() & (fp_occupied | !flush_pending)
     ==>
     begin
       step(accept, take, give_back, complete);
@@ -730,15 +851,15 @@ ruleset complete : 0..2 do
 end; end; end;
 
 -- ----------------------------------------------------------------------------
--- Drain: no new descriptors, the gather and the fills never wait. From
--- every reachable state the unit must come back to idle within a bounded
--- number of cycles, or the checker reports a deadlock.
+-- Drain: no new descriptors, the footprint unit, the gather and the fills
+-- never wait. From every reachable state the unit must come back to idle
+-- within a bounded number of cycles, or the checker reports a deadlock.
 -- ----------------------------------------------------------------------------
 
 function idle() : boolean;
 begin
-  return credits = 0 & held = 0 & !release_valid & fill_count = 0
-         & !address_valid & !request_valid & !flush_pending;
+  return !fp_occupied & credits = 0 & held = 0 & !release_valid
+         & fill_count = 0 & !address_valid & !request_valid & !flush_pending;
 end;
 
 rule "start drain"
@@ -749,13 +870,19 @@ begin
   drain_time := 0;
 end;
 
-rule "drain cycle"
-  draining & !idle()
-==>
-begin
-  step(0, true, true, 1);
-  assert drain_time < DRAIN_LIMIT "no progress while draining";
-  drain_time := drain_time + 1;
+ruleset accept : 1..KINDS do
+  rule "drain cycle"
+    draining & !idle() & (accept = 1 | (fp_occupied & fp_ready()))
+  ==>
+  begin
+    if fp_occupied & fp_ready() then
+      step(accept, true, true, 1);
+    else
+      step(0, true, true, 1);
+    end;
+    assert drain_time < DRAIN_LIMIT "no progress while draining";
+    drain_time := drain_time + 1;
+  end;
 end;
 
 rule "drained"
@@ -766,11 +893,17 @@ begin
   undefine drain_time;
 end;
 
-rule "flush requested"
-  !draining & !flush_pending
-==>
-begin
-  flush_pending := true;
+ruleset hold : boolean do
+  rule "flush requested"
+    !draining & !flush_pending & !(hold & fp_occupied)
+  ==>
+  begin
+    if hold then
+      fp_occupied := true;
+    end;
+    flush_pending := true;
+    mark_early();
+  end;
 end;
 
 rule "core reset"
@@ -793,3 +926,8 @@ invariant "a pending line is referenced"
   forall l : line_t do
     state[l] = PENDING -> refs[l] > 0
   end;
+
+-- Every block accepted on desc_ before a flush request is done with its
+-- lines before that flush invalidates them.
+invariant "flush ends before a block accepted ahead of it"
+  early_present() -> flush_pending;

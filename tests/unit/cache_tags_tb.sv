@@ -17,6 +17,8 @@ module cache_tags_tb;
 
   reg          fp_valid = 1'b0;
   wire         fp_ready;
+  reg          fp_building = 1'b0;
+  wire         fp_occupied = fp_valid | fp_building;
   reg  [17:0]  fp_x0 = 18'd0;
   reg  [17:0]  fp_y0 = 18'd0;
   reg  [15:0]  fp_last_x = 16'd0;
@@ -63,6 +65,7 @@ module cache_tags_tb;
     .scan_en     (1'b0),
     .fp_valid    (fp_valid),
     .fp_ready    (fp_ready),
+    .fp_occupied (fp_occupied),
     .fp_x0       (fp_x0),
     .fp_y0       (fp_y0),
     .fp_last_x   (fp_last_x),
@@ -192,6 +195,7 @@ module cache_tags_tb;
   int          fixed_y0 = 0;
   longint      first_accept = 0;
   longint      last_accept = 0;
+  bit          flush_requested = 1'b0;
 
   function automatic longint plane_base(input int slot, input int plane);
     return 64'h1000_0000 * longint'(slot + 1) + 64'h0100_0000 * longint'(plane) + 64'h40 * longint'(slot);
@@ -260,7 +264,7 @@ module cache_tags_tb;
         last_accept = cycle;
         fp_valid <= 1'b0;
       end
-      if ((!fp_valid || fp_ready) && offer_enable && offer_budget > 0 && !flush_busy
+      if ((!fp_valid || fp_ready) && offer_enable && offer_budget > 0 && !flush_requested
           && $urandom_range(0, 99) < offer_percent) begin
         offer();
         offer_budget = offer_budget - 1;
@@ -538,17 +542,32 @@ module cache_tags_tb;
     drain(4000);
   endtask
 
-  task automatic flush();
+  // No record is offered from the request on. A record on offer or being
+  // built before it is taken during the flush, which waits for its lines.
+  task automatic request_flush();
+    @(negedge clk_core);
+    flush_requested = 1'b1;
     @(posedge clk_core);
     flush_req <= 1'b1;
     @(posedge clk_core);
     flush_req <= 1'b0;
+    #1;
+  endtask
+
+  task automatic finish_flush();
+    int waited;
+    waited = 0;
     @(posedge clk_core);
-    while (flush_busy) begin
-      if (fp_ready) begin
-        fail("descriptor accepted during a flush");
-      end
+    while (flush_busy && waited < 5000) begin
       @(posedge clk_core);
+      waited = waited + 1;
+    end
+    if (flush_busy) begin
+      fail("flush not done after 5000 cycles");
+      return;
+    end
+    if (fp_occupied) begin
+      fail("flush done with a record on offer or being built");
     end
     if (held.size() != 0 || accepted.size() != 0) begin
       fail("flush done while blocks hold lines");
@@ -556,6 +575,12 @@ module cache_tags_tb;
     if (line_ready != 128'd0 || line_error != 128'd0) begin
       fail("line left valid by a flush");
     end
+    flush_requested = 1'b0;
+  endtask
+
+  task automatic flush();
+    request_flush();
+    finish_flush();
   endtask
 
   // --------------------------------------------------------------------------
@@ -592,6 +617,52 @@ module cache_tags_tb;
     drain(5000);
     flush();
     $display("flush: %0d blocks taken", taken_count);
+
+    // A record on offer while eight blocks wait for the gather, then one
+    // still being built, when the flush is requested
+    error_percent = 0;
+    offer_percent = 100;
+    take_percent = 0;
+    accepted_count = 0;
+    offer_budget = 9;
+    offer_enable = 1'b1;
+    while (accepted_count < 8 || !fp_valid) begin
+      @(posedge clk_core);
+    end
+    repeat (20) @(posedge clk_core);
+    if (fp_ready || accepted_count != 8) begin
+      fail("record not held by a full queue");
+    end
+    request_flush();
+    take_percent = 70;
+    repeat (2000) begin
+      if (accepted_count == 9 || !flush_busy) begin
+        break;
+      end
+      @(posedge clk_core);
+    end
+    if (accepted_count != 9) begin
+      fail("record on offer not taken during the flush");
+    end
+    finish_flush();
+    offer_enable = 1'b0;
+    #1;
+    fp_building = 1'b1;
+    request_flush();
+    repeat (6) @(posedge clk_core);
+    if (!flush_busy) begin
+      fail("flush done while a record was being built");
+    end
+    #1;
+    fp_building = 1'b0;
+    offer();
+    finish_flush();
+    if (accepted_count != 10) begin
+      fail($sformatf("%0d records taken around the two flushes, expected 10", accepted_count));
+    end
+    $display("flush with a record on offer and one being built: %0d blocks taken", taken_count);
+    error_percent = 5;
+    offer_percent = 70;
 
     // Two blocks on the same ten lines, back to back: one fetch a line
     fixed_block = 1'b1;

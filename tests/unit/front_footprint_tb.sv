@@ -32,6 +32,7 @@ module front_footprint_tb;
     logic [1239:0] slot_config = '0;
     wire          fp_valid;
     logic         fp_ready = 1'b0;
+    wire          fp_occupied;
     wire  [17:0]  fp_x0;
     wire  [17:0]  fp_y0;
     wire  [15:0]  fp_last_x;
@@ -60,6 +61,7 @@ module front_footprint_tb;
         .slot_base      (slot_config[815:0]),
         .fp_valid       (fp_valid),
         .fp_ready       (fp_ready),
+        .fp_occupied    (fp_occupied),
         .fp_x0          (fp_x0),
         .fp_y0          (fp_y0),
         .fp_last_x      (fp_last_x),
@@ -96,6 +98,8 @@ module front_footprint_tb;
     logic [219:0] held_record;
     logic         held = 1'b0;
     logic         flush_seen = 1'b0;
+    int           in_unit = 0;
+    int           idle_occupied = 0;
 
     wire [219:0] record = {fp_error, fp_x0, fp_y0, fp_last_x, fp_last_y, fp_base, fp_pitch, fp_header};
 
@@ -151,7 +155,18 @@ module front_footprint_tb;
             end
             held        <= fp_valid && !fp_ready;
             held_record <= record;
+
+            // Occupied from the cycle after an accept until the record is
+            // taken, and at most two cycles longer
+            if (in_unit != 0 && !fp_occupied)
+                fail("fp_occupied low with an accepted block not yet taken");
+            idle_occupied <= in_unit == 0 && fp_occupied ? idle_occupied + 1 : 0;
+            if (idle_occupied > 2)
+                fail("fp_occupied high with no block in the unit");
+            in_unit <= in_unit + int'(desc_valid && desc_ready) - int'(fp_valid && fp_ready);
         end else begin
+            in_unit       <= 0;
+            idle_occupied <= 0;
             held              <= 1'b0;
             last_accept_cycle <= -100;
             if (fp_valid)
