@@ -153,11 +153,13 @@ is accepted on ``fw_``, and lines complete in request order.
 ---------
 
 ``flush_req`` is a one-cycle pulse. ``flush_busy`` is high from the
-following cycle until every line has been made invalid. During that time
-``fp_ready`` is low. The lines are invalidated in the first cycle in which
-no block is accepted and not taken, no block is held and no release is in
-progress. Because every pending line is referenced, no fill is outstanding
-then.
+following cycle until every line has been made invalid. The lines are
+invalidated in the first cycle in which the footprint unit holds no block
+(``fp_occupied``, its ``busy`` or ``record_valid``, is low), no block is
+accepted on ``fp_`` and not taken, no block is held and no release is in
+progress. ``fp_ready`` does not depend on the flush, so a block still in the
+footprint unit is taken and waited for. Because every pending line is
+referenced, no fill is outstanding then.
 
 3. Errors
 =========
@@ -329,8 +331,8 @@ cache-reset-check   ``scripts/check_reset_retime.ys`` on the whole design in fun
                     retimed reset of another clock
 cache_tags_tb       Lookup against a reference of the line map and addresses, line contents at
                     take and release, one fetch per key, error flags against completion times,
-                    flush, reference counts of 15, throughput, core reset and a descriptor in
-                    the first cycle after it
+                    flush, also with a record on offer and one being built, reference counts
+                    of 15, throughput, core reset and a descriptor in the first cycle after it
 cache_fill_tb       Bank contents and error flag of every line, completion order, error events,
                     AXI4 address rules and fetch ID, 32 bursts outstanding, core and fabric
                     resets alone in mid-traffic, an address held on ``axi_arvalid`` through a
@@ -359,8 +361,8 @@ cache-reset-check   PASS. 12 asynchronous stages and 13 retiming flops found. Th
                     and macro inputs take a synchronizer output that is asserted
                     asynchronously, and on a copy in which the register unit takes the core
                     reset of ``clk_core`` in ``clk_lite``.
-cache_tags_tb       1,759 blocks taken, 1,092 of them in random traffic, 64 blocks of ten hits in
-                    881 cycles, 231 take-and-release collisions on one line
+cache_tags_tb       1,775 blocks taken, 1,092 of them in random traffic, 64 blocks of ten hits in
+                    881 cycles, 251 take-and-release collisions on one line
 cache_fill_tb       517 lines of 1,213 requested, 39 error beats and 39 events, 32 bursts
                     outstanding at most, 87 bursts drained after core resets, 2 addresses held
                     through a core reset and their 8 beats drained, 2,515 beats of earlier IDs
@@ -404,9 +406,10 @@ Model                   Content
                         resets, the second only while the first is still being handled.
 ``tag_pipeline.m``      The tag stage cycle by cycle with tags, line states, reference counts,
                         the three lookup stages, block queue, gather, release, fill request
-                        register and fill queue. Two sets (two ways and one way) and four keys,
-                        three credits, one held block, one fill waiting. Error completions,
-                        flush and the core reset.
+                        register and fill queue, and a block held in the footprint unit at a
+                        flush request. Two sets (two ways and one way) and four keys, three
+                        credits, one held block, one fill waiting. Error completions, flush and
+                        the core reset.
 ======================= =======================================================================
 
 The models check the following properties.
@@ -427,6 +430,9 @@ Order       Blocks are taken in acceptance order, fills complete in request orde
             current ID in the memory and on ``axi_arvalid``.
 Errors      A block is flagged exactly when one of its lines failed while it referred to it
             (``tag_pipeline.m`` only)
+Flush       Every block accepted before a flush request is done with its lines before the
+            flush invalidates them, and no block accepted after it hits a line filled before
+            it (``tag_pipeline.m`` only)
 Progress    No state is reached from which nothing can move (in ``fill_crossing.m`` the tag
             side works only while the crossing runs, so a handshake that never completes
             ends in such a state), and in ``tag_pipeline.m`` a bounded drain of 40 cycles
@@ -438,11 +444,10 @@ The last run gave the following figures.
 Model                   States         Time       Result
 ======================= ============== ========== ==========
 ``fill_crossing.m``     9,384,216      51 s       no error
-``tag_pipeline.m``      6,679,024      204 s      no error
+``tag_pipeline.m``      10,918,494     277 s      no error
 ======================= ============== ========== ==========
 
-This run used three threads (``make model MODEL_THREADS=3``), and the whole
-of it, compilation included, took 4 minutes 29 seconds.
+Each model was run on three threads (``make model MODEL_THREADS=3``).
 
 7.2 What the models leave out
 -----------------------------
@@ -467,7 +472,10 @@ is not modelled, nor is the bank write port beyond one register. The tag
 model starts each block at the lookup job, without the preparation stages,
 holds one entry between the walk and stage 2 instead of two, and completes
 fills as one event, because the fill model shows that a fabric reset only
-delays completions. Sequence numbers are kept modulo 2, so the order check
+delays completions. A block waits in the footprint unit only when a flush
+request finds it there: outside a flush nothing reads a waiting block, so
+it cannot be told from one offered later, and with a wait at every accept
+the model ran past five minutes. Sequence numbers are kept modulo 2, so the order check
 compares neighbouring blocks.
 
 8. Counterexamples and Tests
@@ -508,6 +516,8 @@ C18  Burst counted from the handshake on ``axi_ar``   Drain ends while an addres
                                                       beat written into the banks
 C19  Core reset not kept while the last rise of       Beat of a burst issued before the core      reset while opening (model
      ``core_open`` is unanswered                      reset written into the banks                only, see below)
+C20  Flush without waiting for a block in the         Block accepted before the flush takes its   cache_tags_tb flush, run
+     footprint unit, ``fp_ready`` closed by the flush lines after the invalidation                ``cache``
 ==== ================================================ =========================================== ==============================
 
 C1 to C12 were found with the earlier versions of the models, and C13 to
@@ -516,6 +526,11 @@ alone. Two further changes gave no counterexample, because another choice
 covers them: ``fabric_stale`` removed apart from ``fabric_open`` while the
 drain of C15 is kept, and ``fabric_stale`` not set by a core reset, which
 ``core_request`` covers.
+
+C20 was checked with this version of ``tag_pipeline.m``: its flush check
+fails after 30 states. With the footprint unit in the flush condition but
+``fp_ready`` still closed by the flush, the drain makes no progress, so the
+mend needs both parts.
 
 The unit benches were run against the RTL with each of C1 to C12 put back
 when those were found, and failed in every case. In this revision the RTL

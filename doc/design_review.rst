@@ -45,15 +45,20 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
        halves of each crossing clear together. The surviving half stays
        closed until the other is released. The fabric side drains its
        outstanding bursts through a core reset. A fabric reset returns queued
-       and in-flight lines to miss. An interrupted register access is
-       answered with SLVERR (interface specification, section 9).
+       and in-flight lines to miss. While either reset holds the register
+       file, its half of the exchange follows the request toggle and answers
+       every access as an error, so an access that it did not make is
+       answered with SLVERR and zero data (interface specification, section
+       9).
      - The fill crossing and tag pipeline models with one-sided resets
        (``make model``, tile cache protocol document, section 8); the fill
        unit's bench with bursts drained across core resets; runs
        ``reset_core`` (at least 8 bursts outstanding and a request waiting),
        ``reset_fabric`` (after 20 lines, with 4 in flight) and
        ``reset_lite`` in mid-traffic after the pointers have wrapped, each
-       with an access in the first cycle after the reset ends.
+       with an access in the first cycle after the reset ends. Run
+       ``reset_core`` also cuts register reads and writes by core resets
+       falling 0 to 4 cycles after the valid, in both toggle parities.
    * - R3
      - The top's estimate of 16,000 cells is below its own register count.
        With a reset gate on every flop it reaches about 31,000 cells, and the
@@ -160,8 +165,8 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
 ================
 
 A second reading of the plan raised five further cases. The table below
-gives each in the same form. Cases S1 and S4 were already handled by the
-design, and S2 and S3 were fixed.
+gives each in the same form. Case S4 was already handled by the design,
+and S1, S2 and S3 were fixed.
 
 .. list-table::
    :header-rows: 1
@@ -177,13 +182,18 @@ design, and S2 and S3 were fixed.
        frame's contents, so a later block could be filtered from the old
        picture.
      - serious
-     - None needed. The cache is not coherent by specification, software
-       flushes it with ``CTRL.FLUSH`` after such a change, and a descriptor
-       uses the slot registers as they are when it is accepted (interface
-       specification, section 6).
+     - The cache is not coherent by specification, software flushes it with
+       ``CTRL.FLUSH`` after such a change, and a descriptor uses the slot
+       registers as they are when it is accepted (interface specification,
+       section 6). The flush waits for every block accepted before it,
+       including one still in the footprint unit, until none refers to a
+       line (interface specification, section 7.2).
      - Run ``cache``: a new picture in the same buffer read after a flush,
        and a base rewritten while the slot's blocks are queued, whose
-       addresses and rows must stay those of the old buffer.
+       addresses and rows must stay those of the old buffer, and a slot
+       rewritten and flushed while its last block is still in the footprint
+       unit, whose footprint sent after the flush must read the new buffer.
+       ``cache_tags_tb`` flush with a record on offer and one being built.
    * - S2
      - After a fabric reset alone an interconnect that was not reset returns
        beats of old bursts, which the single ID matched to new requests.

@@ -38,7 +38,8 @@ Port           Dir   Width        Description
 clk_core       in    1            Core clock, 1.1 GHz
 clk_lite       in    1            AXI4-Lite clock, 550 MHz, ``clk_core`` divided by
                                   two outside the block, rising edges aligned
-clk_fabric     in    1            Memory fabric clock, 800 MHz, asynchronous
+clk_fabric     in    1            Memory fabric clock, 800 MHz, asynchronous, any
+                                  ratio to ``clk_core``
 rst_core_n     in    1            Core reset
 rst_lite_n     in    1            AXI4-Lite protocol reset
 rst_fabric_n   in    1            Fabric reset
@@ -215,9 +216,9 @@ warped motion model, with 16 fractional bits.
 Bits       Field        Description
 ========== ============ ================================================
 15:0       pos_x        Column of the block's top-left sample in the plane,
-                        unsigned
+                        unsigned, at most the plane's last column
 31:16      pos_y        Row of the block's top-left sample in the plane,
-                        unsigned
+                        unsigned, at most the plane's last row
 33:32      plane        0 Y, 1 Cb, 2 Cr, 3 invalid (slot error)
 36:34      slot         Reference slot, 0 to 7
 37         compound     1 for a compound block (section 5.4)
@@ -356,13 +357,16 @@ the following rules.
 * The choice of victim way is free within a set and is not specified.
 * A line any of whose beats is an error beat is left invalid. Every block
   that waited for that fetch is flagged (section 8), and the next block that
-  needs the line fetches it again.
+  needs the line fetches it again. The time from a descriptor's accept to its
+  lookup is not fixed, so a block accepted while the fetch is in flight is
+  either flagged or fetches the line again.
 * The cache is not coherent with memory. After software changes a frame
   that a slot refers to, or a slot's registers, it must flush the cache
   (``CTRL.FLUSH``) before it sends descriptors that use the slot.
 * A descriptor uses the slot registers as they are when it is accepted. A
-  register write whose AXI4-Lite write handshake completes after that does
-  not affect it.
+  register write whose AXI4-Lite write handshake completes on an earlier
+  ``clk_core`` edge than the accept affects it, and one that completes on the
+  same edge or later does not.
 
 Requests can meet on one resource in the following places. Each has a fixed
 outcome.
@@ -403,7 +407,9 @@ Offset    Name             Access Reset       Description
 0x018     ERR_SHEAR        RC     0           Shear errors, bits 15:0
 0x01C     ERR_AXI          RC     0           AXI4 error beats, bits 15:0
 0x020     SLOT_VALID       RW     0           Bit s set when slot s is configured
-0x024     BLOCK_COUNT      RO     0           Blocks returned on ``pred_``, wraps
+0x024     BLOCK_COUNT      RO     0           Blocks returned on ``pred_``, counted
+                                              when a block's last row is
+                                              transferred, wraps
 0x100+32s BASE_Y_LO        RW     0           Slot s, plane 0 address, bits 31:6
                                               in 31:6, bits 5:0 ignored
 0x104+32s BASE_Y_HI        RW     0           Slot s, plane 0 address, bits 39:32 in 7:0
@@ -425,21 +431,25 @@ leaves its bit set. CTRL.FLUSH is requested only by a write with
 ``lite_wstrb[0]`` and bit 0 set. ``lite_irq`` is high while any bit of IRQ_STATUS is set with
 its IRQ_ENABLE bit, and follows them within four cycles of ``clk_lite``.
 STATUS.IDLE is 1 when every accepted descriptor has left
-on ``pred_`` and no fill is outstanding.
+on ``pred_`` and no fill is outstanding. Bursts that a core reset leaves to
+be drained are not fills.
 
 7.2 Cache flush
 ---------------
 
 Writing 1 to CTRL.FLUSH requests a flush. ``desc_ready`` is low from the
-write until the flush is done. The flush waits until no queued block refers
-to a line and no fill is outstanding, then invalidates every line, and
-CTRL.FLUSH and STATUS.FLUSH_BUSY read as 1 until then.
+second ``clk_core`` edge after the write's handshake until the flush is done.
+The flush waits until every descriptor accepted before it has been looked
+up, no queued block refers to a line and no fill is outstanding, then
+invalidates every line, and CTRL.FLUSH and STATUS.FLUSH_BUSY read as 1 until
+then.
 
 8. Errors
 =========
 
 Three kinds of error are detected. Each is counted in its register and sets
-its IRQ_STATUS bit.
+its IRQ_STATUS bit. A slot or shear error is counted after its descriptor is
+accepted and before its block's first row leaves.
 
 =========== ============================================================== =============
 Error       Condition                                                      Counter
@@ -463,8 +473,8 @@ an error still leaves as eight rows, in its place in the order, with
 No port accepts a transfer while the logic behind it is in reset. A reset is
 in effect in a domain from the second or third rising edge of the domain's
 clock after the reset input falls, and the domain's ports work as before
-until then. The following table gives the effect of each reset asserted
-alone.
+until then. On ``pred_`` a row can still be transferred on the next edge. The
+following table gives the effect of each reset asserted alone.
 
 ============== ================================================================
 Reset          Effect
@@ -473,17 +483,22 @@ rst_core_n     Footprint, tags, gather, merge, registers and partitions return
                to reset, and the blocks in flight are lost. ``desc_ready``,
                ``lite_awready``, ``lite_arready`` and ``pred_valid`` are low.
                A register access that was accepted and not yet answered is
-               answered with SLVERR. Both halves of each core/fabric FIFO are
+               answered with SLVERR, and so is one that the AXI4-Lite port
+               accepts after the reset is in effect in ``clk_core`` and before
+               it is in effect in ``clk_lite``. Both halves of each core/fabric FIFO are
                cleared. The fabric side keeps its count of outstanding bursts
                and the fetch ID, accepts and discards the read data of those
                bursts, and issues no request until the count is zero and the
                core side is out of reset. An address already offered on
                ``axi_arvalid`` stays valid, with the same address, until
                ``axi_arready``, and is one of the bursts drained.
-rst_lite_n     Only the AXI4-Lite protocol logic resets, and the core half of
-               the register handshake is cleared with it, so no access is made
-               twice or falsely. Registers and traffic are kept. All ``lite_``
-               outputs are low during the reset.
+rst_lite_n     Only the AXI4-Lite protocol logic resets. The core half of the
+               register handshake makes no access while the reset holds it and
+               answers each access that reaches it with SLVERR, so no access
+               is made twice or falsely. An access taken before the reset
+               takes effect and not yet answered is made once or not at all,
+               and gets no response. Registers and traffic are kept. All
+               ``lite_`` outputs are low during the reset.
 rst_fabric_n   The fabric side drops its outstanding bursts and advances the
                fetch ID, and both halves of each core/fabric FIFO are cleared.
                Beats of the dropped bursts that return during or after the

@@ -220,7 +220,10 @@ cycle until every line is invalid. STATUS.IDLE is 1 when the count of
 The register file and the AXI4-Lite protocol logic exchange requests by
 toggles. Because ``clk_lite`` is ``clk_core`` divided by two with its rising
 edges aligned, the toggles are timed as synchronous and need no
-synchronizer. Either reset clears both halves of the exchange.
+synchronizer. Either reset clears the request toggle. While either reset
+holds the register file, its half follows the request toggle and answers
+every access as an error, which the protocol logic returns as SLVERR with
+zero data.
 
 4. Partition Interface
 ======================
@@ -261,7 +264,8 @@ eight footprint slots, used in turn from slot 0, and starts with eight
 credits. The gather spends one credit for each block it sends to a partition,
 and ``slot_free`` returns one. A block is sent as 16 words in order: the
 header to word 0 and footprint row ``r`` to word ``r + 1``. The words of a
-block may have gaps between them.
+block may have gaps between them and are never interleaved with those of
+another block.
 
 Slot ``s`` lies in window buffer ``s[0]`` at words ``{s[2:1], word[3:0]}``,
 so consecutive blocks of a partition alternate between the two buffers. The
@@ -689,8 +693,9 @@ degrees about (160, 80), that is ``mat`` = (-162640, -197920, 66844, -583,
 583, 66844). Every block is single-reference, and its tag is its index. Within each superblock the 16 x
 16 luma areas are taken in raster order, each giving its four luma blocks in
 raster order, then one Cb and one Cr block, for 192 blocks in all. The
-memory answers each burst after 40 ``clk_fabric`` cycles with one beat per
-cycle, and ``pred_ready`` is held high. The figure ``samples_per_kcycle`` is
+memory holds ``axi_arready`` high and gives each burst's beats one per
+cycle, in request order, from 40 ``clk_fabric`` cycles after its address
+handshake, and ``pred_ready`` is held high. The figure ``samples_per_kcycle`` is
 64 samples per block times the number of blocks, times 1000, over the
 ``clk_core`` cycles from the first descriptor accepted to the last row
 returned. The requirement is at least 2036.

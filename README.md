@@ -113,8 +113,8 @@ every derate and the setup uncertainty.
 | Mutants caught, top | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | `signoff run --only mutants`; misses in `tb/README.rst` |
 | Mutants caught, partition | as above | 30 of 30, 17 of 20 | as above |
 | Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
-| Partition cells, synthesized | 29,000 planned, at most 58,000 | 29,595 | run 01 |
-| Top cells, synthesized, without buffers and ties | 32,000 planned, at most 48,000 | about 42,100 | run 07 and the fill changes of `2dd10df` |
+| Partition cells, synthesized | requirements' estimate 29,000; sign-off allows 87,000 (1.5 times the limits' `cells`, 58,000) | 29,595, 1.02 times the estimate | run 01 |
+| Top cells, synthesized, without buffers and ties | requirements' estimate 16,000 (the plan re-estimates about 21,500); sign-off allows 48,000 (1.5 times the limits' `cells`, 32,000) | about 42,100, 2.6 times the estimate | run 07 (42,053) and the fill changes of `2dd10df` |
 | Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +17.1 ps routed at SS, hold +9.6 ps (run 21) | runs 04 and 21 (`signoff run`) |
 | Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +11.7 ps routed at SS (run 23; run 22: -32.0 ps on `u_gather/rrow_data`) | runs 15, 22 and 23 (`signoff run`) |
 | Partition utilization | 53% on the final database | 52.9% | run 21 |
