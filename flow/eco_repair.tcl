@@ -68,8 +68,13 @@ if {"slew" in $::env(WRF_ECO_REPAIR)} {
     repair_design -slew_margin $margin -cap_margin $margin
     puts "eco_repair: [sta::max_slew_violation_count] pins over their slew limit after it"
 }
+# The setup repair sizes and swaps cells only. Buffering, buffer removal
+# and cloning rebuild a net's tree from the global routes stored with the
+# routed database, whose guides need not reach every pin once the detailed
+# router has run (run 24 stopped with RSZ-0074 on a net whose guide reached
+# one of its three pins).
 if {"setup" in $::env(WRF_ECO_REPAIR)} {
-    repair_timing_helper -setup
+    repair_timing_helper -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
 }
 if {"hold" in $::env(WRF_ECO_REPAIR)} {
     set hold_cells [get_lib_cells $::env(WRF_HOLD_CELLS)]
