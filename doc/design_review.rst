@@ -237,7 +237,7 @@ and S1, S2 and S3 were fixed.
        ``u_filter3`` and 1.74% on VSS at ``u_filter2`` (record of run 17's
        static drop). Run 21's routed top, each partition drawing the power
        of its own run (27.86 mW at TT), read 1.79% on VDD and 1.77% on
-       VSS, run 22's 1.71% and run 23's 1.71%.
+       VSS, run 22's 1.71%, run 23's 1.71% and run 24's 1.71%.
 
 
 3. Clock Distribution Review

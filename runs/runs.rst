@@ -31,6 +31,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 21    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``21_release.rst``
 22    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``22_bank_feeds.rst``
 23    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``23_tree_centres_and_router_layers.rst``
+24    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``24_flush_and_register_mends.rst``
 05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
 09    meerkat_wrf placement    -29       -163      (8.0)     n/a      n/a     94,803     ``09_top_placement.rst``
 10    meerkat_wrf placement    -18.6     -80       (9.0)     n/a      n/a     94,803     ``10_top_clock_tree.rst``
@@ -71,6 +72,9 @@ t29   meerkat_wrf global route -75.7     -6,699    +8.2      466      n/a     n/
 23    meerkat_wrf clock tree   -0.56     -0.6      +7.8      n/a      n/a     n/a        ``23_tree_centres_and_router_layers.rst``
 23    meerkat_wrf global route -69.0     -2,891    +2.2      389      n/a     n/a        ``23_tree_centres_and_router_layers.rst``
 23    meerkat_wrf routed       +11.7     0         +7.8      417      0       89,912     ``23_tree_centres_and_router_layers.rst``
+24    meerkat_wrf clock tree   -0.90     -0.9      +8.5      n/a      n/a     n/a        ``24_flush_and_register_mends.rst``
+24    meerkat_wrf global route -54.5     -342      -6.7      419      n/a     n/a        ``24_flush_and_register_mends.rst``
+24    meerkat_wrf routed       +9.4      0         +7.5      425      1       87,662     ``24_flush_and_register_mends.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -165,6 +169,12 @@ layer) built the global route on run 22's tree or placement before it,
 and t28 (all three, with the north gap free of cells) on run 22's
 synthesis; t29 (every tree buffer moved) followed on run 23's placement. Run 23's top routed row comes from its whole sign-off run with
 ``--record``, as run 22's does.
+
+Run 24 rebuilt both levels from synthesis in an empty build folder on 12
+threads after the RTL mends of commit 7a95b7b; its partition is run 23's
+bit for bit. Its top routed row comes from its whole sign-off run with
+``--record``; its DRC column is the one Metal Spacing marker that the
+detailed router and the ECO's reroute left.
 
 .. image:: img/wrf_filter_placed.png
 

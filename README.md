@@ -10,63 +10,61 @@ order. It is built on ASAP7 at 1.1 GHz under an automotive grade with a
 15-year powered-on mission profile, from Verilog RTL through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Top level routed, run 23 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run23.png)
+![Top level routed, run 24 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run24.png)
 
 ## Status
 
-The RTL is complete at full size and **frozen at commit `2dd10df`**
+The RTL is complete at full size. It was frozen at commit `2dd10df`
 (`doc/plan.rst`, section 11, which also derives the outline from the
 measured areas; from run 15 the top's band is 103.68 um, which makes the die
-420.78 x 272.16 um, 1.55:1). It passes the self-checking testbench, its
-mutants and its coverage on both levels, and the second plan review's five
-cases are in the review table with their tests.
+420.78 x 272.16 um, 1.55:1) and has changed since only by commit `7a95b7b`:
+the cache flush waits for a block still in the footprint unit, and a
+register access cut by a reset is answered SLVERR (interface
+specification, sections 7.2 and 9). It passes the self-checking testbench,
+its mutants and its coverage on both levels, and the plan reviews' cases
+are in the review table with their tests.
 
 **Release 1.0** (`doc/release_1.0.rst`) was built by run 21
-(`runs/21_release.rst`) from a clean clone of commit `1692c6a`: one `make
-signoff` with both levels rebuilt from synthesis, `signoff run --release`
-on each level, and `make release`, which wrote the hand-off set of each
-level (`doc/integration.rst`). Its closure record was `doc/closure.rst`
-at the release commit; that file now holds run 23's.
+(`runs/21_release.rst`) from a clean clone of commit `1692c6a`, before the
+mends of `7a95b7b`: one `make signoff` with both levels rebuilt from
+synthesis, `signoff run --release` on each level, and `make release`, which
+wrote the hand-off set of each level (`doc/integration.rst`). Its closure
+record was `doc/closure.rst` at the release commit; that file now holds
+run 24's.
 
-**The partition is signed off**: its whole `signoff run` on run 21's build
-(and again on runs 22 and 23, with the same figures) ended in SIGNOFF PASS
-wrf_filter (29 checks), with setup +17.1 ps at SS,
-hold +9.6 ps at FF, IR drop 0.90%, DRC and LVS passing, at 52.9%
-utilization (the floorplan check passes), and `signoff run --release` on it
-also ended in SIGNOFF PASS. The project's own
+**The partition is signed off**: its whole `signoff run` on run 24's
+clean build ended in SIGNOFF PASS wrf_filter (29 checks), with setup
++17.1 ps at SS, hold +9.6 ps at FF, IR drop 0.90%, DRC and LVS passing, at
+52.9% utilization (the floorplan check passes), the figures of runs 21 to
+23, whose partition run 24 rebuilt bit for bit. `signoff run --release` on
+run 21's partition also ended in SIGNOFF PASS. The project's own
 clock-layer rule still misses on it: 85 shapes of 54 trunk nets, short
 pieces on M4 beside the pins.
 
-**The top is not signed off.** Run 23 (`runs/23_tree_centres_and_router_layers.rst`)
-is a `make signoff` of commit `69bc8f4` on run 22's build folder (the
-partition's stages and the top's synthesis, floorplan and placement kept
-from run 22's clean build after their stamps were renewed by hand, as the
-record says), with the top redone from its tree: the bank buffers moved
-to their loads' middle (a move meant for every tree buffer whose loads are
-all buffers, whose trunk exception by name caught all but the bank
-buffers), the global router's own
-layer adjustments (commit `9e1dc81`) and, from commit `3c6f9f2`, a repair
-on the routed database without its slew repair. The partition passed again. The top's
-sign-off was run by hand: first its slack, clocks and electrical checks
-alone, then the whole `signoff run --record` with run 23's pending rows,
-which ended in **SIGNOFF OPEN meerkat_wrf** (27 passed; open: clocks,
-electrical). Its closure record is
-`doc/closure.rst`. Setup and hold are now met at every corner (setup
-+11.7 ps at SS, hold +7.8 ps at FF; run 22: setup -32.0 ps), with
-routing, LVS, DRC on the sampled windows, static IR drop, every output
+**The top is not signed off.** Run 24
+(`runs/24_flush_and_register_mends.rst`) rebuilt both levels from
+synthesis in an empty build folder on the RTL of `7a95b7b` and the flow
+of run 23, with the ECO's setup repair limited to sizing and swaps from
+commit `25e45c4`, after its first start stopped with RSZ-0074. The top's
+whole `signoff run --record` ended in **SIGNOFF OPEN meerkat_wrf** (27
+passed; open: routing, electrical). Setup and hold
+are met at every corner (setup +9.4 ps at SS, hold +7.5 ps at FF), and
+for the first time the clocks check passes: port skew of `clk_core`
+30.3 ps at SS (limit 45.45 ps; run 23: 48.7 ps) and clock slew 56.9 ps at
+TT (limit 60 ps; run 23: 70.5 ps), with LVS, static IR drop, every output
 budget and the floorplan check. It misses:
 
-- clock slew, 70.5 ps at TT on 2 register clock pins (limit 60 ps; run
-  22: 62.2 ps on 4), and the port skew of `clk_core`, 48.7 ps at SS on 3
-  prediction-port registers (limit 45.45 ps; run 22: 63.0 ps), whose
-  leaf hangs on one wide level-4 net of the register tree;
-- data slew on 377 pins at SS (run 22: 477), led by the `pred_data`
-  ports (up to 330 ps) and the gather's data pins;
-- the project's clock-layer rule, 200 shapes of 53 trunk nets outside
-  M6-M7, and its flat timing, setup -4.36 ps at SS on one top-level path
-  (hold passes);
-- global routing without overflow: 417 tracks after the repairs (run
-  22: 521). The router models M7 over the partitions as full (it copies
+- data slew on 360 pins at SS (run 23: 377), led by the `pred_data` ports
+  (up to 294 ps) and the gather's data pins, with 25 inputs of
+  clock-tree buffers;
+- routing: one Metal Spacing marker on M2, where a repair buffer's net
+  passes the obstruction of an east edge tap cell, which the detailed
+  router kept through its 64 iterations (run 23: none);
+- the project's clock-layer rule, 173 shapes of 53 trunk nets outside
+  M6-M7 (run 23: 200), and its flat timing, setup -20.39 ps at SS on two
+  input paths through hold buffers (run 23: -4.36 ps; hold passes);
+- global routing without overflow: 425 tracks after the repairs (run
+  23: 417). The router models M7 over the partitions as full (it copies
   their M6 obstruction onto the top layer); a spare M8 layer frees M7 in
   its model but made the global route worse in trials t27 and t28.
 
@@ -98,39 +96,42 @@ What changed since run 17:
   its own layer adjustments (M2 0.4, M5 0.2, M6 and M7 0.1), and the
   repair on the routed database keeps its setup and hold repairs but no
   slew repair (run 23).
+- The repair on the routed database sizes and swaps cells for setup but
+  no longer buffers, unbuffers or clones (run 24).
 
-The function figures were measured on the frozen RTL (CI on commit
-`a7c88f9`, and the bench again in runs 13, 15 and 21), and both levels'
-physical figures on their whole `signoff run` of run 23 (run 22's clean
-build of commit `431ce84` with the top redone from its tree at commits
-`69bc8f4` to `3c6f9f2`), with earlier runs where named. Slack is at SS (setup) and at the corner named (hold), with
-every derate and the setup uncertainty.
+The function figures were measured on the RTL of commit `7a95b7b` (the
+bench, mutants and coverage on both levels in the whole `signoff run` of
+run 24, and in CI), and both levels' physical figures on their whole
+`signoff run` of run 24, with earlier runs where named. Slack is at SS
+(setup) and at the corner named (hold), with every derate and the setup
+uncertainty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, sustained workload | at least 2036 samples per 1000 cycles | 2112 | `signoff run --only bench`, run `test=workload` |
 | Testbench runs on the RTL | all pass | 12 of 12 on both levels (17 and 15 checked items) | `signoff run --only bench` |
-| Mutants caught, top | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | `signoff run --only mutants`; misses in `tb/README.rst` |
+| Mutants caught, top | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | `signoff run --only mutants`; misses in `tb/README.rst` |
 | Mutants caught, partition | as above | 30 of 30, 17 of 20 | as above |
 | Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
 | Partition cells, synthesized | requirements' estimate 29,000; sign-off allows 87,000 (1.5 times the limits' `cells`, 58,000) | 29,595, 1.02 times the estimate | run 01 |
-| Top cells, synthesized, without buffers and ties | requirements' estimate 16,000 (the plan re-estimates about 21,500); sign-off allows 48,000 (1.5 times the limits' `cells`, 32,000) | about 42,100, 2.6 times the estimate | run 07 (42,053) and the fill changes of `2dd10df` |
+| Top cells, synthesized, without buffers and ties | requirements' estimate 16,000 (the plan re-estimates about 21,500); sign-off allows 48,000 (1.5 times the limits' `cells`, 32,000) | 42,706, 2.7 times the estimate | run 24 (`signoff run`, size check) |
 | Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +17.1 ps routed at SS, hold +9.6 ps (run 21) | runs 04 and 21 (`signoff run`) |
-| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +11.7 ps routed at SS (run 23; run 22: -32.0 ps on `u_gather/rrow_data`) | runs 15, 22 and 23 (`signoff run`) |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +9.4 ps routed at SS (run 24; run 23: +11.7 ps) | runs 15, 23 and 24 (`signoff run`) |
 | Partition utilization | 53% on the final database | 52.9% | run 21 |
-| Floorplan and scan check | every item passes | both routed levels pass, the top's `pin_access` among them (run 23; run 20 failed it on 42 east pins) | runs 12, 15, 17, 20 to 23 |
+| Floorplan and scan check | every item passes | both routed levels pass, the top's `pin_access` among them (run 24; run 20 failed it on 42 east pins) | runs 12, 15, 17, 20 to 24 |
 | Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 17 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, 0.1 to 2.8 um (runs 21 to 23, missed); top: 200 shapes of 53 nets (run 23, missed; run 22: 228, the clock ports' pins on M4 and buffers' pin-access stacks; run 17: 9,864) | `make check-clock-layers` |
-| Top global routing | no overflow | 417 tracks over after the repairs before detailed routing (run 23, missed; run 22: 521); detailed routing ended with no violations | run 23 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, 0.1 to 2.8 um (runs 21 to 24, missed); top: 173 shapes of 53 nets (run 24, missed; run 23: 200; run 22: 228, the clock ports' pins on M4 and buffers' pin-access stacks; run 17: 9,864) | `make check-clock-layers` |
+| Top global routing | no overflow | 425 tracks over after the repairs before detailed routing (run 24, missed; run 23: 417); detailed routing and the ECO's reroute ended with one Metal Spacing marker on M2 beside an east edge tap cell (run 24, missed; run 23: none) | run 24 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, runs 21 to 23); top met: setup +11.7 ps at SS, hold +7.8 ps at FF (run 23; run 22: setup -32.0 ps at SS) | `signoff run` |
-| Data slew at every corner, routed | 90 ps | partition met (run 23); top 377 pins over at SS, up to 330 ps (run 23, missed; run 22: 477) | `signoff run` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts; top 1.71% (runs 22 and 23) | `signoff run` |
-| SLVT share | at most 32% of cells | 20.8% partition routed, 10.0% top routed (run 23) | `make check-slvt` |
-| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (run 23) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 27.86 mW; top 219.9 mW (run 23) | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, runs 21 to 24); top met: setup +9.4 ps at SS, hold +7.5 ps at FF (run 24; run 23: +11.7 ps and +7.8 ps) | `signoff run` |
+| Clock slew and port skew, routed | 60 ps at TT; `clk_core` port skew 45.45 ps | partition met; top met: 56.9 ps at TT, port skew 30.3 ps at SS (run 24; run 23: 70.5 ps and 48.7 ps, missed) | `signoff run` |
+| Data slew at every corner, routed | 90 ps | partition met (run 24); top 360 pins over at SS, up to 294 ps (run 24, missed; run 23: 377) | `signoff run` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts; top 1.71% (runs 22 to 24) | `signoff run` |
+| SLVT share | at most 32% of cells | 20.8% partition routed, 10.4% top routed (run 24) | `make check-slvt` |
+| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (run 24; the routing check's one marker is under top global routing) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 27.86 mW; top 219.7 mW (run 24) | `signoff run` |
 
 ## Layout of the repository
 
