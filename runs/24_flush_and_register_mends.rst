@@ -42,7 +42,7 @@ and ``wrf_regs``; the partition is unchanged.
   protocol side returns as SLVERR with zero data.
 
 Both cases are tested in the top-level bench (runs ``cache`` and
-``reset_core``), which fails on the RTL before the mend, in
+``reset_core``), which fail on the RTL before the mend, in
 ``cache_tags_tb`` and ``front_footprint_tb``, and in ``tag_pipeline.m``
 (tile cache protocol document, sections 7 and 8). On the mended RTL the
 bench passes 12 of 12 runs, 28 of 30 mutants are caught (19 of 20 in
@@ -52,9 +52,13 @@ control logic) and coverage is 98.5% of lines and 96.9% of branches.
 ============
 
 The partition's stages took 69 minutes, its detailed route 43 minutes.
-Its routed picture is bit for bit the one of runs 20 and 21
-(``runs/img/wrf_filter_routed_run21.png``), as its RTL, scripts and thread
-count are theirs. Its whole ``signoff run`` from the ``make signoff``
+Its routed picture is the same file, byte for byte, as that of runs 20
+and 21 (``runs/img/wrf_filter_routed_run21.png``), and its sign-off figures
+are theirs. Commit 25e45c4 changed ``flow/eco_repair.tcl``, an input of the
+partition's ECO stage, whose run ends before reading the database where
+the level sets no ``WRF_ECO_REPAIR`` ("nothing repaired" in its log), so the
+stamps of the partition's ECO, final and view stages were recorded again
+with ``flow/stages.py stamp`` on the unchanged results. Its whole ``signoff run`` from the ``make signoff``
 recipe (3 jobs) failed one bench run, because it read the testbench while
 the tests of section 2 were being written; it was run again by hand on
 the committed testbench (3 jobs, from 23:41), with the result of section 5.
@@ -88,19 +92,20 @@ Routed, before the ECO: setup (ps)   -14.0                -50.9
 The clock pins over 25 ps are led by the output registers of bank 1
 (``u_gather/g_bank_out[1]``), whose arrivals at the global route came up
 to 46.6 ps later than the tree's estimate; the mean over all 13,891 pins
-is +14.5 ps. The detailed route ran beside a CI run for its first 15
-minutes, and it ran all 64 iterations (run 23: 8) because one Metal Spacing
+is +14.5 ps. The detailed route ran beside a CI run for about 15 of its
+54 minutes, and it ran all 64 iterations (run 23: 8) because one Metal Spacing
 marker on M2 stayed from about the fifteenth on: the net ``net57322`` from
 ``wire57332`` to the output of ``load_slew57333`` (a BUFx3 of the placement's
 repair) passes 15 nm from the M2 obstruction of the east edge tap cell
 ``PHY_EDGE_ROW_504_east_1_Left_2049`` at (152.26, 137.3) um, beside which
-the buffer stands. The ECO's reroute ended with the same marker.
+the buffer stands. The ECO's reroute ended with one marker of the same
+net and tap cell, 0.2 um further north.
 
 The ECO stage stopped at its first setup move with RSZ-0074 ("Failed to
 build tree from global routes for pin 'u_gather/sel_right_end[0]$_DFF_P_/QN'
 and net 'net28886' ... found route to 1 pins, expected 3"): the resizer
 rebuilds a net's tree from the global routes stored with the routed
-database, and that net's guide did not reach two of its pins. Buffering,
+database, and that net's guide reached one of its three loads. Buffering,
 buffer removal and cloning are the moves that need the tree, and run 23's
 repair had used sizing alone, so commit 25e45c4 leaves those moves out of
 the setup repair. The stage then ran from 23:51 to 00:45: the setup repair
@@ -149,7 +154,7 @@ Power at TT                   219.9 mW             219.7 mW
 ============================= ==================== ====================
 
 The clocks check passes at the top for the first time: the port skew of
-``clk_core`` is 30.3 ps at SS (limit 45.45 ps), its latest register
+``clk_core`` is 30.3 ps at SS (limit 45.45 ps), its farthest register
 ``u_footprint/tag[1]`` at 483.5 ps against the port registers' mean of
 513.8 ps, and the worst clock slew at TT is 56.9 ps on
 ``u_tags/g_line[115].tag_entry[4]`` (limit 60 ps). The clock tree was built
@@ -161,19 +166,18 @@ not read. Data slew: 170 pins in ``u_gather`` up to 198 ps, 70
 ``u_footprint``, 7 in ``u_merge``, 23 inputs of the repairs' buffers, and
 25 inputs of clock-tree buffers up to 200 ps (the two bank feed buffers
 and leaf buffers of the register tree). The DRC deck ran on 241 of the
-die's 1,204 windows and passed; the routing check reads the router's own
-marker. The top has 42,706 cells without buffers and ties (sign-off's
+die's 1,204 windows and passed; the routing check found the marker of
+section 4. The top has 42,706 cells without buffers and ties (sign-off's
 size check, at most 48,000).
 
 The project's checks (``make -k checks``) passed reset simulation, SLVT
 (top 10.4%), derates, latency and the floorplan checks of both levels, and
-failed flat timing on setup
-at SS in func: -20.39 ps (TNS -40.04 ps) on two endpoints, the input ports
+failed flat timing on setup at SS in func: -20.39 ps (TNS -40.04 ps) on two endpoints, the input ports
 ``desc_data[218]`` and ``desc_data[217]`` to ``u_footprint/mat4[26]`` and
-``mat4[25]``, each through three hold buffers (333 ps) of the tree
-stage's hold repair; the flat session launches the input delay at a clock
-latency of 585.2 ps against the register's 475.1 ps (run 23: -4.36 ps
-from ``desc_valid``) and the clock-layer rule at both levels (partition 85
+``mat4[25]``, each through three hold buffers (333 ps); the flat session
+launches the input delay at a clock latency of 585.2 ps against the
+register's 475.1 ps (run 23: -4.36 ps from ``desc_valid``). They also
+failed the clock-layer rule at both levels (partition 85
 shapes of 54 trunk nets, unchanged; top 173 shapes of 53 trunk nets
 outside M6-M7, run 23: 200).
 
