@@ -91,6 +91,7 @@ export PLACE_DENSITY                 = 0.60
 export GLOBAL_PLACEMENT_ARGS         = -bin_grid_count 256
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WRF_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(WRF_FLOW)/meerkat_wrf/pins.tcl
+export POST_IO_PLACEMENT_TCL         = $(WRF_FLOW)/meerkat_wrf/pins_post.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M7
 export WRF_PIN_STRAP_CLEARANCE       = 0.3

@@ -10,6 +10,7 @@
 # take M7 along 48 um centred on the gap between the northern partitions,
 # because the 12 um gap alone has 187 tracks. All other pins are west.
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
@@ -44,6 +45,25 @@ foreach net [$block getNets] {
 set ::env(PLACE_PINS_ARGS) [concat [expr {[info exists ::env(PLACE_PINS_ARGS)] ? $::env(PLACE_PINS_ARGS) : ""}] $excludes]
 puts "pins.tcl: [expr {[llength $excludes] / 2}] M7 strap ranges left out of the north edge"
 
+# The M7 tracks of the north edge that the placer may use, for pins_post.tcl
+set m7 [$tech findLayer M7]
+set ::wrf_north_tracks {}
+set ::wrf_north_center [expr {round($gap_center * $dbu)}]
+foreach x [[$block findTrackGrid $m7] getGridX] {
+    if {$x < $north_x0 * $dbu || $x > $north_x1 * $dbu} continue
+    set free 1
+    foreach {flag range} $excludes {
+        lassign [split [string range $range 4 end] -] x0 x1
+        if {$x >= $x0 * $dbu && $x <= $x1 * $dbu} {
+            set free 0
+            break
+        }
+    }
+    if {$free} {
+        lappend ::wrf_north_tracks $x
+    }
+}
+
 # The core clock enters at the band's mid-height, where its trunk runs east
 # between the partitions.
 set south_filter [$block findInst u_filter2]
@@ -77,6 +97,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 set_io_pin_constraint -pin_names $north -region top:$north_x0-$north_x1
+set ::wrf_north_pins $north
 
 # East and west pins take the band's stretch of their edges, because beside a
 # partition a pin below M7 has only the 1 um die margin to reach the band.
