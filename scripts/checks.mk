@@ -256,6 +256,9 @@ FLAT_TOP_NETLIST    ?= $(CHECK_TOP_RESULTS)/6_final.v
 FLAT_FILTER_NETLIST ?= $(CHECK_FILTER_RESULTS)/6_final.v
 FLAT_TOP_SPEF       ?= build/signoff/meerkat_wrf/parasitics/CORNER.spef
 FLAT_FILTER_SPEF    ?= build/signoff/wrf_filter/parasitics/CORNER.spef
+# Sign-off's constraints as read, for the registers that its port delays
+# count from
+FLAT_SIGNOFF_SDC    ?= build/signoff/meerkat_wrf/timing/MODE/CORNER/effective.sdc
 FLAT_UNANNOTATED    ?= 16
 FLAT_BUILD          := $(CHECKS_BUILD)/flat_timing
 FLAT_RUNS           := SS-func SS-shift FF-func FF-shift
@@ -279,7 +282,8 @@ flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call flat_libs,$(1))" \
 	FLAT_NETLISTS="$(FLAT_FILTER_NETLIST) $(FLAT_TOP_NETLIST)" \
 	FLAT_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) FLAT_FILTER_SPEF=$(subst CORNER,$(1),$(FLAT_FILTER_SPEF)) \
 	FLAT_INSTANCES="u_filter0 u_filter1 u_filter2 u_filter3" FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED) \
-	FLAT_SDC=constraints/meerkat_wrf.sdc FLAT_REPORT=$(FLAT_BUILD)/$(1)-$(2).rpt \
+	FLAT_SDC=constraints/meerkat_wrf.sdc FLAT_SIGNOFF_SDC=$(subst MODE,$(2),$(subst CORNER,$(1),$(FLAT_SIGNOFF_SDC))) \
+	FLAT_REPORT=$(FLAT_BUILD)/$(1)-$(2).rpt \
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$(1)-$(2).log 2>&1
 
 # Every warning or error line of a run must be one of the known lines below:
@@ -305,6 +309,13 @@ check-flat-timing-bad:
 	! $(MAKE) --no-print-directory -f scripts/checks.mk flat-timing-SS-func CHECKS_BUILD=$(CHECKS_BUILD)/bad \
 	    FLAT_TOP_SPEF=$(FLAT_FILTER_SPEF) > $(CHECKS_BUILD)/flat_bad.log 2>&1
 	grep "FAIL  flat_timing" $(CHECKS_BUILD)/flat_bad.log
+	mkdir -p $(CHECKS_BUILD)/bad
+	sed '0,/-reference_pin \[get_pins {/s//-reference_pin [get_pins {bad_/' \
+	    $(subst MODE,func,$(subst CORNER,SS,$(FLAT_SIGNOFF_SDC))) > $(CHECKS_BUILD)/bad/effective.sdc
+	! cmp -s $(subst MODE,func,$(subst CORNER,SS,$(FLAT_SIGNOFF_SDC))) $(CHECKS_BUILD)/bad/effective.sdc
+	! $(MAKE) --no-print-directory -f scripts/checks.mk flat-timing-SS-func CHECKS_BUILD=$(CHECKS_BUILD)/bad \
+	    FLAT_SIGNOFF_SDC=$(CHECKS_BUILD)/bad/effective.sdc > $(CHECKS_BUILD)/flat_bad_reference.log 2>&1
+	grep "FAIL  flat_timing.*two reference registers" $(CHECKS_BUILD)/flat_bad_reference.log
 
 # ----------------------------------------------------------------------------
 # All checks, and each one on its bad input

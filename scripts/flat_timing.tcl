@@ -26,7 +26,7 @@ proc capture {command} {
 
 # A missing input stops the run before anything is read.
 set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) $::env(FLAT_FILTER_SPEF) \
-    $::env(FLAT_SDC)]
+    $::env(FLAT_SDC) $::env(FLAT_SIGNOFF_SDC)]
 foreach path $inputs {
     if {![file readable $path]} {
         fail "cannot read $path"
@@ -139,6 +139,57 @@ if {$unannotated > $::env(FLAT_UNANNOTATED_MAX)} {
 # ----------------------------------------------------------------------------
 # Constraints as sign-off reads them
 # ----------------------------------------------------------------------------
+# The port budgets count from the register that sign-off's at_mean_arrival
+# chose at this corner and mode: the one nearest the mean clock arrival of the
+# top's own registers, since sign-off times each partition by its view. Here
+# the partitions' registers are leaf registers too, and their mean lies
+# about 110 ps later at SS, which would launch every input and capture every
+# output that much later than sign-off does. The chosen register of each
+# clock is read from sign-off's constraints as read (FLAT_SIGNOFF_SDC, its
+# effective.sdc of this mode and corner), and the constraints' calls of
+# at_mean_arrival return it, once /opt/signoff/sdc.tcl has been sourced.
+set references {}
+set file [open $::env(FLAT_SIGNOFF_SDC)]
+foreach line [split [read $file] "\n"] {
+    if {![regexp {^set_(input|output)_delay } $line] || ![string match "*-reference_pin*" $line]} continue
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].*\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        fail "unparsed line of $::env(FLAT_SIGNOFF_SDC): $line"
+        continue
+    }
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+        fail "$clock has two reference registers in $::env(FLAT_SIGNOFF_SDC): [dict get $references $clock] and $pin"
+    }
+    dict set references $clock $pin
+}
+close $file
+if {![dict size $references]} {
+    fail "no port delay with a reference register in $::env(FLAT_SIGNOFF_SDC)"
+}
+if {$failures} {
+    exit 1
+}
+
+proc flat_reference {clock} {
+    global references
+    if {![dict exists $references $clock]} {
+        error "flat_timing: sign-off's constraints give no reference register for $clock"
+    }
+    set name [dict get $references $clock]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "flat_timing: the reference register pin $name of $clock is not in the flat netlist"
+    }
+    return [list -clock $clock -reference_pin $pin]
+}
+proc flat_after_source {command code result op} {
+    if {[lindex $command end] eq "/opt/signoff/sdc.tcl"} {
+        proc ::at_mean_arrival {clock} {
+            return [flat_reference $clock]
+        }
+    }
+}
+trace add execution source leave flat_after_source
+
 set ::SIGNOFF_CORNER $corner
 set ::SIGNOFF_ROLE   [expr {$corner eq "FF" ? "fast" : "slow"}]
 set ::SIGNOFF_MODE   $mode
@@ -147,6 +198,13 @@ foreach sdc $::env(FLAT_SDC) {
     source $sdc
 }
 set_propagated_clock [all_clocks]
+trace remove execution source leave flat_after_source
+if {[llength [info procs ::at_mean_arrival]] != 1 || [string trim [info body ::at_mean_arrival]] ne "return \[flat_reference \$clock\]"} {
+    fail "the constraints did not source /opt/signoff/sdc.tcl, so the port delays' reference was not set"
+}
+dict for {clock name} $references {
+    puts [format "      flat_timing  %s  %s port delays count from %s (sign-off's reference)" $label $clock $name]
+}
 
 # Every register must see a clock, also behind the clock gates in shift.
 set unclocked [capture {check_setup -verbose -no_clock}]

@@ -10,6 +10,19 @@
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
+
+# The stage's constraints are those that the tree stage wrote, whose port
+# delays count from the register nearest the mean clock arrival as the
+# tree's estimate gave it. The SDC is read again on the global routes, so
+# that the repairs count them from the register that the global routes put
+# nearest the mean, as sign-off does on the routed layout (the ECO reads it
+# again on the routed database too).
+set ::clock_tree_built 1
+source $::env(WRF_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+    puts "grt_repair: port delays count from [lindex [split $name ,] 0] at [lindex [split $name ,] 1]"
+}
 puts "grt_repair: [sta::max_slew_violation_count] pins over their slew limit before the repair"
 report_worst_slack -max
 report_worst_slack -min
