@@ -38,6 +38,11 @@ repair_design -slew_margin $::env(WRF_GRT_SLEW_MARGIN) -cap_margin $::env(WRF_GR
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -max_passes $::env(WRF_REPAIR_MAX_PASSES) -verbose
 
+# Hold cells beyond need (meerkat_wrf/hold_trim.tcl), before the hold repair
+# below puts cells back where the global routes need them
+source $::env(WRF_FLOW)/meerkat_wrf/hold_trim.tcl
+wrf_hold_trim $::env(HOLD_SLACK_MARGIN) grt_repair
+
 # Hold, with the kit's delay cells freed for this call alone
 set hold_cells [get_lib_cells $::env(WRF_HOLD_CELLS)]
 if {![llength $hold_cells]} {
