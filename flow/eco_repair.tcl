@@ -76,14 +76,6 @@ if {"slew" in $::env(WRF_ECO_REPAIR)} {
 if {"setup" in $::env(WRF_ECO_REPAIR)} {
     repair_timing_helper -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
 }
-# Where the level sets WRF_ECO_HOLD_TRIM (ps), hold cells whose paths keep
-# that much hold slack without them are taken out first
-# ({level}/hold_trim.tcl), and the hold repair puts cells back where the
-# extracted routes need them.
-if {[info exists ::env(WRF_ECO_HOLD_TRIM)] && $::env(WRF_ECO_HOLD_TRIM) ne ""} {
-    source $::env(WRF_FLOW)/$::env(DESIGN_NAME)/hold_trim.tcl
-    wrf_hold_trim $::env(WRF_ECO_HOLD_TRIM) eco_repair
-}
 if {"hold" in $::env(WRF_ECO_REPAIR)} {
     set hold_cells [get_lib_cells $::env(WRF_HOLD_CELLS)]
     if {![llength $hold_cells]} {

@@ -68,7 +68,7 @@ STAGES = [
      ["flow/{level}/grt_repair.tcl", "flow/{level}/hold_trim.tcl"]),
     ("eco", ["5_3_route_repaired.odb", "5_4_*"],
      ["flow/eco.tcl", "flow/eco_extract.tcl", "flow/eco_repair.tcl",
-      "flow/eco_hold.tcl", "flow/{level}/hold_trim.tcl"]),
+      "flow/eco_hold.tcl"]),
     ("final", ["6_1_*", "6_final.*", "6_report*"],
      ["flow/{level}/final_report.tcl"]),
     ("views", ["6_final_views_*.txt", "{level}.lef", "{level}_*.lib", "{level}_*.spef"],

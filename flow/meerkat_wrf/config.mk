@@ -315,8 +315,3 @@ export WRF_ECO_HOLD_REVERT  = 4
 export WRF_ECO_REPAIR             ?= setup hold
 export WRF_ECO_REPAIR_SLEW_MARGIN ?= 10
 export WRF_ECO_REPAIR_HOLD_MARGIN ?= 8
-# Hold cells whose paths keep this much hold slack (ps) on the extracted
-# routes without them are taken out ahead of the hold repair
-# (meerkat_wrf/hold_trim.tcl): the repairs before routing add cells on
-# their own estimates, and only the routed timing shows which are spare.
-export WRF_ECO_HOLD_TRIM          ?= 15
