@@ -140,7 +140,8 @@ signoff:
 # the routed levels, whose outputs are kept in build/closure. A failing
 # check is a figure of the record, so its status does not stop the record;
 # an output that scripts/closure_record.py can't read stops it.
-# CLOSURE_RUN names the run, as in "run 21".
+# CLOSURE_RUN names the run, as in "run 21"; CLOSURE_PARTITION_RUN and
+# CLOSURE_PARTITION_COMMIT name the partition's, where it is another run's.
 CLOSURE_DIR := build/closure
 .PHONY: closure-record
 closure-record:
@@ -152,6 +153,7 @@ closure-record:
 	-$(MAKE) -s check-latency > $(CLOSURE_DIR)/latency.txt 2>&1
 	python3 scripts/closure_record.py --run "$(CLOSURE_RUN)" \
 	    $(if $(CLOSURE_COMMIT),--commit $(CLOSURE_COMMIT)) \
+	    $(if $(CLOSURE_PARTITION_RUN),--partition-run "$(CLOSURE_PARTITION_RUN)" --partition-commit $(CLOSURE_PARTITION_COMMIT)) \
 	    --clock-layers wrf_filter=$(CLOSURE_DIR)/clock_layers_wrf_filter.txt \
 	    --clock-layers meerkat_wrf=$(CLOSURE_DIR)/clock_layers_meerkat_wrf.txt \
 	    --slvt $(CLOSURE_DIR)/slvt.txt --latency $(CLOSURE_DIR)/latency.txt --out doc/closure.rst

@@ -75,9 +75,10 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
      - About 197 AXI4 pins need 61 nm each and do not fit the 12 um north gap
        on M5 with the ``clk_fabric`` trunk.
      - serious
-     - AXI4 pins and ``clk_fabric`` on M7 along 48 um of the north edge,
+     - AXI4 pins and ``clk_fabric`` on M7 within 48 um of the north edge,
        centered on the gap, routed on M7 over ``u_filter0`` and ``u_filter1``
-       on tracks at least 0.3 um from the top's M7 straps.
+       on tracks at least 0.3 um from the top's M7 straps, and packed one
+       track apart on the free tracks nearest the gap's centre.
      - Floorplan check items ``axi_pins`` and ``pin_access``: the latter
        failed on run 17's routed top (``axi_rdata[21]`` on M6 over
        ``u_filter1``, 0.24 um from a strap) and passes on the pins placed
@@ -93,8 +94,10 @@ that covers it. Testbench runs are named by their ``+test=`` argument in
        below it (run 23's record, section 3). A spare M8 top layer without
        capacity frees M7 in its model, but made the global route worse in
        trials t27 and t28 (overflow 465 and 453, against 387 without it),
-       so it is left off; run 23's global route overflowed by 389 tracks,
-       417 after its repairs. An overflow-free north edge is still open.
+       so it is left off. Packed one track apart nearest the gap's centre
+       (run 25), the 197 pins take 16.6 um of the edge, 3.4 um and 1.3 um of
+       it over the partitions, and run 25's global route had no overflow,
+       before or after its repairs (run 24: 419 and 425 tracks).
    * - R5
      - With a two-row output queue the in-order merge starves the vertical
        filter and the unit falls to 1.47 Gsamples/s.

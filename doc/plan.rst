@@ -431,7 +431,9 @@ The die is 434.6 x 271.6 um, 1.60:1. The band holds the top units in data
 flow order. The descriptor input, footprint unit, tags and registers are at
 the west end. The keep-out for the process and aging monitor (24 x 24 um,
 centered a third of the way in from the west edge at mid-height) has no
-rows, no cells and no M1 to M4 shapes. The banks stand at the band's east
+rows, no cells and no M1 to M4 shapes, and the rows around it stop 2 um
+short of it (the macros' row halo), so that no cell stands beside its
+routing blockages. The banks stand at the band's east
 end, 4 um from the core edge, three west of the gather and five east of it,
 with 30 um for the gather. The two banks beside the gather face it with
 their pins, and the other six form pairs that face an 8 um pin channel.
@@ -460,9 +462,14 @@ band's middle, where the partitions' pins, the fabric interface below the
 north gap, the row bus and the partitions' outputs meet, and all of these
 crossed the banks on M6; global routing overflowed there (run 12). From run
 14 the band's middle is free of banks. The AXI4 pins and ``clk_fabric`` are on M7
-along 48 um of the north edge, centered on the gap between ``u_filter0``
+within 48 um of the north edge, centered on the gap between ``u_filter0``
 and ``u_filter1`` (review finding R4), on tracks at least 0.3 um from the
 top's M7 straps, so that a pin over a partition runs down M7 to the band.
+The pin placer's order is kept and the pins are packed one track apart on
+the free tracks nearest the gap's centre (``meerkat_wrf/pins_post.tcl``),
+which puts most of them over the gap: the global router models M7 over a
+partition as full and leads a pin that stands there along the north edge
+to the gap.
 The ``pred_`` pins are on the east edge, the ``desc_``, ``lite_`` and test
 pins on the west edge, each within the band's stretch of its edge. After
 release 1.0 the scan ports of chains 6 to 11 and 18 to 23, which run

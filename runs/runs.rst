@@ -75,6 +75,9 @@ t29   meerkat_wrf global route -75.7     -6,699    +8.2      466      n/a     n/
 24    meerkat_wrf clock tree   -0.90     -0.9      +8.5      n/a      n/a     n/a        ``24_flush_and_register_mends.rst``
 24    meerkat_wrf global route -54.5     -342      -6.7      419      n/a     n/a        ``24_flush_and_register_mends.rst``
 24    meerkat_wrf routed       +9.4      0         +7.5      425      1       87,662     ``24_flush_and_register_mends.rst``
+25    meerkat_wrf clock tree   -73.92    -884      +8.47     n/a      n/a     n/a        ``25_keep_out_rows_and_north_pins.rst``
+25    meerkat_wrf global route -361.3    -27,008   -6.38     0        n/a     n/a        ``25_keep_out_rows_and_north_pins.rst``
+25    meerkat_wrf routed       +14.2     0         +4.2      0        0       89,882     ``25_keep_out_rows_and_north_pins.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -175,6 +178,16 @@ threads after the RTL mends of commit 7a95b7b; its partition is run 23's
 bit for bit. Its top routed row comes from its whole sign-off run with
 ``--record``; its DRC column is the one Metal Spacing marker that the
 detailed router and the ECO's reroute left.
+
+Run 25 rebuilt the top from its floorplan on run 24's synthesis, with run
+24's partition. Its clock tree row is the tree stage's own report, whose
+worst setup lies in the flow's own bound on ``scan_en`` (the worst
+``clk_core`` path read -85.2 ps); its global route row is the global route
+stage's report, with the same bound's -361.3 ps (``clk_core``: -42.2 ps).
+Its routed row comes from its whole sign-off run with ``--record``, with
+the overflow of the global route after its repairs and the design area
+that the routed database reports. Run 24's routed row gives 87,662 um2,
+the design area that its floorplan stage reported, as run 25's did.
 
 .. image:: img/wrf_filter_placed.png
 

@@ -10,7 +10,7 @@ order. It is built on ASAP7 at 1.1 GHz under an automotive grade with a
 15-year powered-on mission profile, from Verilog RTL through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Top level routed, run 24 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run24.png)
+![Top level routed, run 25 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run25.png)
 
 ## Status
 
@@ -30,7 +30,7 @@ mends of `7a95b7b`: one `make signoff` with both levels rebuilt from
 synthesis, `signoff run --release` on each level, and `make release`, which
 wrote the hand-off set of each level (`doc/integration.rst`). Its closure
 record was `doc/closure.rst` at the release commit; that file now holds
-run 24's.
+run 25's.
 
 **The partition is signed off**: its whole `signoff run` on run 24's
 clean build ended in SIGNOFF PASS wrf_filter (29 checks), with setup
@@ -41,32 +41,32 @@ run 21's partition also ended in SIGNOFF PASS. The project's own
 clock-layer rule still misses on it: 85 shapes of 54 trunk nets, short
 pieces on M4 beside the pins.
 
-**The top is not signed off.** Run 24
-(`runs/24_flush_and_register_mends.rst`) rebuilt both levels from
-synthesis in an empty build folder on the RTL of `7a95b7b` and the flow
-of run 23, with the ECO's setup repair limited to sizing and swaps from
-commit `25e45c4`, after its first start stopped with RSZ-0074. The top's
-whole `signoff run --record` ended in **SIGNOFF OPEN meerkat_wrf** (27
-passed; open: routing, electrical). Setup and hold
-are met at every corner (setup +9.4 ps at SS, hold +7.5 ps at FF), and
-for the first time the clocks check passes: port skew of `clk_core`
-30.3 ps at SS (limit 45.45 ps; run 23: 48.7 ps) and clock slew 56.9 ps at
-TT (limit 60 ps; run 23: 70.5 ps), with LVS, static IR drop, every output
-budget and the floorplan check. It misses:
+**The top is not signed off.** Run 25
+(`runs/25_keep_out_rows_and_north_pins.rst`) rebuilt the top from its
+floorplan on run 24's synthesis and RTL (commit `7a95b7b`) and run 24's
+partition, with the mends of commits `0ff96a4` to `511000a`: the rows stop
+2 um short of the monitor keep-out, the north pins are packed on the M7
+tracks nearest the gap, the repair on the global routes reads the SDC
+again and first takes out hold cells beyond need, and the flat-timing
+check counts the port budgets from sign-off's reference registers. The
+top's whole `signoff run --record` ended in **SIGNOFF OPEN meerkat_wrf**
+(28 passed; open: electrical). Setup and hold are met at every corner
+(setup +14.2 ps at SS, hold +4.2 ps at FF), the routing check passes (run
+24: one marker), and so do the clocks check (port skew of `clk_core`
+38.0 ps at SS, clock slew 57.4 ps at TT), LVS, DRC on its sampled
+windows, static IR drop (1.71%) and the floorplan check. It
+misses:
 
-- data slew on 360 pins at SS (run 23: 377), led by the `pred_data` ports
-  (up to 294 ps) and the gather's data pins, with 25 inputs of
+- data slew on 521 pins at SS (run 24: 360): 196 scan-enable pins of the
+  `scan_en` tree, which run 24 did not have, the `pred_data` ports (up to
+  317 ps), the gather's and register file's data pins, and 7 inputs of
   clock-tree buffers;
-- routing: one Metal Spacing marker on M2, where a repair buffer's net
-  passes the obstruction of an east edge tap cell, which the detailed
-  router kept through its 64 iterations (run 23: none);
-- the project's clock-layer rule, 173 shapes of 53 trunk nets outside
-  M6-M7 (run 23: 200), and its flat timing, setup -20.39 ps at SS on two
-  input paths through hold buffers (run 23: -4.36 ps; hold passes);
-- global routing without overflow: 425 tracks after the repairs (run
-  23: 417). The router models M7 over the partitions as full (it copies
-  their M6 obstruction onto the top layer); a spare M8 layer frees M7 in
-  its model but made the global route worse in trials t27 and t28.
+- the project's clock-layer rule, 392 shapes of 66 trunk nets outside
+  M6-M7 (run 24: 173 of 53), mostly on M5 and M4.
+
+The global route had no overflow, before or after its repairs (run 24: 419
+and 425 tracks), and the project's flat timing passes at SS and FF in both
+modes (setup +14.25 ps at SS, hold +4.24 ps at FF).
 
 What changed since run 17:
 
@@ -98,11 +98,16 @@ What changed since run 17:
   slew repair (run 23).
 - The repair on the routed database sizes and swaps cells for setup but
   no longer buffers, unbuffers or clones (run 24).
+- The rows stop 2 um short of the monitor keep-out, the north pins stand
+  one track apart nearest the gap, and the repair on the global routes
+  reads the SDC again and takes out hold cells beyond need before its
+  hold repair (run 25).
 
 The function figures were measured on the RTL of commit `7a95b7b` (the
 bench, mutants and coverage on both levels in the whole `signoff run` of
-run 24, and in CI), and both levels' physical figures on their whole
-`signoff run` of run 24, with earlier runs where named. Slack is at SS
+run 24, and in CI), the partition's physical figures on its whole
+`signoff run` of run 24 and the top's on its whole `signoff run` of run
+25, with earlier runs where named. Slack is at SS
 (setup) and at the corner named (hold), with every derate and the setup
 uncertainty.
 
@@ -116,22 +121,23 @@ uncertainty.
 | Partition cells, synthesized | requirements' estimate 29,000; sign-off allows 87,000 (1.5 times the limits' `cells`, 58,000) | 29,595, 1.02 times the estimate | run 01 |
 | Top cells, synthesized, without buffers and ties | requirements' estimate 16,000 (the plan re-estimates about 21,500); sign-off allows 48,000 (1.5 times the limits' `cells`, 32,000) | 42,706, 2.7 times the estimate | run 24 (`signoff run`, size check) |
 | Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +17.1 ps routed at SS, hold +9.6 ps (run 21) | runs 04 and 21 (`signoff run`) |
-| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +9.4 ps routed at SS (run 24; run 23: +11.7 ps) | runs 15, 23 and 24 (`signoff run`) |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +14.2 ps routed at SS (run 25; run 24: +9.4 ps) | runs 15, 24 and 25 (`signoff run`) |
 | Partition utilization | 53% on the final database | 52.9% | run 21 |
-| Floorplan and scan check | every item passes | both routed levels pass, the top's `pin_access` among them (run 24; run 20 failed it on 42 east pins) | runs 12, 15, 17, 20 to 24 |
-| Scan shift through every chain | every chain shifts | top: 32 chains, 39,688 scan flops, 2,346 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 17 |
+| Floorplan and scan check | every item passes | both routed levels pass, the top's `pin_access` and `keepout` among them (run 25; run 20 failed `pin_access` on 42 east pins) | runs 12, 15, 17, 20 to 25 |
+| Scan shift through every chain | every chain shifts | top: 32 chains, 39,689 scan flops, 2,347 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 25 (top) and run 24 (partition) |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, 0.1 to 2.8 um (runs 21 to 24, missed); top: 173 shapes of 53 nets (run 24, missed; run 23: 200; run 22: 228, the clock ports' pins on M4 and buffers' pin-access stacks; run 17: 9,864) | `make check-clock-layers` |
-| Top global routing | no overflow | 425 tracks over after the repairs before detailed routing (run 24, missed; run 23: 417); detailed routing and the ECO's reroute ended with one Metal Spacing marker on M2 beside an east edge tap cell (run 24, missed; run 23: none) | run 24 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, 0.1 to 2.8 um (runs 21 to 24, missed); top: 392 shapes of 66 nets, 173 on M5 and 77 on M4 (run 25, missed; run 24: 173; run 22: 228, the clock ports' pins on M4 and buffers' pin-access stacks; run 17: 9,864) | `make check-clock-layers` |
+| Top global routing | no overflow | none, before or after the repairs before detailed routing (run 25; run 24: 419 and 425 tracks); the detailed route and the ECO's reroute ended without a marker and the routing check passes (run 25; run 24: one Metal Spacing marker on M2) | run 25 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, runs 21 to 24); top met: setup +9.4 ps at SS, hold +7.5 ps at FF (run 24; run 23: +11.7 ps and +7.8 ps) | `signoff run` |
-| Clock slew and port skew, routed | 60 ps at TT; `clk_core` port skew 45.45 ps | partition met; top met: 56.9 ps at TT, port skew 30.3 ps at SS (run 24; run 23: 70.5 ps and 48.7 ps, missed) | `signoff run` |
-| Data slew at every corner, routed | 90 ps | partition met (run 24); top 360 pins over at SS, up to 294 ps (run 24, missed; run 23: 377) | `signoff run` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts; top 1.71% (runs 22 to 24) | `signoff run` |
-| SLVT share | at most 32% of cells | 20.8% partition routed, 10.4% top routed (run 24) | `make check-slvt` |
-| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (run 24; the routing check's one marker is under top global routing) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 27.86 mW; top 219.7 mW (run 24) | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, runs 21 to 24); top met: setup +14.2 ps at SS, hold +4.2 ps at FF (run 25; run 24: +9.4 ps and +7.5 ps) | `signoff run` |
+| Flat timing across the hierarchy | no negative slack at SS and FF, both modes | setup +14.25 ps at SS, hold +4.24 ps at FF (run 25); run 24's layout read setup -20.39 ps before the port delays counted from sign-off's reference registers and +9.41 ps after | `make check-flat-timing` |
+| Clock slew and port skew, routed | 60 ps at TT; `clk_core` port skew 45.45 ps | partition met; top met: 57.4 ps at TT, port skew 38.0 ps at SS (run 25; run 24: 56.9 ps and 30.3 ps) | `signoff run` |
+| Data slew at every corner, routed | 90 ps | partition met (run 24); top 521 pins over at SS, up to 317 ps, 196 of them scan-enable pins (run 25, missed; run 24: 360) | `signoff run` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts; top 1.71% (runs 22 to 25) | `signoff run` |
+| SLVT share | at most 32% of cells | 20.8% partition routed (run 24), 10.5% top routed (run 25) | `make check-slvt` |
+| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (run 25) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 27.86 mW; top 220.1 mW (run 25) | `signoff run` |
 
 ## Layout of the repository
 
