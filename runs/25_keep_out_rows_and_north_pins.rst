@@ -21,7 +21,11 @@ The top's stages ran from ``meerkat_wrf-stages`` (which found the
 floorplan stale) through the floorplan, placement, tree, global route and
 detailed route in one script (03:34 to 05:08). The ECO stage first stopped
 (section 4) and was run again with its final and view stages after commit
-511000a (05:13 to 06:33). Sign-off ran by hand (section 5).
+511000a (05:13 to 06:33). Sign-off ran by hand (section 5). After the run
+the header comment of ``meerkat_wrf/pins.tcl`` was corrected (the pins'
+span and the east scan ports), and the top's stamps from its placement on
+were recorded again with ``flow/stages.py stamp`` on the unchanged
+results.
 
 2. Causes
 =========

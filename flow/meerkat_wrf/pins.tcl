@@ -6,9 +6,11 @@
 #
 # The descriptor and AXI4-Lite ports face the parser on the west edge, the
 # prediction port faces reconstruction on the east edge, and the AXI4 port
-# with clk_fabric faces the fabric on the north edge. The 197 north pins
-# take M7 along 48 um centred on the gap between the northern partitions,
-# because the 12 um gap alone has 187 tracks. All other pins are west.
+# with clk_fabric faces the fabric on the north edge. The 197 north pins may
+# take M7 within 48 um centred on the gap between the northern partitions,
+# because the 12 um gap alone has 187 tracks, and pins_post.tcl then packs
+# them on the free tracks nearest the gap's centre. The scan ports of the
+# eastern partitions' chains are east too, and all other pins west.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
