@@ -187,7 +187,9 @@ stage's report, with the same bound's -361.3 ps (``clk_core``: -42.2 ps).
 Its routed row comes from its whole sign-off run with ``--record``, with
 the overflow of the global route after its repairs and the design area
 that the routed database reports. Run 24's routed row gives 87,662 um2,
-the design area that its floorplan stage reported, as run 25's did.
+which is the design area that run 25's floorplan stage reported on the same
+synthesis, so it is likely run 24's floorplan figure and not its routed
+one; run 24's stage logs were not kept.
 
 .. image:: img/wrf_filter_placed.png
 
