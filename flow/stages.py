@@ -53,7 +53,7 @@ STAGES = [
       "flow/{level}/floorplan.tcl", "flow/{level}/macros.tcl", "flow/{level}/pdn.tcl"]),
     ("place", ["3_*"],
      ["flow/scan_stitch.tcl", "flow/{level}/pins.tcl", "flow/{level}/pins_post.tcl",
-      "flow/{level}/resize_pre.tcl",
+      "flow/{level}/resize_pre.tcl", "flow/{level}/scan_en_tree.tcl",
       "flow/{level}/resize_post.tcl"]),
     ("cts", ["4_*"],
      ["flow/cts_setup.tcl", "flow/cts_repair.tcl", "flow/scan_reorder.tcl",

@@ -105,6 +105,12 @@ export PRE_RESIZE_TCL        = $(WRF_FLOW)/meerkat_wrf/resize_pre.tcl
 export POST_RESIZE_TCL       = $(WRF_FLOW)/meerkat_wrf/resize_post.tcl
 export WRF_REPAIR_HELD_PORTS = test_mode
 
+# scan_en's buffers are built again as a tree before the stage's repair
+# (meerkat_wrf/scan_en_tree.tcl, called from resize_pre.tcl): at each level
+# its fanout, the half perimeter in um of its groups and its buffer.
+export WRF_SCAN_EN_PORT = scan_en
+export WRF_SCAN_EN_TREE = {24 30 BUFx6f_ASAP7_75t_L} {8 80 BUFx12f_ASAP7_75t_L} {8 200 BUFx12f_ASAP7_75t_L}
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------

@@ -64,4 +64,43 @@ estimate_parasitics -global_routing
 puts "grt_repair: [sta::max_slew_violation_count] pins over their slew limit after the repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# The repairs again, on the repaired design's own global routes
+#
+# The repairs above time each net that they make or change without its
+# route ("Missing route to pin", EST-0026, on 1,000 pins and more in run
+# 25), so that their slew repair left 539 pins over the limit once the global
+# route had routed them (run 25). They run again on the routes of the
+# repaired design, and the nets that they change are routed again
+# incrementally, so that each repair sees the others' routes. On run 25's
+# global route the slew repair alone took the pins over the limit from 539
+# to 149 and setup from -11.1 to -103.5 ps, -87.3 ps off that run's scan_en
+# chain (trial t26a), so setup and hold are repaired after it. The stage's
+# global_route skips an incremental pair (route.tcl), so the router's own
+# command is called.
+set wrf_groute [expr {[info commands ::wrf_global_route] ne "" ? "::wrf_global_route" : "global_route"}]
+$wrf_groute -start_incremental -allow_congestion
+repair_design -slew_margin $::env(WRF_GRT_SLEW_MARGIN) -cap_margin $::env(WRF_GRT_SLEW_MARGIN)
+puts "grt_repair: [sta::max_slew_violation_count] pins over their slew limit after the second slew repair"
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -max_passes $::env(WRF_REPAIR_MAX_PASSES) -verbose
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 1000000 -verbose
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+$wrf_groute -end_incremental -allow_congestion
+if {[info commands wrf_grt_restore_layers] ne ""} { wrf_grt_restore_layers }
+estimate_parasitics -global_routing
+puts "grt_repair: [sta::max_slew_violation_count] pins over their slew limit after the second repairs"
+report_worst_slack -max
+report_worst_slack -min
 report_tns
+
+# Trunk nets' guides lifted to the clock layers (clock_guides.tcl), as the
+# partition's are: the global router left 385 shapes of 64 trunk nets below
+# M6 before the ECO of run 25, up to 56 um long on M5, and the detailed
+# router follows its guides.
+source $::env(WRF_FLOW)/clock_guides.tcl

@@ -13,3 +13,8 @@ foreach port $::env(WRF_REPAIR_HELD_PORTS) {
     unset_case_analysis [get_ports $port]
     puts "resize_pre: $port freed from case analysis for repair_design"
 }
+
+# scan_en's buffer tree (meerkat_wrf/scan_en_tree.tcl), before the stage's
+# repair, which then adds repeaters on its long upper wires
+source $::env(WRF_FLOW)/meerkat_wrf/scan_en_tree.tcl
+wrf_scan_en_tree $::env(WRF_SCAN_EN_PORT) $::env(WRF_SCAN_EN_TREE)
