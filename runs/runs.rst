@@ -78,6 +78,8 @@ t29   meerkat_wrf global route -75.7     -6,699    +8.2      466      n/a     n/
 25    meerkat_wrf clock tree   -73.92    -884      +8.47     n/a      n/a     n/a        ``25_keep_out_rows_and_north_pins.rst``
 25    meerkat_wrf global route -361.3    -27,008   -6.38     0        n/a     n/a        ``25_keep_out_rows_and_north_pins.rst``
 25    meerkat_wrf routed       +14.2     0         +4.2      0        0       89,882     ``25_keep_out_rows_and_north_pins.rst``
+26    meerkat_wrf global route -154.5    -662      -8.35     362      n/a     n/a        ``26_scan_en_tree_and_second_repair.rst``
+26    meerkat_wrf routed       +12.8     0         +9.9      399      0       89,741     ``26_scan_en_tree_and_second_repair.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same

@@ -1,19 +1,19 @@
 name,figure,value
 meerkat_wrf,bench_cycles,6534
 meerkat_wrf,bench_samples_per_kcycle,2112
-meerkat_wrf,cell_area_um2,10810.2
+meerkat_wrf,cell_area_um2,10875.8
 meerkat_wrf,core_area_um2,113024
 meerkat_wrf,die_area_um2,114519
-meerkat_wrf,excepted_endpoints,7204
+meerkat_wrf,excepted_endpoints,7196
 meerkat_wrf,exceptions,10
-meerkat_wrf,hold_slack_ns,0.004236
+meerkat_wrf,hold_slack_ns,0.009937
 meerkat_wrf,max_delays_ns,5.909
 meerkat_wrf,period_ns,0.909
-meerkat_wrf,power_mw,220.055
-meerkat_wrf,setup_slack_ns,0.014249
+meerkat_wrf,power_mw,220.068
+meerkat_wrf,setup_slack_ns,0.012814
 meerkat_wrf,synth_cells,46504
-meerkat_wrf,timed_endpoints,62689
-meerkat_wrf,wire_length_um,745041
+meerkat_wrf,timed_endpoints,62681
+meerkat_wrf,wire_length_um,755058
 wrf_filter,bench_cycles,6534
 wrf_filter,bench_samples_per_kcycle,2112
 wrf_filter,cell_area_um2,5486.31

@@ -10,7 +10,7 @@ order. It is built on ASAP7 at 1.1 GHz under an automotive grade with a
 15-year powered-on mission profile, from Verilog RTL through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Top level routed, run 25 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run25.png)
+![Top level routed, run 26 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run26.png)
 
 ## Status
 
@@ -41,32 +41,31 @@ run 21's partition also ended in SIGNOFF PASS. The project's own
 clock-layer rule still misses on it: 85 shapes of 54 trunk nets, short
 pieces on M4 beside the pins.
 
-**The top is not signed off.** Run 25
-(`runs/25_keep_out_rows_and_north_pins.rst`) rebuilt the top from its
-floorplan on run 24's synthesis and RTL (commit `7a95b7b`) and run 24's
-partition, with the mends of commits `0ff96a4` to `511000a`: the rows stop
-2 um short of the monitor keep-out, the north pins are packed on the M7
-tracks nearest the gap, the repair on the global routes reads the SDC
-again and first takes out hold cells beyond need, and the flat-timing
-check counts the port budgets from sign-off's reference registers. The
-top's whole `signoff run --record` ended in **SIGNOFF OPEN meerkat_wrf**
-(28 passed; open: electrical). Setup and hold are met at every corner
-(setup +14.2 ps at SS, hold +4.2 ps at FF), the routing check passes (run
-24: one marker), and so do the clocks check (port skew of `clk_core`
-38.0 ps at SS, clock slew 57.4 ps at TT), LVS, DRC on its sampled
-windows, static IR drop (1.71%) and the floorplan check. It
+**The top is not signed off.** Run 26
+(`runs/26_scan_en_tree_and_second_repair.rst`) rebuilt the top from its
+placement on run 24's synthesis and RTL (commit `7a95b7b`) and run 24's
+partition, with commit `1ac7033`: `scan_en` is built as a balanced buffer
+tree at placement, the repairs on the global routes run a second time
+inside an incremental global route, and trunk guides below M6 are lifted
+before detailed routing. The top's `signoff run` ended in **SIGNOFF FAIL
+meerkat_wrf** on the clocks check, with electrical open; the pending list
+gives both. Setup and hold are met at every corner (setup +12.8 ps at SS,
+hold +9.9 ps at FF), the routing check passes, and so do LVS, static IR
+drop and the rest of the checks that ran (run record, section 3). It
 misses:
 
-- data slew on 521 pins at SS (run 24: 360): 196 scan-enable pins of the
-  `scan_en` tree, which run 24 did not have, the `pred_data` ports (up to
-  317 ps), the gather's and register file's data pins, and 7 inputs of
-  clock-tree buffers;
-- the project's clock-layer rule, 392 shapes of 66 trunk nets outside
-  M6-M7 (run 24: 173 of 53), mostly on M5 and M4.
+- the port skew of `clk_core`, 46.98 ps at SS against 45.45 ps (run 25:
+  38.0 ps), on one of 401 port registers (`u_footprint/mat4[23]`);
+- data slew on 217 pins at SS, 114 at TT and 103 at FF (run 25: 521,
+  289, 261; run 24: 360, 178, 163), no scan-enable pin among them: the
+  `pred_*` ports behind the banks (up to 372 ps), data pins in the top's
+  units, repair buffers' pins and 17 clock-tree buffer inputs;
+- the project's clock-layer rule, 212 shapes of 66 trunk nets outside
+  M6-M7 (run 25: 392; run 24: 173), the detailed router's pieces of up to
+  14.8 um beside the pins.
 
-The global route had no overflow, before or after its repairs (run 24: 419
-and 425 tracks), and the project's flat timing passes at SS and FF in both
-modes (setup +14.25 ps at SS, hold +4.24 ps at FF).
+The global route overflowed again, by 362 tracks before its repairs and
+399 after (run 25: none); the detailed route ended without a marker.
 
 What changed since run 17:
 
@@ -102,12 +101,15 @@ What changed since run 17:
   one track apart nearest the gap, and the repair on the global routes
   reads the SDC again and takes out hold cells beyond need before its
   hold repair (run 25).
+- `scan_en` is buffered as a tree of four levels at placement, the
+  repairs on the global routes run again on the repaired design's routes,
+  and trunk guides below M6 are lifted before detailed routing (run 26).
 
 The function figures were measured on the RTL of commit `7a95b7b` (the
 bench, mutants and coverage on both levels in the whole `signoff run` of
 run 24, and in CI), the partition's physical figures on its whole
 `signoff run` of run 24 and the top's on its whole `signoff run` of run
-25, with earlier runs where named. Slack is at SS
+26, with earlier runs where named. Slack is at SS
 (setup) and at the corner named (hold), with every derate and the setup
 uncertainty.
 
@@ -121,23 +123,23 @@ uncertainty.
 | Partition cells, synthesized | requirements' estimate 29,000; sign-off allows 87,000 (1.5 times the limits' `cells`, 58,000) | 29,595, 1.02 times the estimate | run 01 |
 | Top cells, synthesized, without buffers and ties | requirements' estimate 16,000 (the plan re-estimates about 21,500); sign-off allows 48,000 (1.5 times the limits' `cells`, 32,000) | 42,706, 2.7 times the estimate | run 24 (`signoff run`, size check) |
 | Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +17.1 ps routed at SS, hold +9.6 ps (run 21) | runs 04 and 21 (`signoff run`) |
-| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +14.2 ps routed at SS (run 25; run 24: +9.4 ps) | runs 15, 24 and 25 (`signoff run`) |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +12.8 ps routed at SS (run 26; run 25: +14.2 ps) | runs 15, 25 and 26 (`signoff run`) |
 | Partition utilization | 53% on the final database | 52.9% | run 21 |
 | Floorplan and scan check | every item passes | both routed levels pass, the top's `pin_access` and `keepout` among them (run 25; run 20 failed `pin_access` on 42 east pins) | runs 12, 15, 17, 20 to 25 |
 | Scan shift through every chain | every chain shifts | top: 32 chains, 39,689 scan flops, 2,347 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 25 (top) and run 24 (partition) |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, 0.1 to 2.8 um (runs 21 to 24, missed); top: 392 shapes of 66 nets, 173 on M5 and 77 on M4 (run 25, missed; run 24: 173; run 22: 228, the clock ports' pins on M4 and buffers' pin-access stacks; run 17: 9,864) | `make check-clock-layers` |
-| Top global routing | no overflow | none, before or after the repairs before detailed routing (run 25; run 24: 419 and 425 tracks); the detailed route and the ECO's reroute ended without a marker and the routing check passes (run 25; run 24: one Metal Spacing marker on M2) | run 25 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, 0.1 to 2.8 um (runs 21 to 24, missed); top: 212 shapes of 66 nets, 82 on M5, 40 on M3 and 34 on M4, the longest 14.8 um, beside the pins (run 26, missed; run 25: 392 with pieces up to 56 um; run 24: 173; run 17: 9,864) | `make check-clock-layers` |
+| Top global routing | no overflow | 362 tracks at the global route and 399 after its repairs, on M6 and M7 (run 26, missed; run 25: none); the detailed route and the ECO's reroute ended without a marker and the routing check passes (run 26) | run 26 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, runs 21 to 24); top met: setup +14.2 ps at SS, hold +4.2 ps at FF (run 25; run 24: +9.4 ps and +7.5 ps) | `signoff run` |
-| Flat timing across the hierarchy | no negative slack at SS and FF, both modes | setup +14.25 ps at SS, hold +4.24 ps at FF (run 25); run 24's layout read setup -20.39 ps before the port delays counted from sign-off's reference registers and +9.41 ps after | `make check-flat-timing` |
-| Clock slew and port skew, routed | 60 ps at TT; `clk_core` port skew 45.45 ps | partition met; top met: 57.4 ps at TT, port skew 38.0 ps at SS (run 25; run 24: 56.9 ps and 30.3 ps) | `signoff run` |
-| Data slew at every corner, routed | 90 ps | partition met (run 24); top 521 pins over at SS, up to 317 ps, 196 of them scan-enable pins (run 25, missed; run 24: 360) | `signoff run` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts; top 1.71% (runs 22 to 25) | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, runs 21 to 24); top met: setup +12.8 ps at SS, hold +9.9 ps at FF (run 26; run 25: +14.2 ps and +4.2 ps) | `signoff run` |
+| Flat timing across the hierarchy | no negative slack at SS and FF, both modes | setup +12.81 ps at SS, hold +9.72 ps at FF in func and +4.24 ps in shift (run 26; run 25: +14.25 ps and +4.24 ps) | `make check-flat-timing` |
+| Clock slew and port skew, routed | 60 ps at TT; `clk_core` port skew 45.45 ps | partition met; top: clock slew 57.7 ps at TT (met), port skew of `clk_core` 46.98 ps at SS, missed on 1 of 401 port registers (run 26; run 25: 57.4 ps and 38.0 ps, met) | `signoff run` |
+| Data slew at every corner, routed | 90 ps | partition met (run 24); top 217 pins over at SS, 114 at TT, 103 at FF, up to 372 ps at `pred_data[19]`, no scan-enable pin (run 26, missed; run 25: 521, 289, 261) | `signoff run` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts; top 1.71% (runs 22 to 26) | `signoff run` |
 | SLVT share | at most 32% of cells | 20.8% partition routed (run 24), 10.5% top routed (run 25) | `make check-slvt` |
-| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (run 25) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 27.86 mW; top 220.1 mW (run 25) | `signoff run` |
+| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (run 26) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 27.86 mW; top 220.1 mW (run 26) | `signoff run` |
 
 ## Layout of the repository
 
