@@ -132,6 +132,10 @@ The project's flat timing (``make check-flat-timing``) passes on run 26 in
 all four runs: setup +12.81 ps and hold +25.44 ps at SS (func), hold +9.72
 ps at FF (func) and +4.24 ps at FF (shift).
 
+The project's scan shift simulation (``make check-scan-sim``) on run 26's
+routed top passes: 32 chains, 39,689 scan flops, 2,347 shift cycles, each
+chain shifting 256 bits through with ``scan_en`` through its new tree.
+
 .. image:: img/meerkat_wrf_routed_run26.png
 
 4. Faults on the Way

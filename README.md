@@ -126,7 +126,7 @@ uncertainty.
 | Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +12.8 ps routed at SS (run 26; run 25: +14.2 ps) | runs 15, 25 and 26 (`signoff run`) |
 | Partition utilization | 53% on the final database | 52.9% | run 21 |
 | Floorplan and scan check | every item passes | both routed levels pass, the top's `pin_access` and `keepout` among them (run 25; run 20 failed `pin_access` on 42 east pins) | runs 12, 15, 17, 20 to 25 |
-| Scan shift through every chain | every chain shifts | top: 32 chains, 39,689 scan flops, 2,347 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 25 (top) and run 24 (partition) |
+| Scan shift through every chain | every chain shifts | top: 32 chains, 39,689 scan flops, 2,347 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 26 (top) and run 24 (partition) |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
 | Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, 0.1 to 2.8 um (runs 21 to 24, missed); top: 212 shapes of 66 nets, 82 on M5, 40 on M3 and 34 on M4, the longest 14.8 um, beside the pins (run 26, missed; run 25: 392 with pieces up to 56 um; run 24: 173; run 17: 9,864) | `make check-clock-layers` |
