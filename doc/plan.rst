@@ -635,6 +635,21 @@ within 13 ps of ``clk_core``'s. The two trees share no cell, so paths
 between them carry the derate spread of both whole trees. The partition's
 own tree is driven by a buffer at its clock port.
 
+The SDC holds every pin of a clock path to 60 ps of slew at every corner,
+the inputs of the tree's own buffers among them. The tree builder stops its
+H-tree at 15 leaf buffers a net, and the routed wire of such a net reaches
+them all from the tap where its buffer stands. After the tree, each clock
+net whose slowest load pin reads more than 38 ps on the tree's wire
+estimate at SS is split once: its loads are parted into two clusters, the
+driver keeps the one nearer to it, and a buffer of the driver's cell drives
+the other from its centroid, fed from the driver's input net, so that every
+register keeps its number of buffer levels (``flow/clock_split.tcl``). A
+net driven by a clock gate, or whose driver hangs on a gate's net, is left,
+since a copy there would load the gate. The global route detours some
+clock nets between the window banks, so after it each clock net whose
+slowest load reads over 52 ps on the global routes is split the same way,
+and hold is repaired again (``flow/wrf_filter/grt_post.tcl``).
+
 9.4 Derates Between the Levels
 ------------------------------
 

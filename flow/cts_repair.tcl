@@ -101,6 +101,17 @@ dict for {name count} $leaf_nets {
 }
 puts "cts_repair: $advanced leaf nets advanced"
 
+# Slow clock nets split (flow/clock_split.tcl), where WRF_CLOCK_SPLIT_SLEW
+# gives the limit on the placement estimate at the slow corner. It comes
+# before the hold repair, which then sees the final tree.
+if {[info exists ::env(WRF_CLOCK_SPLIT_SLEW)] && $::env(WRF_CLOCK_SPLIT_SLEW) ne ""} {
+    source $::env(WRF_FLOW)/clock_split.tcl
+    set ::wrf_clock_split_move [expr {[info exists ::env(WRF_CLOCK_SPLIT_MOVE)] ? $::env(WRF_CLOCK_SPLIT_MOVE) : 0}]
+    set rounds [expr {[info exists ::env(WRF_CLOCK_SPLIT_ROUNDS)] ? $::env(WRF_CLOCK_SPLIT_ROUNDS) : 1}]
+    puts "cts_repair: [wrf_clock_split $::env(WRF_CLOCK_SPLIT_SLEW) $rounds] clock nets split"
+    detailed_placement
+}
+
 # Scan chains in leaf clock order
 source $::env(WRF_FLOW)/scan_reorder.tcl
 

@@ -32,6 +32,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 22    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``22_bank_feeds.rst``
 23    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``23_tree_centres_and_router_layers.rst``
 24    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``24_flush_and_register_mends.rst``
+27    wrf_filter  routed       +16.1     0         +8.9      0        0       8,664      ``27_partition_clock_split.rst``
 05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
 09    meerkat_wrf placement    -29       -163      (8.0)     n/a      n/a     94,803     ``09_top_placement.rst``
 10    meerkat_wrf placement    -18.6     -80       (9.0)     n/a      n/a     94,803     ``10_top_clock_tree.rst``
@@ -192,6 +193,12 @@ that the routed database reports. Run 24's routed row gives 87,662 um2,
 which is the design area that run 25's floorplan stage reported on the same
 synthesis, so it is likely run 24's floorplan figure and not its routed
 one; run 24's stage logs were not kept.
+
+Run 27 rebuilt the partition from synthesis in an empty build folder on 12
+threads with its slow clock nets split after the tree and on the global
+routes; its row comes from its whole sign-off run with ``--record``
+(SIGNOFF FAIL on one data pin, 90.01 ps at SS) and the design area of its
+final report. The top was not rebuilt on it.
 
 .. image:: img/wrf_filter_placed.png
 

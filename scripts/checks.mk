@@ -318,8 +318,54 @@ check-flat-timing-bad:
 	grep "FAIL  flat_timing.*two reference registers" $(CHECKS_BUILD)/flat_bad_reference.log
 
 # ----------------------------------------------------------------------------
+# The SDC's electrical limits on each routed level
+# ----------------------------------------------------------------------------
+# Each level alone, at each corner and in each mode: its final netlist, the
+# parasitics that sign-off extracted at that corner and its own SDC, which
+# holds clock paths to a tighter slew than data (scripts/sdc_limits.tcl). The
+# top reads the partition's timing view of the corner. The cells' sequential
+# Liberty is flat timing's copy, so that shift mode reaches the clock pins
+# behind the clock gates.
+LIMITS_BUILD   := $(CHECKS_BUILD)/sdc_limits
+LIMITS_LEVELS  := wrf_filter meerkat_wrf
+LIMITS_CORNERS := SS TT FF
+LIMITS_MODES   := func shift
+LIMITS_RUNS    := $(foreach level,$(LIMITS_LEVELS),$(foreach corner,$(LIMITS_CORNERS),$(foreach mode,$(LIMITS_MODES),$(level)-$(corner)-$(mode))))
+LIMITS_SPEF    ?= build/signoff/LEVEL/parasitics/CORNER.spef
+LIMITS_UNANNOTATED ?= 16
+limits_view     = $(CHECK_FILTER_RESULTS)/wrf_filter_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical)).lib
+limits_results  = $(if $(filter wrf_filter,$(1)),$(CHECK_FILTER_RESULTS),$(CHECK_TOP_RESULTS))
+limits_word     = $(word $(2),$(subst -, ,$(1)))
+
+$(addprefix sdc-limits-,$(LIMITS_RUNS)): sdc-limits-%: $(foreach corner,$(LIMITS_CORNERS),$(foreach vt,LVT RVT SLVT,$(call flat_seq,$(vt),$(corner))))
+	mkdir -p $(LIMITS_BUILD)
+	level=$(call limits_word,$*,1); corner=$(call limits_word,$*,2); mode=$(call limits_word,$*,3); \
+	LIMITS_LEVEL=$$level LIMITS_CORNER=$$corner LIMITS_MODE=$$mode \
+	LIMITS_LIBS="$(call flat_libs,$(call limits_word,$*,2)) $(if $(filter meerkat_wrf,$(call limits_word,$*,1)),$(call limits_view,$(call limits_word,$*,2)))" \
+	LIMITS_NETLIST=$(call limits_results,$(call limits_word,$*,1))/6_final.v \
+	LIMITS_SPEF=$(subst CORNER,$$corner,$(subst LEVEL,$$level,$(LIMITS_SPEF))) \
+	LIMITS_SDC=constraints/$$level.sdc LIMITS_UNANNOTATED_MAX=$(LIMITS_UNANNOTATED) \
+	LIMITS_REPORT=$(LIMITS_BUILD)/$*.rpt $(if $(LIMITS_EXTRA_SDC),LIMITS_EXTRA_SDC=$(LIMITS_EXTRA_SDC)) \
+	sta -no_init -no_splash -exit scripts/sdc_limits.tcl > $(LIMITS_BUILD)/$*.log 2>&1; status=$$?; \
+	grep "sdc_limits" $(LIMITS_BUILD)/$*.log; \
+	unknown=$$(grep -i "warning\|error" $(LIMITS_BUILD)/$*.log | grep -v "$(FLAT_KNOWN_WARNINGS)" | grep -v "^FAIL"); \
+	if [ -n "$$unknown" ]; then echo "FAIL  sdc_limits  $* unexpected lines in the log:"; echo "$$unknown" | head -20; exit 1; fi; \
+	test $$status -eq 0 && grep -q "^PASS  sdc_limits" $(LIMITS_BUILD)/$*.log
+
+.PHONY: $(addprefix sdc-limits-,$(LIMITS_RUNS)) check-sdc-limits check-sdc-limits-bad
+check-sdc-limits: $(addprefix sdc-limits-,$(LIMITS_RUNS))
+
+# The partition at TT in the functional mode with its clock paths held to
+# 20 ps (tests/cases/sdc_limits_tight.sdc) must fail on clock pins.
+check-sdc-limits-bad:
+	! $(MAKE) --no-print-directory -f scripts/checks.mk sdc-limits-wrf_filter-TT-func CHECKS_BUILD=$(CHECKS_BUILD)/bad \
+	    LIMITS_EXTRA_SDC=tests/cases/sdc_limits_tight.sdc > $(CHECKS_BUILD)/sdc_limits_bad.log 2>&1
+	grep "FAIL  sdc_limits.*on clock paths" $(CHECKS_BUILD)/sdc_limits_bad.log
+	grep "sdc_limits.*at most 20.00 (clock path)" $(CHECKS_BUILD)/sdc_limits_bad.log
+
+# ----------------------------------------------------------------------------
 # All checks, and each one on its bad input
 # ----------------------------------------------------------------------------
-checks: check-reset-sim check-scan-sim check-flat-timing check-targets check-clock-layers
+checks: check-reset-sim check-scan-sim check-flat-timing check-sdc-limits check-targets check-clock-layers
 
-checks-bad: check-reset-sim-bad check-scan-sim-bad check-flat-timing-bad check-targets-bad check-clock-layers-bad release-checks-bad
+checks-bad: check-reset-sim-bad check-scan-sim-bad check-flat-timing-bad check-sdc-limits-bad check-targets-bad check-clock-layers-bad release-checks-bad

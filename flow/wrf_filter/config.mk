@@ -119,6 +119,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
     -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL            = $(WRF_FLOW)/cts_setup.tcl
 export POST_CTS_TCL           = $(WRF_FLOW)/cts_repair.tcl
+
+# The SDC holds every clock pin to 60 ps at every corner, the tree buffers'
+# inputs among them. The tree builder's upper nets each drive up to 15 leaf
+# buffers from the tap where their buffer stands, and their routed wires
+# read slower than the tree's estimate. Each clock net whose slowest load
+# reads over WRF_CLOCK_SPLIT_SLEW ps on that estimate at SS is split into two
+# clusters with a driver each (flow/clock_split.tcl), in one round.
+export WRF_CLOCK_SPLIT_SLEW   = 38
+export WRF_CLOCK_SPLIT_ROUNDS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # ----------------------------------------------------------------------------
@@ -131,6 +140,12 @@ export POST_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/wrf_filter/grt_post.tcl
 # enable pins of the row buffer came out at 90.1 ps in sign-off's routed
 # extraction (run 19), which the ECO's swaps do not reach.
 export WRF_GRT_SLEW_MARGIN   = 15
+
+# Clock nets that the global route leaves slow are split on its routes
+# (flow/wrf_filter/grt_post.tcl), with the tree stage's split. The global
+# route's estimate read 8% above the routed extraction on the slowest clock
+# nets of run 27's rebuild, so its limit stands below the SDC's 60 ps.
+export WRF_CLOCK_SPLIT_GRT_SLEW = 52
 
 # ----------------------------------------------------------------------------
 # ECO

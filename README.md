@@ -32,16 +32,22 @@ wrote the hand-off set of each level (`doc/integration.rst`). Its closure
 record was `doc/closure.rst` at the release commit; that file now holds
 run 25's.
 
-**The partition is signed off**: its whole `signoff run` on run 24's
-clean build ended in SIGNOFF PASS wrf_filter (29 checks), with setup
-+17.1 ps at SS, hold +9.6 ps at FF, IR drop 0.90%, DRC and LVS passing, at
-52.9% utilization (the floorplan check passes), the figures of runs 21 to
-23, whose partition run 24 rebuilt bit for bit. `signoff run --release` on
-run 21's partition also ended in SIGNOFF PASS. The project's own
-clock-layer rule still misses on it: 85 shapes of 54 trunk nets, short
-pieces on M4 beside the pins.
+**The partition is not signed off.** Run 27
+(`runs/27_partition_clock_split.rst`) rebuilt it from synthesis with its
+slow clock nets split, after the tree and again on the global routes
+(`flow/clock_split.tcl`), so that every pin of its clock paths meets the
+SDC's 60 ps clock-path limit at every corner. Its whole `signoff run`
+ended in SIGNOFF FAIL wrf_filter (27 passed; failed: electrical) on one
+data pin, `_266_/A` at 90.01 ps at SS against 90 ps (known issues below).
+Setup is +16.1 ps at SS, hold +8.9 ps at FF, clock slew 29.9 ps at TT, and
+IR drop, DRC and LVS pass. Run 24's partition, which sign-off passed, held
+clock-tree buffer inputs at up to 75.9 ps at SS, which sign-off's
+electrical check does not judge against the clock-path limit (Tools,
+below). The project's own clock-layer rule still misses: 72 shapes of 50
+trunk nets, short pieces on M4 beside the pins.
 
-**The top is not signed off.** Run 26
+**The top is not signed off.** It was not rebuilt on run 27's partition,
+and its figures here are run 26's, on run 24's partition. Run 26
 (`runs/26_scan_en_tree_and_second_repair.rst`) rebuilt the top from its
 placement on run 24's synthesis and RTL (commit `7a95b7b`) and run 24's
 partition, with commit `1ac7033`: `scan_en` is built as a balanced buffer
@@ -108,7 +114,7 @@ What changed since run 17:
 The function figures were measured on the RTL of commit `7a95b7b` (the
 bench, mutants and coverage on both levels in the whole `signoff run` of
 run 24, and in CI), the partition's physical figures on its whole
-`signoff run` of run 24 and the top's on its whole `signoff run` of run
+`signoff run` of run 27 and the top's on its whole `signoff run` of run
 26, with earlier runs where named. Slack is at SS
 (setup) and at the corner named (hold), with every derate and the setup
 uncertainty.
@@ -122,24 +128,45 @@ uncertainty.
 | Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
 | Partition cells, synthesized | requirements' estimate 29,000; sign-off allows 87,000 (1.5 times the limits' `cells`, 58,000) | 29,595, 1.02 times the estimate | run 01 |
 | Top cells, synthesized, without buffers and ties | requirements' estimate 16,000 (the plan re-estimates about 21,500); sign-off allows 48,000 (1.5 times the limits' `cells`, 32,000) | 42,706, 2.7 times the estimate | run 24 (`signoff run`, size check) |
-| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +17.1 ps routed at SS, hold +9.6 ps (run 21) | runs 04 and 21 (`signoff run`) |
+| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +16.1 ps routed at SS, hold +8.9 ps (run 27; runs 21 to 24: +17.1 ps, +9.6 ps) | runs 04 and 27 (`signoff run`) |
 | Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +12.8 ps routed at SS (run 26; run 25: +14.2 ps) | runs 15, 25 and 26 (`signoff run`) |
-| Partition utilization | 53% on the final database | 52.9% | run 21 |
-| Floorplan and scan check | every item passes | both routed levels pass, the top's `pin_access` and `keepout` among them (run 25; run 20 failed `pin_access` on 42 east pins) | runs 12, 15, 17, 20 to 25 |
-| Scan shift through every chain | every chain shifts | top: 32 chains, 39,689 scan flops, 2,347 shift cycles; partition: 6 chains, 6,456 flops | `make check-scan-sim` on the routed levels of run 26 (top) and run 24 (partition) |
+| Partition utilization | 53% on the final database | 53% (8,664 um2, run 27; 52.9% in run 21) | runs 21 and 27 |
+| Floorplan and scan check | every item passes | both routed levels pass, the top's `pin_access` and `keepout` among them (run 25; run 20 failed `pin_access` on 42 east pins); not run on run 27's partition | runs 12, 15, 17, 20 to 25 |
+| Scan shift through every chain | every chain shifts | top: 32 chains, 39,689 scan flops, 2,347 shift cycles; partition: 6 chains, 6,456 flops (run 24; not run on run 27) | `make check-scan-sim` on the routed levels of run 26 (top) and run 24 (partition) |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 85 shapes of 54 nets, pieces on M4 beside the pins, 0.1 to 2.8 um (runs 21 to 24, missed); top: 212 shapes of 66 nets, 82 on M5, 40 on M3 and 34 on M4, the longest 14.8 um, beside the pins (run 26, missed; run 25: 392 with pieces up to 56 um; run 24: 173; run 17: 9,864) | `make check-clock-layers` |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 72 shapes of 50 nets, pieces on M4 beside the pins (run 27, missed; runs 21 to 24: 85 of 54, 0.1 to 2.8 um); top: 212 shapes of 66 nets, 82 on M5, 40 on M3 and 34 on M4, the longest 14.8 um, beside the pins (run 26, missed; run 25: 392 with pieces up to 56 um; run 24: 173; run 17: 9,864) | `make check-clock-layers` |
 | Top global routing | no overflow | 362 tracks at the global route and 399 after its repairs, on M6 and M7 (run 26, missed; run 25: none); the detailed route and the ECO's reroute ended without a marker and the routing check passes (run 26) | run 26 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+17.1 ps setup, +9.6 ps hold, runs 21 to 24); top met: setup +12.8 ps at SS, hold +9.9 ps at FF (run 26; run 25: +14.2 ps and +4.2 ps) | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+16.1 ps setup, +8.9 ps hold, run 27); top met: setup +12.8 ps at SS, hold +9.9 ps at FF (run 26; run 25: +14.2 ps and +4.2 ps) | `signoff run` |
 | Flat timing across the hierarchy | no negative slack at SS and FF, both modes | setup +12.81 ps at SS, hold +9.72 ps at FF in func and +4.24 ps in shift (run 26; run 25: +14.25 ps and +4.24 ps) | `make check-flat-timing` |
-| Clock slew and port skew, routed | 60 ps at TT; `clk_core` port skew 45.45 ps | partition met; top: clock slew 57.7 ps at TT (met), port skew of `clk_core` 46.98 ps at SS, missed on 1 of 401 port registers (run 26; run 25: 57.4 ps and 38.0 ps, met) | `signoff run` |
-| Data slew at every corner, routed | 90 ps | partition met (run 24); top 217 pins over at SS, 114 at TT, 103 at FF, up to 372 ps at `pred_data[19]`, no scan-enable pin (run 26, missed; run 25: 521, 289, 261) | `signoff run` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.90% from the top's contacts; top 1.71% (runs 22 to 26) | `signoff run` |
-| SLVT share | at most 32% of cells | 20.8% partition routed (run 24), 10.5% top routed (run 25) | `make check-slvt` |
-| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (run 26) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 27.86 mW; top 220.1 mW (run 26) | `signoff run` |
+| Clock slew and port skew, routed | 60 ps at TT; `clk_core` port skew 45.45 ps | partition met (29.9 ps at TT, port skew 31.8 ps at SS, run 27); top: clock slew 57.7 ps at TT (met), port skew of `clk_core` 46.98 ps at SS, missed on 1 of 401 port registers (run 26; run 25: 57.4 ps and 38.0 ps, met) | `signoff run` |
+| Data slew at every corner, routed | 90 ps | partition 1 pin over at SS, `_266_/A` at 90.01 ps (run 27, missed, known issues); run 24 met it; top 217 pins over at SS, 114 at TT, 103 at FF, up to 372 ps at `pred_data[19]`, no scan-enable pin (run 26, missed; run 25: 521, 289, 261) | `signoff run` |
+| The SDC's slew, capacitance and fanout limits, clock paths at 60 ps | met at SS, TT and FF in both modes | partition: no clock pin over 60 ps at any corner; at SS `_266_/A` at 90.01 ps, TT and FF pass (run 27, missed at SS; run 24 held 5 clock pins over at SS); top not run | `make check-sdc-limits` |
+| Static IR drop | 1.0% partition, 2.0% top | partition passes from the top's contacts (run 27; 0.90% in runs 22 to 24); top 1.71% (runs 22 to 26) | `signoff run` |
+| SLVT share | at most 32% of cells | 20.8% partition routed (run 24; not run on run 27), 10.5% top routed (run 25) | `make check-slvt` |
+| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (partition run 27, top run 26) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 27.92 mW (run 27); top 220.1 mW (run 26) | `signoff run` |
+
+## Known issues
+
+Items of the limits that sign-off does not show, under their names in the
+form `LEVEL:check:item`, with run 27's figures. They are not in the
+pending list.
+
+- `wrf_filter:electrical:slew/func/SS` and `wrf_filter:electrical:slew/shift/SS`:
+  `_266_/A` at 90.01 ps against 90 ps (run 27; 86.4 ps at TT and 83.2 ps
+  at FF). Its driver, the repair buffer `place13952`, is a BUFx6f at SLVT,
+  which the ECO's threshold swaps cannot speed up further. Sign-off lists
+  these two items too.
+- The clock-path items of the same names (`slew/func/SS`, `slew/func/TT`,
+  `slew/func/FF`, `slew/shift/SS`, `slew/shift/TT`, `slew/shift/FF`) are met
+  on run 27: no clock pin is over 60 ps at any corner (`make
+  check-sdc-limits`). On run 24's partition five pins were over at SS and
+  two at TT and FF, the worst `clkbuf_leaf_13_clk_core_regs/A` at 75.9 ps.
+- The top's figures below are run 26's, on run 24's partition. The top was
+  not rebuilt on run 27's partition, its stages are stale against run 27's
+  views, and `make check-sdc-limits` was not run on it.
 
 ## Layout of the repository
 
@@ -154,14 +181,19 @@ uncertainty.
 | `tb/` | The self-checking top-level testbench |
 | `constraints/` | SDC files by mode and the grade's derate script |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks for both levels |
-| `scripts/` | The project's own checks: floorplan, layers, scan and reset simulations, flat timing, derates, SLVT share, clock layers; and the congestion map of the run records |
+| `scripts/` | The project's own checks: floorplan, layers, scan and reset simulations, flat timing, the SDC's electrical limits, derates, SLVT share, clock layers; and the congestion map of the run records |
 | `signoff/` | Sign-off configurations, the locked limits and the open items |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
-only a `signoff run` that ends in SIGNOFF PASS signs a level off. It also
+only a `signoff run` that ends in SIGNOFF PASS signs a level off. Its
+electrical check holds the pins of a propagated clock tree to the design's
+slew limit, not to the SDC's clock-path limit (OpenSTA's slew check, as its
+source reads, applies a clock-path limit to ideal clock pins only), so
+`make check-sdc-limits` holds every clock pin to that limit at every
+corner and mode beside it. It also
 uses OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`),
 Verilator 5, Icarus Verilog, Python 3 with NumPy, and the ASAP7 platform of
 OpenROAD-flow-scripts. `make model` needs the Debian package `rumur`.
@@ -180,7 +212,7 @@ check on a bad input, and `signoff run --early` on both levels.
 | `make` | Both levels to GDS and their hand-off views, then the release set of each level (`make release`) |
 | `make release` | For each level, into `build/release/LEVEL`: GDS, LVS netlist, netlist, SPEF, SDC for `func` and `shift`, LEF abstract and Liberty models at SS, FF and TT with the grade's derates, a manifest, and the checks of each view (`flow/handoff.mk`, integration notes in `doc/integration.rst`) |
 | `make signoff` | `make`, with `signoff run` on the partition beside the top's build, then on the top, each in its own folder, then the project's own checks (`make -k checks`) |
-| `make checks` | The project's own checks: reset and scan simulations, flat timing, floorplan, layers, SLVT share, derates, latency, clock layers |
+| `make checks` | The project's own checks: reset and scan simulations, flat timing, the SDC's slew, capacitance and fanout limits on each level at SS, TT and FF in both modes (`make check-sdc-limits`, clock paths held to their own limit), floorplan, layers, SLVT share, derates, latency, clock layers |
 | `make checks-bad` | The same checks on bad inputs, each of which must fail, with the release checks' (`make release-checks-bad`) |
 | `make -f flow/flow.mk eco-hold-bad` | The ECO's hold check on a copy of the routed partition with its worst hold paths sped up, which must fail |
 | `make cases` | Writes the test cases again from the reference model |
