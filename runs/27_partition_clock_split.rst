@@ -47,7 +47,7 @@ it, 61.7 ps on the tree's estimate) and ``clkbuf_2_1__f_clk_core``
 estimate.
 
 Sign-off does not list these pins: its electrical check passed run 24's
-partition. OpenSTA's slew check, as its source (``CheckSlewLimits.cc``)
+partition. OpenSTA's slew-limit check, as its source
 reads, takes a clock's clock-path limit only for pins of an ideal clock
 network; a propagated tree's pins are held to the clock's data limit and
 the design's, 90 ps here.
