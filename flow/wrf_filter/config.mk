@@ -158,3 +158,12 @@ export WRF_ECO_SETUP_TARGET = 15
 export WRF_ECO_SLEW_LIMIT   = 90
 export WRF_ECO_SLEW_MARGIN  = 8
 export WRF_ECO_HOLD_TARGET  = 5
+
+# Slew repair on the routed database before the swaps (flow/eco_repair.tcl),
+# on the extracted parasitics, for every pin over the 90 ps limit less
+# WRF_ECO_REPAIR_SLEW_MARGIN %, then a detailed route from the kept guides.
+# The global route's estimate reads some detoured nets faster than their
+# detailed routes, and the swaps cannot speed up a driver that is already
+# at SLVT.
+export WRF_ECO_REPAIR             = slew
+export WRF_ECO_REPAIR_SLEW_MARGIN = 10
