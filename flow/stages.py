@@ -65,7 +65,7 @@ STAGES = [
       "flow/clock_guides.tcl", "flow/clock_split.tcl", "flow/{level}/grt_pre.tcl", "flow/{level}/grt_post.tcl"]),
     ("route", ["5_2_*", "5_3_fillcell.odb", "5_3_route_pre_eco.odb", "5_route.odb",
                "5_route.sdc"],
-     ["flow/{level}/grt_repair.tcl", "flow/{level}/hold_trim.tcl"]),
+     ["flow/{level}/grt_repair.tcl", "flow/{level}/hold_trim.tcl", "flow/{level}/port_balance.tcl"]),
     ("eco", ["5_3_route_repaired.odb", "5_4_*"],
      ["flow/eco.tcl", "flow/eco_extract.tcl", "flow/eco_repair.tcl",
       "flow/eco_hold.tcl"]),

@@ -284,6 +284,20 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 export PRE_DETAIL_ROUTE_TCL  = $(WRF_FLOW)/meerkat_wrf/grt_repair.tcl
 export WRF_GRT_SLEW_MARGIN   ?= 10
 
+# Before those repairs, on the global routes at SS (meerkat_wrf/grt_repair.tcl),
+# each clock net whose slowest load reads over WRF_CLOCK_SPLIT_GRT_SLEW ps
+# is split (flow/clock_split.tcl), in up to WRF_CLOCK_SPLIT_GRT_ROUNDS
+# rounds, and each register on a port path more than
+# WRF_PORT_BALANCE_TARGET ps from its clock's mean arrival is brought toward
+# it (meerkat_wrf/port_balance.tcl), an early one behind a buffer of
+# WRF_PORT_BALANCE_CELL. The target leaves 15 ps of the 45.45 ps port skew
+# limit of clk_core for the detailed route and the ECO.
+export WRF_CLOCK_SPLIT_GRT_SLEW ?= 52
+export WRF_CLOCK_SPLIT_GRT_ROUNDS ?= 3
+export WRF_PORT_BALANCE_TARGET  ?= 30
+export WRF_PORT_BALANCE_CLOCKS  ?= clk_core clk_lite clk_fabric
+export WRF_PORT_BALANCE_CELL    ?= BUFx4_ASAP7_75t_L
+
 export PRE_FINAL_REPORT_TCL = $(WRF_FLOW)/meerkat_wrf/final_report.tcl
 
 # ----------------------------------------------------------------------------

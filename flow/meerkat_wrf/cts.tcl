@@ -364,6 +364,56 @@ if {[info exists ::env(WRF_CTS_CENTRE_MIN)] && $::env(WRF_CTS_CENTRE_MIN) ne ""}
 }
 puts "cts: $centred moves of non-leaf buffers to the middle of their loads"
 
+# Repeaters on long buffer-to-buffer clock nets
+#
+# A clock buffer that stands more than 1.5 times WRF_TRUNK_PITCH from the
+# buffer that drives it gets repeaters of WRF_TRUNK_CELL on the straight
+# line between them, one per pitch, since a buffer's input at the end of
+# 150 um or more of clock wire is over the 60 ps clock-path limit at SS.
+# This catches the tree's root where the tree builder placed it far from
+# the trunk, and bank feed buffers far from the register tree's root. The
+# repeaters come before cts_balance.tcl, which then counts their delay.
+set trunk_master [[ord::get_db] findMaster $::env(WRF_TRUNK_CELL)]
+set trunk_pitch  [expr {$::env(WRF_TRUNK_PITCH) * $dbu}]
+set repeaters 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {![string match BUF* [[$source getMaster] getName]]} continue
+    lassign [$source getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= 1.5 * $trunk_pitch} continue
+    set count [expr {int(ceil($distance / double($trunk_pitch))) - 1}]
+    set net $input
+    set pin [$inst findITerm A]
+    for {set i 1} {$i <= $count} {incr i} {
+        set repeater [odb::dbInst_create $block $trunk_master ${name}_repeater_$i]
+        set out [odb::dbNet_create $block ${name}_repeater_${i}_net]
+        $out setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $out
+        $repeater setLocation [expr {int($x0 + ($x1 - $x0) * $i / ($count + 1.0))}] \
+            [expr {int($y0 + ($y1 - $y0) * $i / ($count + 1.0))}]
+        $repeater setPlacementStatus PLACED
+        set net $out
+        incr repeaters
+    }
+    $pin disconnect
+    $pin connect $net
+    puts [format "cts: %s stands %.1f um from %s, %d repeater(s)" $name \
+        [expr {$distance / double($dbu)}] [$source getName] $count]
+}
+if {$repeaters} {
+    detailed_placement
+}
+puts "cts: $repeaters repeaters on long clock nets"
+
 source $::env(WRF_FLOW)/clock_leaves.tcl
 source $::env(WRF_FLOW)/meerkat_wrf/cts_balance.tcl
 source $::env(WRF_FLOW)/cts_repair.tcl

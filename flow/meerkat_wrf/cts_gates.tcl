@@ -6,11 +6,14 @@
 # of the gate and its own branch, and all of that comes off the gate's enable
 # path. Synthesis leaves every gate an ICGx1 wherever its enable logic put
 # it, so before the tree each gate is moved to the centre of its registers
-# and sized for their number.
+# and sized for their number. The gates are LVT and large enough to meet the
+# SDC's 60 ps clock-path limit at SS into their registers: into 11.5 fF an
+# ICGx5 gives 34 ps and into 23 fF an ICGx6p67DC 44 ps, where an RVT ICGx3
+# gives 60 ps into 11.5 fF.
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set sizes {6 ICGx2_ASAP7_75t_R 12 ICGx3_ASAP7_75t_R 20 ICGx4_ASAP7_75t_R}
-set largest ICGx5_ASAP7_75t_R
+set sizes {6 ICGx4_ASAP7_75t_L 12 ICGx5_ASAP7_75t_L 20 ICGx6p67DC_ASAP7_75t_L}
+set largest ICGx8DC_ASAP7_75t_L
 
 # Gates are cloned first, so that no gate drives more than
 # WRF_GATE_REGISTERS registers or registers spread over more than

@@ -23,6 +23,54 @@ set_propagated_clock [all_clocks]
 foreach name [lsort [array names ::clock_arrival::chosen]] {
     puts "grt_repair: port delays count from [lindex [split $name ,] 0] at [lindex [split $name ,] 1]"
 }
+
+# Clock nets split and port registers balanced on the global routes
+#
+# Each clock net whose slowest load reads over WRF_CLOCK_SPLIT_GRT_SLEW ps
+# on the global routes at SS is split as in the tree stage
+# (flow/clock_split.tcl), in up to WRF_CLOCK_SPLIT_GRT_ROUNDS rounds, each
+# on a new estimate, so that a net that gained a load is judged again. The
+# registers on port paths are then brought within WRF_PORT_BALANCE_TARGET ps
+# of their clock's mean arrival (meerkat_wrf/port_balance.tcl). Both are
+# judged here, since the tree stage's placement estimate times the clock
+# wires far slower than their routes on M6-M7. The repairs below then see
+# the final tree, and the global route after them routes the new nets.
+proc wrf_grt_repair_retime {} {
+    sta::network_changed
+    # The timer's constraints went with the change, the input delays with
+    # reference pins among them, so their record in /opt/signoff/sdc.tcl,
+    # which refuses a second such delay on a port, is emptied too.
+    if {[info exists ::clock_arrival::referenced]} {
+        set ::clock_arrival::referenced {}
+    }
+    set ::clock_tree_built 1
+    source $::env(WRF_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+if {[info exists ::env(WRF_CLOCK_SPLIT_GRT_SLEW)] && $::env(WRF_CLOCK_SPLIT_GRT_SLEW) ne ""} {
+    source $::env(WRF_FLOW)/clock_split.tcl
+    set ::wrf_clock_split_parasitics none
+    set ::wrf_clock_split_check 0
+    set rounds [expr {[info exists ::env(WRF_CLOCK_SPLIT_GRT_ROUNDS)] ? $::env(WRF_CLOCK_SPLIT_GRT_ROUNDS) : 1}]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set split [wrf_clock_split $::env(WRF_CLOCK_SPLIT_GRT_SLEW) 1]
+        puts "grt_repair: round $round, $split clock nets split on the global routes"
+        detailed_placement
+        wrf_grt_repair_retime
+        if {!$split} break
+    }
+}
+if {[info exists ::env(WRF_PORT_BALANCE_TARGET)] && $::env(WRF_PORT_BALANCE_TARGET) ne ""} {
+    source $::env(WRF_FLOW)/meerkat_wrf/port_balance.tcl
+    set ::wrf_port_balance_estimates {-placement -global_routing}
+    foreach clock $::env(WRF_PORT_BALANCE_CLOCKS) {
+        puts "grt_repair: [wrf_port_balance $clock $::env(WRF_PORT_BALANCE_TARGET) 3] port register clock pins of $clock moved"
+    }
+    detailed_placement
+    wrf_grt_repair_retime
+}
 puts "grt_repair: [sta::max_slew_violation_count] pins over their slew limit before the repair"
 report_worst_slack -max
 report_worst_slack -min
