@@ -71,6 +71,19 @@ if {[info exists ::env(WRF_PORT_BALANCE_TARGET)] && $::env(WRF_PORT_BALANCE_TARG
     detailed_placement
     wrf_grt_repair_retime
 }
+
+# Global route of the changed tree
+#
+# Legalising the new buffers moved cells off their global routes, and
+# repair_design stops on a net whose route no longer reaches a pin
+# (RSZ-0074), so the design is routed again before the repairs.
+if {[info exists split] || [info exists ::env(WRF_PORT_BALANCE_TARGET)] && $::env(WRF_PORT_BALANCE_TARGET) ne ""} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_balance.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    if {[info commands wrf_grt_restore_layers] ne ""} { wrf_grt_restore_layers }
+    wrf_grt_repair_retime
+}
 puts "grt_repair: [sta::max_slew_violation_count] pins over their slew limit before the repair"
 report_worst_slack -max
 report_worst_slack -min

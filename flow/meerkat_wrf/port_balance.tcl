@@ -16,9 +16,9 @@
 # buffer in series where they are still early. A late register's clock pin
 # moves onto the input net of its leaf buffer, or, behind a clock gate, the
 # gate's clock pin moves onto the input net of the buffer that drives it,
-# with the gate's other registers. It returns the number of clock pins moved
-# and lists the registers still outside TARGET. The caller legalises the new
-# buffers.
+# with the gate's other registers. A buffer left without loads comes out. It
+# returns the number of clock pins moved and lists the registers still
+# outside TARGET. The caller legalises the new buffers.
 
 # The registers that an input port reaches through logic, and those that
 # reach an output port through logic, traced in the netlist. The ports
@@ -187,6 +187,7 @@ proc wrf_port_balance {clock target rounds} {
             puts "port_balance: port_balance_${index} delays $count register(s) of $name"
         }
         set gates {}
+        set sources {}
         foreach iterm $late {
             set net [$iterm getNet]
             set driver [$net getFirstOutput]
@@ -201,21 +202,34 @@ proc wrf_port_balance {clock target rounds} {
             set above [[[$driver getInst] findITerm A] getNet]
             $iterm disconnect
             $iterm connect $above
+            dict set sources [[$driver getInst] getName] [$driver getInst]
             incr moved
             puts "port_balance: [[$iterm getInst] getName] advanced onto [$above getName]"
         }
         dict for {name gate} $gates {
-            set clock [$gate findITerm CLK]
-            set driver [[$clock getNet] getFirstOutput]
+            set gate_clock [$gate findITerm CLK]
+            set driver [[$gate_clock getNet] getFirstOutput]
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
                 puts "port_balance: gate $name of late registers has no buffer ahead of it"
                 continue
             }
             set above [[[$driver getInst] findITerm A] getNet]
-            $clock disconnect
-            $clock connect $above
+            $gate_clock disconnect
+            $gate_clock connect $above
+            dict set sources [[$driver getInst] getName] [$driver getInst]
             incr moved
             puts "port_balance: gate $name advanced onto [$above getName]"
+        }
+
+        # A buffer whose every load moved up comes out, since the router
+        # cannot route a net of its driver alone (DRT-0222)
+        dict for {name buffer} $sources {
+            set output [[$buffer findITerm Y] getNet]
+            set loads [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+            if {$loads || [llength [$output getBTerms]]} continue
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            puts "port_balance: $name left without loads, removed"
         }
         wrf_port_balance_retime
     }
