@@ -20,11 +20,14 @@ The hand-off set of each level is built by ``make release`` (or
 ``make LEVEL-release``) from the level's routed database into
 ``build/release/LEVEL/``. Its ``MANIFEST`` lists every file with its size,
 SHA-256, the flow stage or database that it came from and the commit that
-made it. The figures below come from run 21, the build of release 1.0
-(commit 1692c6a), and from the hand-off set that ``make release`` built
-from its databases, except where a section names an earlier run.
+made it. The partition's figures below come from run 28 (commit 75469f0)
+and the hand-off set that ``make wrf_filter-release`` built from its routed
+database. The top's come from run 21, the build of release 1.0 (commit
+1692c6a), and its hand-off set, except where a section names an earlier
+run. The top was rebuilt on run 28's partition in run 28, and that layout
+is not yet signed off or released.
 
-The partition is signed off (run 21). The top is not, and section 10 lists
+The partition is signed off (run 28). The top is not, and section 10 lists
 what is open. Every figure that rests on the SRAM views is an estimate, because
 those views are typical-only.
 
@@ -249,14 +252,14 @@ The scan ports keep their arcs in the functional mode, where ``scan_en`` is
 ``LEVEL_shift.sdc``.
 
 The models give the following insertion delays from each clock port to
-the registers and memories of the level, for a rising edge (release of run
-21's databases). The greatest delay of the top's ``clk_core`` is that of the
+the registers and memories of the level, for a rising edge (the
+partition's release of run 28's database, the top's of run 21's). The greatest delay of the top's ``clk_core`` is that of the
 gather's gated bank-output branch.
 
 ============== ========== ==================== ==================== ====================
 Level          Clock      SS (ps)              FF (ps)              TT (ps)
 ============== ========== ==================== ==================== ====================
-wrf_filter     clk_core   207.4 to 360.5       125.5 to 223.4       155.2 to 265.9
+wrf_filter     clk_core   194.9 to 350.3       120.9 to 207.6       147.9 to 250.9
 meerkat_wrf    clk_core   413.0 to 760.4       264.8 to 537.6       319.9 to 607.9
 meerkat_wrf    clk_lite   473.7 to 558.2       286.7 to 334.3       354.1 to 402.0
 meerkat_wrf    clk_fabric 153.6 to 260.4       99.4 to 158.3        119.4 to 189.4
@@ -276,9 +279,9 @@ the SDC's loads, and lists the worst slack of the group and the one in the
 sign-off's listing. The check fails when a difference exceeds 1 ps. The
 report also gives the difference without the external load, where a
 clock-to-output table, a lumped load, strays from the routed net. Without
-the load the tables read up to 4.5 ps above the routed nets in the
-partition and up to 24.6 ps in the top, both on ``scan_out`` at FF (release
-of run 21's databases, where every group agreed within the tolerance). A model is therefore exact at 10 fF and
+the load the tables read up to 4.6 ps above the routed nets in the
+partition (run 28) and up to 24.6 ps in the top (run 21), both on
+``scan_out``, and every group agreed within the tolerance. A model is therefore exact at 10 fF and
 pessimistic for a smaller load.
 
 6. Scan and Test Mode
@@ -333,13 +336,14 @@ top. A partition's drop is analysed with its sources at the top's 570 M6
 to M7 via contacts of each net over it (``signoff/wrf_filter.contacts.toml``),
 not over its whole M6 pins. The analysis counts 5 mW for each
 ``fakeram7_64x256`` and 8 mW for each ``fakeram_256x128``. The results of
-run 21's sign-off runs are listed below.
+the partition's sign-off run of run 28 and the top's of run 21 are listed
+below.
 
 ================ ================ ============== ==============================
 Level            Power, TT        Drop           Limit
 ================ ================ ============== ==============================
-wrf_filter       27.86 mW         0.87% (VDD),   1.0% (met)
-                                  0.90% (VSS)
+wrf_filter       27.91 mW         0.61% (VDD),   1.0% (met)
+                                  0.62% (VSS)
 meerkat_wrf      220.3 mW         1.79% (VDD),   2.0% (met)
                  (each partition  1.77% (VSS)
                  at 27.86 mW)
@@ -371,11 +375,10 @@ for power. To use the models, set ``wrf_corner`` and source
 10. Open Items
 ==============
 
-The partition passed its whole sign-off in run 21 (SIGNOFF PASS, setup
-+17.1 ps at SS, hold +9.6 ps at FF, and SIGNOFF PASS under
-``signoff run --release``), and its hand-off set was built from that
-database with every view check passing. The project's own clock-layer rule
-still misses on it. The top is not signed off: its sign-off on run 21's
+The partition passed its whole sign-off in run 28 (SIGNOFF PASS, setup
++16.4 ps at SS, hold +9.4 ps at FF), and its hand-off set was built from
+that database with every view check passing. ``signoff run --release`` was
+not run on it. The project's own clock-layer rule still misses on it. The top is not signed off: its sign-off on run 21's
 database is open on the items below, which stand in ``signoff/pending``.
 Its hand-off set was built from that database with every view check
 passing, so its models, budgets and abstract describe the block as it is,
@@ -394,8 +397,8 @@ Top clock slew and port skew    77.9 ps at TT on 6 register clock pins (limit 60
 Top data slew                   609 pins over 90 ps at SS, up to 359 ps
 Top global routing              353 tracks of overflow before detailed routing, which ended
                                 clean
-Clock layers                    Partition: 85 shapes of 54 nets on M4; top: 177 shapes of 84
-                                nets outside M6-M7
+Clock layers                    Partition: 151 shapes of 93 nets on M4 (run 28); top: 177
+                                shapes of 84 nets outside M6-M7
 Flat timing                     Setup -53.8 ps at SS from ``scan_in[8]`` across the band into
                                 ``u_filter1``, where the sign-off, timing the partition by its
                                 view, passes

@@ -511,7 +511,7 @@ Tree           H-tree of BUFx12 from the trunk's last  M6, M7     30 to 40
                net, one for registers, one for gates              ps a level
 Leaf           BUFx12 driving at most 20 registers     M2 to M7   40 to 90
                within 30 um, or 8 gates within 25 um              ps
-Gate           ICGx2 to ICGx5 among at most 16         M2 to M7   60 to 100
+Gate           LVT ICGx4 to ICGx8DC among at most 16   M2 to M7   30 to 55
                registers in 30 um, no macro between               ps
 ============== ======================================= ========== ==========
 
@@ -537,10 +537,21 @@ The tree is built for the clock ports' nets alone. A gate's own net gets no
 tree, so each gate drives its registers directly. Before the tree, each
 gate is cloned until no group has more than 16 registers, spans more than
 30 um or lies on both sides of a bank or partition, and then placed at the
-centre of its registers and sized for their number. A group split by a bank
-would send the gate's net round the bank on the lower layers, as run 17 did
-for the banks' output registers. No buffer is added to a clock net by any
-repair after the tree.
+centre of its registers and sized for their number, at LVT and large
+enough to meet the 60 ps clock-path limit at SS into its registers. A group
+split by a bank would send the gate's net round the bank on the lower
+layers, as run 17 did for the banks' output registers. A clock buffer that
+stands more than 150 um from the buffer that drives it gets BUFx24
+repeaters, one every 100 um, before the tree is balanced.
+
+No repair adds a buffer to a clock net after the tree. On the global
+routes, before the repairs there, each clock net whose slowest load reads
+over 52 ps at SS is split as in the partition (section 9.3), in up to three
+rounds, and each register on a port path more than 30 ps from its clock's
+mean arrival is brought toward it: an early one behind a buffer of its own
+leaf net, a late one, or the gate ahead of it, one buffer level up. The
+tree's placement estimate times the trunk's wires far slower than their
+routes on M6 and M7, so neither is judged on it.
 
 9.2 Skew Budget
 ---------------

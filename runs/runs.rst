@@ -33,6 +33,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Ar
 23    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``23_tree_centres_and_router_layers.rst``
 24    wrf_filter  routed       +17.1     0         +9.6      0        0       8,662      ``24_flush_and_register_mends.rst``
 27    wrf_filter  routed       +16.1     0         +8.9      0        0       8,664      ``27_partition_clock_split.rst``
+28    wrf_filter  routed       +16.4     0         +9.4      0        0       8,666      ``28_routed_slew_repair_and_top_clocks.rst``
 05    meerkat_wrf placement    -521      -141,299  (9.6)     n/a      n/a     102,309    ``05_top_synthesis.rst``
 09    meerkat_wrf placement    -29       -163      (8.0)     n/a      n/a     94,803     ``09_top_placement.rst``
 10    meerkat_wrf placement    -18.6     -80       (9.0)     n/a      n/a     94,803     ``10_top_clock_tree.rst``
@@ -81,6 +82,9 @@ t29   meerkat_wrf global route -75.7     -6,699    +8.2      466      n/a     n/
 25    meerkat_wrf routed       +14.2     0         +4.2      0        0       89,882     ``25_keep_out_rows_and_north_pins.rst``
 26    meerkat_wrf global route -154.5    -662      -8.35     362      n/a     n/a        ``26_scan_en_tree_and_second_repair.rst``
 26    meerkat_wrf routed       +12.8     0         +9.9      399      0       89,741     ``26_scan_en_tree_and_second_repair.rst``
+t28a  meerkat_wrf global route -23.5     -100      +8.2      0        n/a     n/a        ``28_routed_slew_repair_and_top_clocks.rst``
+28    meerkat_wrf clock tree   +6.41     0         -2.40     n/a      n/a     n/a        ``28_routed_slew_repair_and_top_clocks.rst``
+28    meerkat_wrf global route -33.6     -488      +0.8      0        n/a     n/a        ``28_routed_slew_repair_and_top_clocks.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -199,6 +203,14 @@ threads with its slow clock nets split after the tree and on the global
 routes; its row comes from its whole sign-off run with ``--record``
 (SIGNOFF FAIL on one data pin, 90.01 ps at SS) and the design area of its
 final report. The top was not rebuilt on it.
+
+Run 28 rebuilt the partition from its ECO on run 27's routing, with a slew
+repair on the extracted routed database, on 10 threads; its row comes from
+its whole sign-off run with ``--record`` (SIGNOFF PASS) and the design area
+of its final report. Its top rows are the tree stage's own report, after
+its hold repair, and the global route stage's report; trial t28a's row is
+the global route of the top on run 27's partition with run 26's clock
+scripts.
 
 .. image:: img/wrf_filter_placed.png
 

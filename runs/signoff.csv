@@ -16,15 +16,15 @@ meerkat_wrf,timed_endpoints,62681
 meerkat_wrf,wire_length_um,755058
 wrf_filter,bench_cycles,6534
 wrf_filter,bench_samples_per_kcycle,2112
-wrf_filter,cell_area_um2,5488.64
+wrf_filter,cell_area_um2,5490.94
 wrf_filter,core_area_um2,16380.6
 wrf_filter,die_area_um2,16907.3
 wrf_filter,excepted_endpoints,0
 wrf_filter,exceptions,4
-wrf_filter,hold_slack_ns,0.008882
+wrf_filter,hold_slack_ns,0.009415
 wrf_filter,period_ns,0.909
-wrf_filter,power_mw,27.9181
-wrf_filter,setup_slack_ns,0.016094
+wrf_filter,power_mw,27.9102
+wrf_filter,setup_slack_ns,0.0164
 wrf_filter,synth_cells,29563
 wrf_filter,timed_endpoints,27422
-wrf_filter,wire_length_um,246592
+wrf_filter,wire_length_um,245568

@@ -32,33 +32,41 @@ wrote the hand-off set of each level (`doc/integration.rst`). Its closure
 record was `doc/closure.rst` at the release commit; that file now holds
 run 25's.
 
-**The partition is not signed off.** Run 27
-(`runs/27_partition_clock_split.rst`) rebuilt it from synthesis with its
-slow clock nets split, after the tree and again on the global routes
-(`flow/clock_split.tcl`), so that every pin of its clock paths meets the
-SDC's 60 ps clock-path limit at every corner. Its whole `signoff run`
-ended in SIGNOFF FAIL wrf_filter (27 passed; failed: electrical) on one
-data pin, `_266_/A` at 90.01 ps at SS against 90 ps (known issues below).
-Setup is +16.1 ps at SS, hold +8.9 ps at FF, clock slew 29.9 ps at TT, and
-IR drop, DRC and LVS pass. Run 24's partition, which sign-off passed, held
-clock-tree buffer inputs at up to 75.9 ps at SS, which sign-off's
-electrical check does not judge against the clock-path limit (Tools,
-below). The project's own clock-layer rule still misses: 72 shapes of 50
-trunk nets, short pieces on M4 beside the pins.
+**The partition is signed off.** Run 28
+(`runs/28_routed_slew_repair_and_top_clocks.rst`) rebuilt it from its ECO
+on run 27's routing, with a slew repair on the extracted routed database
+ahead of the ECO's threshold swaps (`flow/eco_repair.tcl`). Its whole
+`signoff run` ended in SIGNOFF PASS wrf_filter (28 passed): setup +16.4 ps
+at SS, hold +9.4 ps at FF, the worst data slew 82.49 ps at SS, clock slew
+29.6 ps at TT and port skew 31.5 ps at SS. Every pin of its clock paths
+meets the SDC's 60 ps clock-path limit at SS, TT and FF in both modes
+(`make check-sdc-limits`), with its slow clock nets split after the tree
+and on the global routes (`flow/clock_split.tcl`). The project's
+clock-layer rule still misses, on 151 shapes of 93 trunk nets (run 27:
+72), short pieces on M4 beside the pins that the ECO's route of every
+signal net added.
 
-**The top is not signed off.** It was not rebuilt on run 27's partition,
-and its figures here are run 26's, on run 24's partition. Run 26
-(`runs/26_scan_en_tree_and_second_repair.rst`) rebuilt the top from its
-placement on run 24's synthesis and RTL (commit `7a95b7b`) and run 24's
-partition, with commit `1ac7033`: `scan_en` is built as a balanced buffer
-tree at placement, the repairs on the global routes run a second time
-inside an incremental global route, and trunk guides below M6 are lifted
-before detailed routing. The top's `signoff run` ended in **SIGNOFF FAIL
-meerkat_wrf** on the clocks check, with electrical open; the pending list
-gives both. Setup and hold are met at every corner (setup +12.8 ps at SS,
-hold +9.9 ps at FF), the routing check passes, and so do LVS, static IR
-drop and the rest of the checks that ran (run record, section 3). It
-misses:
+**The top is not signed off.** Run 28
+(`runs/28_routed_slew_repair_and_top_clocks.rst`) is rebuilding it from
+synthesis on run 28's partition with four changes to its clock
+distribution: clock gates at LVT and two sizes larger, repeaters on
+buffer-to-buffer clock nets over 150 um, the slow clock nets split on the
+global routes, and the port registers brought toward their clock's mean
+arrival on the global routes. On its tree stage's global
+route no gate-driven clock net is over the SDC's 60 ps clock-path limit at
+SS (289 on trial t28a, with run 26's scripts), 36 buffer-driven nets were
+over it ahead of the split, and there was no overflow. The scan shift
+simulation passes on its placed database. Run 28 did not finish the top:
+its last finished stage is the global route, and the stage stamps let
+`make` go on from there.
+
+The top's last whole `signoff run` is therefore still run 26's
+(`runs/26_scan_en_tree_and_second_repair.rst`), on run 24's partition and
+commit `1ac7033`, which ended in **SIGNOFF FAIL meerkat_wrf** on the clocks
+check, with electrical open; the pending list gives both. Setup and hold
+were met at every corner (setup +12.8 ps at SS, hold +9.9 ps at FF), and
+the routing check, LVS, static IR drop and the rest of the checks that ran
+passed. It missed:
 
 - the port skew of `clk_core`, 46.98 ps at SS against 45.45 ps (run 25:
   38.0 ps), on one of 401 port registers (`u_footprint/mat4[23]`);
@@ -68,10 +76,9 @@ misses:
   units, repair buffers' pins and 17 clock-tree buffer inputs;
 - the project's clock-layer rule, 212 shapes of 66 trunk nets outside
   M6-M7 (run 25: 392; run 24: 173), the detailed router's pieces of up to
-  14.8 um beside the pins.
-
-The global route overflowed again, by 362 tracks before its repairs and
-399 after (run 25: none); the detailed route ended without a marker.
+  14.8 um beside the pins;
+- a global route without overflow: 362 tracks before its repairs and 399
+  after (run 25: none); the detailed route ended without a marker.
 
 What changed since run 17:
 
@@ -110,14 +117,18 @@ What changed since run 17:
 - `scan_en` is buffered as a tree of four levels at placement, the
   repairs on the global routes run again on the repaired design's routes,
   and trunk guides below M6 are lifted before detailed routing (run 26).
+- The partition's ECO repairs slew on the extracted routed database
+  before its swaps. The top's clock gates are LVT and larger, long
+  buffer-to-buffer clock nets get repeaters, and the top splits its slow
+  clock nets and balances its port registers on the global routes (run
+  28).
 
 The function figures were measured on the RTL of commit `7a95b7b` (the
 bench, mutants and coverage on both levels in the whole `signoff run` of
 run 24, and in CI), the partition's physical figures on its whole
-`signoff run` of run 27 and the top's on its whole `signoff run` of run
-26, with earlier runs where named. Slack is at SS
-(setup) and at the corner named (hold), with every derate and the setup
-uncertainty.
+`signoff run` of run 28 and the top's on its whole `signoff run` of run
+26, with earlier runs where named. Slack is at SS (setup) and at the
+corner named (hold), with every derate and the setup uncertainty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -128,45 +139,41 @@ uncertainty.
 | Coverage, lines and branches | 90% | passes on both levels | `signoff run --only coverage`, in CI |
 | Partition cells, synthesized | requirements' estimate 29,000; sign-off allows 87,000 (1.5 times the limits' `cells`, 58,000) | 29,595, 1.02 times the estimate | run 01 |
 | Top cells, synthesized, without buffers and ties | requirements' estimate 16,000 (the plan re-estimates about 21,500); sign-off allows 48,000 (1.5 times the limits' `cells`, 32,000) | 42,706, 2.7 times the estimate | run 24 (`signoff run`, size check) |
-| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +16.1 ps routed at SS, hold +8.9 ps (run 27; runs 21 to 24: +17.1 ps, +9.6 ps) | runs 04 and 27 (`signoff run`) |
+| Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +16.4 ps routed at SS, hold +9.4 ps (run 28; run 27: +16.1 ps, +8.9 ps) | runs 04 and 28 (`signoff run`) |
 | Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +12.8 ps routed at SS (run 26; run 25: +14.2 ps) | runs 15, 25 and 26 (`signoff run`) |
-| Partition utilization | 53% on the final database | 53% (8,664 um2, run 27; 52.9% in run 21) | runs 21 and 27 |
-| Floorplan and scan check | every item passes | both routed levels pass, the top's `pin_access` and `keepout` among them (run 25; run 20 failed `pin_access` on 42 east pins); not run on run 27's partition | runs 12, 15, 17, 20 to 25 |
-| Scan shift through every chain | every chain shifts | top: 32 chains, 39,689 scan flops, 2,347 shift cycles; partition: 6 chains, 6,456 flops (run 24; not run on run 27) | `make check-scan-sim` on the routed levels of run 26 (top) and run 24 (partition) |
+| Partition utilization | 53% on the final database | 52.9% (run 28; 8,664 um2 in run 27) | `make check-floorplan-final`, run 28 |
+| Floorplan and scan check | every item passes | partition passes (run 28); the routed top passes, its `pin_access` and `keepout` among them (run 25; run 20 failed `pin_access` on 42 east pins) | runs 12, 15, 17, 20 to 25, 28 |
+| Scan shift through every chain | every chain shifts | top: 32 chains, 39,689 scan flops, 2,347 shift cycles (run 26); partition: 6 chains, 6,456 flops, 1,331 shift cycles (run 28) | `make check-scan-sim` on the routed levels of run 26 (top) and run 28 (partition) |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 72 shapes of 50 nets, pieces on M4 beside the pins (run 27, missed; runs 21 to 24: 85 of 54, 0.1 to 2.8 um); top: 212 shapes of 66 nets, 82 on M5, 40 on M3 and 34 on M4, the longest 14.8 um, beside the pins (run 26, missed; run 25: 392 with pieces up to 56 um; run 24: 173; run 17: 9,864) | `make check-clock-layers` |
-| Top global routing | no overflow | 362 tracks at the global route and 399 after its repairs, on M6 and M7 (run 26, missed; run 25: none); the detailed route and the ECO's reroute ended without a marker and the routing check passes (run 26) | run 26 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 151 shapes of 93 nets, pieces of 0.1 to 2.5 um on M4 beside the pins (run 28, missed; run 27: 72 of 50; runs 21 to 24: 85 of 54); top: 212 shapes of 66 nets, 82 on M5, 40 on M3 and 34 on M4, the longest 14.8 um, beside the pins (run 26, missed; run 25: 392 with pieces up to 56 um; run 24: 173; run 17: 9,864) | `make check-clock-layers` |
+| Top global routing | no overflow | none at the tree stage's global route and after the first repairs (run 28, on the way to its routed database); 362 tracks at the global route and 399 after its repairs, on M6 and M7 (run 26, missed; run 25: none) | runs 26 and 28 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+16.1 ps setup, +8.9 ps hold, run 27); top met: setup +12.8 ps at SS, hold +9.9 ps at FF (run 26; run 25: +14.2 ps and +4.2 ps) | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+16.4 ps setup, +9.4 ps hold, run 28); top met: setup +12.8 ps at SS, hold +9.9 ps at FF (run 26, on run 24's partition) | `signoff run` |
 | Flat timing across the hierarchy | no negative slack at SS and FF, both modes | setup +12.81 ps at SS, hold +9.72 ps at FF in func and +4.24 ps in shift (run 26; run 25: +14.25 ps and +4.24 ps) | `make check-flat-timing` |
-| Clock slew and port skew, routed | 60 ps at TT; `clk_core` port skew 45.45 ps | partition met (29.9 ps at TT, port skew 31.8 ps at SS, run 27); top: clock slew 57.7 ps at TT (met), port skew of `clk_core` 46.98 ps at SS, missed on 1 of 401 port registers (run 26; run 25: 57.4 ps and 38.0 ps, met) | `signoff run` |
-| Data slew at every corner, routed | 90 ps | partition 1 pin over at SS, `_266_/A` at 90.01 ps (run 27, missed, known issues); run 24 met it; top 217 pins over at SS, 114 at TT, 103 at FF, up to 372 ps at `pred_data[19]`, no scan-enable pin (run 26, missed; run 25: 521, 289, 261) | `signoff run` |
-| The SDC's slew, capacitance and fanout limits, clock paths at 60 ps | met at SS, TT and FF in both modes | partition: no clock pin over 60 ps at any corner; at SS `_266_/A` at 90.01 ps, TT and FF pass (run 27, missed at SS; run 24 held 5 clock pins over at SS); top not run | `make check-sdc-limits` |
-| Static IR drop | 1.0% partition, 2.0% top | partition passes from the top's contacts (run 27; 0.90% in runs 22 to 24); top 1.71% (runs 22 to 26) | `signoff run` |
-| SLVT share | at most 32% of cells | 20.8% partition routed (run 24; not run on run 27), 10.5% top routed (run 25) | `make check-slvt` |
-| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (partition run 27, top run 26) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 27.92 mW (run 27); top 220.1 mW (run 26) | `signoff run` |
+| Clock slew and port skew, routed | 60 ps at TT; `clk_core` port skew 45.45 ps | partition met (29.6 ps at TT, port skew 31.5 ps at SS, run 28); top: clock slew 57.7 ps at TT (met), port skew of `clk_core` 46.98 ps at SS, missed on 1 of 401 port registers (run 26, on run 24's partition; run 25: 57.4 ps and 38.0 ps, met) | `signoff run` |
+| Data slew at every corner, routed | 90 ps | partition met, worst 82.49 ps at SS (run 28; run 27: `_266_/A` at 90.01 ps); top 217 pins over at SS, 114 at TT, 103 at FF, up to 372 ps at `pred_data[19]`, no scan-enable pin (run 26, missed; run 25: 521, 289, 261) | `signoff run` |
+| The SDC's slew, capacitance and fanout limits, clock paths at 60 ps | met at SS, TT and FF in both modes | partition met at every corner and mode, 8,776 clock pins held to 60 ps (run 28); top not run on a routed top built since the check was written | `make check-sdc-limits` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.62% from the top's contacts (run 28); top 1.71% (runs 22 to 26) | `signoff run` |
+| SLVT share | at most 32% of cells | 20.9% partition routed (run 28), 10.5% top routed (run 25) | `make check-slvt` |
+| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (partition run 28, top run 26) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 27.91 mW (run 28); top 220.1 mW (run 26) | `signoff run` |
 
 ## Known issues
 
 Items of the limits that sign-off does not show, under their names in the
-form `LEVEL:check:item`, with run 27's figures. They are not in the
-pending list.
+form `LEVEL:check:item`. They are not in the pending list.
 
-- `wrf_filter:electrical:slew/func/SS` and `wrf_filter:electrical:slew/shift/SS`:
-  `_266_/A` at 90.01 ps against 90 ps (run 27; 86.4 ps at TT and 83.2 ps
-  at FF). Its driver, the repair buffer `place13952`, is a BUFx6f at SLVT,
-  which the ECO's threshold swaps cannot speed up further. Sign-off lists
-  these two items too.
-- The clock-path items of the same names (`slew/func/SS`, `slew/func/TT`,
-  `slew/func/FF`, `slew/shift/SS`, `slew/shift/TT`, `slew/shift/FF`) are met
-  on run 27: no clock pin is over 60 ps at any corner (`make
-  check-sdc-limits`). On run 24's partition five pins were over at SS and
-  two at TT and FF, the worst `clkbuf_leaf_13_clk_core_regs/A` at 75.9 ps.
-- The top's figures below are run 26's, on run 24's partition. The top was
-  not rebuilt on run 27's partition, its stages are stale against run 27's
-  views, and `make check-sdc-limits` was not run on it.
+- `wrf_filter:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
+  `slew/shift/SS`, `slew/shift/TT` and `slew/shift/FF` are met on run 28's
+  partition, its clock pins held to the SDC's 60 ps clock-path limit and
+  its data pins to 90 ps (`make check-sdc-limits`, all six runs pass).
+- The same items of `meerkat_wrf` have not been judged on a routed top:
+  `make check-sdc-limits` was written after run 26, the last routed top,
+  and the top rebuilt in run 28 had not reached its routed database's
+  sign-off. Trial t28a, the top on run 27's partition with run 26's clock
+  scripts, held 305 clock nets with a load over 60 ps at SS on its global
+  route (section 3 of the run record).
 
 ## Layout of the repository
 
