@@ -168,13 +168,14 @@ Run 26's global route overflowed by 362 tracks on M6 and M7 near (255,
 108) um. Trial t28a's global route on run 27's partition had none, and
 neither had the global route of its first repairs. In run 28 the tree
 stage's global route had none either; the global route that follows the
-split of 128 clock nets and the balance of 118 clock pins read 431 tracks, 155
-on M6 and 276 on M7, one to two tracks over in each of 39 global-routing
-cells at x = 246 to 279 um and y = 85 to 108 um, the gather's logic south
-of the banks, on nets of ``u_gather`` and of the repairs. The same area
-held run 26's overflow. The global route after the first repairs, with
-the same layers and settings, had none (section 4). What the split and the
-balance add there was not read further.
+split of 128 clock nets and the balance read 474 tracks, 189 on M6 and 285
+on M7, one or two tracks over in each of 45 global-routing cells at x =
+246 to 279 um and y = 85 to 108 um, over banks 1 and 2 (y = 94 to 178 um)
+and the 10 um channel between them and ``u_filter3``, west of the gather's
+logic, on nets of ``u_gather`` and of the repairs (431 tracks in the same cells
+on the second attempt of the stage, section 5). The same area held run
+26's overflow. What the split and the balance add there was not read
+further.
 
 4. Top: Results
 ===============
@@ -200,16 +201,23 @@ leaves since its driver hangs on the port. The tree stage put 3,584 hold
 cells in (trial t28a: 2,904).
 
 The detailed-route stage then split 50, 45 and 33 clock nets in three
-rounds and balanced the port registers: 64 of ``clk_core``'s were more than
-30 ps early and 30 more than 30 ps late (mean 486.0 ps after the split),
-the late ones behind two clock gates of the footprint unit
-(``u_desc_gate/u_icg_clone6`` and ``clone7``), which moved one level up.
-After three rounds none of the three clocks' port registers was more than
-30 ps from its mean; 98 clock pins of ``clk_core`` and 20 of
-``clk_fabric`` moved. The global route after the first repairs had no
-overflow, 343 pins were over their slew limit after the first repairs and
-175 after the second, and setup and hold read -16.0 and -11.9 ps on the
-global routes before detailed routing.
+rounds and balanced the port registers. After the split, 64 of
+``clk_core``'s port registers were more than 30 ps early and 30 more than
+30 ps late (mean 486.0 ps). The late ones hung on two clock gates of the
+footprint unit (``u_desc_gate/u_icg_clone6`` and ``clone7``), which moved
+one level up and left their leaf buffer without loads. The second round
+delayed 32 early registers and the third moved 15 late ones up again, so
+the balance oscillated on the footprint unit's gated registers: after the
+third round 15 of them were 35.0 to 36.5 ps early, within the 45.45 ps
+limit but outside the 30 ps target, and two of ``clk_fabric``'s were
+43.1 ps late (limit 62.5 ps). 113 clock pins of ``clk_core`` and 24 of
+``clk_fabric`` moved.
+
+The global route after the first repairs overflowed by 405 tracks (119 on
+M6, 286 on M7) in the same cells as the route after the balance; 392
+pins were over their slew limit after the first repairs and 129 after the
+second slew repair. Setup and hold read -24.8 and -5.7 ps on the global
+routes after the first repairs.
 
 5. Faults on the Way
 ====================

@@ -55,7 +55,10 @@ global routes, and the port registers brought toward their clock's mean
 arrival on the global routes. On its tree stage's global
 route no gate-driven clock net is over the SDC's 60 ps clock-path limit at
 SS (289 on trial t28a, with run 26's scripts), 36 buffer-driven nets were
-over it ahead of the split, and there was no overflow. The scan shift
+over it ahead of the split, and there was no overflow. The global routes
+of the detailed-route stage overflowed again, by 405 tracks after its first
+repairs, on M6 and M7 over banks 1 and 2 and the 10 um channel south of
+them, where run 26's overflow lay. The scan shift
 simulation passes on its placed database. Run 28 did not finish the top:
 its last finished stage is the global route, and the stage stamps let
 `make` go on from there.
@@ -147,7 +150,7 @@ corner named (hold), with every derate and the setup uncertainty.
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
 | Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 151 shapes of 93 nets, pieces of 0.1 to 2.5 um on M4 beside the pins (run 28, missed; run 27: 72 of 50; runs 21 to 24: 85 of 54); top: 212 shapes of 66 nets, 82 on M5, 40 on M3 and 34 on M4, the longest 14.8 um, beside the pins (run 26, missed; run 25: 392 with pieces up to 56 um; run 24: 173; run 17: 9,864) | `make check-clock-layers` |
-| Top global routing | no overflow | none at the tree stage's global route and after the first repairs (run 28, on the way to its routed database); 362 tracks at the global route and 399 after its repairs, on M6 and M7 (run 26, missed; run 25: none) | runs 26 and 28 |
+| Top global routing | no overflow | none at the tree stage's global route; 474 tracks after the split and balance and 405 after the first repairs, on M6 and M7 over banks 1 and 2 and the channel south of them (run 28, missed); 362 and 399 in the same area (run 26, missed; run 25: none) | runs 26 and 28 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
 | Setup and hold at every corner, routed | met | partition met (+16.4 ps setup, +9.4 ps hold, run 28); top met: setup +12.8 ps at SS, hold +9.9 ps at FF (run 26, on run 24's partition) | `signoff run` |
 | Flat timing across the hierarchy | no negative slack at SS and FF, both modes | setup +12.81 ps at SS, hold +9.72 ps at FF in func and +4.24 ps in shift (run 26; run 25: +14.25 ps and +4.24 ps) | `make check-flat-timing` |
