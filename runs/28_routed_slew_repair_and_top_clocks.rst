@@ -171,11 +171,11 @@ stage's global route had none either; the global route that follows the
 split of 128 clock nets and the balance read 474 tracks, 189 on M6 and 285
 on M7, one or two tracks over in each of 45 global-routing cells at x =
 246 to 279 um and y = 85 to 108 um, over banks 1 and 2 (y = 94 to 178 um)
-and the 10 um channel between them and ``u_filter3``, west of the gather's
-logic, on nets of ``u_gather`` and of the repairs (431 tracks in the same cells
-on the second attempt of the stage, section 5). The same area held run
-26's overflow. What the split and the balance add there was not read
-further.
+and the 10 um channel between them and ``u_filter3``, west of the
+gather's logic, on nets of ``u_gather`` and of the repairs (431 tracks in
+the same area on the second attempt of the stage, section 5). The same
+area held run 26's overflow. What the split and the balance add there was
+not read further.
 
 4. Top: Results
 ===============
@@ -213,11 +213,25 @@ limit but outside the 30 ps target, and two of ``clk_fabric``'s were
 43.1 ps late (limit 62.5 ps). 113 clock pins of ``clk_core`` and 24 of
 ``clk_fabric`` moved.
 
-The global route after the first repairs overflowed by 405 tracks (119 on
-M6, 286 on M7) in the same cells as the route after the balance; 392
-pins were over their slew limit after the first repairs and 129 after the
-second slew repair. Setup and hold read -24.8 and -5.7 ps on the global
-routes after the first repairs.
+The global route after the first repairs overflowed by 405 tracks in the
+same area as the route after the balance (``5_2_route.log`` of the fourth
+attempt):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M5             1050335        144684           13.78%             0 /  0 /  0
+    M6             1008472        253431           25.13%             2 /  1 / 119
+    M7             1028546         29978            2.91%             1 /  3 / 286
+    Total          6004316       1311593           21.84%             3 /  4 / 405
+
+After the first repairs 392 pins were over their slew limit, 129 after the
+second slew repair and 196 after the second repairs. Setup and hold read
+-24.8 and -5.7 ps on the global routes after the first repairs and -23.8
+and +14.6 ps (TNS -77 ps) after the second, before detailed routing. No
+trunk guide lay below M6 for ``clock_guides.tcl`` to lift. Detailed routing
+started at 12:21 and had reached 60% of its first pass (14,903 violations
+open) at 12:41; it was still running when the run ended.
 
 5. Faults on the Way
 ====================
@@ -242,12 +256,24 @@ routes after the first repairs.
 - The top's routed database, its ECO, views, whole ``signoff run``, flat
   timing, ``make check-sdc-limits`` and ``make check-clock-layers`` on it
   were not reached in this run: its last finished stage is the global
-  route.
+  route, and its detailed-route stage was still running when the run
+  ended.
 - The top's port skew, clock slew at TT, data slew, clock layers and
   routed global-route overflow are therefore not yet measured on run 28;
   run 26's figures stand in the pending list.
 - The partition's clock layers: 151 shapes (run 27: 72), from the ECO's
-  route of every signal net.
+  route of every signal net. A route of the touched nets alone stopped
+  with DRT-1231; taking the wires of the unreachable pins' nets off too and
+  routing again was not tried.
+- The top's global-route overflow over banks 1 and 2 and the channel south
+  of them, after the split and balance and after the first repairs.
+- The port balance's oscillation on the footprint unit's gated registers,
+  whose moves (a gate one level up, a buffer of about 20 ps) are larger
+  than its 30 ps window.
+- ``clk_fabric_trunk_0_net``, 107 um from the port's trunk buffer to the
+  next, read 114.1 ps at SS on the tree stage's global route; the
+  repeaters start at 150 um and the split leaves a net driven from the
+  port.
 - The partition's flat timing, which runs on both levels, was not run on
   run 28.
 - The scan shift simulation passed on run 28's routed partition (6 chains,

@@ -47,21 +47,21 @@ clock-layer rule still misses, on 151 shapes of 93 trunk nets (run 27:
 signal net added.
 
 **The top is not signed off.** Run 28
-(`runs/28_routed_slew_repair_and_top_clocks.rst`) is rebuilding it from
+(`runs/28_routed_slew_repair_and_top_clocks.rst`) rebuilt it from
 synthesis on run 28's partition with four changes to its clock
 distribution: clock gates at LVT and two sizes larger, repeaters on
 buffer-to-buffer clock nets over 150 um, the slow clock nets split on the
 global routes, and the port registers brought toward their clock's mean
-arrival on the global routes. On its tree stage's global
-route no gate-driven clock net is over the SDC's 60 ps clock-path limit at
-SS (289 on trial t28a, with run 26's scripts), 36 buffer-driven nets were
-over it ahead of the split, and there was no overflow. The global routes
-of the detailed-route stage overflowed again, by 405 tracks after its first
+arrival on the global routes. On its tree stage's global route no
+gate-driven clock net is over the SDC's 60 ps clock-path limit at SS (289
+on trial t28a, with run 26's scripts), 36 buffer-driven nets were over it
+ahead of the split, and there was no overflow. The global routes of the
+detailed-route stage overflowed again, by 405 tracks after its first
 repairs, on M6 and M7 over banks 1 and 2 and the 10 um channel south of
-them, where run 26's overflow lay. The scan shift
-simulation passes on its placed database. Run 28 did not finish the top:
-its last finished stage is the global route, and the stage stamps let
-`make` go on from there.
+them, where run 26's overflow lay. The scan shift simulation passes on its
+placed database. Run 28 did not finish the top: its last finished stage is
+the global route, its detailed route was still running when the run
+ended, and the stage stamps let `make` go on from the global route.
 
 The top's last whole `signoff run` is therefore still run 26's
 (`runs/26_scan_en_tree_and_second_repair.rst`), on run 24's partition and
