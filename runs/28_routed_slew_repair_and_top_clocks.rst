@@ -230,8 +230,19 @@ second slew repair and 196 after the second repairs. Setup and hold read
 -24.8 and -5.7 ps on the global routes after the first repairs and -23.8
 and +14.6 ps (TNS -77 ps) after the second, before detailed routing. No
 trunk guide lay below M6 for ``clock_guides.tcl`` to lift. Detailed routing
-started at 12:21 and had reached 60% of its first pass (14,903 violations
-open) at 12:41; it was still running when the run ended.
+started at 12:21 and ended without a marker at 12:55 (38 minutes of
+routing), and the ECO stage started after it.
+
+On that routed database before the ECO, the project's clock-layer check
+(``scripts/check_clock_layers.tcl`` on ``5_3_route_pre_eco.odb``, M6-M7)
+reads 289 shapes of 75 trunk nets outside the range: wiring of 89 pieces
+on M5, 56 on M4, 51 on M3 and 6 on M2 with their vias, up to 20.5 um and
+376 um in all, the most on ``clknet_1_1_0_clk_core_trunk_1_net_regs`` (14)
+and ``clknet_1_1__leaf_clk_fabric_trunk_1_net`` (12). Run 24's routed top
+held 173 and run 26's 212, both after their ECO, whose reroute changes the
+count, so the ECO's figure decides the miss.
+
+.. image:: img/meerkat_wrf_routed_run28_pre_eco.png
 
 5. Faults on the Way
 ====================
@@ -253,13 +264,13 @@ open) at 12:41; it was still running when the run ended.
 6. What Is Open
 ===============
 
-- The top's routed database, its ECO, views, whole ``signoff run``, flat
-  timing, ``make check-sdc-limits`` and ``make check-clock-layers`` on it
-  were not reached in this run: its last finished stage is the global
-  route, and its detailed-route stage was still running when the run
+- The top's ECO, views, whole ``signoff run``, flat timing and ``make
+  check-sdc-limits`` were not reached in this run: its last finished
+  stage is the detailed route, and the ECO was running when the run
   ended.
-- The top's port skew, clock slew at TT, data slew, clock layers and
-  routed global-route overflow are therefore not yet measured on run 28;
+- The top's clock layers: 289 shapes before the ECO, above run 24's 173.
+- The top's port skew, clock slew at TT and data slew are therefore not
+  yet measured on run 28;
   run 26's figures stand in the pending list.
 - The partition's clock layers: 151 shapes (run 27: 72), from the ECO's
   route of every signal net. A route of the touched nets alone stopped

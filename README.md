@@ -60,8 +60,9 @@ detailed-route stage overflowed again, by 405 tracks after its first
 repairs, on M6 and M7 over banks 1 and 2 and the 10 um channel south of
 them, where run 26's overflow lay. The scan shift simulation passes on its
 placed database. Run 28 did not finish the top: its last finished stage is
-the global route, its detailed route was still running when the run
-ended, and the stage stamps let `make` go on from the global route.
+its detailed route, which ended without a marker at 12:55, and the stage
+stamps let `make` go on from its ECO. Its routed database before the ECO
+holds 289 clock shapes of 75 trunk nets outside M6-M7, above run 24's 173.
 
 The top's last whole `signoff run` is therefore still run 26's
 (`runs/26_scan_en_tree_and_second_repair.rst`), on run 24's partition and
@@ -149,7 +150,7 @@ corner named (hold), with every derate and the setup uncertainty.
 | Scan shift through every chain | every chain shifts | top: 32 chains, 39,689 scan flops, 2,347 shift cycles (run 26); partition: 6 chains, 6,456 flops, 1,331 shift cycles (run 28) | `make check-scan-sim` on the routed levels of run 26 (top) and run 28 (partition) |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 151 shapes of 93 nets, pieces of 0.1 to 2.5 um on M4 beside the pins (run 28, missed; run 27: 72 of 50; runs 21 to 24: 85 of 54); top: 212 shapes of 66 nets, 82 on M5, 40 on M3 and 34 on M4, the longest 14.8 um, beside the pins (run 26, missed; run 25: 392 with pieces up to 56 um; run 24: 173; run 17: 9,864) | `make check-clock-layers` |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 151 shapes of 93 nets, pieces of 0.1 to 2.5 um on M4 beside the pins (run 28, missed; run 27: 72 of 50; runs 21 to 24: 85 of 54); top: 289 shapes of 75 nets on run 28's routed database before its ECO, pieces of up to 20.5 um on M2 to M5 (missed); 212 of 66 after run 26's ECO (run 25: 392; run 24: 173; run 17: 9,864) | `make check-clock-layers` |
 | Top global routing | no overflow | none at the tree stage's global route; 474 tracks after the split and balance and 405 after the first repairs, on M6 and M7 over banks 1 and 2 and the channel south of them (run 28, missed); 362 and 399 in the same area (run 26, missed; run 25: none) | runs 26 and 28 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
 | Setup and hold at every corner, routed | met | partition met (+16.4 ps setup, +9.4 ps hold, run 28); top met: setup +12.8 ps at SS, hold +9.9 ps at FF (run 26, on run 24's partition) | `signoff run` |
