@@ -243,6 +243,14 @@ export PRE_GLOBAL_ROUTE_TCL  = $(WRF_FLOW)/meerkat_wrf/grt_pre.tcl
 # adjustments alone (trial t25).
 export WRF_GRT_LAYER_ADJUSTMENTS ?= M2 0.4 M5 0.2 M6 0.1 M7 0.1
 export WRF_GRT_SPARE_LAYER       ?=
+
+# Gcells under a pair of supply straps on M6 or M7, whose gap of 0.096 or
+# 0.128 um holds no wire, get no capacity (meerkat_wrf/strap_gaps.tcl). On
+# run 28's routed netlist, global routed again (trial t29a), the clock
+# trunks had 54 segments on M7 and 109 on M6 in such gcells; with the gaps
+# closed, none, and the route kept no overflow.
+export WRF_GRT_STRAP_GAP_LAYERS ?= M6 M7
+export WRF_GRT_STRAP_GAP_MAX    ?= 0.2
 export POST_GLOBAL_ROUTE_TCL = $(WRF_FLOW)/meerkat_wrf/grt_post.tcl
 
 # Clock nets above the last buffer level are held to the clock layers. Held
@@ -290,13 +298,19 @@ export WRF_GRT_SLEW_MARGIN   ?= 10
 # rounds, and each register on a port path more than
 # WRF_PORT_BALANCE_TARGET ps from its clock's mean arrival is brought toward
 # it (meerkat_wrf/port_balance.tcl), an early one behind a buffer of
-# WRF_PORT_BALANCE_CELL. The target leaves 15 ps of the 45.45 ps port skew
-# limit of clk_core for the detailed route and the ECO.
+# WRF_PORT_BALANCE_CELL, in up to WRF_PORT_BALANCE_ROUNDS rounds; a later
+# round moves such a buffer a size up or down WRF_PORT_BALANCE_SIZES. The
+# target leaves 15 ps of the 45.45 ps port skew limit of clk_core for the
+# detailed route and the ECO. The sizes start at BUFx3, since a BUFx2 behind
+# a gate of 15 registers would approach the 60 ps clock-path slew limit.
 export WRF_CLOCK_SPLIT_GRT_SLEW ?= 52
 export WRF_CLOCK_SPLIT_GRT_ROUNDS ?= 3
 export WRF_PORT_BALANCE_TARGET  ?= 30
 export WRF_PORT_BALANCE_CLOCKS  ?= clk_core clk_lite clk_fabric
 export WRF_PORT_BALANCE_CELL    ?= BUFx4_ASAP7_75t_L
+export WRF_PORT_BALANCE_SIZES   ?= BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+	BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export WRF_PORT_BALANCE_ROUNDS  ?= 6
 
 export PRE_FINAL_REPORT_TCL = $(WRF_FLOW)/meerkat_wrf/final_report.tcl
 

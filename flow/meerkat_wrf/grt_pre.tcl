@@ -27,6 +27,19 @@ if {[info exists ::env(WRF_GRT_LAYER_ADJUSTMENTS)] && [string trim $::env(WRF_GR
     puts "grt_pre: global-route layer adjustments $::env(WRF_GRT_LAYER_ADJUSTMENTS)"
 }
 
+# Strap gaps
+#
+# WRF_GRT_STRAP_GAP_LAYERS names the layers whose strap pairs stand closer
+# than a wire needs; the gcells that hold their gaps get no capacity
+# (meerkat_wrf/strap_gaps.tcl, where the cause is given). The router keeps
+# its region adjustments for the session, so they are given once in it.
+if {[info exists ::env(WRF_GRT_STRAP_GAP_LAYERS)] && [string trim $::env(WRF_GRT_STRAP_GAP_LAYERS)] ne ""
+    && ![info exists ::wrf_strap_gaps_given]} {
+    source $::env(WRF_FLOW)/meerkat_wrf/strap_gaps.tcl
+    wrf_strap_gaps $::env(WRF_GRT_STRAP_GAP_LAYERS) $::env(WRF_GRT_STRAP_GAP_MAX)
+    set ::wrf_strap_gaps_given 1
+}
+
 # M7 over the partitions
 #
 # The global router copies a block's obstruction on the layer below the top

@@ -66,7 +66,7 @@ if {[info exists ::env(WRF_PORT_BALANCE_TARGET)] && $::env(WRF_PORT_BALANCE_TARG
     source $::env(WRF_FLOW)/meerkat_wrf/port_balance.tcl
     set ::wrf_port_balance_estimates {-placement -global_routing}
     foreach clock $::env(WRF_PORT_BALANCE_CLOCKS) {
-        puts "grt_repair: [wrf_port_balance $clock $::env(WRF_PORT_BALANCE_TARGET) 3] port register clock pins of $clock moved"
+        puts "grt_repair: [wrf_port_balance $clock $::env(WRF_PORT_BALANCE_TARGET) $::env(WRF_PORT_BALANCE_ROUNDS)] port register clock pins of $clock moved"
     }
     detailed_placement
     wrf_grt_repair_retime

@@ -19,6 +19,16 @@
 # with the gate's other registers. A buffer left without loads comes out. It
 # returns the number of clock pins moved and lists the registers still
 # outside TARGET. The caller legalises the new buffers.
+#
+# A register behind a balance buffer of an earlier round is moved in the
+# buffer's own steps first: where it is late the buffer takes the next
+# larger size of WRF_PORT_BALANCE_SIZES, where it is early the next smaller
+# one. Only at either end of the list does the register move up again or get
+# a buffer in series. On run 28, without the sizes, the 15 registers behind
+# one of the footprint unit's clock gates went from late to early when their
+# gate moved up, then late behind a new buffer, then early again when they
+# moved back onto the gate's net, and ended 35.0 to 36.5 ps early; two of
+# clk_fabric's did the same and ended 43.1 ps late.
 
 # The registers that an input port reaches through logic, and those that
 # reach an output port through logic, traced in the netlist. The ports
@@ -141,6 +151,34 @@ proc wrf_port_balance_retime {} {
     }
 }
 
+# The balance buffer INST one size up (faster, STEP 1) or down (slower,
+# STEP -1) in WRF_PORT_BALANCE_SIZES; 0 where it is at that end of the list
+proc wrf_port_balance_step {inst step} {
+    set sizes $::env(WRF_PORT_BALANCE_SIZES)
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$index < 0} {
+        error "port_balance.tcl: [$inst getName] is a [[$inst getMaster] getName], which WRF_PORT_BALANCE_SIZES ($sizes) does not list"
+    }
+    set next [expr {$index + $step}]
+    if {$next < 0 || $next >= [llength $sizes]} {
+        return 0
+    }
+    set master [[ord::get_db] findMaster [lindex $sizes $next]]
+    if {$master eq "NULL"} {
+        error "port_balance.tcl: no master [lindex $sizes $next]"
+    }
+    $inst swapMaster $master
+    return 1
+}
+
+proc wrf_port_balance_own {iterm_net} {
+    set driver [$iterm_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match port_balance_* [[$driver getInst] getName]]} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+
 proc wrf_port_balance {clock target rounds} {
     set block [ord::get_db_block]
     set pins [wrf_port_balance_registers $clock]
@@ -165,6 +203,12 @@ proc wrf_port_balance {clock target rounds} {
         if {![dict size $early] && ![llength $late]} break
         dict for {name iterms} $early {
             set net [$block findNet $name]
+            set own [wrf_port_balance_own $net]
+            if {$own ne "NULL" && [wrf_port_balance_step $own -1]} {
+                puts "port_balance: [$own getName] slowed to [[$own getMaster] getName] for [llength $iterms] early register(s)"
+                incr moved [llength $iterms]
+                continue
+            }
             set sx 0
             set sy 0
             foreach iterm $iterms {
@@ -188,8 +232,19 @@ proc wrf_port_balance {clock target rounds} {
         }
         set gates {}
         set sources {}
+        set stepped {}
         foreach iterm $late {
             set net [$iterm getNet]
+            set own [wrf_port_balance_own $net]
+            if {$own ne "NULL"} {
+                if {[dict exists $stepped [$own getName]]} continue
+                if {[wrf_port_balance_step $own 1]} {
+                    dict set stepped [$own getName] 1
+                    puts "port_balance: [$own getName] sped up to [[$own getMaster] getName] for late register(s)"
+                    incr moved
+                    continue
+                }
+            }
             set driver [$net getFirstOutput]
             if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
                 dict set gates [[$driver getInst] getName] [$driver getInst]
