@@ -346,6 +346,12 @@ export WRF_ECO_HOLD_REVERT  = 4
 # path to u_gather/rrow_data[58] the repair's BUFx2 repeaters drove 13.5
 # and 25.6 fF with 78 and 112 ps of slew once routed. The setup repair
 # (sizing and threshold swaps, trial t24) stays with the hold repair.
+#
+# The hold repair works to 20 ps, since the detailed route of every signal
+# net that follows it moves hold: on run 28's top the repair left no
+# endpoint under 8.3 ps, and after that route the flow read 34 endpoints
+# under 5 ps at FF, the worst at -9.3 ps, and sign-off 19 input-port paths
+# to u_footprint's registers short by up to 7.7 ps.
 export WRF_ECO_REPAIR             ?= setup hold
 export WRF_ECO_REPAIR_SLEW_MARGIN ?= 10
-export WRF_ECO_REPAIR_HOLD_MARGIN ?= 8
+export WRF_ECO_REPAIR_HOLD_MARGIN ?= 20
