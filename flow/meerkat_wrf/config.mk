@@ -347,11 +347,12 @@ export WRF_ECO_HOLD_REVERT  = 4
 # and 25.6 fF with 78 and 112 ps of slew once routed. The setup repair
 # (sizing and threshold swaps, trial t24) stays with the hold repair.
 #
-# The hold repair works to 20 ps, since the detailed route of every signal
-# net that follows it moves hold: on run 28's top the repair left no
-# endpoint under 8.3 ps, and after that route the flow read 34 endpoints
-# under 5 ps at FF, the worst at -9.3 ps, and sign-off 19 input-port paths
-# to u_footprint's registers short by up to 7.7 ps.
+# The hold repair works to 8 ps. At 20 ps (run 29), meant to outlast the
+# detailed route of every signal net after it, the repair found 8,081
+# endpoints under the margin on run 29's routed top and put in 7,652 hold
+# cells (+0.9% area); legalising them moved 15,715 instances, and
+# after the reroute the ECO's own timing read setup -3,368 ps at SS on
+# u_gather's rotation registers (rrow_data), -3,246 ps after its swaps.
 export WRF_ECO_REPAIR             ?= setup hold
 export WRF_ECO_REPAIR_SLEW_MARGIN ?= 10
-export WRF_ECO_REPAIR_HOLD_MARGIN ?= 20
+export WRF_ECO_REPAIR_HOLD_MARGIN ?= 8
