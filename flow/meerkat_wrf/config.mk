@@ -305,6 +305,12 @@ export WRF_GRT_SLEW_MARGIN   ?= 10
 # a gate of 15 registers would approach the 60 ps clock-path slew limit.
 export WRF_CLOCK_SPLIT_GRT_SLEW ?= 52
 export WRF_CLOCK_SPLIT_GRT_ROUNDS ?= 3
+
+# After the split, a clock buffer more than WRF_GRT_REPEATER_REACH um from
+# the buffer that drives it gets repeaters of WRF_TRUNK_CELL, one per
+# WRF_TRUNK_PITCH (meerkat_wrf/grt_repeaters.tcl, called from
+# grt_repair.tcl, where trial t29c is given).
+export WRF_GRT_REPEATER_REACH ?= 100
 export WRF_PORT_BALANCE_TARGET  ?= 30
 export WRF_PORT_BALANCE_CLOCKS  ?= clk_core clk_lite clk_fabric
 export WRF_PORT_BALANCE_CELL    ?= BUFx4_ASAP7_75t_L

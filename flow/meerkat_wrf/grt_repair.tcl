@@ -49,17 +49,42 @@ proc wrf_grt_repair_retime {} {
     estimate_parasitics -placement
     estimate_parasitics -global_routing
 }
+#
+# Each round's splits are routed globally before the next round judges the
+# nets: a split hangs a copy of a net's driver on the net above, whose
+# stored route does not reach the copy, so that the estimate of the net
+# above missed its new branch. On run 28 the copy of ``clk_core_branch_1``
+# stood 198 um from the port's trunk buffer, and its input read 206.9 ps at
+# SS once routed. A clock buffer that then stands more than
+# WRF_GRT_REPEATER_REACH um from the buffer that drives it gets repeaters of
+# WRF_TRUNK_CELL, one per WRF_TRUNK_PITCH, as in the tree stage
+# (meerkat_wrf/cts.tcl); a copy on a net that the port drives cannot be
+# split again. On run 29's tree (trial t29c) the global routes after the
+# split and balance read 69 clock pins over 60 ps at SS (worst 236.3 ps)
+# without both, and 5 (worst 77.9 ps) with them.
+set wrf_groute [expr {[info commands ::wrf_global_route] ne "" ? "::wrf_global_route" : "global_route"}]
 if {[info exists ::env(WRF_CLOCK_SPLIT_GRT_SLEW)] && $::env(WRF_CLOCK_SPLIT_GRT_SLEW) ne ""} {
     source $::env(WRF_FLOW)/clock_split.tcl
     set ::wrf_clock_split_parasitics none
     set ::wrf_clock_split_check 0
     set rounds [expr {[info exists ::env(WRF_CLOCK_SPLIT_GRT_ROUNDS)] ? $::env(WRF_CLOCK_SPLIT_GRT_ROUNDS) : 1}]
     for {set round 1} {$round <= $rounds} {incr round} {
+        $wrf_groute -start_incremental -allow_congestion
         set split [wrf_clock_split $::env(WRF_CLOCK_SPLIT_GRT_SLEW) 1]
         puts "grt_repair: round $round, $split clock nets split on the global routes"
         detailed_placement
+        $wrf_groute -end_incremental -allow_congestion
         wrf_grt_repair_retime
         if {!$split} break
+    }
+    if {[info exists ::env(WRF_GRT_REPEATER_REACH)] && $::env(WRF_GRT_REPEATER_REACH) ne ""} {
+        source $::env(WRF_FLOW)/meerkat_wrf/grt_repeaters.tcl
+        $wrf_groute -start_incremental -allow_congestion
+        set repeaters [wrf_grt_repeaters $::env(WRF_GRT_REPEATER_REACH)]
+        detailed_placement
+        $wrf_groute -end_incremental -allow_congestion
+        wrf_grt_repair_retime
+        puts "grt_repair: $repeaters repeaters on long clock nets"
     }
 }
 if {[info exists ::env(WRF_PORT_BALANCE_TARGET)] && $::env(WRF_PORT_BALANCE_TARGET) ne ""} {
@@ -139,7 +164,6 @@ report_worst_slack -min
 # chain (trial t26a), so setup and hold are repaired after it. The stage's
 # global_route skips an incremental pair (route.tcl), so the router's own
 # command is called.
-set wrf_groute [expr {[info commands ::wrf_global_route] ne "" ? "::wrf_global_route" : "global_route"}]
 $wrf_groute -start_incremental -allow_congestion
 repair_design -slew_margin $::env(WRF_GRT_SLEW_MARGIN) -cap_margin $::env(WRF_GRT_SLEW_MARGIN)
 puts "grt_repair: [sta::max_slew_violation_count] pins over their slew limit after the second slew repair"
