@@ -129,6 +129,11 @@ set kind ""
 foreach line [split $text "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match ---* $line] || [string match "Pin *Limit*" $line]} continue
+    # The timer's one known warning at the top, which it prints with each
+    # report there: clk_lite's divider lies outside the block, so no path
+    # leads to it from clk_core. The rule in scripts/checks.mk allows the
+    # same line in the log.
+    if {$line eq "Warning 1062: generated clock clk_lite source pin clk_lite missing paths from master clock clk_core."} continue
     if {$line in {"max slew" "max capacitance" "max fanout"}} {
         set kind [lindex $line 1]
         continue
