@@ -24,8 +24,11 @@ made it. The partition's figures below come from run 28 (commit 75469f0)
 and the hand-off set that ``make wrf_filter-release`` built from its routed
 database. The top's come from run 21, the build of release 1.0 (commit
 1692c6a), and its hand-off set, except where a section names an earlier
-run. The top was rebuilt on run 28's partition in run 28, and that layout
-is not yet signed off or released.
+run. The top was rebuilt on run 28's partition in run 28 and again from
+its global route in run 29. Run 28's layout failed its whole sign-off
+(hold at FF, -7.7 ps on 19 input-port paths, and data slew; its figures
+are in the README) and is not released; run 29's was stopped after its
+ECO and not signed off.
 
 The partition is signed off (run 28). The top is not, and section 10 lists
 what is open. Every figure that rests on the SRAM views is an estimate, because

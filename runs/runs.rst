@@ -85,6 +85,9 @@ t29   meerkat_wrf global route -75.7     -6,699    +8.2      466      n/a     n/
 t28a  meerkat_wrf global route -23.5     -100      +8.2      0        n/a     n/a        ``28_routed_slew_repair_and_top_clocks.rst``
 28    meerkat_wrf clock tree   +6.41     0         -2.40     n/a      n/a     n/a        ``28_routed_slew_repair_and_top_clocks.rst``
 28    meerkat_wrf global route -33.6     -488      +0.8      0        n/a     n/a        ``28_routed_slew_repair_and_top_clocks.rst``
+28    meerkat_wrf routed       +11.1     0         -7.7      405      0       90,147     ``29_strap_gaps_and_port_balance.rst``
+29    meerkat_wrf global route -72.2     -429      -21.6     0        n/a     n/a        ``29_strap_gaps_and_port_balance.rst``
+29    meerkat_wrf routed       -3,246.0  n/a       n/a       1,113    0       90,176     ``29_strap_gaps_and_port_balance.rst``
 ===== =========== ============ ========= ========= ========= ======== ======= ========== ====================================
 
 Runs 11 to 13 use the frozen outline, and runs 14 and 15 the same
@@ -211,6 +214,18 @@ of its final report. Its top rows are the tree stage's own report, after
 its hold repair, and the global route stage's report; trial t28a's row is
 the global route of the top on run 27's partition with run 26's clock
 scripts.
+
+Run 28's routed top row comes from its whole sign-off run with
+``--record`` (setup at SS, hold at FF), which ran in the session of run
+29; its overflow is that of the global route after the detailed-route
+stage's first repairs, and its area the design area that the detailed
+route reported, before the ECO. Run 29 rebuilt the top from its global
+route on run 28's tree and partition; its global route row is the global
+route stage's report (setup and hold on the global routes' estimate, at
+SS), and its routed row the ECO's own extraction at SS after its swaps,
+the overflow of the global route after the first repairs and the design
+area that the detailed route reported. It was stopped there and not signed
+off.
 
 .. image:: img/wrf_filter_placed.png
 

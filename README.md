@@ -10,7 +10,7 @@ order. It is built on ASAP7 at 1.1 GHz under an automotive grade with a
 15-year powered-on mission profile, from Verilog RTL through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Top level routed, run 26 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run26.png)
+![Top level routed, run 28 (LVT blue, RVT green, SLVT orange)](runs/img/meerkat_wrf_routed_run28.png)
 
 ## Status
 
@@ -46,43 +46,54 @@ clock-layer rule still misses, on 151 shapes of 93 trunk nets (run 27:
 72), short pieces on M4 beside the pins that the ECO's route of every
 signal net added.
 
-**The top is not signed off.** Run 28
-(`runs/28_routed_slew_repair_and_top_clocks.rst`) rebuilt it from
-synthesis on run 28's partition with four changes to its clock
-distribution: clock gates at LVT and two sizes larger, repeaters on
-buffer-to-buffer clock nets over 150 um, the slow clock nets split on the
-global routes, and the port registers brought toward their clock's mean
-arrival on the global routes. On its tree stage's global route no
-gate-driven clock net is over the SDC's 60 ps clock-path limit at SS (289
-on trial t28a, with run 26's scripts), 36 buffer-driven nets were over it
-ahead of the split, and there was no overflow. The global routes of the
-detailed-route stage overflowed again, by 405 tracks after its first
-repairs, on M6 and M7 over banks 1 and 2 and the 10 um channel south of
-them, where run 26's overflow lay. The scan shift simulation passes on its
-placed database. Run 28 did not finish the top: its last finished stage is
-its detailed route, which ended without a marker at 12:55, and the stage
-stamps let `make` go on from its ECO. Its routed database before the ECO
-holds 289 clock shapes of 75 trunk nets outside M6-M7, above run 24's 173.
+**The top is not signed off.** Run 28's top, rebuilt from synthesis on
+run 28's partition, finished its ECO and its whole `signoff run` in the
+session of run 29 (`runs/29_strap_gaps_and_port_balance.rst`, section 2):
+SIGNOFF FAIL meerkat_wrf on hold at FF (-7.7 ps on 19 input-port paths
+into `u_footprint`), with electrical open on data slew (199 pins over 90
+ps at SS); setup +11.1 ps at SS and the port skew of `clk_core` (43.3 ps
+at SS against 45.45 ps) were met. Run 29 rebuilt the top from its global
+route on run 28's tree with three mends: the gcells under the supply
+straps' gaps closed to the global router, the port balance moved in
+buffer sizes so that it no longer oscillates, and the ECO's hold repair
+worked to 20 ps ahead of its reroute. Run 29 was stopped after its ECO: the
+hold repair at 20 ps put in 7,652 hold cells, and after the reroute of
+every signal net the ECO's own timing read setup -3,246 ps on `u_gather`'s
+rotation registers, so it was not signed off, and the ECO's margin is back
+at 8 ps. Before its ECO, run 29 kept its global routes free of overflow
+through the split and balance (run 28: 474 tracks), ended the balance with
+no port register outside 30 ps, and held 207 clock shapes outside M6-M7
+(run 28: 289).
 
-The top's last whole `signoff run` is therefore still run 26's
-(`runs/26_scan_en_tree_and_second_repair.rst`), on run 24's partition and
-commit `1ac7033`, which ended in **SIGNOFF FAIL meerkat_wrf** on the clocks
-check, with electrical open; the pending list gives both. Setup and hold
-were met at every corner (setup +12.8 ps at SS, hold +9.9 ps at FF), and
-the routing check, LVS, static IR drop and the rest of the checks that ran
-passed. It missed:
+The top's last whole `signoff run` is therefore run 28's, on run 28's
+partition and commit `972652c`, which ended in **SIGNOFF FAIL meerkat_wrf**
+(26 passed; failed: slack, and clocks on a pending row that nothing fails
+under any more; open: electrical). Setup was met at every corner (+11.1
+ps at SS), and so were the port skew of `clk_core` (43.3 ps at SS, 36.4 at
+TT, 36.7 at FF, limit 45.45 ps), clock slew at TT (35.9 ps), static IR
+drop (1.71%), DRC, LVS, the routing check, flat timing at SS, the
+floorplan check, the SLVT share (10.4%) and the scan shift simulation of
+the routed top. It missed:
 
-- the port skew of `clk_core`, 46.98 ps at SS against 45.45 ps (run 25:
-  38.0 ps), on one of 401 port registers (`u_footprint/mat4[23]`);
-- data slew on 217 pins at SS, 114 at TT and 103 at FF (run 25: 521,
-  289, 261; run 24: 360, 178, 163), no scan-enable pin among them: the
-  `pred_*` ports behind the banks (up to 372 ps), data pins in the top's
-  units, repair buffers' pins and 17 clock-tree buffer inputs;
-- the project's clock-layer rule, 212 shapes of 66 trunk nets outside
-  M6-M7 (run 25: 392; run 24: 173), the detailed router's pieces of up to
-  14.8 um beside the pins;
-- a global route without overflow: 362 tracks before its repairs and 399
-  after (run 25: none); the detailed route ended without a marker.
+- hold at FF, -7.7 ps on 19 input-port paths from `desc_data` to
+  `u_footprint`'s registers, in sign-off and in flat timing; the ECO's
+  hold repair had them at 8.3 ps or more before its reroute of every
+  signal net;
+- data slew on 199 pins at SS, 121 at TT and 118 at FF (run 26: 217, 114,
+  103), the `pred_*` ports behind the banks up to 315 ps among them;
+- the SDC's 60 ps clock-path limit on 86 clock pins at SS, 41 at TT and 38
+  at FF in both modes (`make check-sdc-limits`), up to 206.9 ps at the
+  copies that the clock split hung on the port trunk buffer's net; a mend
+  is in the flow (commit `68366d0`) and not yet run through detailed
+  routing;
+- the project's clock-layer rule, 290 shapes of 75 trunk nets outside
+  M6-M7 (run 24's 173 is the bar);
+- a global route without overflow: 405 tracks after the detailed-route
+  stage's first repairs, over banks 1 and 2.
+
+The committed flow differs from the build of run 28's top from the
+top's global-route stage on (the strap gaps, the balance's size steps and
+the split's routes and repeaters), so `make` rebuilds the top from there.
 
 What changed since run 17:
 
@@ -126,12 +137,17 @@ What changed since run 17:
   buffer-to-buffer clock nets get repeaters, and the top splits its slow
   clock nets and balances its port registers on the global routes (run
   28).
+- The top's global router sees no capacity in the gcells under a pair of
+  supply straps' gap on M6 and M7, and its port balance moves its own
+  buffers in size steps (run 29). Each split round on the global routes
+  is routed before the next, and long clock nets that the split leaves get
+  repeaters (committed after run 29, not yet run).
 
 The function figures were measured on the RTL of commit `7a95b7b` (the
 bench, mutants and coverage on both levels in the whole `signoff run` of
 run 24, and in CI), the partition's physical figures on its whole
 `signoff run` of run 28 and the top's on its whole `signoff run` of run
-26, with earlier runs where named. Slack is at SS (setup) and at the
+28, with earlier runs where named. Slack is at SS (setup) and at the
 corner named (hold), with every derate and the setup uncertainty.
 
 | Target | Limit | Measured | Source |
@@ -144,24 +160,24 @@ corner named (hold), with every derate and the setup uncertainty.
 | Partition cells, synthesized | requirements' estimate 29,000; sign-off allows 87,000 (1.5 times the limits' `cells`, 58,000) | 29,595, 1.02 times the estimate | run 01 |
 | Top cells, synthesized, without buffers and ties | requirements' estimate 16,000 (the plan re-estimates about 21,500); sign-off allows 48,000 (1.5 times the limits' `cells`, 32,000) | 42,706, 2.7 times the estimate | run 24 (`signoff run`, size check) |
 | Partition worst setup slack | at least -45 ps placed; met routed | +91 ps placed; +16.4 ps routed at SS, hold +9.4 ps (run 28; run 27: +16.1 ps, +8.9 ps) | runs 04 and 28 (`signoff run`) |
-| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +12.8 ps routed at SS (run 26; run 25: +14.2 ps) | runs 15, 25 and 26 (`signoff run`) |
+| Top worst setup slack | at least -45 ps placed; met routed | +32.6 ps placed (run 15); +11.1 ps routed at SS (run 28; run 26: +12.8 ps); run 29's ECO read -3,246 ps after a hold repair to 20 ps, and it was not signed off | runs 15, 26 and 28 (`signoff run`), run 29 (its ECO's own timing) |
 | Partition utilization | 53% on the final database | 52.9% (run 28; 8,664 um2 in run 27) | `make check-floorplan-final`, run 28 |
-| Floorplan and scan check | every item passes | partition passes (run 28); the routed top passes, its `pin_access` and `keepout` among them (run 25; run 20 failed `pin_access` on 42 east pins) | runs 12, 15, 17, 20 to 25, 28 |
-| Scan shift through every chain | every chain shifts | top: 32 chains, 39,689 scan flops, 2,347 shift cycles (run 26); partition: 6 chains, 6,456 flops, 1,331 shift cycles (run 28) | `make check-scan-sim` on the routed levels of run 26 (top) and run 28 (partition) |
+| Floorplan and scan check | every item passes | both levels pass on their routed databases, the top's `pin_access` and `keepout` among them (partition run 28, top run 28; run 20 failed `pin_access` on 42 east pins) | runs 12, 15, 17, 20 to 25, 28 |
+| Scan shift through every chain | every chain shifts | top: 32 chains, 39,689 scan flops, 2,347 shift cycles (run 28, routed); partition: 6 chains, 6,456 flops, 1,331 shift cycles (run 28) | `make check-scan-sim` on the routed levels of run 28 |
 | No unknown control output after reset | none | none of 21 | `make check-reset-sim` |
 | Bank-to-window latency | at most 6 cycles | 5 | `make check-latency` |
-| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 151 shapes of 93 nets, pieces of 0.1 to 2.5 um on M4 beside the pins (run 28, missed; run 27: 72 of 50; runs 21 to 24: 85 of 54); top: 289 shapes of 75 nets on run 28's routed database before its ECO, pieces of up to 20.5 um on M2 to M5 (missed); 212 of 66 after run 26's ECO (run 25: 392; run 24: 173; run 17: 9,864) | `make check-clock-layers` |
-| Top global routing | no overflow | none at the tree stage's global route; 474 tracks after the split and balance and 405 after the first repairs, on M6 and M7 over banks 1 and 2 and the channel south of them (run 28, missed); 362 and 399 in the same area (run 26, missed; run 25: none) | runs 26 and 28 |
+| Clock layers, above the last buffer level | partition M5-M6, top M6-M7 | partition: 151 shapes of 93 nets, pieces of 0.1 to 2.5 um on M4 beside the pins (run 28, missed; run 27: 72 of 50); top: 290 shapes of 75 nets after run 28's ECO, 376 um of M2 to M5 (missed; bar 173, run 24); 207 of 72 on run 29's routed database before its ECO, with the strap gaps closed | `make check-clock-layers` |
+| Top global routing | no overflow | run 29: none at the tree stage's global route nor after the split and balance, 1,113 tracks after the first repairs (missed); run 28: none, 474 and 405 (missed); all over banks 1 and 2 on M6 and M7 (run 25: none) | runs 28 and 29 |
 | Clock domain crossings | every crossing listed | 6 of 6 items pass on the placed top of run 10 | `signoff run --only crossings` |
-| Setup and hold at every corner, routed | met | partition met (+16.4 ps setup, +9.4 ps hold, run 28); top met: setup +12.8 ps at SS, hold +9.9 ps at FF (run 26, on run 24's partition) | `signoff run` |
-| Flat timing across the hierarchy | no negative slack at SS and FF, both modes | setup +12.81 ps at SS, hold +9.72 ps at FF in func and +4.24 ps in shift (run 26; run 25: +14.25 ps and +4.24 ps) | `make check-flat-timing` |
-| Clock slew and port skew, routed | 60 ps at TT; `clk_core` port skew 45.45 ps | partition met (29.6 ps at TT, port skew 31.5 ps at SS, run 28); top: clock slew 57.7 ps at TT (met), port skew of `clk_core` 46.98 ps at SS, missed on 1 of 401 port registers (run 26, on run 24's partition; run 25: 57.4 ps and 38.0 ps, met) | `signoff run` |
-| Data slew at every corner, routed | 90 ps | partition met, worst 82.49 ps at SS (run 28; run 27: `_266_/A` at 90.01 ps); top 217 pins over at SS, 114 at TT, 103 at FF, up to 372 ps at `pred_data[19]`, no scan-enable pin (run 26, missed; run 25: 521, 289, 261) | `signoff run` |
-| The SDC's slew, capacitance and fanout limits, clock paths at 60 ps | met at SS, TT and FF in both modes | partition met at every corner and mode, 8,776 clock pins held to 60 ps (run 28); top not run on a routed top built since the check was written | `make check-sdc-limits` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.62% from the top's contacts (run 28); top 1.71% (runs 22 to 26) | `signoff run` |
-| SLVT share | at most 32% of cells | 20.9% partition routed (run 28), 10.5% top routed (run 25) | `make check-slvt` |
-| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (partition run 28, top run 26) | `signoff run` |
-| Power, workload at TT | (for IR drop) | partition 27.91 mW (run 28); top 220.1 mW (run 26) | `signoff run` |
+| Setup and hold at every corner, routed | met | partition met (+16.4 ps setup, +9.4 ps hold, run 28); top: setup met (+11.1 ps at SS), hold missed at FF, -7.7 ps on 19 input-port paths into `u_footprint` (run 28; run 26: +9.9 ps) | `signoff run` |
+| Flat timing across the hierarchy | no negative slack at SS and FF, both modes | setup +11.06 ps at SS, hold +13.92 ps at SS; hold -7.70 ps at FF in both modes (run 28, missed; run 26: +9.72 ps) | `make check-flat-timing` |
+| Clock slew and port skew, routed | 60 ps at TT; `clk_core` port skew 45.45 ps | partition met (29.6 ps at TT, port skew 31.5 ps at SS, run 28); top met: clock slew 35.9 ps at TT on the register clock pins, port skew of `clk_core` 43.3 ps at SS, 36.4 ps at TT, 36.7 ps at FF (run 28; run 26: 46.98 ps at SS) | `signoff run` |
+| Data slew at every corner, routed | 90 ps | partition met, worst 82.49 ps at SS (run 28); top 199 pins over at SS, 121 at TT, 118 at FF, up to 315 ps at `pred_data[105]` (run 28, missed; run 26: 217, 114, 103) | `signoff run` |
+| The SDC's slew, capacitance and fanout limits, clock paths at 60 ps | met at SS, TT and FF in both modes | partition met at every corner and mode, 8,776 clock pins held to 60 ps (run 28); top missed: 264 pins over at SS (86 of them on clock paths, up to 206.9 ps), 145 at TT (41), 140 at FF (38), the same in both modes (run 28) | `make check-sdc-limits` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.62% from the top's contacts (run 28); top 1.71% (run 28) | `signoff run` |
+| SLVT share | at most 32% of cells | 20.9% partition routed, 10.4% top routed (run 28) | `make check-slvt` |
+| DRC and LVS | clean | both pass on both levels, the top's DRC on its sampled windows (run 28) | `signoff run` |
+| Power, workload at TT | (for IR drop) | partition 27.91 mW, top 222.2 mW (run 28) | `signoff run` |
 
 ## Known issues
 
@@ -172,12 +188,14 @@ form `LEVEL:check:item`. They are not in the pending list.
   `slew/shift/SS`, `slew/shift/TT` and `slew/shift/FF` are met on run 28's
   partition, its clock pins held to the SDC's 60 ps clock-path limit and
   its data pins to 90 ps (`make check-sdc-limits`, all six runs pass).
-- The same items of `meerkat_wrf` have not been judged on a routed top:
-  `make check-sdc-limits` was written after run 26, the last routed top,
-  and the top rebuilt in run 28 had not reached its routed database's
-  sign-off. Trial t28a, the top on run 27's partition with run 26's clock
-  scripts, held 305 clock nets with a load over 60 ps at SS on its global
-  route (section 3 of the run record).
+- The same items of `meerkat_wrf` miss on run 28's routed top on its
+  clock pins, which sign-off holds to 90 ps only (its data pins over 90 ps
+  are in the pending list): `make check-sdc-limits` reads 86 clock pins
+  over 60 ps at SS, 41 at TT and 38 at FF, in both modes, the worst the
+  inputs of the copies that the clock
+  split on the global routes hung on long nets
+  (`runs/29_strap_gaps_and_port_balance.rst`, section 7). Sign-off's own
+  clock item reads 35.9 ps at TT on the register clock pins.
 
 ## Layout of the repository
 
