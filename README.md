@@ -30,7 +30,7 @@ mends of `7a95b7b`: one `make signoff` with both levels rebuilt from
 synthesis, `signoff run --release` on each level, and `make release`, which
 wrote the hand-off set of each level (`doc/integration.rst`). Its closure
 record was `doc/closure.rst` at the release commit; that file now holds
-run 25's.
+run 28's, for both levels.
 
 **The partition is signed off.** Run 28
 (`runs/28_routed_slew_repair_and_top_clocks.rst`) rebuilt it from its ECO
